@@ -410,8 +410,8 @@ clk_ingest   clk_core     trace words                 inside the 2P macro, under
 
 Each of ``rst_core_n``, ``rst_ingest_n`` and ``rst_apb_n`` is asserted
 asynchronously and released through a two-flop synchronizer in its own
-domain, at each level that uses it. No port accepts a transfer while the logic
-behind it is in reset. The minimum length of each reset is 200 ns. The
+domain, at each level that uses it. The clocks run while a reset is
+asserted. No port accepts a transfer while the logic behind it is in reset. The minimum length of each reset is 200 ns. The
 longest sequence that a reset must clear is the start handshake: two crossings
 of two clk_apb cycles and two of two clk_core cycles, 100 ns, plus the
 synchronizer release, so 200 ns leaves a margin of two.
