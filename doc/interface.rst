@@ -115,8 +115,9 @@ address    name            access  content
 0x404+8e   TABLE_HIGH[e]   RW      [31:0] R of element e (table)
 =========  ==============  ======  ==================================================
 
-``p`` runs over the pairs of a pass (0 to 15 with four pair channels) and
-``e`` over the 64 elements. Unused bits read zero. The formats of the fields
+``p`` runs over the pairs of a pass (0 to 15 with four pair channels, 0 to
+11 with three, where the addresses of pairs 12 to 15 are not listed) and ``e``
+over the 64 elements. Unused bits read zero. The formats of the fields
 are those of the specification (section 3.1). A pass has
 ``COLS_M1 + 1`` by ``ROWS_M1 + 1`` rays of ``DEPTHS_M1 + 1`` depths. FIRST
 marks a pass that adds no partial voxels.

@@ -151,7 +151,8 @@ each leg of the next ray:
 
 so that ``d^2 = n0^2 + e0`` with ``0 <= e0 < 2 n0 + 1``. Leg 2p is the
 transmit leg of pair p and leg 2p+1 its receive leg. The element of each leg
-comes from the pair list.
+comes from the pair list. The legs of inactive pairs are seeded too, so every
+ray sends the same number of seed words, and their values carry no meaning.
 
 3.4 Leg recursion
 -----------------
@@ -193,9 +194,9 @@ The delay of pair p, in sixteenths of a sample, is
    index = floor(tau4 / 16),  frac = tau4 mod 16
 
 The pair contributes zero when ``tau4`` is negative or ``index`` is 1,023 or
-more. Each leg's floor loses less than 1/64 sample and the rounding at most
-1/32, so the delay lies within (-1/16, 1/32] sample of the exact
-``d_tx + d_rx + offset``.
+more. The two legs' floors lose less than 1/32 sample together, and the
+rounding moves the sum by -1/64 to +1/32, so the delay lies within
+(-3/64, 1/32] sample of the exact ``d_tx + d_rx + offset``.
 
 3.6 Interpolation, weight and sums
 ----------------------------------
