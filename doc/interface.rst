@@ -258,8 +258,12 @@ pair settings  [15:0] WEIGHT, [31:16] OFFSET, [32] ACTIVE
 
 A leg seed or ray constant goes into a shadow register. ``ctl_ray_start``
 with ``ctl_valid`` moves every shadow into its leg in one cycle. Pair settings
-go into ungated flops. ``sum_valid`` follows ``ctl_valid`` by 11 cycles, and
-``sum_data`` is the channel sum of the voxel issued then.
+go into ungated flops. The leg shadows are clocked through the channel's
+clock gate, so a channel's pair settings must arrive at least one cycle
+before its first leg seed, and the first leg seed no earlier than the cycle
+in which ``ctl_run`` rises. ``sum_valid`` follows ``ctl_valid`` by 12 cycles,
+and ``sum_data`` is the channel sum of the voxel issued then. ``sum_data``
+holds its value between voxels.
 
 A write with ``wr_enable[c]`` high and ``wr_index`` n above zero stores the
 word {sample, previous sample} at address n-1 of channel c's bank, and every
