@@ -6,7 +6,7 @@
 package vbf_pkg;
 
   // Sizing
-  localparam int PAIR_CHANNELS   = 4;
+  localparam int PAIR_CHANNELS   = 3;
   localparam int PARTITIONS      = 4;
   localparam int PAIRS_PER_PASS  = PARTITIONS * PAIR_CHANNELS;
   localparam int LEGS_PER_PASS   = 2 * PAIRS_PER_PASS;
