@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile
+# Ribes-VBF build from platform copy to cell counts
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+NUM_CORES    := 4
+BUILD        := build
+STAMPS       := $(BUILD)/stamps
+PYTHON       := python3
+ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage runs again only when the hash of its inputs (names and contents of
+# every file below the listed paths, and the command itself) differs from the
+# one it left, or when its output is missing. File dates play no part, so a
+# fresh checkout reruns nothing that is already built.
+#   $(call staged,NAME,INPUTS,OUTPUT,COMMAND)
+staged = mkdir -p $(STAMPS); \
+  hash=$$( { echo '$(4)'; find -L $(2) -type f -print0 | sort -z | xargs -0 sha256sum; } | sha256sum | cut -d' ' -f1 ); \
+  if [ -e $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+    echo "$(1): inputs unchanged"; \
+  else \
+    rm -f $(STAMPS)/$(1); \
+    $(4); \
+    echo "$$hash" > $(STAMPS)/$(1); \
+  fi
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+IHP_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SKY_SRAM      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+ORFS_SYNTH    := $(wildcard $(FLOW_HOME)/scripts/synth*.tcl $(FLOW_HOME)/scripts/*.script) \
+                 $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/variables.mk
+
+BANK_VIEWS    := $(wildcard $(IHP_SRAM)/*/RM_IHPSG13_2P_1024x32_c2_bm_bist*)
+TABLE_VIEWS   := $(wildcard $(IHP_SRAM)/*/RM_IHPSG13_1P_64x64_c2_bm_bist*)
+SKY_VIEWS     := $(wildcard $(SKY_SRAM)/*/sky130_sram_2kbyte_1rw1r_32x512_8* \
+                            $(SKY_SRAM)/*/sky130_sram_1kbyte_1rw1r_32x256_8*)
+
+PARTITION_IN  := flow/synth/common.mk flow/synth/vbf_partition \
+                 flow/constraints/vbf_partition.func.sdc \
+                 rtl/common rtl/ihp/vbf_clock_gate.sv rtl/ihp/vbf_trace_bank.sv rtl/partition \
+                 $(BANK_VIEWS) $(ORFS_SYNTH) $(STAMPS)/platform
+TOP_IN        := flow/synth/common.mk flow/synth/vbf_top \
+                 flow/constraints/vbf_top.func.sdc \
+                 rtl/common rtl/ihp rtl/partition rtl/top \
+                 $(BANK_VIEWS) $(TABLE_VIEWS) $(ORFS_SYNTH) $(STAMPS)/platform
+SKY130_IN     := flow/synth/common.mk flow/synth/vbf_sky130 \
+                 flow/constraints/vbf_sky130.sdc \
+                 rtl/common rtl/sky130 rtl/partition rtl/top \
+                 $(SKY_VIEWS) $(ORFS_SYNTH) $(FLOW_HOME)/platforms/sky130hd
+
+# ORFS results of each level
+results       = $(abspath $(BUILD))/synth/$(1)/results/$(2)/$(1)/base
+PARTITION_V   := $(BUILD)/synth/vbf_partition/netlist.v
+TOP_V         := $(BUILD)/synth/vbf_top/netlist.v
+SKY130_V      := $(BUILD)/synth/vbf_sky130/netlist.v
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+.PHONY: platform
+platform:
+	@$(call staged,platform,flow/platform/make_platform.sh $(FLOW_HOME)/platforms/ihp-sg13g2,$(BUILD)/platform/ihp-sg13g2/lef/sg13g2_tech.lef,\
+	  flow/platform/make_platform.sh $(BUILD)/platform/ihp-sg13g2)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth synth-partition synth-top synth-sky130
+synth: synth-partition synth-top synth-sky130
+
+synth-partition: platform
+	@$(call staged,synth-partition,$(PARTITION_IN),$(PARTITION_V),\
+	  rm -rf $(BUILD)/synth/vbf_partition && \
+	  $(ORFS) DESIGN_CONFIG=flow/synth/vbf_partition/config.mk synth && \
+	  ln -sfn results/ihp-sg13g2/vbf_partition/base/1_2_yosys.v $(PARTITION_V))
+
+# The top stops at the Yosys netlist, because the database step would need
+# the partition's abstract, which only the layout flow writes.
+synth-top: platform
+	@$(call staged,synth-top,$(TOP_IN),$(TOP_V),\
+	  rm -rf $(BUILD)/synth/vbf_top && \
+	  $(ORFS) DESIGN_CONFIG=flow/synth/vbf_top/config.mk $(call results,vbf_top,ihp-sg13g2)/1_2_yosys.v && \
+	  ln -sfn results/ihp-sg13g2/vbf_top/base/1_2_yosys.v $(TOP_V))
+
+synth-sky130:
+	@$(call staged,synth-sky130,$(SKY130_IN),$(SKY130_V),\
+	  rm -rf $(BUILD)/synth/vbf_sky130 && \
+	  $(ORFS) DESIGN_CONFIG=flow/synth/vbf_sky130/config.mk synth && \
+	  ln -sfn results/sky130hd/vbf_sky130/base/1_2_yosys.v $(SKY130_V))
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+
+.PHONY: check-macros counts mapping
+
+# Each netlist must pass, and two netlists with one macro removed must fail:
+# the kept top case, and a copy of the partition netlist without its first
+# bank, which is cut at run time so that it follows PAIR_CHANNELS.
+MISSING_BANK := $(BUILD)/synth/checks/vbf_partition_missing_bank.v
+
+check-macros: synth
+	$(PYTHON) scripts/check_macros.py vbf_partition $(PARTITION_V)
+	$(PYTHON) scripts/check_macros.py vbf_top $(TOP_V)
+	$(PYTHON) scripts/check_macros.py vbf_sky130 $(SKY130_V)
+	@mkdir -p $(dir $(MISSING_BANK))
+	@awk '/^  RM_IHPSG13_2P_1024x32_c2_bm_bist / && !done { skip = 1 } \
+	  skip { if ($$0 ~ /^  \);/) { skip = 0; done = 1 }; next } { print }' \
+	  $(PARTITION_V) > $(MISSING_BANK)
+	@for case in vbf_top:tests/cases/check_macros/vbf_top_missing_table.v \
+	             vbf_partition:$(MISSING_BANK); do \
+	  if $(PYTHON) scripts/check_macros.py $${case%%:*} $${case#*:}; then \
+	    echo "check_macros: $${case#*:} passed with a macro removed" >&2; exit 1; \
+	  fi; \
+	  echo "check_macros: $${case#*:} fails, as it must"; \
+	done
+
+counts: synth
+	$(PYTHON) scripts/count_cells.py --json $(BUILD)/synth/counts.json \
+	  vbf_partition=$(PARTITION_V) vbf_top=$(TOP_V) vbf_sky130=$(SKY130_V)
+
+mapping: synth
+	$(PYTHON) scripts/memory_mapping.py --ihp-partition $(PARTITION_V) --ihp-top $(TOP_V) \
+	  --sky130 $(SKY130_V) --output doc/memory_mapping.rst
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+-include flow/pnr.mk

@@ -1,0 +1,109 @@
+# ============================================================================
+# vbf_partition.func.sdc
+# Partition constraints, functional mode
+# ============================================================================
+
+# IHP constraints that differ from the sky130 reference
+#
+# Trace bank read. RM_IHPSG13_2P_1024x32 gives DOUT a full cycle after the
+#   rising B_CLK (7.41 to 7.55 ns at the slow corner), so the read is timed
+#   as an ordinary one-cycle path into the capture flops at the DOUT pins and
+#   needs no exception. The sky130 macros drive their data after the falling
+#   edge, which their Liberty models as a half-cycle read.
+# Core period. 9.765625 ns (102.4 MHz) against 13.0208333 ns (76.8 MHz),
+#   because the IHP build runs the core at four times the 25.6 MSPS sample
+#   rate, where the reference ran it at three times.
+# Setup uncertainty. 3% of each period, so 0.293 ns on clk_core against
+#   0.391 ns in the reference.
+# Macro derate. The IHP SRAMs have slow and fast views and take the 5%
+#   derate of the cells, while the sky130 SRAMs have a typical view only and
+#   take 10%.
+# Port budgets. The partition is hardened here and gets its own budgets,
+#   while the reference is one flat netlist with no partition ports.
+# Drive. sg13g2_buf_2 in place of sky130_fd_sc_hd__buf_2, the same strength
+#   in each kit.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk_core   -period 9.765625 [get_ports clk_core]
+create_clock -name clk_ingest -period 10.0     [get_ports clk_ingest]
+
+set_clock_uncertainty -setup 0.293 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.300 [get_clocks clk_ingest]
+set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_ingest}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode keeps the reset synchronizers in the reset path.
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode holds the shift enable low, so every flop takes its data
+# input and the channel gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Drive and load
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every input is registered at the partition edge and every output comes
+# from a flop, while the spine has a flop and up to a millimetre of wire on
+# its side. The spine is therefore given 60% of the period on both sides,
+# and the partition keeps 40% for its port buffer and the edge register.
+source /opt/signoff/sdc.tcl
+
+set core_edge   [at_mean_arrival clk_core]
+set ingest_edge [at_mean_arrival clk_ingest]
+
+# Seed bus and voxel control, clk_core
+set core_inputs [get_ports {seed_* ctl_*}]
+set_input_delay {*}$core_edge -max 5.859 $core_inputs
+set_input_delay {*}$core_edge -min 0.0   $core_inputs
+
+# Channel sum, clk_core
+set core_outputs [get_ports {sum_data* sum_valid}]
+set_output_delay {*}$core_edge -max 5.859 $core_outputs
+set_output_delay {*}$core_edge -min 0.0   $core_outputs
+
+# Ingest writes, clk_ingest
+set ingest_inputs [get_ports {wr_*}]
+set_input_delay {*}$ingest_edge -max 6.0 $ingest_inputs
+set_input_delay {*}$ingest_edge -min 0.0 $ingest_inputs
+
+# Scan, clk_core
+set_input_delay  {*}$core_edge -max 5.859 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay  {*}$core_edge -min 0.0   [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$core_edge -max 5.859 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0   [get_ports scan_out*]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# The raw resets are asynchronous and reach only the clear pins of their
+# synchronizers. The input delay of zero only anchors the bounds below.
+set_input_delay -clock clk_core   0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_ingest 0.0 [get_ports rst_ingest_n]
+
+# Assertion must reach both synchronizer stages within one core cycle.
+set_max_delay 9.765625 -ignore_clock_latency -from [get_ports rst_core_n]
+
+# Assertion must reach both synchronizer stages within one ingest cycle.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_ingest_n]
+
+# Release is resynchronized, so the raw resets have no hold requirement.
+set_false_path -hold -from [get_ports {rst_core_n rst_ingest_n}]
