@@ -1,0 +1,56 @@
+# ============================================================================
+# abstract.tcl
+# Partition LEF and one Liberty view per session
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+# Each session loads exactly one corner: with two loaded, every view gets the
+# slow clock-to-output and the top cannot see hold.
+set corner $::env(ABSTRACT_CORNER)
+read_stage place $corner
+load_constraints
+set abstract_dir $pnr_dir/abstract
+file mkdir $abstract_dir
+
+# The top adds its own drivers, so the view carries no driving cell, and the
+# clocks are still ideal, so source latency is zero.
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+estimate_parasitics -placement
+
+write_timing_model -library_name vbf_partition_$corner -cell_name vbf_partition \
+    $abstract_dir/vbf_partition_$corner.lib
+puts "PNR: wrote $abstract_dir/vbf_partition_$corner.lib"
+
+# The only TopMetal1 shapes are the supply stripes, which are pins.  Their
+# blanket obstruction is dropped so that the top can draw its stripes on them.
+if {$corner eq "slow"} {
+    set lef $abstract_dir/vbf_partition.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    set channel [open $lef r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    set skip 0
+    set in_obs 0
+    foreach line $lines {
+        set word [lindex $line 0]
+        if {$word eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && $word eq "END"} {
+            set in_obs 0
+            set skip 0
+        } elseif {$in_obs && $word eq "LAYER"} {
+            set skip [expr {[lindex $line 1] eq "TopMetal1"}]
+        }
+        if {!$skip} {
+            lappend kept $line
+        }
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts "PNR: wrote $lef"
+}
