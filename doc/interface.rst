@@ -34,7 +34,10 @@ test                 ``scan_en``, ``test_mode``, ``scan_in[19:0]``,             
 ===================  ==========================================================  ==========  ======  ===================
 
 Scan chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top.
-``test_mode`` and ``scan_en`` are held low in functional operation.
+Chains 4p to 4p+2 hold clk_core flops and chain 4p+3 clk_ingest flops. Chain
+16 holds the clk_apb flops of the top, chains 17 and 18 its clk_core flops
+and chain 19 its clk_ingest flops. ``test_mode`` and ``scan_en`` are held low
+in functional operation.
 
 2 Streams
 =========

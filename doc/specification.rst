@@ -456,8 +456,57 @@ edge. The legs, the channel sum, the word builder and the seed receivers lie
 in the column. The partition pins lie on the pin edge within the column's
 width.
 
-Sizes are derived in section 8.1 of this document once synthesis has given
-the partition's cell area.
+8.1 Partition outline
+---------------------
+
+The partition outline is solved from the banks and from the free area that
+gives 52% utilization at global placement with scan flops in. A bank with its
+10 um halo is a slot of Wm x Hm = 695.49 x 395.37 um. With band height B and
+column width C, the free area is (2 Wm + C)(2 Hm + B) less the slots of the
+banks. The band takes the share of the free area that its own logic (capture
+flops, interpolation and weight) has of all cells, so 2 Wm B is that share of
+the free area, which fixes B, and C follows. The next table gives the figures
+of the first placement, with three pair channels.
+
+===================================  ==============================
+quantity                             value
+===================================  ==============================
+standard cells, with scan flops      35,617 (493,530 um2)
+free area (cells / 0.52)             949,095 um2
+band share                           0.287
+band height B                        195.8 um
+column width C                       407.2 um
+outline, in sites and rows           3,746 x 261
+outline                              1,798.08 x 986.58 um
+utilization at global placement      52.00%
+===================================  ==============================
+
+With three pair channels the upper east corner holds logic in place of a
+bank.
+
+8.2 Top outline
+---------------
+
+The top is two partitions and the 60 um channel wide, so 3,656.16 um. The
+spine takes the height that the 1.6:1 ratio leaves, W / 1.6 less two
+partition heights, rounded to 83 rows (313.74 um). The outline is therefore
+3,656.16 x 2,286.90 um (8.36 mm2, ratio 1.599). The east partitions sit at
+1,858.08 um, which is 3,871 pitches of Metal2 and Metal4 (0.48 um), so
+their pins fall on the top's tracks. The top's own logic fills 58% of the
+spine, above the 35% of the plan, because the top synthesizes to about
+31,000 cells in place of the planned 13,000.
+
+8.3 Pins
+--------
+
+Ingest, the raw-capture input and ``clk_ingest`` are on the west edge within
+the spine. The voxel and partial ports and the raw-capture output are on the
+east edge within the spine. APB, ``irq``, ``clk_apb``, ``clk_core``,
+``rst_core_n`` and ``rst_apb_n`` are on the north edge, in the mouth of the
+channel between the north partitions. The raw-capture bus has its first flop
+stage at the west edge and its second at the east edge, so each port path is
+short and the 3.6 mm hop has a full cycle. The geometry table lies in the
+middle of the spine.
 
 9 Power grid
 ============

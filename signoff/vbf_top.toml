@@ -31,9 +31,10 @@ sdc  = ["flow/constraints/vbf_top.func.sdc"]
 name = "shift"
 sdc  = ["flow/constraints/vbf_top.shift.sdc"]
 
-# Scan ports in functional mode, which the locked budgets leave out
+# Scan ports in functional mode, which the locked budgets leave out, with
+# the budget of the stream ports
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]

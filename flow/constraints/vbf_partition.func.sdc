@@ -84,11 +84,18 @@ set ingest_inputs [get_ports {wr_*}]
 set_input_delay {*}$ingest_edge -max 6.0 $ingest_inputs
 set_input_delay {*}$ingest_edge -min 0.0 $ingest_inputs
 
-# Scan, clk_core
-set_input_delay  {*}$core_edge -max 5.859 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay  {*}$core_edge -min 0.0   [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core_edge -max 5.859 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0.0   [get_ports scan_out*]
+# Scan chains on their own clocks: chains 0 to 2 hold clk_core flops and
+# chain 3 the clk_ingest flops, as the place stage stitches them
+set core_scan   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_en test_mode}]
+set core_chain  [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$core_edge -max 5.859 $core_scan
+set_input_delay  {*}$core_edge -min 0.0   $core_scan
+set_output_delay {*}$core_edge -max 5.859 $core_chain
+set_output_delay {*}$core_edge -min 0.0   $core_chain
+set_input_delay  {*}$ingest_edge -max 6.0 [get_ports {scan_in[3]}]
+set_input_delay  {*}$ingest_edge -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ingest_edge -max 6.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$ingest_edge -min 0.0 [get_ports {scan_out[3]}]
 
 # ============================================================================
 # Resets

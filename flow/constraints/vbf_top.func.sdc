@@ -108,13 +108,35 @@ set_input_delay  {*}$apb_edge -min 0.0 $apb_inputs
 set_output_delay {*}$apb_edge -max 9.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
-# Test ports. The scan outputs are timed against clk_apb, the slowest clock,
-# because they carry no functional data and only the shift budget applies.
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay  {*}$apb_edge -max 10.0 $test_inputs
-set_input_delay  {*}$apb_edge -min 0.0  $test_inputs
-set_output_delay {*}$apb_edge -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$apb_edge -min 0.0  [get_ports scan_out*]
+# Test ports, each chain on its own clock. Chains 4p to 4p+2 of partition p
+# and chains 17 and 18 of the top hold clk_core flops, chains 4p+3 and 19
+# clk_ingest flops and chain 16 clk_apb flops, as the place stages stitch
+# them. The functional budget is that of the stream ports.
+set core_scan_in    {}
+set core_scan_out   {}
+set ingest_scan_in  {}
+set ingest_scan_out {}
+foreach chain {0 1 2 4 5 6 8 9 10 12 13 14 17 18} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+foreach chain {3 7 11 15 19} {
+  lappend ingest_scan_in  "scan_in\[$chain\]"
+  lappend ingest_scan_out "scan_out\[$chain\]"
+}
+set core_test [get_ports [concat $core_scan_in scan_en test_mode]]
+set_input_delay  {*}$core_edge   -max 4.5 $core_test
+set_input_delay  {*}$core_edge   -min 0.0 $core_test
+set_output_delay {*}$core_edge   -max 4.5 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge   -min 0.0 [get_ports $core_scan_out]
+set_input_delay  {*}$ingest_edge -max 4.5 [get_ports $ingest_scan_in]
+set_input_delay  {*}$ingest_edge -min 0.0 [get_ports $ingest_scan_in]
+set_output_delay {*}$ingest_edge -max 4.5 [get_ports $ingest_scan_out]
+set_output_delay {*}$ingest_edge -min 0.0 [get_ports $ingest_scan_out]
+set_input_delay  {*}$apb_edge    -max 4.5 [get_ports {scan_in[16]}]
+set_input_delay  {*}$apb_edge    -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$apb_edge    -max 4.5 [get_ports {scan_out[16]}]
+set_output_delay {*}$apb_edge    -min 0.0 [get_ports {scan_out[16]}]
 
 # ============================================================================
 # Resets

@@ -279,6 +279,12 @@ while {[llength $orphans]} {
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair here, so that the placed figures judge the RTL and the
+# floorplan rather than unsized cells. The tree stage repairs again.
+set start [clock seconds]
+repair_timing -setup -repair_tns 100 -max_utilization 70
+puts "PNR: setup repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
