@@ -283,7 +283,8 @@ repair_design
 # Setup repair here, so that the placed figures judge the RTL and the
 # floorplan rather than unsized cells. The tree stage repairs again.
 set start [clock seconds]
-repair_timing -setup -repair_tns 100 -max_utilization 70
+set repair_limit [expr {$level eq "vbf_top" ? 90 : 70}]
+repair_timing -setup -repair_tns 100 -max_utilization $repair_limit
 puts "PNR: setup repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose

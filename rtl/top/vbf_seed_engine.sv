@@ -113,20 +113,40 @@ module vbf_seed_engine
     end
   end
 
-  // Seed frames of four cycles, one leg each
-  logic [TIME_BITS-1:0] frame_time;
-  logic [5:0]           frame;
-  logic [1:0]           slot;
-  logic                 in_frames;
+  // Seed frames of four cycles, one leg each. The schedule is decoded from
+  // lead_time_q, which holds the frame time of the next cycle, so every
+  // select and strobe below is a flop one cycle ahead of its use.
+  logic [TIME_BITS-1:0] lead_time_q;
+  logic [5:0]           lead_frame;
+  logic [1:0]           lead_slot;
+  logic                 lead_in_frames;
+  logic                 check_next;
+  logic                 seed_next;
   logic                 frame_end;
   logic                 leg_hold;
 
-  assign frame_time = now - TIME_BITS'(FIRST_FRAME);
-  assign frame      = frame_time[TIME_BITS-1:2];
-  assign slot       = frame_time[1:0];
-  assign in_frames  = seeding & (now >= TIME_BITS'(FIRST_FRAME)) & (frame <= 6'(LEGS_PER_PASS));
-  assign frame_end  = seeding & (now >= TIME_BITS'(FIRST_FRAME)) & (slot == 2'd3);
-  assign leg_hold   = seeding & (now >= TIME_BITS'(FIRST_FRAME)) & (slot == 2'd1);
+  assign lead_frame     = lead_time_q[TIME_BITS-1:2];
+  assign lead_slot      = lead_time_q[1:0];
+  assign lead_in_frames = ~lead_time_q[TIME_BITS-1] & (lead_frame <= 6'(LEGS_PER_PASS));
+  assign check_next     = (mode_q == MODE_CHECK) & ~check_finish;
+  assign seed_next      = (mode_q == MODE_SEED) & ~seed_finish;
+
+  always_ff @(posedge clk) begin
+    if (check_go | seed_go)
+      lead_time_q <= TIME_BITS'(2 - FIRST_FRAME);
+    else
+      lead_time_q <= lead_time_q + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_end <= 1'b0;
+      leg_hold  <= 1'b0;
+    end else begin
+      frame_end <= seed_next & ~lead_time_q[TIME_BITS-1] & (lead_slot == 2'd3);
+      leg_hold  <= seed_next & ~lead_time_q[TIME_BITS-1] & (lead_slot == 2'd1);
+    end
+  end
 
   // ==========================================================================
   // Ray tangents and S16
@@ -205,29 +225,44 @@ module vbf_seed_engine
   // ==========================================================================
 
   logic [LEG_BITS-1:0] check_leg_q;
-  logic                seed_read;
+  logic [LEG_BITS-1:0] check_leg_next;
   logic                check_read;
+  logic                check_read_next;
+  logic                seed_read_next;
   logic                table_read;
-  logic [4:0]          read_leg;
-  logic [3:0]          read_pair;
+  logic [4:0]          read_leg_next;
+  logic [3:0]          read_pair_next;
   logic [5:0]          read_addr;
   logic [63:0]         table_word;
 
   // Seed reads fall on one cycle in four and check reads skip every fourth
   // cycle, so an APB access always finds a free table cycle within four.
-  logic [TIME_BITS-1:0] read_time;
+  // Seed leg k is read at time 4k + 4, when the lead frame time is 4k - 3,
+  // so its leg number is the lead frame plus one.
+  assign check_leg_next  = check_go ? '0 : check_leg_q + LEG_BITS'(check_read);
+  assign check_read_next = (check_go | (check_next & (time_q[1:0] != 2'd2)))
+                         & (check_leg_next < LEG_BITS'(LEGS_PER_PASS));
+  assign seed_read_next  = seed_next
+                         & (lead_slot == 2'd1)
+                         & ((lead_time_q == TIME_BITS'(-3))
+                           | (~lead_time_q[TIME_BITS-1] & (lead_time_q < TIME_BITS'(4 * LEGS_PER_PASS - 3))));
 
-  assign read_time  = now - TIME_BITS'(READ_LEAD);
-  assign seed_read  = seeding
-                    & (now >= TIME_BITS'(READ_LEAD))
-                    & (read_time[1:0] == 2'd0)
-                    & (read_time < TIME_BITS'(4 * LEGS_PER_PASS));
-  assign check_read = (mode_q == MODE_CHECK) & (now[1:0] != 2'd3) & (check_leg_q < LEG_BITS'(LEGS_PER_PASS));
-  assign table_read = seed_read | check_read;
+  assign read_leg_next  = seed_next ? 5'(lead_frame + 1'b1) : check_leg_next[4:0];
+  assign read_pair_next = read_leg_next[4:1];
 
-  assign read_leg  = seeding ? read_time[6:2] : check_leg_q[4:0];
-  assign read_pair = read_leg[4:1];
-  assign read_addr = read_leg[0] ? rx_element[6*read_pair +: 6] : tx_element[6*read_pair +: 6];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_read <= 1'b0;
+      table_read <= 1'b0;
+    end else begin
+      check_read <= check_read_next;
+      table_read <= check_read_next | seed_read_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= read_leg_next[0] ? rx_element[6*read_pair_next +: 6] : tx_element[6*read_pair_next +: 6];
+  end
 
   vbf_table_port u_table_port (
     .clk         (clk),
@@ -267,7 +302,7 @@ module vbf_seed_engine
       read_at_macro_q    <= table_read;
       read_data_q        <= read_at_macro_q;
       read_done_q        <= read_data_q;
-      compare_at_macro_q <= check_read & active[read_pair];
+      compare_at_macro_q <= check_read & active[check_leg_q[4:1]];
       compare_data_q     <= compare_at_macro_q;
       compare_q          <= compare_data_q;
     end
@@ -301,13 +336,45 @@ module vbf_seed_engine
     MUL_G
   } mul_tag_t;
 
+  // Operand sources, one select bit each
+  typedef enum int {
+    A_Z0,
+    A_DZ,
+    A_DZ_LOW,
+    A_Z0_SQUARE_LOW,
+    A_TX,
+    A_TY,
+    A_Z0_SQUARE_HIGH,
+    A_Z0_LOW,
+    A_Z0_TWICE_DZ,
+    A_SOURCES
+  } a_source_t;
+
+  typedef enum int {
+    B_Z0,
+    B_DEPTHS,
+    B_S16,
+    B_DZ_S16,
+    B_EX,
+    B_EY,
+    B_L12,
+    B_SOURCES
+  } b_source_t;
+
   logic        [31:0]           z0_square_q;
   logic        [25:0]           dz_s16_q;
-  logic        [16:0]           z0_twice_dz;
+  logic        [16:0]           z0_twice_dz_q;
   logic signed [L12_BITS-1:0]   l12_q;
 
   logic signed [10:0]           tx_short;
   logic signed [10:0]           ty_short;
+
+  mul_tag_t                     tag_next;
+  logic        [A_SOURCES-1:0]  select_a_next;
+  logic        [B_SOURCES-1:0]  select_b_next;
+  mul_tag_t                     tag_issue_q;
+  logic        [A_SOURCES-1:0]  select_a_q;
+  logic        [B_SOURCES-1:0]  select_b_q;
 
   mul_tag_t                     mul_tag;
   logic signed [MUL_A_BITS-1:0] mul_a;
@@ -319,90 +386,116 @@ module vbf_seed_engine
 
   // Z0^2 S16 is taken in two halves of Z0^2, and K1 S16 as (2 Z0 + DZ) DZ S16.
   // Both are exact once rules 2 and 4 hold (Z0 < 2^14, DZ <= 64).
-  assign z0_twice_dz = {z0[15:0], 1'b0} + 17'(dz[6:0]);
+  always_ff @(posedge clk) begin
+    z0_twice_dz_q <= {z0[15:0], 1'b0} + 17'(dz[6:0]);
+  end
 
+  // Next issue
   always_comb begin
-    mul_tag = MUL_NONE;
-    mul_a   = '0;
-    mul_b   = '0;
+    tag_next      = MUL_NONE;
+    select_a_next = '0;
+    select_b_next = '0;
 
-    if (checking) begin
-      case (now)
-        TIME_BITS'(0): begin
-          mul_tag = MUL_Z0_SQUARE;
-          mul_a   = MUL_A_BITS'(z0);
-          mul_b   = MUL_B_BITS'(z0);
-        end
-        TIME_BITS'(1): begin
-          mul_tag = MUL_DEPTH_SPAN;
-          mul_a   = MUL_A_BITS'(dz);
-          mul_b   = MUL_B_BITS'(depths_m1);
-        end
-        TIME_BITS'(5): begin
-          mul_tag = MUL_DZ_S16;
-          mul_a   = MUL_A_BITS'(dz[6:0]);
-          mul_b   = MUL_B_BITS'(s16_q);
-        end
-        TIME_BITS'(9): begin
-          mul_tag = MUL_SLOPE;
-          mul_a   = MUL_A_BITS'(dz[6:0]);
-          mul_b   = MUL_B_BITS'(dz_s16_q);
-        end
-        default: ;
-      endcase
-    end else if (seeding & (now == TIME_BITS'(FIRST_FRAME - 2))) begin
-      mul_tag = MUL_DZ_S16;
-      mul_a   = MUL_A_BITS'(dz[6:0]);
-      mul_b   = MUL_B_BITS'(s16_q);
-    end else if (seeding & (now == TIME_BITS'(FIRST_FRAME - 1))) begin
-      mul_tag = MUL_C0_LOW;
-      mul_a   = MUL_A_BITS'(z0_square_q[13:0]);
-      mul_b   = MUL_B_BITS'(s16_q);
-    end else if (in_frames) begin
-      case (slot)
+    if (check_go) begin
+      tag_next                = MUL_DEPTH_SPAN;
+      select_a_next[A_DZ]     = 1'b1;
+      select_b_next[B_DEPTHS] = 1'b1;
+    end else if ((check_next | seed_next) & (lead_time_q == TIME_BITS'(-2))) begin
+      tag_next                = MUL_DZ_S16;
+      select_a_next[A_DZ_LOW] = 1'b1;
+      select_b_next[B_S16]    = 1'b1;
+    end else if (check_next & (lead_time_q == TIME_BITS'(2))) begin
+      tag_next                = MUL_SLOPE;
+      select_a_next[A_DZ_LOW] = 1'b1;
+      select_b_next[B_DZ_S16] = 1'b1;
+    end else if (seed_next & (lead_time_q == TIME_BITS'(-1))) begin
+      tag_next                       = MUL_C0_LOW;
+      select_a_next[A_Z0_SQUARE_LOW] = 1'b1;
+      select_b_next[B_S16]           = 1'b1;
+    end else if (seed_next & lead_in_frames) begin
+      case (lead_slot)
         2'd0: begin
-          if (frame < 6'(LEGS_PER_PASS)) begin
-            mul_tag = MUL_TX_EX;
-            mul_a   = MUL_A_BITS'(tx_short);
-            mul_b   = MUL_B_BITS'(ex_q);
+          if (lead_frame < 6'(LEGS_PER_PASS)) begin
+            tag_next            = MUL_TX_EX;
+            select_a_next[A_TX] = 1'b1;
+            select_b_next[B_EX] = 1'b1;
           end else begin
-            mul_tag = MUL_G;
-            mul_a   = MUL_A_BITS'(dz[6:0]);
-            mul_b   = MUL_B_BITS'(dz_s16_q);
+            tag_next                = MUL_G;
+            select_a_next[A_DZ_LOW] = 1'b1;
+            select_b_next[B_DZ_S16] = 1'b1;
           end
         end
         2'd1: begin
-          if (frame < 6'(LEGS_PER_PASS)) begin
-            mul_tag = MUL_TY_EY;
-            mul_a   = MUL_A_BITS'(ty_short);
-            mul_b   = MUL_B_BITS'(ey_q);
+          if (lead_frame < 6'(LEGS_PER_PASS)) begin
+            tag_next            = MUL_TY_EY;
+            select_a_next[A_TY] = 1'b1;
+            select_b_next[B_EY] = 1'b1;
           end
         end
         2'd2: begin
-          if (frame == 6'd0) begin
-            mul_tag = MUL_C0_HIGH;
-            mul_a   = MUL_A_BITS'(z0_square_q[27:14]);
-            mul_b   = MUL_B_BITS'(s16_q);
+          if (lead_frame == 6'd0) begin
+            tag_next                        = MUL_C0_HIGH;
+            select_a_next[A_Z0_SQUARE_HIGH] = 1'b1;
+            select_b_next[B_S16]            = 1'b1;
           end else begin
-            mul_tag = MUL_Z0_L12;
-            mul_a   = MUL_A_BITS'(z0[13:0]);
-            mul_b   = l12_q;
+            tag_next                = MUL_Z0_L12;
+            select_a_next[A_Z0_LOW] = 1'b1;
+            select_b_next[B_L12]    = 1'b1;
           end
         end
         default: begin
-          if (frame == 6'd0) begin
-            mul_tag = MUL_F0_BASE;
-            mul_a   = MUL_A_BITS'(z0_twice_dz);
-            mul_b   = MUL_B_BITS'(dz_s16_q);
+          if (lead_frame == 6'd0) begin
+            tag_next                     = MUL_F0_BASE;
+            select_a_next[A_Z0_TWICE_DZ] = 1'b1;
+            select_b_next[B_DZ_S16]      = 1'b1;
           end else begin
-            mul_tag = MUL_DZ_L12;
-            mul_a   = MUL_A_BITS'(dz[6:0]);
-            mul_b   = l12_q;
+            tag_next                = MUL_DZ_L12;
+            select_a_next[A_DZ_LOW] = 1'b1;
+            select_b_next[B_L12]    = 1'b1;
           end
         end
       endcase
     end
+
+    // Idle cycles hold Z0 on both operands for the square at check_start
+    if (tag_next == MUL_NONE) begin
+      select_a_next[A_Z0] = 1'b1;
+      select_b_next[B_Z0] = 1'b1;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_issue_q <= MUL_NONE;
+      select_a_q  <= A_SOURCES'(1) << A_Z0;
+      select_b_q  <= B_SOURCES'(1) << B_Z0;
+    end else begin
+      tag_issue_q <= tag_next;
+      select_a_q  <= select_a_next;
+      select_b_q  <= select_b_next;
+    end
+  end
+
+  // Operand AND-OR
+  assign mul_tag = check_go ? MUL_Z0_SQUARE : tag_issue_q;
+
+  assign mul_a = ({MUL_A_BITS{select_a_q[A_Z0]}}             & MUL_A_BITS'(z0))
+               | ({MUL_A_BITS{select_a_q[A_DZ]}}             & MUL_A_BITS'(dz))
+               | ({MUL_A_BITS{select_a_q[A_DZ_LOW]}}         & MUL_A_BITS'(dz[6:0]))
+               | ({MUL_A_BITS{select_a_q[A_Z0_SQUARE_LOW]}}  & MUL_A_BITS'(z0_square_q[13:0]))
+               | ({MUL_A_BITS{select_a_q[A_TX]}}             & MUL_A_BITS'(tx_short))
+               | ({MUL_A_BITS{select_a_q[A_TY]}}             & MUL_A_BITS'(ty_short))
+               | ({MUL_A_BITS{select_a_q[A_Z0_SQUARE_HIGH]}} & MUL_A_BITS'(z0_square_q[27:14]))
+               | ({MUL_A_BITS{select_a_q[A_Z0_LOW]}}         & MUL_A_BITS'(z0[13:0]))
+               | ({MUL_A_BITS{select_a_q[A_Z0_TWICE_DZ]}}    & MUL_A_BITS'(z0_twice_dz_q));
+
+  assign mul_b = ({MUL_B_BITS{select_b_q[B_Z0]}}     & MUL_B_BITS'(z0))
+               | ({MUL_B_BITS{select_b_q[B_DEPTHS]}} & MUL_B_BITS'(depths_m1))
+               | ({MUL_B_BITS{select_b_q[B_S16]}}    & MUL_B_BITS'(s16_q))
+               | ({MUL_B_BITS{select_b_q[B_DZ_S16]}} & MUL_B_BITS'(dz_s16_q))
+               | ({MUL_B_BITS{select_b_q[B_EX]}}     & MUL_B_BITS'(ex_q))
+               | ({MUL_B_BITS{select_b_q[B_EY]}}     & MUL_B_BITS'(ey_q))
+               | ({MUL_B_BITS{select_b_q[B_L12]}}    & MUL_B_BITS'(l12_q));
 
   // Operands, partial products, product
   logic signed [MUL_A_BITS-1:0] mul_a_q;
@@ -452,7 +545,7 @@ module vbf_seed_engine
   logic        [C0_BITS-1:0]  c0_base_q;
   logic        [40:0]         f0_base_q;
   logic        [31:0]         r8_hold_q;
-  logic        [31:0]         r8_leg_q;
+  logic        [C0_BITS-1:0]  c0_ring_q;
   logic        [C0_BITS-1:0]  c0_q;
   logic                       c0_fresh_q;
   logic        [23:0]         c0_low_q;
@@ -460,16 +553,21 @@ module vbf_seed_engine
   logic        [40:0]         f0_hold_q;
   logic        [29:0]         g_q;
   logic                       ray_pending_q;
-  logic        [24:0]         last_depth;
+  logic        [14:0]         depth_room_q;
+  logic                       z0_in_range_q;
 
-  assign last_depth = 25'(z0) + 25'(product[23:0]);
+  // Rule 2 compares the depth span with the room left above Z0
+  always_ff @(posedge clk) begin
+    depth_room_q  <= 15'(DEPTH_LIMIT) - 15'(z0[13:0]);
+    z0_in_range_q <= (z0 < 16'(DEPTH_LIMIT));
+  end
 
   // C0, F0 and G are exact modulo their field widths, so the sums below
   // keep only the low bits of each term.
   always_ff @(posedge clk) begin
     case (tag_product_q)
       MUL_Z0_SQUARE:  z0_square_q   <= product[31:0];
-      MUL_DEPTH_SPAN: depth_ok_q    <= last_depth < 25'(DEPTH_LIMIT);
+      MUL_DEPTH_SPAN: depth_ok_q    <= z0_in_range_q & (product[23:0] < 24'(depth_room_q));
       MUL_DZ_S16:     dz_s16_q      <= product[25:0];
       MUL_SLOPE:      slope_ok_q    <= (dz <= 16'(DZ_LIMIT)) & (product[33:0] <= 34'(SLOPE_LIMIT));
       MUL_TX_EX:      x_term_q      <= product[L12_BITS-1:0];
@@ -477,18 +575,19 @@ module vbf_seed_engine
       MUL_C0_LOW:     c0_low_term_q <= product[34:0];
       MUL_C0_HIGH:    c0_base_q     <= {product[33:0], 14'd0} + C0_BITS'(c0_low_term_q);
       MUL_F0_BASE:    f0_base_q     <= product[40:0];
-      MUL_Z0_L12:     c0_q          <= c0_base_q + {r8_leg_q, 16'd0} - {product[38:0], 9'd0};
+      MUL_Z0_L12:     c0_q          <= c0_ring_q - {product[38:0], 9'd0};
       MUL_DZ_L12:     f0_q          <= f0_base_q - {product[31:0], 9'd0};
       MUL_G:          g_q           <= {product[28:0], 1'b0};
       default: ;
     endcase
   end
 
-  // Leg registers step once a frame
+  // Leg registers step once a frame. The ring term of C0 is added here, a
+  // frame ahead of the Z0 L12 product, to keep that sum to two operands.
   always_ff @(posedge clk) begin
     if (frame_end) begin
       r8_hold_q <= r8_q;
-      r8_leg_q  <= r8_hold_q;
+      c0_ring_q <= c0_base_q + {r8_hold_q, 16'd0};
     end
   end
 
