@@ -144,3 +144,14 @@ mapping: synth
 # ============================================================================
 
 -include flow/pnr.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci test-model
+ci:
+	bash scripts/ci.sh
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py

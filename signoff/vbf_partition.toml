@@ -21,3 +21,36 @@ sdc  = ["flow/constraints/vbf_partition.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/constraints/vbf_partition.shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The partition's budgets follow from the top: every input is registered at
+# the partition edge and every output comes from a flop, so the spine side
+# takes 60% of the period and the partition keeps 40%.
+
+[[timing.port]]
+name      = ["seed_*", "ctl_*", "sum_*", "scan_en", "test_mode", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes     = ["func"]
+input_ns  = [0.0, 5.859]
+output_ns = [0.0, 5.859]
+
+[[timing.port]]
+name      = ["wr_*", "scan_in[3]", "scan_out[3]"]
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# Scan shift, tester at 25 MHz
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drive and load at every port, clocks included
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_2"
+load_ff = 15

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log=build/ci
+rm -rf "$log"
+mkdir -p "$log"
+
+# One check: its log goes to build/ci, its verdict to build/ci/NAME.result
+check() {
+  local name=$1
+  shift
+  if "$@" >"$log/$name.log" 2>&1; then
+    echo pass >"$log/$name.result"
+  else
+    echo fail >"$log/$name.result"
+  fi
+}
+
+# Function on the sources, each level in the background
+check model python3 -m pytest -q tests/test_model.py
+for level in vbf_top vbf_partition vbf_sky130; do
+  check "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench \
+    --out "build/signoff/ci_bench_$level" -j 2 &
+done
+
+# Synthesis, macros and the partition through placement
+check synth make -j3 synth NUM_CORES=3
+check macros make check-macros
+check place make place-partition NUM_CORES=6
+check floorplan make check-floorplan
+
+# Early sign-off of every level
+check early_vbf_partition signoff run signoff/vbf_partition.toml \
+  --early build/pnr/vbf_partition/place.odb --out build/signoff/ci_early_vbf_partition
+check early_vbf_top signoff run signoff/vbf_top.toml \
+  --early build/synth/vbf_top/netlist.v --out build/signoff/ci_early_vbf_top
+check early_vbf_sky130 signoff run signoff/vbf_sky130.toml \
+  --early build/synth/vbf_sky130/netlist.v --out build/signoff/ci_early_vbf_sky130
+wait
+
+# Summary
+passed=0
+failed=0
+for result in "$log"/*.result; do
+  name=$(basename "$result" .result)
+  if [ "$(cat "$result")" = pass ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+    tail -n 15 "$log/$name.log" | sed 's/^/     /'
+  fi
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
