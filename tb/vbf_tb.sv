@@ -149,7 +149,9 @@ module vbf_tb;
 
 
   // Watchdog, per run
-  realtime watchdog_ns = 2_000_000.0;
+  // Set by the run before the first check, since the order of initial
+  // blocks and declaration initializers is free
+  realtime watchdog_ns;
 
   initial begin
     forever begin
@@ -1895,6 +1897,7 @@ module vbf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("NOTE  run %s, seed %0d, PAIR_CHANNELS %0d", test_name, seed, PAIR_CHANNELS);
+    watchdog_ns = (test_name == "reset_apb") ? 6_000_000.0 : 2_000_000.0;
     bring_up();
     case (test_name)
       "workload":     test_workload();

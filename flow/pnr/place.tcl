@@ -281,9 +281,11 @@ estimate_parasitics -placement
 repair_design
 
 # Setup repair here, so that the placed figures judge the RTL and the
-# floorplan rather than unsized cells. The tree stage repairs again.
+# floorplan rather than unsized cells. The tree stage repairs again. The
+# resizer counts the partitions in the top's utilization, which leaves it
+# above 90% with the spine at 58%, so the top's limit is the whole core.
 set start [clock seconds]
-set repair_limit [expr {$level eq "vbf_top" ? 90 : 70}]
+set repair_limit [expr {$level eq "vbf_top" ? 100 : 70}]
 repair_timing -setup -repair_tns 100 -max_utilization $repair_limit
 puts "PNR: setup repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
