@@ -1,6 +1,6 @@
-============================================
+====================================================
 Ribes-VBF volume beamformer: interface specification
-============================================
+====================================================
 
 1 Top ports
 ===========
@@ -10,28 +10,28 @@ interface carries its prefix. The next table lists them with their clocks,
 edges and functional budgets. Every port is driven by ``sg13g2_buf_2`` and
 loaded with 15 fF in the constraints.
 
-===================  ==========================================================  ==========  ======  ===================
-interface            ports                                                       clock       edge    budget (func)
-===================  ==========================================================  ==========  ======  ===================
-clocks               ``clk_core``, ``clk_apb``                                   -           north
-clocks               ``clk_ingest``                                              -           west
-resets               ``rst_core_n`` (north), ``rst_ingest_n`` (west),             async       -
-                     ``rst_apb_n`` (north)
-ingest               ``ingest_tdata[63:0]``, ``ingest_tvalid``,                   clk_ingest  west    in 4.5, out 4.5 ns
-                     ``ingest_tlast``, ``ingest_tready``
-raw-capture in       ``raw_in_data[127:0]``, ``raw_in_valid``                    clk_ingest  west    in 5.5 ns
-raw-capture out      ``raw_out_data[127:0]``, ``raw_out_valid``                  clk_ingest  east    out 5.5 ns
-partial voxel in     ``partial_tdata[31:0]``, ``partial_tvalid``,                clk_core    east    in 4.0, out 4.5 ns
-                     ``partial_tlast``, ``partial_tready``
-voxel out            ``voxel_tdata[31:0]``, ``voxel_tvalid``, ``voxel_tlast``,   clk_core    east    in 4.0, out 4.5 ns
-                     ``voxel_tready``
-APB                  ``apb_psel``, ``apb_penable``, ``apb_pwrite``,              clk_apb     north   in 9, out 9 ns
-                     ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
-                     ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
-interrupt            ``irq``                                                     clk_apb     north   out 9 ns
-test                 ``scan_en``, ``test_mode``, ``scan_in[19:0]``,              all         west in 10 ns in ``shift``
-                     ``scan_out[19:0]``                                                      east out
-===================  ==========================================================  ==========  ======  ===================
+================  ============================================================  ===========  =====  ==============================
+interface         ports                                                         clock        edge   budget (func)
+================  ============================================================  ===========  =====  ==============================
+clocks            ``clk_core``, ``clk_apb``                                     -            north  -
+clocks            ``clk_ingest``                                                -            west   -
+resets            ``rst_core_n``, ``rst_apb_n``                                 async        north  -
+resets            ``rst_ingest_n``                                              async        west   -
+ingest            ``ingest_tdata[63:0]``, ``ingest_tvalid``, ``ingest_tlast``,  clk_ingest   west   in 4.5, out 4.5 ns
+                  ``ingest_tready``
+raw-capture in    ``raw_in_data[127:0]``, ``raw_in_valid``                      clk_ingest   west   in 5.5 ns
+raw-capture out   ``raw_out_data[127:0]``, ``raw_out_valid``                    clk_ingest   east   out 5.5 ns
+partial voxel in  ``partial_tdata[31:0]``, ``partial_tvalid``,                  clk_core     east   in 4.0, out 4.5 ns
+                  ``partial_tlast``, ``partial_tready``
+voxel out         ``voxel_tdata[31:0]``, ``voxel_tvalid``, ``voxel_tlast``,     clk_core     east   in 4.0, out 4.5 ns
+                  ``voxel_tready``
+APB               ``apb_psel``, ``apb_penable``, ``apb_pwrite``,                clk_apb      north  in 9, out 9 ns
+                  ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+                  ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+interrupt         ``irq``                                                       clk_apb      north  out 9 ns
+test in           ``scan_en``, ``test_mode``, ``scan_in[19:0]``                 chain clock  west   in 4.5 ns, 10 ns in ``shift``
+test out          ``scan_out[19:0]``                                            chain clock  east   out 4.5 ns, 10 ns in ``shift``
+================  ============================================================  ===========  =====  ==============================
 
 Scan chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top.
 Chains 4p to 4p+2 hold clk_core flops and chain 4p+3 clk_ingest flops. Chain

@@ -103,18 +103,18 @@ Distances are in sample units: one unit is the distance that sound travels in
 one sample period (40 ns at 25.6 MSPS). All values are two's complement or
 unsigned fixed point, as listed below. ``Qm.f`` has ``f`` fraction bits.
 
-==================  ======  ==========  =========================================
-value               bits    format      meaning
-==================  ======  ==========  =========================================
-``ex``, ``ey``      16      signed Q11.4   element position in the array plane
-``R``               32      unsigned Q23.8 ``ex^2 + ey^2``, stored by software
-``tx0``, ``dtx``    16      signed Q7.8    ray tangent in x: first ray and step
-``ty0``, ``dty``    16      signed Q7.8    ray tangent in y: first ray and step
-``z0``, ``dz``      16      unsigned Q12.4 first depth and depth step
-``offset``          16      signed Q9.6    per-pair delay offset
-``weight``          16      signed Q0.15   per-pair weight
-sample              16      signed         RF sample
-==================  ======  ==========  =========================================
+==================  ======  ==============  =========================================
+value               bits    format          meaning
+==================  ======  ==============  =========================================
+``ex``, ``ey``      16      signed Q11.4    element position in the array plane
+``R``               32      unsigned Q23.8  ``ex^2 + ey^2``, stored by software
+``tx0``, ``dtx``    16      signed Q7.8     ray tangent in x: first ray and step
+``ty0``, ``dty``    16      signed Q7.8     ray tangent in y: first ray and step
+``z0``, ``dz``      16      unsigned Q12.4  first depth and depth step
+``offset``          16      signed Q9.6     per-pair delay offset
+``weight``          16      signed Q0.15    per-pair weight
+sample              16      signed          RF sample
+==================  ======  ==============  =========================================
 
 In the formulas below, capitals are the raw integers of these fields
 (``EX = 16 ex``, ``TX = 256 tx``, ``Z = 16 z``, ``R8 = 256 R``).
@@ -369,13 +369,13 @@ otherwise change the macro's pins inside its hold window.
 The three functional clocks are mutually asynchronous. The next table gives
 their targets.
 
-=============  ===========  ==========  ================================================
-clock          frequency    period      domain
-=============  ===========  ==========  ================================================
-``clk_core``   102.4 MHz    9.766 ns    sequencer, legs, bank reads, sums, voxel ports
-``clk_ingest`` 100 MHz      10.0 ns     ingest, bank writes, raw-capture bus
-``clk_apb``    50 MHz       20.0 ns     APB registers, status and ``irq``
-=============  ===========  ==========  ================================================
+==============  =========  ========  ================================================
+clock           frequency  period    domain
+==============  =========  ========  ================================================
+``clk_core``    102.4 MHz  9.766 ns  sequencer, legs, bank reads, sums, voxel ports
+``clk_ingest``  100 MHz    10.0 ns   ingest, bank writes, raw-capture bus
+``clk_apb``     50 MHz     20.0 ns   APB registers, status and ``irq``
+==============  =========  ========  ================================================
 
 In ``shift`` all three clock ports run at 25 MHz.
 
