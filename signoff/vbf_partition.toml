@@ -14,6 +14,11 @@ gds   = "build/pnr/vbf_partition/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# The partition is tested where it stands, in the top's bench, which holds
+# the geometry table too
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/vbf_partition.func.sdc"]

@@ -148,6 +148,13 @@ module vbf_tb;
   endfunction
 
 
+  // Branch counts of the forks that wait for all their branches
+  int fork_done_0 = 0;
+  int fork_done_1 = 0;
+  int fork_done_2 = 0;
+  int fork_done_3 = 0;
+  int fork_done_4 = 0;
+
   // Watchdog, per run
   // Set by the run before the first check, since the order of initial
   // blocks and declaration initializers is free
@@ -421,14 +428,6 @@ module vbf_tb;
     expected = expected_data.pop_front();
     record   = passes[expected_pass.pop_front()];
     index    = expected_index.pop_front();
-    if (test_name == "probe") begin
-      for (int t = 0; t < 16368; t++) begin
-        longint s0 = longint'($signed(bank_load.sample[0][t >> 4]));
-        longint s1 = longint'($signed(bank_load.sample[0][(t >> 4) + 1]));
-        longint v = 16 * s0 + (t & 15) * (s1 - s0);
-        if (32'(v) == voxel_tdata) $display("PROBE got %h at tau4 %0d", voxel_tdata, t);
-      end
-    end
     if (voxel_tdata !== expected)
       fail($sformatf("%s is %h, expected %h", voxel_name(record, index), voxel_tdata, expected));
     if (voxel_tlast !== (index == record.voxels - 1))
@@ -934,14 +933,20 @@ module vbf_tb;
     apb_cycles(4);
     apb_check(ADDR_ID, ID_VALUE, "ID");
     begin
-      fork
-        begin
-          program_table();
-        end
-        begin
-          load_traces();
-        end
-      join
+      begin
+        fork_done_0 = 0;
+        fork
+          begin
+            program_table();
+            fork_done_0++;
+          end
+          begin
+            load_traces();
+            fork_done_0++;
+          end
+        join_none
+        wait (fork_done_0 == 2);
+      end
     end
     apb_write(ADDR_IRQ_ENABLE, 32'h7);
   endtask
@@ -1006,19 +1011,25 @@ module vbf_tb;
     voxel_ready_percent = 55;
     partial_gap_percent = 70;
     begin
-      fork
-        begin
-          run_pass(record);
-        end
-        begin
-          for (int n = 0; n < 6; n++) begin
-            core_cycles($urandom_range(300, 100));
-            voxel_hold = 1'b1;
-            core_cycles($urandom_range(120, 40));
-            voxel_hold = 1'b0;
+      begin
+        fork_done_1 = 0;
+        fork
+          begin
+            run_pass(record);
+            fork_done_1++;
           end
-        end
-      join
+          begin
+            for (int n = 0; n < 6; n++) begin
+              core_cycles($urandom_range(300, 100));
+              voxel_hold = 1'b1;
+              core_cycles($urandom_range(120, 40));
+              voxel_hold = 1'b0;
+            end
+            fork_done_1++;
+          end
+        join_none
+        wait (fork_done_1 == 2);
+      end
     end
     load_traces();
     s = standard_settings(2, 2, 160, 1'b1);
@@ -1575,15 +1586,21 @@ module vbf_tb;
       new_value = $urandom;
       completed = 1'b0;
       begin
-        fork
-          begin
-            apb_transfer(1'b1, table_address(element, 1'b1), new_value, data, error);
-            completed = !apb_aborted;
-          end
-          begin
-            apb_reset_at(cycle);
-          end
-        join
+        begin
+          fork_done_2 = 0;
+          fork
+            begin
+              apb_transfer(1'b1, table_address(element, 1'b1), new_value, data, error);
+              completed = !apb_aborted;
+              fork_done_2++;
+            end
+            begin
+              apb_reset_at(cycle);
+              fork_done_2++;
+            end
+          join_none
+          wait (fork_done_2 == 2);
+        end
       end
 
       // The first access after the reset is a read of the same word
@@ -1628,15 +1645,21 @@ module vbf_tb;
       load_ready = 1'b0;
       completed = 1'b0;
       begin
-        fork
-          begin
-            apb_transfer(1'b1, ADDR_CONTROL, 32'h1, data, error);
-            completed = !apb_aborted;
-          end
-          begin
-            apb_reset_at(cycle);
-          end
-        join
+        begin
+          fork_done_3 = 0;
+          fork
+            begin
+              apb_transfer(1'b1, ADDR_CONTROL, 32'h1, data, error);
+              completed = !apb_aborted;
+              fork_done_3++;
+            end
+            begin
+              apb_reset_at(cycle);
+              fork_done_3++;
+            end
+          join_none
+          wait (fork_done_3 == 2);
+        end
       end
       if (completed && error)
         fail($sformatf("START before the APB reset at cycle %0d ended with pslverr", cycle));
@@ -1701,15 +1724,21 @@ module vbf_tb;
       load_in_background();
       element = $urandom_range(ELEMENTS - 2, 1);
       begin
-        fork
-          begin
-            apb_transfer(1'b0, table_address(element, 1'b0), '0, data, error);
-            completed = !apb_aborted;
-          end
-          begin
-            core_reset_at(cycle);
-          end
-        join
+        begin
+          fork_done_4 = 0;
+          fork
+            begin
+              apb_transfer(1'b0, table_address(element, 1'b0), '0, data, error);
+              completed = !apb_aborted;
+              fork_done_4++;
+            end
+            begin
+              core_reset_at(cycle);
+              fork_done_4++;
+            end
+          join_none
+          wait (fork_done_4 == 2);
+        end
       end
       if (!completed)
         fail("table read aborted without an APB reset");
@@ -1846,45 +1875,6 @@ module vbf_tb;
     end
   endtask
 
-  // PROBE-BEGIN
-  TraceLoad first_load;
-  task automatic test_probe();
-    PassSettings s;
-    PassRecord   record;
-    int mode = 0;
-    void'($value$plusargs("mode=%d", mode));
-    s = standard_settings(1, 1, 64, 1'b1);
-    first_load = bank_load;
-    if (mode >= 1) begin
-      record = new_pass("probe full", s, bank_load);
-      if (mode == 7) begin
-        program_pass(record.settings);
-        start_now(record);
-        load_in_background();
-        wait_stream(200);
-        wait_pass(record);
-        expect_end(3'b001, "bg");
-      end else begin
-        run_pass(record);
-        load_traces();
-      end
-    end
-    s = s.copy();
-    for (int p = 0; p < PAIRS; p++) s.active[p] = (mode == 2) ? (p != 5) : (mode == 3) ? (p / 4 != 1) : (mode == 5) ? (p % 4 != 3) : (mode == 6) ? (p % 4 != 0) : 1;
-    if (mode >= 4) begin s.first = 0; if (mode == 7) s.first = 1; s.random_pairs(50*64); for (int p = 0; p < PAIRS; p++) s.active[p] = (mode == 5) ? (p % 4 != 3) : (mode == 6) ? (p % 4 != 0) : 1; end
-    record = new_pass("probe", s, bank_load);
-    if (mode == 7) begin
-      PassRecord alt;
-      PassSettings t = s.copy();
-      alt = new_pass("alt", s, passes[0].settings == null ? bank_load : first_load);
-      $display("PROBE alt old load %h %h %h", alt.sums[0], alt.sums[1], alt.sums[2]);
-      t = passes[0].settings.copy();
-      alt = new_pass("alt2", t, bank_load);
-      $display("PROBE alt old settings %h %h %h", alt.sums[0], alt.sums[1], alt.sums[2]);
-    end
-    run_pass(record);
-  endtask
-  // PROBE-END
 
   // ==========================================================================
   // Entry point
@@ -1911,7 +1901,6 @@ module vbf_tb;
       "reset_apb":    test_reset_apb();
       "reset_table":  test_reset_table();
       "reset_min":    test_reset_min();
-      "probe":        test_probe();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
