@@ -38,7 +38,7 @@ define pnr_run
 	fi
 endef
 
-.PHONY: floorplan-partition place-partition abstract-partition floorplan-top place-top check-floorplan
+.PHONY: floorplan-partition place-partition abstract-partition floorplan-top place-top check-floorplan check-floorplan-partition
 
 floorplan-partition: $(PART_DIR)/pdn.odb
 place-partition:     $(PART_DIR)/place.odb
@@ -87,3 +87,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb $(PNR_SCRIPTS)/place.tcl $(PNR_ROOT)/fl
 
 check-floorplan:
 	python3 $(PNR_ROOT)/scripts/check_floorplan.py --build $(PNR_BUILD)
+
+# The partition alone, as CI places it
+check-floorplan-partition:
+	python3 $(PNR_ROOT)/scripts/check_floorplan.py --build $(PNR_BUILD) --level vbf_partition

@@ -32,7 +32,7 @@ done
 check synth make -j3 synth NUM_CORES=3
 check macros make check-macros
 check place make place-partition NUM_CORES=6
-check floorplan make check-floorplan
+check floorplan make check-floorplan-partition
 
 # Early sign-off of every level
 check early_vbf_partition signoff run signoff/vbf_partition.toml \
