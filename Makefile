@@ -144,6 +144,17 @@ mapping: synth
 # ============================================================================
 
 -include flow/pnr.mk
+-include flow/flat.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS, the sign-off command on each level and the project's
+# own checks. Every step runs, and the target fails at the end if one failed.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # ============================================================================
 # Continuous integration

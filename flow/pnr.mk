@@ -1,93 +1,102 @@
 # ============================================================================
 # pnr.mk
-# Floorplan, grid, placement and abstract targets
+# Layout stages of both levels, partition views, checks
 # ============================================================================
 
-PNR_ROOT     ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PNR_BUILD    ?= $(PNR_ROOT)/build/pnr
-PNR_PLATFORM ?= $(PNR_ROOT)/build/platform/ihp-sg13g2
-PNR_SRAM     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-PNR_SCRIPTS  := $(PNR_ROOT)/flow/pnr
-OPENROAD     ?= openroad
-
+PNR_BUILD    := $(abspath $(BUILD))/pnr
+PNR_SCRIPTS  := flow/pnr
 PART_DIR     := $(PNR_BUILD)/vbf_partition
 TOP_DIR      := $(PNR_BUILD)/vbf_top
-ABSTRACT_DIR := $(PART_DIR)/abstract
-PNR_COMMON   := $(PNR_SCRIPTS)/common.tcl
+PNR_COMMON   := $(PNR_SCRIPTS)/common.tcl $(PNR_SCRIPTS)/run_stage.sh $(STAMPS)/platform
 
-# save_image runs headless on Qt's offscreen platform.
-pnr_env = PNR_LEVEL=$(1) \
-          PNR_DIR=$(PNR_BUILD)/$(1) \
-          PLATFORM_DIR=$(PNR_PLATFORM) \
-          SRAM_DIR=$(PNR_SRAM) \
-          NETLIST=$(PNR_ROOT)/build/synth/$(1)/netlist.v \
-          SDC_FUNC=$(PNR_ROOT)/flow/constraints/$(1).func.sdc \
-          ABSTRACT_DIR=$(ABSTRACT_DIR) \
-          QT_QPA_PLATFORM=offscreen
+# Thread counts are fixed, since a run repeats exactly only at one count.
+export PNR_THREADS := 8
 
-# $(1) level, $(2) stage script, $(3) log name, $(4) extra environment
-define pnr_run
-	@mkdir -p $(PNR_BUILD)/$(1)/logs
-	@echo "pnr: $(1) $(3)"
-	@start=$$(date +%s); \
-	if $(call pnr_env,$(1)) $(4) $(OPENROAD) -no_init -exit $(PNR_SCRIPTS)/$(2).tcl \
-	    > $(PNR_BUILD)/$(1)/logs/$(3).log 2>&1; then \
-	  echo "pnr: $(1) $(3) done in $$(( $$(date +%s) - start )) s"; \
-	else \
-	  tail -n 20 $(PNR_BUILD)/$(1)/logs/$(3).log; exit 1; \
-	fi
-endef
+# The top is built on the partition's views from this stage. Views from the
+# tree stage let the top start before the partition is routed.
+PARTITION_VIEWS ?= final
+VIEW_DIR     := $(PART_DIR)/views$(if $(filter final,$(PARTITION_VIEWS)),,-$(PARTITION_VIEWS))
 
-.PHONY: floorplan-partition place-partition abstract-partition floorplan-top place-top check-floorplan check-floorplan-partition
+# $(1) level, $(2) stage, $(3) inputs, $(4) extra settings
+pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(PNR_SCRIPTS)/$(2).tcl $(PNR_COMMON),$(PNR_BUILD)/$(1)/$(2).odb,\
+  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
-floorplan-partition: $(PART_DIR)/pdn.odb
-place-partition:     $(PART_DIR)/place.odb
-abstract-partition:  $(ABSTRACT_DIR)/vbf_partition.lef $(ABSTRACT_DIR)/vbf_partition_fast.lib
-floorplan-top:       $(TOP_DIR)/pdn.odb
-place-top:           $(TOP_DIR)/place.odb
+.PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition final-partition \
+        views-partition floorplan-top place-top cts-top grt-top route-top final-top layout \
+        check-floorplan check-floorplan-partition
 
-# ----------------------------------------------------------------------------
+layout: final-partition final-top
+
+# ============================================================================
 # Partition
-# ----------------------------------------------------------------------------
+# ============================================================================
 
-$(PART_DIR)/floorplan.odb: $(PNR_ROOT)/build/synth/vbf_partition/netlist.v $(PNR_SCRIPTS)/floorplan.tcl $(PNR_COMMON)
-	$(call pnr_run,vbf_partition,floorplan,floorplan)
+floorplan-partition: synth-partition
+	@$(call pnr_stage,vbf_partition,floorplan,$(PARTITION_V))
+	@$(call pnr_stage,vbf_partition,pdn,$(PART_DIR)/floorplan.odb)
 
-$(PART_DIR)/pdn.odb: $(PART_DIR)/floorplan.odb $(PNR_SCRIPTS)/pdn.tcl
-	$(call pnr_run,vbf_partition,pdn,pdn)
+place-partition: floorplan-partition
+	@$(call pnr_stage,vbf_partition,place,$(PART_DIR)/pdn.odb flow/constraints/vbf_partition.func.sdc)
 
-$(PART_DIR)/place.odb: $(PART_DIR)/pdn.odb $(PNR_SCRIPTS)/place.tcl $(PNR_ROOT)/flow/constraints/vbf_partition.func.sdc
-	$(call pnr_run,vbf_partition,place,place)
+cts-partition: place-partition
+	@$(call pnr_stage,vbf_partition,cts,$(PART_DIR)/place.odb flow/constraints/vbf_partition.func.sdc)
 
-# Each Liberty view is written in a session of its own.
-$(ABSTRACT_DIR)/vbf_partition.lef $(ABSTRACT_DIR)/vbf_partition_slow.lib &: $(PART_DIR)/place.odb $(PNR_SCRIPTS)/abstract.tcl
-	$(call pnr_run,vbf_partition,abstract,abstract_slow,ABSTRACT_CORNER=slow)
+grt-partition: cts-partition
+	@$(call pnr_stage,vbf_partition,grt,$(PART_DIR)/cts.odb)
 
-$(ABSTRACT_DIR)/vbf_partition_fast.lib: $(PART_DIR)/place.odb $(PNR_SCRIPTS)/abstract.tcl
-	$(call pnr_run,vbf_partition,abstract,abstract_fast,ABSTRACT_CORNER=fast)
+route-partition: grt-partition
+	@$(call pnr_stage,vbf_partition,route,$(PART_DIR)/grt.odb)
 
-# ----------------------------------------------------------------------------
+final-partition: route-partition
+	@$(call pnr_stage,vbf_partition,final,$(PART_DIR)/route.odb)
+
+# Each Liberty view is written in a session of its own, since with several
+# corners loaded the fast view gets the slow clock-to-output.
+VIEW_STAGE_IN = $(PART_DIR)/$(PARTITION_VIEWS).odb $(PNR_SCRIPTS)/abstract.tcl $(PNR_COMMON) \
+                flow/constraints/vbf_partition.func.sdc \
+                $(if $(filter final,$(PARTITION_VIEWS)),$(PART_DIR)/final.spef)
+view_cmd = PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_partition abstract views_$(PARTITION_VIEWS)_$(1) \
+  ABSTRACT_CORNER=$(1) ABSTRACT_STAGE=$(PARTITION_VIEWS) ABSTRACT_DIR=$(VIEW_DIR)
+
+views-partition: $(if $(filter final,$(PARTITION_VIEWS)),final-partition,$(PARTITION_VIEWS)-partition)
+	@$(call staged,views-$(PARTITION_VIEWS)-slow,$(VIEW_STAGE_IN),$(VIEW_DIR)/vbf_partition_slow.lib,$(call view_cmd,slow))
+	@$(call staged,views-$(PARTITION_VIEWS)-typ,$(VIEW_STAGE_IN),$(VIEW_DIR)/vbf_partition_typ.lib,$(call view_cmd,typ))
+	@$(call staged,views-$(PARTITION_VIEWS)-fast,$(VIEW_STAGE_IN),$(VIEW_DIR)/vbf_partition_fast.lib,$(call view_cmd,fast))
+
+# ============================================================================
 # Top
-# ----------------------------------------------------------------------------
+# ============================================================================
 
-$(TOP_DIR)/floorplan.odb: $(PNR_ROOT)/build/synth/vbf_top/netlist.v $(ABSTRACT_DIR)/vbf_partition.lef \
-                          $(ABSTRACT_DIR)/vbf_partition_slow.lib $(ABSTRACT_DIR)/vbf_partition_fast.lib \
-                          $(PNR_SCRIPTS)/floorplan.tcl $(PNR_COMMON)
-	$(call pnr_run,vbf_top,floorplan,floorplan)
+TOP_VIEWS := $(VIEW_DIR)/vbf_partition.lef $(VIEW_DIR)/vbf_partition_slow.lib \
+             $(VIEW_DIR)/vbf_partition_typ.lib $(VIEW_DIR)/vbf_partition_fast.lib
+TOP_ENV   := ABSTRACT_DIR=$(VIEW_DIR) PARTITION_GDS=$(PART_DIR)/final.gds
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(PNR_SCRIPTS)/pdn.tcl
-	$(call pnr_run,vbf_top,pdn,pdn)
+floorplan-top: synth-top views-partition
+	@$(call pnr_stage,vbf_top,floorplan,$(TOP_V) $(TOP_VIEWS),$(TOP_ENV))
+	@$(call pnr_stage,vbf_top,pdn,$(TOP_DIR)/floorplan.odb,$(TOP_ENV))
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb $(PNR_SCRIPTS)/place.tcl $(PNR_ROOT)/flow/constraints/vbf_top.func.sdc
-	$(call pnr_run,vbf_top,place,place)
+place-top: floorplan-top
+	@$(call pnr_stage,vbf_top,place,$(TOP_DIR)/pdn.odb flow/constraints/vbf_top.func.sdc,$(TOP_ENV))
 
-# ----------------------------------------------------------------------------
+cts-top: place-top
+	@$(call pnr_stage,vbf_top,cts,$(TOP_DIR)/place.odb flow/constraints/vbf_top.func.sdc,$(TOP_ENV))
+
+grt-top: cts-top
+	@$(call pnr_stage,vbf_top,grt,$(TOP_DIR)/cts.odb,$(TOP_ENV))
+
+route-top: grt-top
+	@$(call pnr_stage,vbf_top,route,$(TOP_DIR)/grt.odb,$(TOP_ENV))
+
+final-top: route-top $(if $(filter final,$(PARTITION_VIEWS)),final-partition)
+	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/route.odb $(PART_DIR)/final.gds,$(TOP_ENV))
+
+# ============================================================================
 # Checks
-# ----------------------------------------------------------------------------
+# ============================================================================
 
 check-floorplan:
-	python3 $(PNR_ROOT)/scripts/check_floorplan.py --build $(PNR_BUILD)
+	$(PYTHON) scripts/check_floorplan.py --build $(PNR_BUILD)
 
 # The partition alone, as CI places it
 check-floorplan-partition:
-	python3 $(PNR_ROOT)/scripts/check_floorplan.py --build $(PNR_BUILD) --level vbf_partition
+	$(PYTHON) scripts/check_floorplan.py --build $(PNR_BUILD) --level vbf_partition

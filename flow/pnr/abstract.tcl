@@ -8,16 +8,28 @@ source [file dirname [info script]]/common.tcl
 # Each session loads exactly one corner: with two loaded, every view gets the
 # slow clock-to-output and the top cannot see hold.
 set corner $::env(ABSTRACT_CORNER)
-read_stage place $corner
+set stage  $::env(ABSTRACT_STAGE)
+read_stage $stage $corner
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 load_constraints
-set abstract_dir $pnr_dir/abstract
+set abstract_dir $::env(ABSTRACT_DIR)
 file mkdir $abstract_dir
 
-# The top adds its own drivers, so the view carries no driving cell, and the
-# clocks are still ideal, so source latency is zero.
+# The top adds its own drivers, so the view carries no driving cell, which
+# write_timing_model would otherwise count into every arc.
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
-estimate_parasitics -placement
+if {$stage eq "place"} {
+    estimate_parasitics -placement
+} elseif {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    read_spef $pnr_dir/final.spef
+} else {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name vbf_partition_$corner -cell_name vbf_partition \
     $abstract_dir/vbf_partition_$corner.lib

@@ -14,7 +14,9 @@ set platform    $::env(PLATFORM_DIR)
 set sram_dir    $::env(SRAM_DIR)
 file mkdir $report_dir
 
-set_thread_count 4
+# Runs repeat exactly only at a fixed thread count.
+set threads     [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
+set_thread_count $threads
 
 # Placement grid and routing pitches (tracks 0.48 x 0.42 on Metal1 to Metal5)
 set site_width          0.48
@@ -52,8 +54,10 @@ proc read_views {{corners {slow fast}}} {
     }
 
     set cell_corner(slow)  slow_1p08V_125C
+    set cell_corner(typ)   typ_1p20V_25C
     set cell_corner(fast)  fast_1p32V_m40C
     set sram_corner(slow)  slow_1p08V_125C
+    set sram_corner(typ)   typ_1p20V_25C
     set sram_corner(fast)  fast_1p32V_m55C
 
     define_corners {*}$corners

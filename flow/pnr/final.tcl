@@ -1,0 +1,87 @@
+# ============================================================================
+# final.tcl
+# Metal fill, extraction, final timing and GDS
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_stage route
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ============================================================================
+# Metal fill
+# ============================================================================
+
+density_fill -rules $platform/fill.json
+global_connect
+
+# ============================================================================
+# Extraction and timing
+# ============================================================================
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $pnr_dir/final.spef
+read_spef $pnr_dir/final.spef
+
+sta::redirect_file_begin $report_dir/final.timing.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew -digits 3
+sta::redirect_file_end
+puts "PNR: final: setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns,\
+    hold [format %.3f [sta::worst_slack -min]] ns, hold tns [format %.3f [sta::total_negative_slack -min]] ns"
+report_design_area
+
+write_stage final
+write_def $pnr_dir/final.def
+write_verilog $pnr_dir/final.v
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The technology file names every LEF by absolute path, since KLayout reads
+# relative ones from the DEF's folder and drops the vias without an error.
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set gds_files [list $platform/gds/sg13g2_stdcell.gds]
+foreach macro $macro_names {
+    lappend lefs [view_file lef $macro.lef]
+    lappend gds_files [view_file gds $macro.gds]
+}
+if {$level eq "vbf_top"} {
+    lappend lefs $::env(ABSTRACT_DIR)/vbf_partition.lef
+    lappend gds_files $::env(PARTITION_GDS)
+}
+
+set channel [open $platform/sg13g2.lyt r]
+set tech [read $channel]
+close $channel
+set lef_entries [join [lmap lef $lefs {format "<lef-files>%s</lef-files>" [file normalize $lef]}] ""]
+regsub {<lef-files>.*?</lef-files>} $tech $lef_entries tech
+set lyt $pnr_dir/klayout.lyt
+set channel [open $lyt w]
+puts -nonewline $channel $tech
+close $channel
+
+set start [clock seconds]
+exec klayout -zz \
+    -rd design_name=$level \
+    -rd in_def=$pnr_dir/final.def \
+    -rd "in_files=[join $gds_files { }]" \
+    -rd seal_file= \
+    -rd out_file=$pnr_dir/final.gds \
+    -rd tech_file=$lyt \
+    -rd layer_map=$platform/sg13g2.map \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "PNR: GDS took [expr {[clock seconds] - $start}] s"
+
+save_image -width 2000 $report_dir/final.png
