@@ -145,6 +145,7 @@ mapping: synth
 
 -include flow/pnr.mk
 -include flow/flat.mk
+-include flow/clocks.mk
 
 # ============================================================================
 # Sign-off

@@ -34,6 +34,7 @@ step check_floorplan make check-floorplan
 step scan_sim make scan-sim
 step reset_sim make reset-sim
 step flat_timing make flat-timing
+step port_clocks make port-clocks PORT_LEVELS="vbf_partition vbf_top"
 
 # Summary
 passed=0
