@@ -59,3 +59,33 @@ output_ns = [0.0, 10.0]
 name    = ["*"]
 driver  = "sg13g2_buf_2"
 load_ff = 15
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Each reset is asserted at once and released through its own two-flop
+# synchronizer, whose output resets the domain.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stage"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released on clk_core through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ingest_n"]
+to     = ["u_ingest_reset.stage"]
+modes  = ["func"]
+reason = "ingest reset, asserted asynchronously and released on clk_ingest through two flops"
+
+# ============================================================================
+# Inserted test logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains, which the RTL only declares as ports"
