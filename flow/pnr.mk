@@ -12,20 +12,22 @@ PNR_COMMON   := $(PNR_SCRIPTS)/common.tcl $(PNR_SCRIPTS)/run_stage.sh $(STAMPS)/
 # Thread counts are fixed, since a run repeats exactly only at one count.
 export PNR_THREADS := 8
 
-# The top is built on the partition's views from this stage. Views from the
-# tree stage let the top start before the partition is routed.
-PARTITION_VIEWS ?= final
-VIEW_DIR     := $(PART_DIR)/views$(if $(filter final,$(PARTITION_VIEWS)),,-$(PARTITION_VIEWS))
+# The top is built on the partition's views from global routing, so that it
+# can start while the partition is routed in detail. Sign-off reads the
+# views of the final partition, which only their arcs' wire delays set apart.
+TOP_VIEW_STAGE := grt
+VIEW_DIR       := $(PART_DIR)/views
+TOP_VIEW_DIR   := $(PART_DIR)/views-$(TOP_VIEW_STAGE)
 
 # $(1) level, $(2) stage, $(3) inputs, $(4) extra settings
 pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(PNR_SCRIPTS)/$(2).tcl $(PNR_COMMON),$(PNR_BUILD)/$(1)/$(2).odb,\
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
-.PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition final-partition \
-        views-partition floorplan-top place-top cts-top grt-top route-top final-top layout \
+.PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
+        views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top final-top layout \
         check-floorplan check-floorplan-partition
 
-layout: final-partition final-top
+layout: final-partition final-top views-partition
 
 # ============================================================================
 # Partition
@@ -47,31 +49,40 @@ grt-partition: cts-partition
 route-partition: grt-partition
 	@$(call pnr_stage,vbf_partition,route,$(PART_DIR)/grt.odb)
 
-final-partition: route-partition
-	@$(call pnr_stage,vbf_partition,final,$(PART_DIR)/route.odb)
+eco-partition: route-partition
+	@$(call pnr_stage,vbf_partition,eco,$(PART_DIR)/route.odb flow/constraints/vbf_partition.func.sdc)
+
+final-partition: eco-partition
+	@$(call pnr_stage,vbf_partition,final,$(PART_DIR)/eco.odb)
 
 # Each Liberty view is written in a session of its own, since with several
 # corners loaded the fast view gets the slow clock-to-output.
-VIEW_STAGE_IN = $(PART_DIR)/$(PARTITION_VIEWS).odb $(PNR_SCRIPTS)/abstract.tcl $(PNR_COMMON) \
-                flow/constraints/vbf_partition.func.sdc \
-                $(if $(filter final,$(PARTITION_VIEWS)),$(PART_DIR)/final.spef)
-view_cmd = PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_partition abstract views_$(PARTITION_VIEWS)_$(1) \
-  ABSTRACT_CORNER=$(1) ABSTRACT_STAGE=$(PARTITION_VIEWS) ABSTRACT_DIR=$(VIEW_DIR)
+#   $(1) stage, $(2) folder, $(3) corner
+view_inputs = $(PART_DIR)/$(1).odb $(PNR_SCRIPTS)/abstract.tcl $(PNR_COMMON) \
+              flow/constraints/vbf_partition.func.sdc $(if $(filter final,$(1)),$(PART_DIR)/final.spef)
+view_stage  = $(call staged,views-$(1)-$(3),$(call view_inputs,$(1)),$(2)/vbf_partition_$(3).lib,\
+  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_partition abstract views_$(1)_$(3) \
+  ABSTRACT_CORNER=$(3) ABSTRACT_STAGE=$(1) ABSTRACT_DIR=$(2))
 
-views-partition: $(if $(filter final,$(PARTITION_VIEWS)),final-partition,$(PARTITION_VIEWS)-partition)
-	@$(call staged,views-$(PARTITION_VIEWS)-slow,$(VIEW_STAGE_IN),$(VIEW_DIR)/vbf_partition_slow.lib,$(call view_cmd,slow))
-	@$(call staged,views-$(PARTITION_VIEWS)-typ,$(VIEW_STAGE_IN),$(VIEW_DIR)/vbf_partition_typ.lib,$(call view_cmd,typ))
-	@$(call staged,views-$(PARTITION_VIEWS)-fast,$(VIEW_STAGE_IN),$(VIEW_DIR)/vbf_partition_fast.lib,$(call view_cmd,fast))
+views-partition: final-partition
+	@$(call view_stage,final,$(VIEW_DIR),slow)
+	@$(call view_stage,final,$(VIEW_DIR),typ)
+	@$(call view_stage,final,$(VIEW_DIR),fast)
+
+views-partition-top: $(TOP_VIEW_STAGE)-partition
+	@$(call view_stage,$(TOP_VIEW_STAGE),$(TOP_VIEW_DIR),slow)
+	@$(call view_stage,$(TOP_VIEW_STAGE),$(TOP_VIEW_DIR),typ)
+	@$(call view_stage,$(TOP_VIEW_STAGE),$(TOP_VIEW_DIR),fast)
 
 # ============================================================================
 # Top
 # ============================================================================
 
-TOP_VIEWS := $(VIEW_DIR)/vbf_partition.lef $(VIEW_DIR)/vbf_partition_slow.lib \
-             $(VIEW_DIR)/vbf_partition_typ.lib $(VIEW_DIR)/vbf_partition_fast.lib
-TOP_ENV   := ABSTRACT_DIR=$(VIEW_DIR) PARTITION_GDS=$(PART_DIR)/final.gds
+TOP_VIEWS := $(TOP_VIEW_DIR)/vbf_partition.lef $(TOP_VIEW_DIR)/vbf_partition_slow.lib \
+             $(TOP_VIEW_DIR)/vbf_partition_typ.lib $(TOP_VIEW_DIR)/vbf_partition_fast.lib
+TOP_ENV   := ABSTRACT_DIR=$(TOP_VIEW_DIR) PARTITION_GDS=$(PART_DIR)/final.gds
 
-floorplan-top: synth-top views-partition
+floorplan-top: synth-top views-partition-top
 	@$(call pnr_stage,vbf_top,floorplan,$(TOP_V) $(TOP_VIEWS),$(TOP_ENV))
 	@$(call pnr_stage,vbf_top,pdn,$(TOP_DIR)/floorplan.odb,$(TOP_ENV))
 
@@ -87,8 +98,11 @@ grt-top: cts-top
 route-top: grt-top
 	@$(call pnr_stage,vbf_top,route,$(TOP_DIR)/grt.odb,$(TOP_ENV))
 
-final-top: route-top $(if $(filter final,$(PARTITION_VIEWS)),final-partition)
-	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/route.odb $(PART_DIR)/final.gds,$(TOP_ENV))
+eco-top: route-top
+	@$(call pnr_stage,vbf_top,eco,$(TOP_DIR)/route.odb flow/constraints/vbf_top.func.sdc,$(TOP_ENV))
+
+final-top: eco-top final-partition
+	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/eco.odb $(PART_DIR)/final.gds,$(TOP_ENV))
 
 # ============================================================================
 # Checks

@@ -219,6 +219,10 @@ proc constrain_pins {} {
 }
 
 # The 86 north pins of the top fill the channel mouth only at one track apart.
+# The partition's pins are spread four tracks apart over the whole edge
+# between its banks, since packed at one track they crowded its east end and
+# overflowed global routing there.
 proc place_io {} {
-    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+    set spacing [expr {$::level eq "vbf_partition" ? 4 : 1}]
+    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance $spacing -min_distance_in_tracks
 }

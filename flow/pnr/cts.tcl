@@ -86,16 +86,22 @@ report_stage_timing $report_dir/cts_tree.timing.rpt
 
 set start [clock seconds]
 repair_design
-# The resizer counts macros and partitions as used area.
-set repair_limit 95
+# The resizer counts macros and partitions as used area, which leaves the
+# top above 95% with its spine at 58%.
+set repair_limit [expr {$level eq "vbf_top" ? 100 : 95}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
 puts "PNR: setup repair took [expr {[clock seconds] - $start}] s"
 
 # Both corners are loaded, so hold is repaired at the fast corner and at the
-# slow one, where the SRAM inputs need more than a nanosecond.
+# slow one, where the SRAM inputs need more than a nanosecond. In the
+# partition, global-route wires took 0.2 ns more off the short scan paths
+# than placement wires, so its margin is 0.25 ns. At that margin the top took
+# 5,946 buffers and could not legalize them in its FIFOs, so it keeps 0.1 ns
+# and leaves the rest to the routed database.
+set hold_margin [expr {$level eq "vbf_top" ? 0.10 : 0.25}]
 lassign [cell_area *] cells_before area_before
 set start [clock seconds]
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 25 -max_utilization $repair_limit
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25 -max_utilization $repair_limit
 puts "PNR: hold repair took [expr {[clock seconds] - $start}] s"
 lassign [cell_area *] cells_after area_after
 

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 # ============================================================================
@@ -85,8 +86,26 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt.c
 puts "PNR: global routing took [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+puts "PNR: grt before repair: setup [format %.3f [sta::worst_slack -max]] ns,\
+    tns [format %.3f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+# ============================================================================
+# Repair on routed wires
+# ============================================================================
+
+# Setup is repaired on global-route wires, with the changes journaled so
+# that only their nets are routed again. Hold was repaired in the tree stage
+# with a margin that covers the longer wires here, since hold repair at this
+# stage legalizes after every buffer and crashed in the incremental router.
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization [expr {$level eq "vbf_top" ? 100 : 95}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt.repair.congestion.rpt
+puts "PNR: repair at global routing took [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -global_routing
 sta::redirect_file_begin $report_dir/grt.timing.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

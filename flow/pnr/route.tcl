@@ -12,8 +12,6 @@ read_guides $pnr_dir/grt.guide
 set start [clock seconds]
 detailed_route \
     -output_drc $report_dir/route.drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -verbose 1
 puts "PNR: detailed routing took [expr {[clock seconds] - $start}] s"
