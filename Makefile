@@ -146,6 +146,7 @@ mapping: synth
 -include flow/pnr.mk
 -include flow/flat.mk
 -include flow/clocks.mk
+-include flow/sim.mk
 
 # ============================================================================
 # Sign-off
