@@ -38,3 +38,96 @@ name      = ["scan_*", "test_mode"]
 modes     = ["func"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+
+[[coverage.exclude]]
+module = "vbf_ingest"
+text   = ["default:"]
+reason = "the load state leaves reset as ACCEPT and moves only among ACCEPT, FULL and CONSUMED, so no input reaches code 3"
+
+[[coverage.exclude]]
+module = "vbf_sequencer"
+text   = ["default:"]
+reason = "the pass state leaves reset as IDLE and moves only among IDLE to ENDED, so no input reaches codes 5 to 7"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ingest_tlast", "partial_tlast"]
+reason = "the beat count alone frames trace groups and partial rays, so both tlast inputs are accepted and not checked (interface specification, section 2)"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Handshake levels, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.start_request", "u_apb_regs.table_req", "u_ingest.loaded", "u_seed_engine.u_table_port.table_ack", "u_sequencer.busy", "u_sequencer.pass_ack"]
+reason = "request, acknowledge and ownership levels, each held until the other side answers"
+
+# Resets, asserted at once and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stage", "u_seed_reset.stage", "u_apb_regs.core_reset_flag"]
+modes  = ["func"]
+reason = "core reset: its own synchronizer, the seed engine's copy synchronized on assertion and release, and the clk_apb flag that two flops follow"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ingest_n"]
+to     = ["u_ingest_reset.stage"]
+modes  = ["func"]
+reason = "ingest reset, released on clk_ingest through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_apb_n"]
+to     = ["u_apb_reset.stage"]
+modes  = ["func"]
+reason = "APB reset, released on clk_apb through two flops"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ingest_n"]
+to     = ["u_part_nw.rst_*", "u_part_ne.rst_*", "u_part_sw.rst_*", "u_part_se.rst_*"]
+modes  = ["func"]
+reason = "each partition synchronizes both resets inside, which its own sign-off checks as reset crossings"
+
+# Held words, read only after the synchronized handshake that announces them
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.snap_*"]
+reason = "pass settings, written by START and held until the core's pass acknowledge, which the core copies on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.table_write", "u_apb_regs.table_wdata", "u_apb_regs.table_high", "u_apb_regs.table_addr"]
+reason = "table access words, held from the request until the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_seed_engine.u_table_port.table_rdata"]
+reason = "table read word, held from the core's acknowledge until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sequencer.pass_rejected"]
+reason = "pass outcome, set before the pass acknowledge and read on its synchronized edge"
+
+# ============================================================================
+# Inserted test logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains, which the RTL only declares as ports"

@@ -38,43 +38,58 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+set timing_miss [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+set antenna_nets [check_antennas]
 set repaired 0
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {$timing_miss || $antenna_nets > 0} {
     set repaired 1
     remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 100
-    repair_timing -hold -hold_margin 0.03 -max_utilization 100
+    if {$timing_miss} {
+        repair_design
+        repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 100
+        repair_timing -hold -hold_margin 0.03 -max_utilization 100
+    }
     detailed_placement
 
-    # Wires of every net on a new, moved or resized cell are rebuilt.
-    set touched [dict create]
+    # Every signal wire is routed again from a fresh global route, which takes
+    # seconds here. Rerouting only the nets on changed cells stopped the
+    # detailed router on stale wires of untouched nets (DRT-1010).
     set changed 0
     foreach inst [$block getInsts] {
-        set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+            incr changed
+        }
+    }
+    set rebuilt 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
         }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
+        odb::dbWire_destroy [$net getWire]
+        incr rebuilt
     }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "PNR: eco changed $changed cells, rerouting [dict size $touched] nets"
+    puts "PNR: eco changed $changed cells, rebuilding $rebuilt nets"
 
-    global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco.congestion.rpt
     detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+    # Diodes on the nets that still break the antenna rule, then their
+    # routes again, as long as the count falls
+    for {set round 1} {$round <= 3} {incr round} {
+        set antenna_nets [check_antennas]
+        puts "PNR: eco antenna round $round: $antenna_nets nets"
+        if {$antenna_nets == 0} {
+            break
+        }
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+    }
+
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
 
@@ -82,10 +97,11 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     puts "PNR: eco after: [slack_line]"
 }
 
+set antenna_nets [check_antennas -report_file $report_dir/eco.antenna.rpt]
 set metrics [open $report_dir/eco.txt w]
 puts $metrics "repaired [expr {$repaired ? "yes" : "no, nothing to repair"}]"
 puts $metrics [slack_line]
+puts $metrics "antenna nets $antenna_nets"
 close $metrics
-check_antennas -report_file $report_dir/eco.antenna.rpt
 
 write_stage eco

@@ -219,6 +219,13 @@ foreach {clock share} $plan {
     set length [expr {int(ceil(double([llength $flops]) / $share))}]
     for {set part 0} {$part < $share} {incr part} {
         set members [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+
+        # A chain must not end on a synchronizer's first stage, whose output
+        # may feed only the second stage, so such a flop trades places with
+        # the one before it.
+        if {[llength $members] > 1 && [string match {*stage\[0\]*} [[lindex $members end] getName]]} {
+            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        }
         set in_term [lindex $chain_in $chain]
         set out_term [lindex $chain_out $chain]
         set previous [$in_term getNet]
