@@ -21,17 +21,20 @@ check() {
   fi
 }
 
-# Function on the sources, each level in the background
+# Function on the sources, each level in the background. The IHP levels
+# add coverage and mutants, and the reference runs its bench alone.
 check model python3 -m pytest -q tests/test_model.py
-for level in vbf_top vbf_partition vbf_sky130; do
-  check "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench \
-    --out "build/signoff/ci_bench_$level" -j 2 &
+for level in vbf_top vbf_partition; do
+  check "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+    --out "build/signoff/ci_function_$level" -j 2 &
 done
+check bench_vbf_sky130 signoff run signoff/vbf_sky130.toml --only lock,design,bench \
+  --out build/signoff/ci_bench_vbf_sky130 -j 2 &
 
 # Synthesis, macros and the partition through placement
 check synth make -j3 synth NUM_CORES=3
 check macros make check-macros
-check place make place-partition NUM_CORES=6
+check place make place-partition
 check floorplan make check-floorplan-partition
 
 # Early sign-off of every level

@@ -248,8 +248,9 @@ module vbf_tb;
     return !rst_ingest_n || ingest_edges_out < 2;
   endfunction
 
+  // In test mode the raw port drives the domain, with no synchronizer delay
   function automatic bit apb_in_reset();
-    return !rst_apb_n || apb_edges_out < 2;
+    return !rst_apb_n || (!test_mode && apb_edges_out < 2);
   endfunction
 
   // ==========================================================================
@@ -490,8 +491,9 @@ module vbf_tb;
         break;
       earlier++;
     end
-    // The voxel FIFO and the pipeline hold at most 48 voxels of an earlier pass
-    if (earlier > 48)
+    // A pass begins only once the last voxel of the pass before has left, so
+    // its partials wait until no earlier voxel is outstanding
+    if (earlier > 0)
       fail($sformatf("partial %0d of pass %s taken while %0d voxels of an earlier pass wait",
                      partial_index[0], passes[pass_id].name, earlier));
     void'(partial_data.pop_front());
@@ -507,9 +509,10 @@ module vbf_tb;
   // Ingest driver and checks
   // ==========================================================================
 
-  bit ingest_abort   = 1'b0;
-  bit stream_running = 1'b0;
-  int beats_accepted = 0;
+  bit ingest_abort       = 1'b0;
+  bit stream_running     = 1'b0;
+  int beats_accepted     = 0;
+  int ingest_gap_percent = 0;
 
   int ingest_edges_in_core_reset = 0;
 
@@ -538,6 +541,11 @@ module vbf_tb;
     stream_running = 1'b1;
     for (int group = 0; group < GROUPS; group++) begin
       for (int index = 0; index < SAMPLES; index++) begin
+        if (ingest_gap_percent != 0 && $urandom_range(99) < ingest_gap_percent) begin
+          ingest_tvalid = 1'b0;
+          ingest_tdata  = {$urandom, $urandom};
+          repeat ($urandom_range(3, 1)) @(negedge clk_ingest);
+        end
         ingest_tdata  = load.beat(group, index);
         ingest_tlast  = index == SAMPLES - 1;
         ingest_tvalid = 1'b1;
@@ -613,7 +621,7 @@ module vbf_tb;
       if (raw_out_valid !== 1'b0)
         fail("raw_out_valid high during the ingest reset");
     end else if (raw_history_depth >= 2) begin
-      if (ingest_edges_out >= 4 && raw_out_valid !== raw_valid_history[1])
+      if (ingest_edges_out >= (test_mode ? 2 : 4) && raw_out_valid !== raw_valid_history[1])
         fail("raw_out_valid does not repeat raw_in_valid two cycles later");
       if (ingest_edges_out < 4 && raw_out_valid === 1'b1 && !raw_valid_history[1])
         fail("raw_out_valid high without raw_in_valid after the ingest reset");
@@ -645,6 +653,7 @@ module vbf_tb;
 
   bit          apb_aborted;
   int          apb_completed = 0;
+  logic [31:0] apb_noise     = 32'h1234_5678;
   logic [31:0] apb_sampled_rdata;
   logic        apb_sampled_error;
 
@@ -656,7 +665,8 @@ module vbf_tb;
     end
 
   // One transfer, driven on the falling edge. With align cleared, the setup
-  // phase starts at once.
+  // phase starts at once. A read drives noise on apb_pwdata, from a generator
+  // apart from $urandom so that the other stimulus keeps its sequence.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, input bit align = 1'b1);
     int waited = 0;
@@ -667,9 +677,10 @@ module vbf_tb;
       @(negedge clk_apb);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
+    apb_noise   = apb_noise * 32'd1664525 + 32'd1013904223;
     apb_pwrite  = write;
     apb_paddr   = address;
-    apb_pwdata  = wdata;
+    apb_pwdata  = write ? wdata : apb_noise;
     @(posedge clk_apb);
     @(negedge clk_apb);
     apb_penable = 1'b1;
@@ -835,6 +846,7 @@ module vbf_tb;
       fatal($sformatf("%s: settings break rules %b", what, s.broken_rules(geometry)));
     program_pass(s);
     write_start();
+    timed_table_read("during the settings check");
     expect_end(3'b100, what, 2000);
     expect_idle_status(what);
     core_cycles(200);
@@ -990,6 +1002,8 @@ module vbf_tb;
         @(negedge clk_core);
       wait_transferred(record, 201 + n, 200);
       latency = record.last_cycle - last_partial_cycle;
+      if (latency != 17)
+        fail($sformatf("partial %0d reached the voxel port after %0d cycles, not 17", n, latency));
       if (latency > worst)
         worst = latency;
       core_cycles(1 + n % 4);
@@ -1006,6 +1020,7 @@ module vbf_tb;
   task automatic test_backpressure();
     PassSettings s;
     PassRecord   record;
+    logic [31:0] status;
     s = standard_settings(3, 2, 96, 1'b0);
     record = new_pass("backpressure", s, bank_load);
     voxel_ready_percent = 55;
@@ -1031,11 +1046,23 @@ module vbf_tb;
         wait (fork_done_1 == 2);
       end
     end
+    // Beats with gaps that carry noise
+    ingest_gap_percent = 30;
     load_traces();
+    ingest_gap_percent = 0;
+
+    // The pass runs until its last voxel has left the full voxel FIFO
     s = standard_settings(2, 2, 160, 1'b1);
     record = new_pass("first with backpressure", s, bank_load);
     voxel_ready_percent = 20;
-    run_pass(record);
+    program_pass(record.settings);
+    start_now(record);
+    wait_transferred(record, record.voxels - 12, 4 * record.voxels + 20000);
+    read_status(status);
+    if (status[STATUS_DONE] || !status[STATUS_RUNNING])
+      fail($sformatf("STATUS %h with voxels of the pass still in the voxel FIFO", status));
+    wait_pass(record);
+    expect_end(3'b001, record.name);
     voxel_ready_percent = 100;
     partial_gap_percent = 0;
   endtask
@@ -1097,6 +1124,78 @@ module vbf_tb;
     run_pass(idle);
   endtask
 
+  // ==========================================================================
+  // Table access against the seed engine
+  // ==========================================================================
+
+  int table_read_idle  = 0;
+  int table_read_count = 0;
+
+  task automatic measure_table_read();
+    longint started;
+    for (int e = 0; e < 4; e++) begin
+      started = apb_cycle;
+      apb_check(table_address(e, 1'b1), geometry.high_word(e), $sformatf("TABLE_HIGH[%0d]", e));
+      if (apb_cycle - started > table_read_idle)
+        table_read_idle = int'(apb_cycle - started);
+    end
+    note($sformatf("table read takes %0d clk_apb cycles with the engine idle", table_read_idle));
+  endtask
+
+  // The engine leaves a free table cycle in every four, so a read that meets
+  // a settings check or the seeds waits at most three core cycles more, two
+  // clk_apb cycles at the most
+  task automatic timed_table_read(string what);
+    int     element;
+    longint started;
+    table_read_count++;
+    element = (37 * table_read_count) % ELEMENTS;
+    started = apb_cycle;
+    apb_check(table_address(element, 1'b0), geometry.low_word(element),
+              $sformatf("TABLE_LOW[%0d] %s", element, what));
+    if (apb_cycle - started > table_read_idle + 2)
+      fail($sformatf("table read %s took %0d clk_apb cycles, %0d with the engine idle",
+                     what, apb_cycle - started, table_read_idle));
+  endtask
+
+  // Reads, and writes of the words a pass uses with their own values, while
+  // the pass computes its seeds
+  task automatic table_traffic(PassRecord record, int count);
+    int element;
+    for (int n = 0; n < count; n++) begin
+      timed_table_read("during a pass");
+      element = record.settings.tx_element[n % PAIRS];
+      apb_write(table_address(element, 1'b1), geometry.high_word(element));
+      element = record.settings.rx_element[n % PAIRS];
+      apb_write(table_address(element, 1'b0), geometry.low_word(element));
+    end
+  endtask
+
+  // Every leg on the element nearest the centre, save the first or the last
+  // leg of the check, which takes the farthest element. Z0 falls between
+  // the two radii, so only that leg breaks rule 3.
+  task automatic rule_3_one_leg(PassSettings base, bit last);
+    PassSettings s = base.copy();
+    int          inner = 0;
+    int          outer = 0;
+    for (int e = 1; e < ELEMENTS; e++) begin
+      if (geometry.r8[e] < geometry.r8[inner])
+        inner = e;
+      if (geometry.r8[e] > geometry.r8[outer])
+        outer = e;
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      s.tx_element[p] = inner;
+      s.rx_element[p] = inner;
+    end
+    if (last)
+      s.rx_element[PAIRS - 1] = outer;
+    else
+      s.tx_element[0] = outer;
+    s.z0 = int'(isqrt(geometry.r8[outer] - 1));
+    expect_rejected(s, 3, last ? "rule 3, last leg only" : "rule 3, first leg only");
+  endtask
+
   // One broken rule per START, then legal passes on the same load
   task automatic test_settings();
     PassSettings base;
@@ -1106,6 +1205,7 @@ module vbf_tb;
     longint      d6;
 
     base = standard_settings(4, 2, 32, 1'b1);
+    measure_table_read();
 
     s = base.copy();
     s.tx0 = 0;
@@ -1119,6 +1219,11 @@ module vbf_tb;
     s.dz = 8;
     expect_rejected(s, 1, "rule 1, first ray tangent -513");
     s = base.copy();
+    s.tx0 = -1100;
+    s.dtx = 0;
+    s.dz = 8;
+    expect_rejected(s, 1, "rule 1, tangents of -1100");
+    s = base.copy();
     s.depths = 256;
     s.dz = 32;
     s.z0 = 16384 - 255 * 32;
@@ -1126,6 +1231,8 @@ module vbf_tb;
     s = base.copy();
     s.z0 = 200;
     expect_rejected(s, 3, "rule 3, first depth inside the ring");
+    rule_3_one_leg(base, 1'b0);
+    rule_3_one_leg(base, 1'b1);
     s = base.copy();
     s.depths = 8;
     s.cols = 1;
@@ -1149,7 +1256,12 @@ module vbf_tb;
     s.first = 1'b0;
     require_legal(s, "short rays");
     record = new_pass("short rays", s, bank_load);
-    run_pass(record);
+    random_partials(record);
+    program_pass(record.settings);
+    start_now(record);
+    table_traffic(record, 12);
+    wait_pass(record);
+    expect_end(3'b001, "short rays");
 
     // Delays placed on index 1022, 1023 and below zero
     load_traces();
@@ -1190,6 +1302,54 @@ module vbf_tb;
     if (model.delay_index_1022 == 0 || model.delay_index_1023 == 0 || model.delay_negative == 0)
       fatal("delay edges: the settings miss an edge case");
     run_pass(record);
+
+    // Full column and row counts, with partials
+    load_traces();
+    s = base.copy();
+    s.cols = 64;
+    s.rows = 1;
+    s.depths = 3;
+    s.tx0 = -504;
+    s.dtx = 16;
+    s.first = 1'b0;
+    require_legal(s, "64 columns");
+    record = new_pass("64 columns", s, bank_load);
+    run_pass(record);
+
+    load_traces();
+    s = base.copy();
+    s.cols = 1;
+    s.rows = 64;
+    s.depths = 3;
+    s.ty0 = 504;
+    s.dty = -16;
+    s.first = 1'b0;
+    require_legal(s, "64 rows");
+    record = new_pass("64 rows", s, bank_load);
+    run_pass(record);
+
+    // Rays from 525 units deep, so every seed distance is above 512 units.
+    // Offsets near -512 units keep the delays inside the trace.
+    load_traces();
+    s = base.copy();
+    s.cols = 2;
+    s.rows = 2;
+    s.depths = 64;
+    s.z0 = 8400;
+    s.dz = 16;
+    s.tx0 = -60;
+    s.dtx = 120;
+    s.ty0 = 60;
+    s.dty = -120;
+    s.first = 1'b1;
+    for (int p = 0; p < PAIRS; p++)
+      s.offset[p] = -32768 + int'($urandom_range(3200));
+    require_legal(s, "deep rays");
+    model.clear_counts();
+    record = new_pass("deep rays", s, bank_load);
+    if (model.delay_beyond != 0 || model.delay_index_1023 != 0 || model.delay_negative != 0)
+      fatal("deep rays: delays leave the trace");
+    run_pass(record);
   endtask
 
 
@@ -1224,11 +1384,13 @@ module vbf_tb;
       fail($sformatf("%s: STATUS %h, bit %0d should be %b", what, status, position, value));
   endtask
 
-  // Write a register and check what reads back
+  // Write a register and check what reads back, twice, since a read must
+  // change nothing
   task automatic check_register(logic [11:0] address, logic [31:0] mask, string what);
     logic [31:0] value = $urandom;
     apb_write(address, value);
     apb_check(address, value & mask, what);
+    apb_check(address, value & mask, {what, " read again"});
   endtask
 
   task automatic check_registers();
@@ -1387,6 +1549,10 @@ module vbf_tb;
     apb_cycles(3);
     expect_status_bit(STATUS_CORE_RESET, 1'b1, "during the core reset");
     write_start(1'b1);
+    started = apb_cycle;
+    apb_read(table_address(3, 1'b1), data, 1'b1);
+    if (apb_cycle - started > 3)
+      fail($sformatf("table read with CORE_RESET set took %0d cycles", apb_cycle - started));
     #(400ns);
 
     // The next pass's first partial is offered in the first core cycle
@@ -1873,12 +2039,50 @@ module vbf_tb;
       wait_stream(400);
       check_pass($sformatf("after %s", what));
     end
+
+    test_mode_resets();
+  endtask
+
+  // ==========================================================================
+  // Resets in test mode
+  // ==========================================================================
+
+  // Every domain leaves reset with its raw port, so the raw-capture monitor
+  // expects the bus two cycles after the release, and an APB access set up
+  // at the release ends in its first access cycle
+  task automatic test_mode_resets();
+    logic [31:0] data;
+    bit          error;
+    longint      started;
+
+    note("resets in test mode");
+    test_mode = 1'b1;
+    apb_cycles(4);
+    pulse_resets(1'b1, 1'b1, 1'b1, 200.0);
+    started = apb_cycle;
+    apb_transfer(1'b0, ADDR_ID, '0, data, error, 1'b0);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID read after the resets in test mode: %h, pslverr %b", data, error));
+    if (apb_cycle - started > 2)
+      fail($sformatf("ID read after the resets in test mode took %0d cycles", apb_cycle - started));
+    restore_apb();
+    expect_sticky(3'b000, "resets in test mode");
+    check_pass("in test mode");
+
+    test_mode = 1'b0;
+    apb_cycles(4);
+    check_pass("after test mode");
   endtask
 
 
   // ==========================================================================
   // Entry point
   // ==========================================================================
+
+  // Each run has an initial block of its own. Verilator inlines every task
+  // into the process that calls it, and one process that held all runs made
+  // a single function that takes the compiler most of the build.
+  bit bench_up = 1'b0;
 
   initial begin
     int seed;
@@ -1888,27 +2092,110 @@ module vbf_tb;
     void'($urandom(seed));
     $display("NOTE  run %s, seed %0d, PAIR_CHANNELS %0d", test_name, seed, PAIR_CHANNELS);
     watchdog_ns = (test_name == "reset_apb") ? 6_000_000.0 : 2_000_000.0;
-    bring_up();
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "backpressure": test_backpressure();
-      "idle":         test_idle();
-      "settings":     test_settings();
-      "queue":        test_queue();
-      "reset_core":   test_reset_core();
-      "reset_ingest": test_reset_ingest();
-      "reset_apb":    test_reset_apb();
-      "reset_table":  test_reset_table();
-      "reset_min":    test_reset_min();
-      default:        fatal($sformatf("unknown test %s", test_name));
+      "workload", "latency", "backpressure", "idle", "settings", "queue",
+      "reset_core", "reset_ingest", "reset_apb", "reset_table", "reset_min": ;
+      default: fatal($sformatf("unknown test %s", test_name));
     endcase
+    bring_up();
+    bench_up = 1'b1;
+  end
+
+  task automatic end_run();
     core_cycles(50);
     if (expected_data.size() != 0)
       fail($sformatf("%0d voxels never transferred", expected_data.size()));
     if (partial_data.size() != 0)
       fail($sformatf("%0d partials never taken", partial_data.size()));
     finish_run();
+  endtask
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "latency") begin
+      test_latency();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "idle") begin
+      test_idle();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "settings") begin
+      test_settings();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "queue") begin
+      test_queue();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "reset_ingest") begin
+      test_reset_ingest();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "reset_table") begin
+      test_reset_table();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      end_run();
+    end
   end
 
 endmodule

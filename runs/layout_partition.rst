@@ -1,0 +1,97 @@
+=======================================================
+Run record: clock tree, routing and ECO of the partition
+=======================================================
+
+1 Clock tree
+============
+
+The tree stage (``make cts-partition``) builds the clock trees with leaf
+clusters of eight, reads the constraints again so that the port budgets
+count from the tree's mean arrival, and repairs setup and then hold with
+both corners loaded.
+
+The first run freed both test inputs for hold repair. Freeing
+``test_mode`` timed the reset bypass as a path from clk_core into the
+clk_ingest domain, and ``scan_en``, unbuffered after placement because it was
+a constant there, was timed at the functional period::
+
+   test_mode (in) ... u_word_builder/enable_q[1]$_DFF_PN0_/RESET_B   -9.098   slack (VIOLATED)
+   scan_en (in)   ... g_channel[1].u_channel/u_clock_gate/u_cell/SCE  -61.335  slack (VIOLATED)
+
+The stage now keeps ``test_mode`` at 0 and frees only ``scan_en``, whose
+setup belongs to the 25 MHz shift mode and is dropped at the functional
+period. The resizer counts the banks as used area, so its limit of 75% had
+stopped setup repair (RSZ-0025). It is now 95% for the partition.
+
+2 Global routing
+================
+
+Global routing with Metal2 cut by 65%, Metal3 by 50% and the upper layers
+by 15% overflowed at the south edge, between the pin region and the
+south-east bank::
+
+   Total           701463        260280           37.11%             8 /  9 / 116
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowing tile lay within 80 um of the east end of the pin region
+(x from 1,065 to 1,145 um, y below 43 um), on seed, sample and sum nets.
+Two causes were found in the congestion report. The macro extension of two
+tiles gave the tiles next to the bank no capacity, and the pin placer had
+packed the 207 pins one track apart towards the east end. Without the
+extension 9 overflows were left, all in the same place. With the pins four
+tracks apart, so that they fill the whole edge between the banks, none were
+left (``build/pnr/vbf_partition/logs/grt.log``)::
+
+   Total           732094        255800           34.94%             0 /  0 /  0
+
+Hold repair on global-route wires legalized after every buffer and had not
+finished after ten minutes. With the changes journaled for the incremental
+router, a later attempt crashed in ``detailed_placement`` (signal 11 in
+``GlobalRouter::addDirtyNet``). Hold is therefore repaired in the tree stage
+on placement wires with a margin of 0.25 ns, which covers the 0.2 ns that
+global-route wires took from the short scan paths. Setup is repaired at
+global routing.
+
+The next table gives the timing at each step of the final runs, from the
+stage logs.
+
+=======================  ==========  =========  =========  ==================
+step                     setup WNS   setup TNS  hold WNS   parasitics
+=======================  ==========  =========  =========  ==================
+place                    +0.245 ns   0          not timed  placement, ideal
+tree, after repair       +0.258 ns   0          +0.240 ns  placement
+global route             -0.326 ns   -6.926 ns  +0.089 ns  global route
+global route, repaired   +0.023 ns   0          +0.089 ns  global route
+detailed route           +0.892 ns   0          -0.216 ns  extracted
+=======================  ==========  =========  =========  ==================
+
+Hold repair in the tree stage added 3,247 cells of 53,022 um2, 10.7% of the
+placed cell area (``reports/cts.hold_cells``). Most of them delay scan
+paths between flops of different gated trees and the SRAM inputs.
+
+3 Detailed routing
+==================
+
+Detailed routing took 1,164 s on eight threads and ended with no
+violation. ``check_antennas`` found 13 nets over the ratio.
+
+Extracted, the routed partition met setup by 0.892 ns and missed hold by
+0.216 ns at the fast corner, on the channel sum and on SRAM inputs::
+
+   u_channel_sum/sum_data[0]$_DFFE_PN0P_/D                         -0.216 (VIOLATED)
+   g_channel[0].u_channel/u_bank/u_macro/B_ADDR[3]                 -0.152 (VIOLATED)
+   g_channel[1].u_channel/u_bank/u_macro/A_DIN[5]                  -0.150 (VIOLATED)
+
+4 ECO
+=====
+
+The ECO stage (``flow/pnr/eco.tcl``) works on the routed database. It
+extracts, repairs setup and hold, legalizes, and routes again. Its first
+version rerouted only the nets of the 562 changed cells, and the detailed
+router stopped on wires of untouched nets::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(910.08, 0.42) end=(910.56, 0.84), layer Metal2 on net sum_data[23]
+
+It now removes every signal wire and routes the block again from a fresh
+global route, which takes seconds, and then repairs antennas in up to three
+rounds of diodes and detailed routing.
