@@ -5,8 +5,7 @@ Ribes-VBF volume beamformer: design review
 1 Result
 ========
 
-The architecture plan was reviewed before any design work by reviewers who
-had no part in it and were given only the requirements and the plan. A second
+The architecture plan was reviewed before design work began, and a second
 set of cases was found later by reading the plan and the requirements. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are
@@ -39,16 +38,17 @@ R7    A beat after the last group overwrites a bank, and an       serious   Leve
       bank that is being read.                                              load.
 R8    An APB reset clears crossing data that the core still       serious   Crossing data in flops without reset, and ``rst_apb_n``     bench ``reset_apb`` (reset in each clk_apb cycle
       samples, so a table write lands as zero at word 0.                    clears only the request and the software registers.         of a table write and of a START)
-R9    Scan shift through a reset synchronizer resets its whole    serious   ``test_mode`` selects the raw reset port in place of each   the scan shift simulation, not yet written
-      domain, so every pattern fails.                                       synchronizer's output.
+R9    Scan shift through a reset synchronizer resets its whole    serious   ``test_mode`` selects the raw reset port in place of each   ``make scan-sim`` (every chain of both levels, both
+      domain, so every pattern fails.                                       synchronizer's output.                                      flops of every reset synchronizer on a chain)
 R10   A core reset after DONE loses the completion, and a table   minor     Sticky DONE in clk_apb drives ``irq``, a CORE_RESET status  bench ``reset_core``
       read during a core reset holds ``apb_pready`` low.                    bit, and table accesses in a core reset end with
                                                                             ``apb_pslverr``.
 R11   The latency test fails on correct RTL, and the pipeline     serious   15-cycle pipeline with the address straight to ``B_ADDR``,  bench ``latency`` (17 cycles)
       was one cycle short.                                                  ``partial_tready`` low until the first seeds are loaded,
                                                                             and the run starves partials in mid-pass.
-R12   SRAM input hold is worst at the slow corner, so delay       serious   Hold repaired at both corners, about two delay cells a      sign-off hold at both corners, not yet run
-      cells sized at the fast corner fall short.                            pin, counted in the utilization.
+R12   SRAM input hold is worst at the slow corner, so delay       serious   Hold repaired at both corners, about two delay cells a      the tree and ECO stages with both corners loaded;
+      cells sized at the fast corner fall short.                            pin, counted in the utilization.                            partition sign-off meets functional hold at the
+                                                                                                                                        slow, typical and fast corners
 R13   The planned outline does not give 52% with 10 um halos.     minor     Outline derived from banks, halos, band and column          ``make check-floorplan`` at global placement
                                                                             (specification section 8.1).
 R14   The outline is off the site, row and track grids.           minor     Widths in whole sites, heights in whole rows, and the east  ``make check-floorplan``

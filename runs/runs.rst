@@ -3,19 +3,33 @@ Runs
 ====
 
 The next table lists every run of the layout flow that decided something.
-Timing is at the slow corner (1.08 V, 125 C) with ideal clocks and
-placement parasitics. Overflow and DRC count need routing, which no run has
-reached yet.
+Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner,
+with the parasitics that each stage has: placement wires up to the tree
+stage, global-route wires at global routing, and extraction with the flow's
+nominal rules after detailed routing. Runs up to place-2 have ideal clocks.
+Overflow is the global router's total, and the DRC count is the detailed
+router's.
 
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
-run           level          stage    WNS (ns)               TNS (ns)        hold      overflow  DRC count   area (cells, um2)
+run           level          stage    WNS (ns)               TNS (ns)        hold      overflow  DRC count   area (cells, um2) or cause
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 sizing        vbf_partition  synth    +1.49 (no wires)       0               not run   -         -           35,620 inst, 1.240 mm2 chip
 place-1       vbf_partition  place    -6.998 (-0.729 real)   -16.52          not run   -         -           493,530 um2 cells, 52.00%
 place-1       vbf_top        place    -6.613                 -228.4          not run   -         -           630,655 um2 cells, 58.08%
 place-2       vbf_partition  place    +0.472                 0               not run   -         -           493,530 um2 cells, 52.00%
 place-2       vbf_top        place    -0.126                 -0.359          not run   -         -           634,361 um2 cells, 58.42%
+tree-1        vbf_partition  cts      -68.39 (test_mode)     -172,216        -0.663    -         -           stopped, RSZ-0025
+grt-1         vbf_partition  grt      -0.430                 -11.36          -0.119    116       -           macro extension, packed pins
+grt-2         vbf_partition  grt      -0.430                 -11.36          -0.119    9         -           no extension
+grt-3         vbf_partition  grt      +0.023                 0               +0.089    0         -           603,351 um2 (tree stage)
+route-1       vbf_partition  route    +0.892                 0               -0.216    0         0           13 antenna nets
+eco-1         vbf_partition  eco      +0.446                 0               +0.063    0         0           0 antenna nets
+final-1       vbf_partition  final    +0.204                 0               +0.092    0         0           607,827 um2
+tree-1        vbf_top        cts      -0.332 (before DPL)    -24.1           -         -         -           DPL-0036 after 5,946 buffers
+tree-2        vbf_top        cts      -0.340                 -0.659          +0.100    -         -           412 hold cells, 6,728 um2
+grt-1         vbf_top        grt      -1.884                 -6.321          -0.396    92,021    -           stopped after 15 iterations
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
-Records: synthesis_sizing.rst (sizing) and placement.rst (place-1 and
-place-2).
+Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
+place-2), layout_partition.rst (the partition from tree-1 to final-1) and
+layout_top.rst (the top's tree and global routing).

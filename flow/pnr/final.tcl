@@ -15,7 +15,16 @@ set block [ord::get_db_block]
 # Metal fill
 # ============================================================================
 
-density_fill -rules $platform/fill.json
+# The platform's rules also fill TopMetal2, which the platform copy removes
+# from the stack, so the stage fills from a copy without it.
+set fill_rules $pnr_dir/fill.json
+exec python3 -c {
+import json, sys
+rules = json.load(open(sys.argv[1]))
+del rules["layers"]["TopMetal2"]
+json.dump(rules, open(sys.argv[2], "w"), indent=1)
+} $platform/fill.json $fill_rules
+density_fill -rules $fill_rules
 global_connect
 
 # ============================================================================
@@ -72,6 +81,9 @@ set channel [open $lyt w]
 puts -nonewline $channel $tech
 close $channel
 
+# Eight BITKIT cells of the dual-port SRAM are empty in the kit's own GDS,
+# which the merge would count as missing.
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_2P_BITKIT_.*}
 set start [clock seconds]
 exec klayout -zz \
     -rd design_name=$level \

@@ -82,7 +82,14 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 set start [clock seconds]
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt.congestion.rpt -verbose
+# The top's overflow iterations took over a minute each, so the top stops
+# after 15 and leaves what overflow remains to the detailed router.
+if {$level eq "vbf_top"} {
+    global_route -congestion_iterations 15 -allow_congestion \
+        -congestion_report_file $report_dir/grt.congestion.rpt -verbose
+} else {
+    global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt.congestion.rpt -verbose
+}
 puts "PNR: global routing took [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing

@@ -57,6 +57,62 @@ if {$level eq "vbf_top"} {
 } else {
     set density [format %.2f [expr {max(0.60, min(0.90, $utilization / 100.0 + 0.10))}]]
 }
+# ----------------------------------------------------------------------------
+# Raw-capture stages
+# ----------------------------------------------------------------------------
+
+# The raw-capture bus has its first flop stage at the west edge and its
+# second at the east edge, so that each stage has a full cycle for its hop.
+# Left to timing-driven placement, both stages sat in the west half and 128
+# output nets crossed the spine. The stages are fixed in columns along their
+# edges, within the spine rows, before global placement.
+proc stack_at_edge {prefix side} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match $prefix/* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$side eq "west" && [$box xMin] == [$core xMin] || $side eq "east" && [$box xMax] == [$core xMax]} {
+            lappend rows $row
+        }
+    }
+    set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+    set margin [dbu 20.0]
+    set column 0
+    while {[llength $flops]} {
+        foreach row $rows {
+            if {![llength $flops]} {
+                break
+            }
+            set flops [lassign $flops flop]
+            set box [$row getBBox]
+            set width [[$flop getMaster] getWidth]
+            set site [[$row getSite] getWidth]
+            set step [expr {((3 * $width) / $site + 1) * $site}]
+            if {$side eq "west"} {
+                set x [expr {[$box xMin] + $margin + $column * $step}]
+            } else {
+                set x [expr {[$box xMax] - $margin - $width - $column * $step}]
+            }
+            set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+            $flop setOrient [$row getOrient]
+            $flop setLocation $x [$box yMin]
+            $flop setPlacementStatus FIRM
+        }
+        incr column
+    }
+}
+if {$level eq "vbf_top"} {
+    stack_at_edge u_raw_west west
+    stack_at_edge u_raw_east east
+}
+
 set start [clock seconds]
 global_placement -skip_io -density $density
 constrain_pins

@@ -1,0 +1,78 @@
+======================================================
+Run record: clock tree and global routing of the top
+======================================================
+
+1 Setting
+=========
+
+The top is built on the partition's views from its global-route stage
+(``build/pnr/vbf_partition/views-grt``), so that it can start while the
+partition is routed in detail. The partition's clock pins carry the
+insertion delay of its own trees in those views (``min_clock_tree_path``
+2.48 ns and ``max_clock_tree_path`` 3.05 ns on ``clk_core`` at the slow
+corner), and the top's tree builder reached the partitions' clock pins about
+that much earlier than the top's own registers.
+
+2 Clock tree
+============
+
+The first tree run repaired hold with the partition's margin of 0.25 ns.
+It inserted 5,946 hold buffers, and detailed placement then failed in the
+voxel and partial FIFOs (DPL-0036, 398 cells unplaced). The top now keeps a
+margin of 0.1 ns, which took 412 cells (6,728 um2), and leaves the rest to
+the routed database. The resizer counts the partitions as used area, so its
+limit for the top is the whole core.
+
+The next table gives the top's timing at each step, from the stage logs.
+
+====================  ==========  ==========  =========  ============
+step                  setup WNS   setup TNS   hold WNS   parasitics
+====================  ==========  ==========  =========  ============
+place                 -0.014 ns   -0.014 ns   not timed  placement
+tree, after repair    -0.340 ns   -0.659 ns   +0.100 ns  placement
+global route          -1.884 ns   -6.321 ns   -0.396 ns  global route
+====================  ==========  ==========  =========  ============
+
+The worst path before repair at the tree stage ran from ``voxel_tready``
+through the voxel FIFO's pop logic to its head register, with 4.0 ns of the
+period given to the outside::
+
+   voxel_tready (in) ... u_voxel_fifo/head_data[1]$_DFFE_PP_/D    -1.294   slack (VIOLATED)
+
+3 Global routing
+================
+
+With the partition's layer adjustments, global routing of the top did not
+converge. Each overflow iteration took more than a minute, so the run was
+stopped after 15 iterations with congestion allowed
+(``build/pnr/vbf_top/logs/grt.log``)::
+
+   Metal2          107903         98561           91.34%             2 /  4 / 20540
+   Metal3          188924        213738          113.13%             6 /  1 / 53460
+   Metal4          263299        124880           47.43%             2 /  6 / 7368
+   Metal5          316065        250221           79.17%             5 /  1 / 10653
+   Total           876191        687400           78.45%            15 / 12 / 92021
+
+Most of the overflow lies in tiles of no capacity over the partitions,
+which their abstracts block on Metal1 to Metal5, so the spine and the
+channel could not hold the top's wires. Of the nets that the congestion
+report names, ``raw_out_data`` is by far the most frequent. The raw-capture
+bus should have its second flop stage at the east edge, but timing-driven
+placement had put both stages in the west half of the spine (the east
+stage's flops near x = 780 to 1,230 um), so all 128 output nets crossed the
+3.6 mm spine. The top's own logic also fills 58% of the spine, against the
+35% of the plan.
+
+4 Changes and what is open
+==========================
+
+The place stage now fixes both raw-capture stages in columns along their
+own edges before global placement. A run of the top through global routing
+with that change was started, and its result is recorded in the table of
+runs. The top is not routed in detail, and it has no GDS, so it was not
+signed off.
+
+Two further changes would give the top the room it lacks. The partitions
+could leave Metal5 to the top outside their SRAM straps, so that the top
+routes over them, or the spine could be made taller, which moves the
+outline off the 1.6:1 ratio. Neither was tried.
