@@ -397,11 +397,18 @@ module vbf_tb;
   logic [31:0] voxel_held_data;
   logic        voxel_held_last;
 
+  // A reset that is low from time zero has no falling edge, so a netlist's
+  // flops take it only on their first clock edge. Each domain's reset checks
+  // start one edge later.
+  bit core_started   = 1'b0;
+  bit ingest_started = 1'b0;
+  bit apb_started    = 1'b0;
+
   always @(posedge clk_core) begin
     if (core_in_reset()) begin
-      if (voxel_tvalid !== 1'b0)
+      if (core_started && voxel_tvalid !== 1'b0)
         fail("voxel_tvalid high while the core is in reset");
-      if (partial_tready !== 1'b0)
+      if (core_started && partial_tready !== 1'b0)
         fail("partial_tready high while the core is in reset");
       voxel_held = 1'b0;
     end else begin
@@ -414,6 +421,7 @@ module vbf_tb;
       voxel_held_data = voxel_tdata;
       voxel_held_last = voxel_tlast;
     end
+    core_started = 1'b1;
   end
 
   function automatic void take_voxel();
@@ -618,7 +626,7 @@ module vbf_tb;
 
   always @(posedge clk_ingest) begin
     if (ingest_in_reset()) begin
-      if (raw_out_valid !== 1'b0)
+      if (ingest_started && raw_out_valid !== 1'b0)
         fail("raw_out_valid high during the ingest reset");
     end else if (raw_history_depth >= 2) begin
       if (ingest_edges_out >= (test_mode ? 2 : 4) && raw_out_valid !== raw_valid_history[1])
@@ -636,6 +644,7 @@ module vbf_tb;
       raw_history_depth++;
     raw_in_data  <= {$urandom, $urandom, $urandom, $urandom};
     raw_in_valid <= $urandom_range(1);
+    ingest_started = 1'b1;
   end
 
   // ==========================================================================
@@ -643,10 +652,11 @@ module vbf_tb;
   // ==========================================================================
 
   always @(posedge clk_apb) begin
-    if (apb_in_reset() && apb_pready !== 1'b0)
+    if (apb_started && apb_in_reset() && apb_pready !== 1'b0)
       fail("apb_pready high while the APB logic is in reset");
-    if (!rst_apb_n && irq !== 1'b0)
+    if (apb_started && !rst_apb_n && irq !== 1'b0)
       fail("irq high during the APB reset");
+    apb_started = 1'b1;
   end
 
   localparam int APB_TIMEOUT = 200;

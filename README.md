@@ -9,59 +9,82 @@ pair channels each under a top with ingest, sequencer, geometry table, APB
 registers and the cross-partition sum. A synthesized sky130 build at 76.8 MHz
 is kept as the reference.
 
-![Placed partition](runs/vbf_partition_place.png)
+![Routed partition](runs/vbf_partition_final.png)
 
-The placed partition: three trace banks in the corners, their read edges on
+The routed partition: three trace banks in the corners, their read edges on
 the central band, legs in the column and the pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. Function, synthesis and placement of both
-levels are done; clock trees, routing, GDS and sign-off are not started. The
-figures below come from commit `59d7787` (RTL, constraints and layout
-stages of the placement runs; the bench figures were confirmed by CI at
-`f7c3e41`).
+The design is **not signed off**. The partition is routed to GDS and has had
+one whole sign-off run, which failed eight checks. The top is placed with its
+clock trees, but its global routing overflowed, so it has no routed database
+and no GDS. The RTL is frozen at commit `3468353`: from there on an RTL change
+needs a reason from a report, a review or a failing test.
+
+The partition figures come from the layout flow at commit `93f397f` with the
+ECO stage of `f9adad2` (database final-1 in runs/runs.rst) and from
+`signoff run signoff/vbf_partition.toml` on it. The top's figures come from
+the flow at `93f397f` (runs/layout_top.rst). Function figures come from the
+bench at `899707b`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed partition | 9.766 ns, WNS >= 0 | WNS +0.472 ns, TNS 0 (ideal clocks) | runs/placement.rst |
-| core clock, slow corner, placed top | 9.766 ns, WNS >= 0 | WNS -0.126 ns, TNS -0.359 ns (ideal clocks) | runs/placement.rst |
+| partition setup, slow corner, functional | WNS >= 0 | -0.094 ns (1 endpoint, a bank's B_MEN) | sign-off of final-1 |
+| partition hold, every corner, functional | WNS >= 0 | met | sign-off of final-1 |
+| partition hold, shift mode | WNS >= 0 | -0.721 ns (scan_in[0]), output hold -0.299 ns | sign-off of final-1 |
+| partition routing and DRC | clean | 0 router violations; sign-off: 5 shorts, 43,879 minimum-area | sign-off of final-1 |
+| partition LVS | clean | 1 short (VSS with two pin nets) | sign-off of final-1 |
+| partition antennas, IR drop, grid, crossings, equivalence, clocks | pass | pass | sign-off of final-1 |
+| partition cell area after routing | | 607,827 um2, of which 53,022 um2 hold cells | final-1 |
+| partition utilization at global placement | 52% | 52.00% | make check-floorplan |
+| top global routing | no overflow | 92,021 | runs/layout_top.rst |
+| outline | 1.6:1 | 3,656.16 x 2,286.90 um (1.599), 8,361,272 um2 | specification section 8.2 |
+| channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
-| partition utilization at global placement | 52% | 52.00% | make check-floorplan |
-| channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
-| outline | 1.6:1 | 3,656.16 x 2,286.90 um (1.599) | make check-floorplan |
+| coverage, lines and branches | 90% | 100% and 100%, both levels | CI |
+| mutants, all and control | 26 of 30, 14 of 20 | top 26 and 18, partition 29 and 19 | CI |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| SRAM macros | 13 with three pair channels | 12 trace banks + 1 table | make check-macros |
-| top utilization in the spine | about 35% planned | 58.42% | runs/placement.rst |
-| bench on RTL, both kits (`signoff --only lock,design,bench`) | pass | pass, 11 runs, every level | CI |
-| setup and hold at every corner, IR drop, DRC, LVS | sign-off | not run | |
+| scan shift, every chain | pass | pass, placed netlists of both levels | make scan-sim |
+| no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
 
 ## What is open
 
-- Clock trees, routing, GDS, hold repair at both corners and the whole
-  sign-off run of both levels are not started.
+- The top: global routing overflowed 92,021 times, mostly on raw-capture
+  nets that crossed the spine and spilled over the partitions. The place
+  stage now fixes the raw-capture stages at their edges; the spine itself is
+  58% full against the 35% of the plan. No routed database, GDS or sign-off
+  run of the top exists, and flat timing has not been run on routed views.
+- The partition's failed sign-off checks, each listed in signoff/pending
+  with its figure: gatesim (the bench judged reset levels before the first
+  clock edge; fixed in the bench, not rerun on the netlists), rtl (186 leg
+  registers unmatched), routing and DRC (pin shorts with VSS at the south
+  edge, minimum area), LVS (one short), slack and electrical. The ECO stage
+  now repairs shift-mode hold and keeps slew, capacitance and setup margins;
+  its result has not yet been through sign-off.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst).
-- Mutants and coverage are not yet in CI. The bench builds in about ten
-  minutes at this size, so each sign-off bench check takes that long.
-- The scan shift simulation and the four-state reset simulation are not
-  written yet.
-- The sky130 reference synthesizes but misses 76.8 MHz at its slow corner.
-- signoff/pending lists each open sign-off item.
+- The scan shift simulation has run on the placed netlists, not yet on the
+  routed one.
+- The sky130 reference synthesizes but misses 76.8 MHz at its slow corner,
+  and its gate simulation has not been run.
 
 ## Use
 
 The project needs the installed tools: the `signoff` command (sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`,
-Verilator 5, Python 3 with pytest, and the IHP SG13G2 and sky130 kits in
+Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 and sky130 kits in
 `$PDK_ROOT`. `build/` may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench` on every level, synthesis, macro check, partition placement, floorplan check and `signoff run --early` on every level |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on both IHP levels and the bench on the reference, synthesis, macro check, partition placement, floorplan check and `signoff run --early` on every level |
+| `make signoff` | both levels to GDS, the sign-off command on every level, and the project's own checks below; it takes hours |
 | `make synth` | ORFS synthesis of the partition, the top and the sky130 reference |
-| `make place-partition`, `make place-top` | floorplan, power grid and placement stages |
+| `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, final), each redone only when its inputs' content changes |
+| `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels, four-state reset simulation in Icarus |
+| `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions, clock insertion delay and skew at port registers |
 | `make check-macros`, `make counts`, `make mapping` | macro check, cell counts, memory mapping table |
 
 The specification is in doc/ (specification, interface, design review,
