@@ -10,16 +10,7 @@ log=build/ci
 rm -rf "$log"
 mkdir -p "$log"
 
-# One check: its log goes to build/ci, its verdict to build/ci/NAME.result
-check() {
-  local name=$1
-  shift
-  if "$@" >"$log/$name.log" 2>&1; then
-    echo pass >"$log/$name.result"
-  else
-    echo fail >"$log/$name.result"
-  fi
-}
+source scripts/steps.sh
 
 # Function on the sources, each level in the background. The IHP levels
 # add coverage and mutants, and the reference runs its bench alone.
@@ -47,18 +38,4 @@ check early_vbf_sky130 signoff run signoff/vbf_sky130.toml \
 wait
 
 # Summary
-passed=0
-failed=0
-for result in "$log"/*.result; do
-  name=$(basename "$result" .result)
-  if [ "$(cat "$result")" = pass ]; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name"
-    tail -n 15 "$log/$name.log" | sed 's/^/     /'
-  fi
-done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci 15

@@ -1,0 +1,36 @@
+# ============================================================================
+# steps.sh
+# Step runner and summary for the CI and sign-off scripts
+# ============================================================================
+
+# One step: its log goes to $log, its verdict to $log/NAME.result
+check() {
+  local name=$1
+  shift
+  if "$@" >"$log/$name.log" 2>&1; then
+    echo pass >"$log/$name.result"
+  else
+    echo fail >"$log/$name.result"
+  fi
+}
+
+# Every step's verdict with the tail of each failed log; fails if one failed
+#   summary LABEL TAIL_LINES
+summary() {
+  local passed=0
+  local failed=0
+  for result in "$log"/*.result; do
+    local name
+    name=$(basename "$result" .result)
+    if [ "$(cat "$result")" = pass ]; then
+      passed=$((passed + 1))
+      echo "PASS $name"
+    else
+      failed=$((failed + 1))
+      echo "FAIL $name"
+      tail -n "$2" "$log/$name.log" | sed 's/^/     /'
+    fi
+  done
+  echo "$1: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
