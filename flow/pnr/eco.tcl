@@ -38,68 +38,74 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-set timing_miss [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
-set antenna_nets [check_antennas]
-set repaired 0
-if {$timing_miss || $antenna_nets > 0} {
-    set repaired 1
-    remove_fillers
-    if {$timing_miss} {
-        repair_design
-        repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 100
-        repair_timing -hold -hold_margin 0.03 -max_utilization 100
+remove_fillers
+
+# Sign-off times the slow corner with 12% more wire capacitance than this
+# nominal extraction, and found slew, capacitance and setup misses that
+# the flow had passed, so each repair keeps a margin.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100
+repair_timing -hold -hold_margin 0.05 -max_utilization 100
+
+# Shift mode, with test mode set and the scan ports on their own budgets,
+# has hold paths of its own at the chain ends.
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05 -max_utilization 100
+load_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+detailed_placement
+
+# Every signal wire is routed again from a fresh global route, which takes
+# seconds here. Rerouting only the nets on changed cells stopped the
+# detailed router on stale wires of untouched nets (DRT-1010).
+set changed 0
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+        incr changed
     }
-    detailed_placement
-
-    # Every signal wire is routed again from a fresh global route, which takes
-    # seconds here. Rerouting only the nets on changed cells stopped the
-    # detailed router on stale wires of untouched nets (DRT-1010).
-    set changed 0
-    foreach inst [$block getInsts] {
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-            incr changed
-        }
-    }
-    set rebuilt 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr rebuilt
-    }
-    puts "PNR: eco changed $changed cells, rebuilding $rebuilt nets"
-
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
-    global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco.congestion.rpt
-    detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
-
-    # Diodes on the nets that still break the antenna rule, then their
-    # routes again, as long as the count falls
-    for {set round 1} {$round <= 3} {incr round} {
-        set antenna_nets [check_antennas]
-        puts "PNR: eco antenna round $round: $antenna_nets nets"
-        if {$antenna_nets == 0} {
-            break
-        }
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-        detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
-    }
-
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-
-    extract
-    puts "PNR: eco after: [slack_line]"
 }
+set rebuilt 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rebuilt
+}
+puts "PNR: eco changed $changed cells, rebuilding $rebuilt nets"
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco.congestion.rpt
+detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+# Diodes on the nets that still break the antenna rule, then their
+# routes again, as long as the count falls
+for {set round 1} {$round <= 3} {incr round} {
+    set antenna_nets [check_antennas]
+    puts "PNR: eco antenna round $round: $antenna_nets nets"
+    if {$antenna_nets == 0} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+extract
+puts "PNR: eco after: [slack_line]"
+
 
 set antenna_nets [check_antennas -report_file $report_dir/eco.antenna.rpt]
 set metrics [open $report_dir/eco.txt w]
-puts $metrics "repaired [expr {$repaired ? "yes" : "no, nothing to repair"}]"
 puts $metrics [slack_line]
 puts $metrics "antenna nets $antenna_nets"
 close $metrics

@@ -21,6 +21,7 @@ export PLATFORM_DIR=${PNR_PLATFORM:-$root/build/platform/ihp-sg13g2}
 export SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 export NETLIST=$root/build/synth/$level/netlist.v
 export SDC_FUNC=$root/flow/constraints/$level.func.sdc
+export SDC_SHIFT=$root/flow/constraints/$level.shift.sdc
 export QT_QPA_PLATFORM=offscreen
 for setting in "$@"; do
     export "${setting?}"
