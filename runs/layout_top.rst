@@ -63,16 +63,32 @@ stage's flops near x = 780 to 1,230 um), so all 128 output nets crossed the
 3.6 mm spine. The top's own logic also fills 58% of the spine, against the
 35% of the plan.
 
-4 Changes and what is open
-==========================
+4 Raw-capture stages at their edges
+===================================
 
 The place stage now fixes both raw-capture stages in columns along their
-own edges before global placement. A run of the top through global routing
-with that change was started, and its result is recorded in the table of
-runs. The top is not routed in detail, and it has no GDS, so it was not
-signed off.
+own edges before global placement. Placement timing improved from -0.014 ns
+to +0.187 ns, and the tree stage ended at -0.364 ns setup and +0.100 ns hold
+with 588 hold cells. Global routing, again stopped after 15 iterations,
+overflowed less but still far too much::
 
-Two further changes would give the top the room it lacks. The partitions
-could leave Metal5 to the top outside their SRAM straps, so that the top
-routes over them, or the spine could be made taller, which moves the
-outline off the 1.6:1 ratio. Neither was tried.
+   Metal2          107903         88407           81.93%             1 /  3 / 13026
+   Metal3          188924        197330          104.45%             6 /  2 / 40276
+   Metal4          263299        112723           42.81%             1 /  6 / 3580
+   Metal5          316065        243054           76.90%             5 /  1 / 8465
+   Total           876191        641514           73.22%            13 / 12 / 65347
+
+Of the overflow listed in the congestion report, 85% lies in tiles of no
+capacity over the partitions. The nets named most often are now the seed
+bus to the four partitions (``seed_data``) and the raw-capture hop between
+the two stages (``raw_mid_data``), which the plan runs along the spine.
+
+5 What is open
+==============
+
+The spine cannot carry the top's wires while the partitions block every
+routing layer. Two changes would give the top the room it lacks. The
+partitions could leave Metal5 to the top outside their SRAM straps, so that
+the top routes over them, or the spine could be made taller, which moves
+the outline off the 1.6:1 ratio. Neither was tried. The top is not routed
+in detail and has no GDS, so it was not signed off.

@@ -28,6 +28,8 @@ final-1       vbf_partition  final    +0.204                 0               +0.
 tree-1        vbf_top        cts      -0.332 (before DPL)    -24.1           -         -         -           DPL-0036 after 5,946 buffers
 tree-2        vbf_top        cts      -0.340                 -0.659          +0.100    -         -           412 hold cells, 6,728 um2
 grt-1         vbf_top        grt      -1.884                 -6.321          -0.396    92,021    -           stopped after 15 iterations
+place-3       vbf_top        place    +0.187                 0               -         -         -           raw-capture stages at edges
+grt-2         vbf_top        grt      -0.655                 -7.020          -0.417    65,347    -           stopped after 15 iterations
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and

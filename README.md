@@ -25,7 +25,7 @@ needs a reason from a report, a review or a failing test.
 The partition figures come from the layout flow at commit `93f397f` with the
 ECO stage of `f9adad2` (database final-1 in runs/runs.rst) and from
 `signoff run signoff/vbf_partition.toml` on it. The top's figures come from
-the flow at `93f397f` (runs/layout_top.rst). Function figures come from the
+the flow at `93f397f` (runs/layout_top.rst, grt-2). Function figures come from the
 bench at `899707b`.
 
 | target | specification | measured | run |
@@ -38,7 +38,7 @@ bench at `899707b`.
 | partition antennas, IR drop, grid, crossings, equivalence, clocks | pass | pass | sign-off of final-1 |
 | partition cell area after routing | | 607,827 um2, of which 53,022 um2 hold cells | final-1 |
 | partition utilization at global placement | 52% | 52.00% | make check-floorplan |
-| top global routing | no overflow | 92,021 | runs/layout_top.rst |
+| top global routing | no overflow | 65,347 (92,021 before the raw-capture fix) | runs/layout_top.rst |
 | outline | 1.6:1 | 3,656.16 x 2,286.90 um (1.599), 8,361,272 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
@@ -52,10 +52,11 @@ bench at `899707b`.
 
 ## What is open
 
-- The top: global routing overflowed 92,021 times, mostly on raw-capture
-  nets that crossed the spine and spilled over the partitions. The place
-  stage now fixes the raw-capture stages at their edges; the spine itself is
-  58% full against the 35% of the plan. No routed database, GDS or sign-off
+- The top: global routing overflowed 65,347 times, mostly in tiles over the
+  partitions, whose abstracts block every routing layer, on the seed bus and
+  the raw-capture hop. Fixing the raw-capture stages at their edges took it
+  down from 92,021. The spine is 58% full against the 35% of the plan. Next
+  is to leave Metal5 over the partitions to the top, or a taller spine. No routed database, GDS or sign-off
   run of the top exists, and flat timing has not been run on routed views.
 - The partition's failed sign-off checks, each listed in signoff/pending
   with its figure: gatesim (the bench judged reset levels before the first
