@@ -147,9 +147,14 @@ def check_settings(check):
     check.result(bool(tops) and all(metal_index(layer) <= TOP_LAYER for layer in tops),
                  "settings:routing_layers",
                  f"highest routing layers {tops or 'not found'}, Metal{TOP_LAYER} at most")
-    threads = re.search(r"^\s*set_thread_count\s+(\d+)", common, re.M)
-    check.result(bool(threads) and int(threads.group(1)) <= 4, "settings:threads",
-                 f"set_thread_count {threads.group(1) if threads else 'not found'}")
+    # The stages take their thread count from the make variable, which must be
+    # a fixed number of four or eight.
+    stages = read_text(check, os.path.join(ROOT, "flow", "pnr.mk"), "settings")
+    threads = re.search(r"^export PNR_THREADS\s*:=\s*(\d+)\s*$", stages, re.M)
+    used = re.search(r"^\s*set_thread_count\s+\$threads\s*$", common, re.M)
+    check.result(bool(threads) and int(threads.group(1)) in (4, 8) and bool(used), "settings:threads",
+                 f"PNR_THREADS {threads.group(1) if threads else 'not found'}, "
+                 f"set_thread_count {'reads it' if used else 'does not read it'}")
 
 
 # ----------------------------------------------------------------------------
