@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 Run record: clock tree, routing and ECO of the partition
-=======================================================
+========================================================
 
 1 Clock tree
 ============
@@ -95,3 +95,47 @@ router stopped on wires of untouched nets::
 It now removes every signal wire and routes the block again from a fresh
 global route, which takes seconds, and then repairs antennas in up to three
 rounds of diodes and detailed routing.
+
+The first ECO (eco-1, commit ``f9adad2``) met hold and setup on the flow's
+nominal extraction and cleared the antenna violations in three rounds. Its
+final database (final-1) was signed off (section 5), and the second ECO
+(eco-2, commit ``909f663``) answered that run: it repairs slew and
+capacitance with 15% margins, setup with 0.15 ns, and hold in shift mode as
+well as in functional mode. Its own report after repair read -12.376 ns of
+setup with ``scan_en`` left free, which was not traced further. The final
+stage, in functional mode, read -0.295 ns on ``scan_in[1]`` and +0.105 ns of
+hold.
+
+5 Sign-off
+==========
+
+Both final databases were run through ``signoff run
+signoff/vbf_partition.toml``. The next table gives the checks that failed.
+Every other check passed in both runs: lock, design, size, structure, equiv,
+placement, grid, power, crossings, parasitics, corners, antenna, macros,
+clocks, constrained, exceptions, sdc, ir, bench, coverage and mutants. The
+second run's hold slack was +0.113 ns and its power 24.3 mW.
+
+===========  ==========================================  ==========================================
+check        final-1                                     final-2
+===========  ==========================================  ==========================================
+slack        func setup -0.094 ns (B_MEN); shift hold    func setup -0.457 ns, scan_in[1] through
+             -0.721 ns, output hold -0.299 ns            three hold cells; all hold met
+electrical   slew on up to 342 reset pins, capacitance   slew on up to 459 reset pins, capacitance
+             on 17 pins                                  on 13 pins
+routing      5 pin shorts with VSS, 9,565 minimum area,  5 pin shorts with VSS, 9,558 minimum area,
+             2 spacing                                   7 spacing
+drc          43,879 minimum area, 2 spacing              43,933 minimum area, 4 spacing
+lvs          1 short (VSS with two pin nets)             the same short
+rtl          186 leg registers unmatched                 the same
+gatesim      22 runs fail at the first clock edge        pass, with the bench fixed
+record       no row in runs/signoff.csv                  the same
+===========  ==========================================  ==========================================
+
+The gate-level runs of final-1 failed because the bench judged the reset
+levels at the first clock edge, before a reset that is low from time zero
+reaches a netlist's flops. The bench now starts those checks one edge
+later, and every run passed on both netlists of final-2. The pin
+shorts lie at y = 0.048 um on the south edge, where the pins on Metal2 meet
+the grid, and the minimum-area polygons were not found by the detailed
+router. Neither cause was found in this pass.

@@ -25,6 +25,8 @@ grt-3         vbf_partition  grt      +0.023                 0               +0.
 route-1       vbf_partition  route    +0.892                 0               -0.216    0         0           13 antenna nets
 eco-1         vbf_partition  eco      +0.446                 0               +0.063    0         0           0 antenna nets
 final-1       vbf_partition  final    +0.204                 0               +0.092    0         0           607,827 um2
+eco-2         vbf_partition  eco      -12.376 (scan_en)      -46.77          +0.052    0         0           0 antenna nets
+final-2       vbf_partition  final    -0.295                 -0.295          +0.105    0         0           608,137 um2
 tree-1        vbf_top        cts      -0.332 (before DPL)    -24.1           -         -         -           DPL-0036 after 5,946 buffers
 tree-2        vbf_top        cts      -0.340                 -0.659          +0.100    -         -           412 hold cells, 6,728 um2
 grt-1         vbf_top        grt      -1.884                 -6.321          -0.396    92,021    -           stopped after 15 iterations

@@ -17,26 +17,27 @@ the central band, legs in the column and the pins on the south edge.
 ## Status
 
 The design is **not signed off**. The partition is routed to GDS and has had
-one whole sign-off run, which failed eight checks. The top is placed with its
+two whole sign-off runs. On the second, on database final-2, 22 checks
+pass and seven stay open. The top is placed with its
 clock trees, but its global routing overflowed, so it has no routed database
 and no GDS. The RTL is frozen at commit `3468353`: from there on an RTL change
 needs a reason from a report, a review or a failing test.
 
-The partition figures come from the layout flow at commit `93f397f` with the
-ECO stage of `f9adad2` (database final-1 in runs/runs.rst) and from
+The partition figures come from the layout flow at commit `909f663`
+(database final-2 in runs/runs.rst) and from
 `signoff run signoff/vbf_partition.toml` on it. The top's figures come from
 the flow at `93f397f` (runs/layout_top.rst, grt-2). Function figures come from the
 bench at `899707b`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup, slow corner, functional | WNS >= 0 | -0.094 ns (1 endpoint, a bank's B_MEN) | sign-off of final-1 |
-| partition hold, every corner, functional | WNS >= 0 | met | sign-off of final-1 |
-| partition hold, shift mode | WNS >= 0 | -0.721 ns (scan_in[0]), output hold -0.299 ns | sign-off of final-1 |
-| partition routing and DRC | clean | 0 router violations; sign-off: 5 shorts, 43,879 minimum-area | sign-off of final-1 |
-| partition LVS | clean | 1 short (VSS with two pin nets) | sign-off of final-1 |
-| partition antennas, IR drop, grid, crossings, equivalence, clocks | pass | pass | sign-off of final-1 |
-| partition cell area after routing | | 607,827 um2, of which 53,022 um2 hold cells | final-1 |
+| partition setup, slow corner, functional | WNS >= 0 | -0.457 ns (2 endpoints, scan_in[1] into scan data pins) | sign-off of final-2 |
+| partition hold, every corner, both modes | WNS >= 0 | met | sign-off of final-2 |
+| partition slew and capacitance | Liberty limits | up to 459 reset pins over in slew, 13 pins in capacitance | sign-off of final-2 |
+| partition routing and DRC | clean | 0 router violations; sign-off: 5 pin shorts with VSS, 43,933 minimum-area, 4 spacing | sign-off of final-2 |
+| partition LVS | clean | 1 short (VSS with two pin nets) | sign-off of final-2 |
+| partition gate simulation, antennas, grid, crossings, equivalence, clocks | pass | pass | sign-off of final-2 |
+| partition cell area after routing | | 607,827 um2 (final-1), of which 53,022 um2 hold cells from the tree stage | final-1 |
 | partition utilization at global placement | 52% | 52.00% | make check-floorplan |
 | top global routing | no overflow | 65,347 (92,021 before the raw-capture fix) | runs/layout_top.rst |
 | outline | 1.6:1 | 3,656.16 x 2,286.90 um (1.599), 8,361,272 um2 | specification section 8.2 |
@@ -59,12 +60,9 @@ bench at `899707b`.
   is to leave Metal5 over the partitions to the top, or a taller spine. No routed database, GDS or sign-off
   run of the top exists, and flat timing has not been run on routed views.
 - The partition's failed sign-off checks, each listed in signoff/pending
-  with its figure: gatesim (the bench judged reset levels before the first
-  clock edge; fixed in the bench, not rerun on the netlists), rtl (186 leg
-  registers unmatched), routing and DRC (pin shorts with VSS at the south
-  edge, minimum area), LVS (one short), slack and electrical. The ECO stage
-  now repairs shift-mode hold and keeps slew, capacitance and setup margins;
-  its result has not yet been through sign-off.
+  with its figure: rtl (186 leg registers unmatched), routing and DRC (pin shorts with VSS at the south
+  edge, minimum area), LVS (one short), slack (a scan input that shift-mode
+  hold repair delayed) and electrical (reset nets behind x1 fanout buffers).
 - The cell counts are twice the plan (runs/synthesis_sizing.rst).
 - The scan shift simulation has run on the placed netlists, not yet on the
   routed one.
