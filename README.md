@@ -44,6 +44,7 @@ bench at `899707b`.
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
+| CI (`.ci/run` on a clean clone) | about 20 minutes | 30.9 minutes, 11 of 11 checks pass, with a sign-off run beside it on the machine | CI of `9f7ec43` |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | CI |
 | mutants, all and control | 26 of 30, 14 of 20 | top 26 and 18, partition 29 and 19 | CI |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
