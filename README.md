@@ -26,8 +26,8 @@ needs a reason from a report, a review or a failing test.
 The partition figures come from the layout flow at commit `909f663`
 (database final-2 in runs/runs.rst) and from
 `signoff run signoff/vbf_partition.toml` on it. The top's figures come from
-the flow at `93f397f` (runs/layout_top.rst, grt-2). Function figures come from the
-bench at `899707b`.
+the flow at `93f397f` (runs/layout_top.rst, grt-2). Function figures
+(bench, coverage and mutants) come from CI of `9f7ec43`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,6 +64,10 @@ bench at `899707b`.
   with its figure: rtl (186 leg registers unmatched), routing and DRC (pin shorts with VSS at the south
   edge, minimum area), LVS (one short), slack (a scan input that shift-mode
   hold repair delayed) and electrical (reset nets behind x1 fanout buffers).
+- `make signoff` has not yet run end to end from a clean checkout. The
+  partition's databases were built stage by stage while the stage scripts
+  changed; changes that could not alter the partition (settings for the top
+  alone, thread-count plumbing) were not rebuilt for it.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst).
 - The scan shift simulation has run on the placed netlists, not yet on the
   routed one.
