@@ -70,7 +70,12 @@ the flow at `93f397f` (runs/layout_top.rst, grt-2). Function figures
   alone, thread-count plumbing) were not rebuilt for it.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst).
 - The scan shift simulation has run on the placed netlists, not yet on the
-  routed one.
+  routed one. Its patterns flip each input with a probability of 1/16 a
+  cycle, so the longest chains see only 12 to 18 transitions.
+- The reset simulation does not detect a reset shorter than its minimum,
+  since every control output comes from a flop with an asynchronous reset.
+- A second draw of mutants (`--seed 2`) on vbf_top catches 25 of 30, below
+  the bar of 26; the survivors are listed in that run's mutants.csv.
 - The sky130 reference synthesizes but misses 76.8 MHz at its slow corner,
   and its gate simulation has not been run.
 
