@@ -55,7 +55,10 @@ module vbf_leg
   // ==========================================================================
 
   logic [DIFF_BITS-1:0] difference;
-  logic [TERM_BITS-1:0] term [1:4];
+  // A packed array, so that its registers keep one name in every tool: as an
+  // unpacked array it is read as a memory, whose words some tools number
+  // from 0 and others from the declared bound
+  logic [4:1][TERM_BITS-1:0] term;
   logic                 fraction_carry;
 
   // The fraction carry into e' is found one step ahead and registered, so
