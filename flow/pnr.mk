@@ -20,11 +20,12 @@ VIEW_DIR       := $(PART_DIR)/views
 TOP_VIEW_DIR   := $(PART_DIR)/views-$(TOP_VIEW_STAGE)
 
 # $(1) level, $(2) stage, $(3) inputs, $(4) extra settings
-pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(PNR_SCRIPTS)/$(2).tcl $(PNR_COMMON),$(PNR_BUILD)/$(1)/$(2).odb,\
+pnr_script = $(firstword $(wildcard $(PNR_SCRIPTS)/$(1).py) $(PNR_SCRIPTS)/$(1).tcl)
+pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(call pnr_script,$(2)) $(PNR_COMMON),$(PNR_BUILD)/$(1)/$(2).odb,\
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
 .PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
-        views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top final-top layout \
+        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top final-top layout \
         check-floorplan check-floorplan-partition
 
 layout: final-partition final-top views-partition
@@ -52,8 +53,12 @@ route-partition: grt-partition
 eco-partition: route-partition
 	@$(call pnr_stage,vbf_partition,eco,$(PART_DIR)/route.odb flow/constraints/vbf_partition.func.sdc)
 
-final-partition: eco-partition
-	@$(call pnr_stage,vbf_partition,final,$(PART_DIR)/eco.odb)
+# Minimum-area patches that the detailed router leaves out
+patch-partition: eco-partition
+	@$(call pnr_stage,vbf_partition,patch,$(PART_DIR)/eco.odb)
+
+final-partition: patch-partition
+	@$(call pnr_stage,vbf_partition,final,$(PART_DIR)/patch.odb)
 
 # Each Liberty view is written in a session of its own, since with several
 # corners loaded the fast view gets the slow clock-to-output.
@@ -101,8 +106,11 @@ route-top: grt-top
 eco-top: route-top
 	@$(call pnr_stage,vbf_top,eco,$(TOP_DIR)/route.odb flow/constraints/vbf_top.func.sdc,$(TOP_ENV))
 
-final-top: eco-top final-partition
-	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/eco.odb $(PART_DIR)/final.gds,$(TOP_ENV))
+patch-top: eco-top
+	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/eco.odb,$(TOP_ENV))
+
+final-top: patch-top final-partition
+	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds,$(TOP_ENV))
 
 # ============================================================================
 # Checks

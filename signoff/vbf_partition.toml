@@ -36,16 +36,25 @@ sdc  = ["flow/constraints/vbf_partition.shift.sdc"]
 # takes 60% of the period and the partition keeps 40%.
 
 [[timing.port]]
-name      = ["seed_*", "ctl_*", "sum_*", "scan_en", "test_mode", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+name      = ["seed_*", "ctl_*", "sum_*", "scan_en", "test_mode", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
 modes     = ["func"]
 input_ns  = [0.0, 5.859]
 output_ns = [0.0, 5.859]
 
 [[timing.port]]
-name      = ["wr_*", "scan_in[3]", "scan_out[3]"]
+name      = ["wr_*", "scan_out[3]"]
 modes     = ["func"]
 input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# A scan input feeds only scan-data pins, which shift mode times. In
+# functional mode the top's chain hop gets 3.0 ns, and the partition keeps
+# the rest for the delay cells that shift-mode hold needs at each chain's
+# first flop.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
 
 # Scan shift, tester at 25 MHz
 [[timing.port]]

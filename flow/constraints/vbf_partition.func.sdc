@@ -85,14 +85,20 @@ set_input_delay {*}$ingest_edge -max 6.0 $ingest_inputs
 set_input_delay {*}$ingest_edge -min 0.0 $ingest_inputs
 
 # Scan chains on their own clocks: chains 0 to 2 hold clk_core flops and
-# chain 3 the clk_ingest flops, as the place stage stitches them
-set core_scan   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_en test_mode}]
+# chain 3 the clk_ingest flops, as the place stage stitches them. A scan
+# input reaches only scan-data pins, which shift mode times, and in this mode
+# it gets 3.0 ns from the top, whose chain hop into the partition is a short
+# wire from a flop or a port buffer. The rest of the period is left to the
+# delay cells that shift-mode hold needs at the first flop of each chain.
+set core_scan   [get_ports {scan_en test_mode}]
 set core_chain  [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay  {*}$core_edge -max 5.859 $core_scan
 set_input_delay  {*}$core_edge -min 0.0   $core_scan
+set_input_delay  {*}$core_edge -max 3.0   [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$core_edge -min 0.0   [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_output_delay {*}$core_edge -max 5.859 $core_chain
 set_output_delay {*}$core_edge -min 0.0   $core_chain
-set_input_delay  {*}$ingest_edge -max 6.0 [get_ports {scan_in[3]}]
+set_input_delay  {*}$ingest_edge -max 3.0 [get_ports {scan_in[3]}]
 set_input_delay  {*}$ingest_edge -min 0.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$ingest_edge -max 6.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$ingest_edge -min 0.0 [get_ports {scan_out[3]}]

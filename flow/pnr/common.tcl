@@ -219,10 +219,42 @@ proc constrain_pins {} {
 }
 
 # The 86 north pins of the top fill the channel mouth only at one track apart.
-# The partition's pins are spread four tracks apart over the whole edge
-# between its banks, since packed at one track they crowded its east end and
-# overflowed global routing there.
+# The partition's pins are spread apart over the whole edge between its
+# banks, since packed at one track they crowded its east end and overflowed
+# global routing there.
+#
+# Once the grid exists, pins keep clear of the TopMetal1 stripes, whose via
+# stacks down to the Metal1 rails at the edge shorted Metal2 pins placed
+# under them: the partition's south edge, and the top's channel mouth on the
+# north edge. Three tracks apart, the partition's pins still fit between the
+# stripes.
 proc place_io {} {
-    set spacing [expr {$::level eq "vbf_partition" ? 4 : 1}]
-    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance $spacing -min_distance_in_tracks
+    set block [ord::get_db_block]
+    if {$::level eq "vbf_partition"} {
+        set spacing 3
+        set edge bottom
+    } else {
+        set spacing 1
+        set edge top
+    }
+    set margin [dbu 1.0]
+    set exclude {}
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} {
+                    continue
+                }
+                lappend exclude -exclude \
+                    $edge:[um [expr {[$sbox xMin] - $margin}]]-[um [expr {[$sbox xMax] + $margin}]]
+            }
+        }
+    }
+    puts "PNR: [expr {[llength $exclude] / 2}] pin exclusions under TopMetal1 stripes on the $edge edge"
+    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance $spacing -min_distance_in_tracks \
+        {*}$exclude
 }

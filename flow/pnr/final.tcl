@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_stage eco
+read_stage patch
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

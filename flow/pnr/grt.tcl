@@ -76,10 +76,20 @@ global_connect
 # Metal2 carries the pin access and most short wires, so its capacity is cut
 # hardest, which spreads the load and halves the detailed routing time.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+if {$level eq "vbf_top"} {
+    # The top's spine carries long east-west buses (seed, raw capture, sums)
+    # on Metal3 and Metal5, and with Metal3 cut by half it overflowed 65,347
+    # times; with these cuts global routing from the same tree overflowed 9,317.
+    set_global_routing_layer_adjustment Metal2 0.50
+    set_global_routing_layer_adjustment Metal3 0.15
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.10
+} else {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
 
 set start [clock seconds]
 # The top's overflow iterations took over a minute each, so the top stops

@@ -340,6 +340,14 @@ while {[llength $orphans]} {
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 
+# Flops without a reset have RESET_B tied high, and synthesis leaves one tie
+# cell for each module, which drove up to 254 pins over several hundred um
+# and broke the slew limit at sign-off. Each tied pin gets a tie cell of its
+# own beside it.
+foreach port {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+    repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */$port] 0]
+}
+
 estimate_parasitics -placement
 repair_design
 

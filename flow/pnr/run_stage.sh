@@ -29,7 +29,13 @@ done
 
 echo "pnr: $level $log"
 start=$(date +%s)
-if openroad -no_init -exit "$root/flow/pnr/$stage.tcl" > "$build/$level/logs/$log.log" 2>&1; then
+# A stage is a Tcl script, or a Python one for the odb's own interface.
+if [[ -f "$root/flow/pnr/$stage.py" ]]; then
+    command=(openroad -python -no_init "$root/flow/pnr/$stage.py")
+else
+    command=(openroad -no_init -exit "$root/flow/pnr/$stage.tcl")
+fi
+if "${command[@]}" > "$build/$level/logs/$log.log" 2>&1; then
     echo "pnr: $level $log done in $(( $(date +%s) - start )) s"
 else
     tail -n 30 "$build/$level/logs/$log.log"

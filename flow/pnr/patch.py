@@ -1,0 +1,354 @@
+# ============================================================================
+# patch.py
+# Minimum-area patches on the routed database
+# ============================================================================
+#
+# The detailed router leaves stacked vias whose middle layer is only the two
+# via pads (0.21 x 0.29 um on Metal2, against the 0.144 um2 minimum area) and
+# reports no violation for them; sign-off's decks found tens of thousands. This
+# stage finds every piece of a net's metal on Metal2 to Metal5 that is smaller
+# than the layer's minimum area, and lengthens it along the layer's direction
+# with a patch, as the router's own patches are written (a point and a RECT).
+# A patch is placed only where it keeps the layer's spacing to every other
+# shape; pieces with no such place are counted and left.
+#
+# Run by run_stage.sh in 'openroad -python'. Reads PNR_DIR/eco.odb and writes
+# PNR_DIR/patch.odb and PNR_DIR/reports/patch.txt.
+
+import os
+import sys
+from collections import defaultdict
+
+import odb
+
+LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+GRID = 5          # manufacturing grid, dbu
+BUCKET = 5000     # spatial hash, dbu
+
+
+def spacing_for(width, run):
+    """Layer spacing against a neighbour of this width and parallel run (um table of the kit's LEF)."""
+    if width >= 10000 and run > 10000:
+        return 600
+    if width >= 390 and run > 1000:
+        return 240
+    return 210
+
+
+class Index:
+    """Rectangles of one layer in a spatial hash."""
+
+    def __init__(self):
+        self.cells = defaultdict(list)
+
+    def add(self, rect, owner):
+        x0, y0, x1, y1 = rect
+        for i in range(x0 // BUCKET, x1 // BUCKET + 1):
+            for j in range(y0 // BUCKET, y1 // BUCKET + 1):
+                self.cells[(i, j)].append((rect, owner))
+
+    def near(self, rect, reach):
+        x0, y0, x1, y1 = rect
+        seen = set()
+        for i in range((x0 - reach) // BUCKET, (x1 + reach) // BUCKET + 1):
+            for j in range((y0 - reach) // BUCKET, (y1 + reach) // BUCKET + 1):
+                for item in self.cells.get((i, j), ()):
+                    key = id(item)
+                    if key not in seen:
+                        seen.add(key)
+                        yield item
+
+
+def union_area(rects):
+    xs = sorted({r[0] for r in rects} | {r[2] for r in rects})
+    ys = sorted({r[1] for r in rects} | {r[3] for r in rects})
+    area = 0
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            cx, cy = xs[i], ys[j]
+            if any(r[0] <= cx < r[2] and r[1] <= cy < r[3] for r in rects):
+                area += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+    return area
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def gap(a, b):
+    dx = max(a[0] - b[2], b[0] - a[2], 0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0)
+    if dx > 0 and dy > 0:
+        return (dx * dx + dy * dy) ** 0.5
+    return max(dx, dy)
+
+
+def run_length(a, b, vertical):
+    if vertical:
+        return min(a[3], b[3]) - max(a[1], b[1])
+    return min(a[2], b[2]) - max(a[0], b[0])
+
+
+def placed_rect(transform, box):
+    """A master's box in the block's coordinates."""
+    corners = []
+    for x, y in ((box.xMin(), box.yMin()), (box.xMax(), box.yMax())):
+        point = odb.Point(x, y)
+        transform.apply(point)
+        corners.append((point.getX(), point.getY()))
+    (ax, ay), (bx, by) = corners
+    return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
+
+
+def decode(net, layer_names):
+    """Rectangles of a net's routed wire, per layer, with the via points."""
+    shapes = []
+    wire = net.getWire()
+    if wire is None:
+        return shapes
+    dec = odb.dbWireDecoder()
+    dec.begin(wire)
+    layer = None
+    width = 0
+    point = None
+    path_start = True
+    while True:
+        op = dec.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = dec.getLayer()
+            width = layer.getWidth()
+            path_start = True
+            point = None
+        elif op == odb.dbWireDecoder.RULE:
+            rule = dec.getRule()
+            if rule is not None and layer is not None:
+                width = rule.getWidth()
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if op == odb.dbWireDecoder.POINT:
+                x, y = dec.getPoint()
+                ext = width // 2
+            else:
+                x, y, ext = dec.getPoint_ext()
+            if point is not None and not path_start and layer is not None:
+                px, py = point
+                half = width // 2
+                if px == x:
+                    rect = (x - half, min(py, y) - ext, x + half, max(py, y) + ext)
+                else:
+                    rect = (min(px, x) - ext, y - half, max(px, x) + ext, y + half)
+                if layer.getName() in layer_names:
+                    shapes.append((layer.getName(), rect))
+            point = (x, y)
+            path_start = False
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = dec.getVia() if op == odb.dbWireDecoder.VIA else dec.getTechVia()
+            x, y = point
+            other = None
+            for box in via.getBoxes():
+                name = box.getTechLayer().getName()
+                if box.getTechLayer().getType() != "ROUTING":
+                    continue
+                if name in layer_names:
+                    shapes.append((name, (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
+                if layer is None or name != layer.getName():
+                    other = box.getTechLayer()
+            if other is not None:
+                layer = other
+                width = layer.getWidth()
+        elif op == odb.dbWireDecoder.RECT:
+            dx0, dy0, dx1, dy1 = dec.getRect()
+            x, y = point
+            if layer.getName() in layer_names:
+                shapes.append((layer.getName(), (x + dx0, y + dy0, x + dx1, y + dy1)))
+    return shapes
+
+
+def main():
+    pnr_dir = os.environ["PNR_DIR"]
+    source = os.path.join(pnr_dir, os.environ.get("PATCH_SOURCE", "eco") + ".odb")
+    target = os.path.join(pnr_dir, "patch.odb")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    layers = {name: tech.findLayer(name) for name in LAYERS}
+    min_area = {name: layers[name].getArea() for name in LAYERS}   # um2
+    dbu = tech.getDbUnitsPerMicron()
+    min_area = {name: int(round(value * dbu * dbu)) for name, value in min_area.items()}
+    vertical = {name: layers[name].getDirection() == "VERTICAL" for name in LAYERS}
+
+    index = {name: Index() for name in LAYERS}
+    nets = {}
+
+    # Other owners: supply wires and vias, pins and obstructions of blocks, ports
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    # the via's outline stands for its pads on both metals
+                    via = sbox.getTechVia() or sbox.getBlockVia()
+                    if via is None:
+                        continue
+                    for layer in (via.getBottomLayer(), via.getTopLayer()):
+                        if layer.getName() in index:
+                            index[layer.getName()].add((sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()),
+                                                       ("S", net.getName()))
+                else:
+                    name = sbox.getTechLayer().getName()
+                    if name in index:
+                        index[name].add((sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()), ("S", net.getName()))
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        transform = inst.getTransform()
+        for obs in master.getObstructions():
+            layer = obs.getTechLayer()
+            if layer is None or layer.getName() not in index:
+                continue
+            index[layer.getName()].add(placed_rect(transform, obs), ("O", inst.getName()))
+        for iterm in inst.getITerms():
+            owner = ("N", iterm.getNet().getName()) if iterm.getNet() else ("P", inst.getName())
+            for mpin in iterm.getMTerm().getMPins():
+                for box in mpin.getGeometry():
+                    layer = box.getTechLayer()
+                    if layer is None or layer.getName() not in index:
+                        continue
+                    index[layer.getName()].add(placed_rect(transform, box), owner)
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        owner = ("N", net.getName()) if net else ("P", bterm.getName())
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None or layer.getName() not in index:
+                    continue
+                index[layer.getName()].add((box.xMin(), box.yMin(), box.xMax(), box.yMax()), owner)
+
+    # Every signal net's wires
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        shapes = decode(net, index)
+        if not shapes:
+            continue
+        nets[net.getName()] = (net, shapes)
+        for name, rect in shapes:
+            index[name].add(rect, ("N", net.getName()))
+
+    # Small pieces: a net's rectangles on one layer, joined where they touch,
+    # together with the net's own pin shapes on that layer
+    small = []
+    for net_name, (net, shapes) in nets.items():
+        by_layer = defaultdict(list)
+        for name, rect in shapes:
+            by_layer[name].append(rect)
+        for name, rects in by_layer.items():
+            # pins of the same net on this layer join the pieces they touch
+            extra = []
+            for rect in rects:
+                for other, owner in index[name].near(rect, 0):
+                    if owner == ("N", net_name) and other not in rects and touches(rect, other):
+                        extra.append(other)
+            pool = rects + [r for r in dict.fromkeys(extra)]
+            parent = list(range(len(pool)))
+
+            def find(i):
+                while parent[i] != i:
+                    parent[i] = parent[parent[i]]
+                    i = parent[i]
+                return i
+
+            for i in range(len(pool)):
+                for j in range(i + 1, len(pool)):
+                    if touches(pool[i], pool[j]):
+                        parent[find(i)] = find(j)
+            groups = defaultdict(list)
+            for i, rect in enumerate(pool):
+                groups[find(i)].append(rect)
+            for group in groups.values():
+                # a piece that reaches past its own pieces through pins elsewhere is large enough
+                if len(group) > 12:
+                    continue
+                if union_area(group) < min_area[name]:
+                    small.append((net_name, name, group))
+
+    # Patches
+    placed = defaultdict(list)
+    left = defaultdict(int)
+    found = defaultdict(int)
+    for net_name, name, group in small:
+        found[name] += 1
+        x0 = min(r[0] for r in group)
+        y0 = min(r[1] for r in group)
+        x1 = max(r[2] for r in group)
+        y1 = max(r[3] for r in group)
+        options = []
+        if vertical[name]:
+            need = -(-min_area[name] // (x1 - x0))
+            need = -(-need // GRID) * GRID
+            grow = max(0, need - (y1 - y0))
+            low = (grow // 2) // GRID * GRID
+            for down in (low, 0, grow, grow // 4 // GRID * GRID, (3 * grow // 4) // GRID * GRID):
+                options.append((x0, y0 - down, x1, y1 + grow - down))
+        else:
+            need = -(-min_area[name] // (y1 - y0))
+            need = -(-need // GRID) * GRID
+            grow = max(0, need - (x1 - x0))
+            low = (grow // 2) // GRID * GRID
+            for left_part in (low, 0, grow, grow // 4 // GRID * GRID, (3 * grow // 4) // GRID * GRID):
+                options.append((x0 - left_part, y0, x1 + grow - left_part, y1))
+        chosen = None
+        die = block.getDieArea()
+        for rect in options:
+            if rect[0] < die.xMin() or rect[1] < die.yMin() or rect[2] > die.xMax() or rect[3] > die.yMax():
+                continue
+            clear = True
+            for other, owner in index[name].near(rect, 600):
+                if other in group:
+                    continue
+                if owner == ("N", net_name) and any(touches(other, g) for g in group):
+                    continue
+                width = min(other[2] - other[0], other[3] - other[1])
+                run = run_length(rect, other, vertical[name])
+                if gap(rect, other) < spacing_for(width, run):
+                    clear = False
+                    break
+            if clear:
+                chosen = rect
+                break
+        if chosen is None:
+            left[name] += 1
+            continue
+        index[name].add(chosen, ("N", net_name))
+        placed[net_name].append((name, chosen, group[0]))
+
+    for net_name, patches in placed.items():
+        net = nets[net_name][0]
+        encoder = odb.dbWireEncoder()
+        encoder.append(net.getWire())
+        for name, rect, anchor in patches:
+            cx = ((anchor[0] + anchor[2]) // 2)
+            cy = ((anchor[1] + anchor[3]) // 2)
+            encoder.newPath(layers[name], "ROUTED")
+            encoder.addPoint(cx, cy)
+            encoder.addRect(rect[0] - cx, rect[1] - cy, rect[2] - cx, rect[3] - cy)
+        encoder.end()
+
+    report_path = os.path.join(pnr_dir, "reports", "patch.txt")
+    with open(report_path, "w") as report:
+        report.write("Minimum-area pieces of routed nets, from %s\n" % os.path.basename(source))
+        report.write("%-8s %10s %10s %10s\n" % ("layer", "found", "patched", "left"))
+        for name in LAYERS:
+            report.write("%-8s %10d %10d %10d\n" % (name, found[name], found[name] - left[name], left[name]))
+    with open(report_path) as report:
+        sys.stdout.write(report.read())
+    odb.write_db(db, target)
+    print("PNR: wrote %s" % target)
+
+
+main()
