@@ -7,10 +7,13 @@ SIM_ROOT    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIM_BUILD   ?= $(SIM_ROOT)/build/sim
 SIM_PYTHON  ?= python3
 
-# Placed netlists with chains, until routing writes its own
-SCAN_PARTITION_NETLIST  ?= $(SIM_ROOT)/build/pnr/vbf_partition/place.v
+# Routed netlists, with the chains as the place stage stitched them; the
+# clock tree and the repairs add buffers and delay cells between the flops.
+# SCAN_NETLIST_STAGE=place shifts through the placed netlists instead.
+SCAN_NETLIST_STAGE      ?= final
+SCAN_PARTITION_NETLIST  ?= $(SIM_ROOT)/build/pnr/vbf_partition/$(SCAN_NETLIST_STAGE).v
 SCAN_PARTITION_CHAINS   ?= $(SIM_ROOT)/build/pnr/vbf_partition/reports/scan_chains.txt
-SCAN_TOP_NETLIST        ?= $(SIM_ROOT)/build/pnr/vbf_top/place.v
+SCAN_TOP_NETLIST        ?= $(SIM_ROOT)/build/pnr/vbf_top/$(SCAN_NETLIST_STAGE).v
 SCAN_TOP_CHAINS         ?= $(SIM_ROOT)/build/pnr/vbf_top/reports/scan_chains.txt
 
 RESET_TOP_NETLIST       ?= $(SIM_ROOT)/build/synth/vbf_top/netlist.v

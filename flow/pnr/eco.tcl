@@ -68,32 +68,41 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
+# With no cell changed, the routed wires stand as they are.
 set rebuilt 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
+if {$changed > 0} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rebuilt
     }
-    odb::dbWire_destroy [$net getWire]
-    incr rebuilt
 }
 puts "PNR: eco changed $changed cells, rebuilding $rebuilt nets"
 
-if {$level eq "vbf_top"} {
-    # The top's spine carries long east-west buses (seed, raw capture, sums)
-    # on Metal3 and Metal5, and with Metal3 cut by half it overflowed 65,347
-    # times; with these cuts global routing from the same tree overflowed 9,317.
-    set_global_routing_layer_adjustment Metal2 0.50
-    set_global_routing_layer_adjustment Metal3 0.15
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.10
-} else {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
+if {$changed > 0} {
+    if {$level eq "vbf_top"} {
+        # The top's spine carries long east-west buses (seed, raw capture,
+        # sums) on Metal3 and Metal5, and with Metal3 cut by half it
+        # overflowed 65,347 times; with these cuts global routing from the
+        # same tree overflowed 9,317. As in the global-route stage, the top
+        # leaves what overflow remains to the detailed router.
+        set_global_routing_layer_adjustment Metal2 0.50
+        set_global_routing_layer_adjustment Metal3 0.15
+        set_global_routing_layer_adjustment Metal4 0.15
+        set_global_routing_layer_adjustment Metal5 0.10
+        global_route -congestion_iterations 15 -allow_congestion \
+            -congestion_report_file $report_dir/eco.congestion.rpt
+    } else {
+        set_global_routing_layer_adjustment Metal2 0.65
+        set_global_routing_layer_adjustment Metal3 0.50
+        set_global_routing_layer_adjustment Metal4 0.15
+        set_global_routing_layer_adjustment Metal5 0.15
+        global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco.congestion.rpt
+    }
+    detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco.congestion.rpt
-detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 
 # Diodes on the nets that still break the antenna rule, then their
 # routes again, as long as the count falls

@@ -353,10 +353,12 @@ repair_design
 
 # Setup repair here, so that the placed figures judge the RTL and the
 # floorplan rather than unsized cells. The tree stage repairs again. The
-# resizer counts the partitions in the top's utilization, which leaves it
-# above 90% with the spine at 58%, so the top's limit is the whole core.
+# resizer counts macros in the utilization: the partitions leave the top above
+# 90% with the spine at 58%, so the top's limit is the whole core, and the
+# banks leave the partition at about 73% with its logic at 52% and one tie
+# cell for each tied pin, so the partition's limit is 80%.
 set start [clock seconds]
-set repair_limit [expr {$level eq "vbf_top" ? 100 : 70}]
+set repair_limit [expr {$level eq "vbf_top" ? 100 : 80}]
 repair_timing -setup -repair_tns 100 -max_utilization $repair_limit
 puts "PNR: setup repair took [expr {[clock seconds] - $start}] s"
 detailed_placement

@@ -55,10 +55,20 @@ module vbf_leg
   // ==========================================================================
 
   logic [DIFF_BITS-1:0] difference;
-  // A packed array, so that its registers keep one name in every tool: as an
-  // unpacked array it is read as a memory, whose words some tools number
-  // from 0 and others from the declared bound
-  logic [4:1][TERM_BITS-1:0] term;
+  // Term k is 2kd + k^2, so its lowest bit is the parity of k from the load
+  // on, and the updates, which add multiples of 2k, never change it. Only the
+  // bits above it are registered: a register that holds 1 for good is swept
+  // by synthesis, and the comparison with the RTL then finds no partner for
+  // it. The registers are a packed array, so that they keep one name in every
+  // tool: an unpacked array is read as a memory, whose words some tools
+  // number from 0 and others from the declared bound.
+  logic [4:1][TERM_BITS-1:1] term_upper;
+  logic [TERM_BITS-1:0]      term [1:4];
+
+  for (genvar k = 1; k <= 4; k++) begin : g_term_value
+    assign term[k] = {term_upper[k], 1'(k % 2)};
+  end
+
   logic                 fraction_carry;
 
   // The fraction carry into e' is found one step ahead and registered, so
@@ -151,9 +161,9 @@ module vbf_leg
   for (genvar k = 1; k <= 4; k++) begin : g_term
     always_ff @(posedge clk) begin
       if (ray_start)
-        term[k] <= shadow_term[k];
+        term_upper[k] <= shadow_term[k][TERM_BITS-1:1];
       else if (step)
-        term[k] <= term_next[k];
+        term_upper[k] <= term_next[k][TERM_BITS-1:1];
     end
   end
 
