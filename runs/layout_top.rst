@@ -83,7 +83,38 @@ capacity over the partitions. The nets named most often are now the seed
 bus to the four partitions (``seed_data``) and the raw-capture hop between
 the two stages (``raw_mid_data``), which the plan runs along the spine.
 
-5 What is open
+5 Global-route capacity and the table
+======================================
+
+Global routing of the same tree (``cts.odb`` of grt-2) was run again with
+the top's own layer cuts: Metal2 50%, Metal3 15%, Metal4 15% and Metal5 10%,
+in place of the partition's 65%, 50%, 15% and 15%. It stopped after the same
+15 iterations with 9,317 overflows in place of 65,347 (experiment outside
+the flow, ``/var/cache/ribes-vbf/exp/top_grt``)::
+
+   Metal2          153758         92265           60.01%             1 /  3 / 1390
+   Metal3          325204        238569           73.36%             6 /  1 / 5434
+   Metal4          263299         67804           25.75%             1 /  4 / 843
+   Metal5          338818        204780           60.44%             5 /  1 / 1650
+   Total          1081079        603418           55.82%            13 /  9 / 9317
+
+Of those overflows, 7,081 were horizontal and 6,187 lay in tiles of no
+capacity; 96% lay between x = 1,200 and 2,000 um, where the geometry table
+(784 x 64 um, halo 10 um) stood in the middle of the spine's height and left
+two channels of about 115 um above and below it. The nets named most were
+the seed bus (4,659 times) and the raw-capture hop (2,227). The top's
+global-route and ECO stages now use those cuts, and the table lies against
+the south partitions' halo, mirrored so that its pins face north into the
+spine, which leaves one channel of about 230 um over it.
+
+The first placement with the table moved diverged in the second
+timing-driven pass of global placement: after the virtual repair at
+overflow 0.19, the wire length rose from 3 m to over 100 m and the overflow
+to 0.96 within 6,000 iterations, and the run was stopped. The top is now
+placed for routability alone, and its timing is left to the repair that
+follows.
+
+6 What is open
 ==============
 
 The spine cannot carry the top's wires while the partitions block every

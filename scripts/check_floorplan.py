@@ -351,11 +351,16 @@ def check_top(check, build):
 
     south_top = max((p["box"][3] for p in parts if p["box"][1] == die[1]), default=die[1])
     north_bottom = min((p["box"][1] for p in parts if p["box"][3] == die[3]), default=die[3])
+    # The table lies in the middle of the spine with its pin edge (the south
+    # edge of the R0 macro) facing into the spine: R0 in the spine's north
+    # half, MX in its south half.
     ok_table = len(tables) == 1
     if ok_table:
         box = tables[0]["box"]
         centre = (box[0] + box[2]) / 2
-        ok_table = (tables[0]["orient"] == "R0" and box[1] >= south_top and box[3] <= north_bottom
+        spine_middle = (south_top + north_bottom) / 2
+        facing = "MX" if (box[1] + box[3]) / 2 < spine_middle else "R0"
+        ok_table = (tables[0]["orient"] == facing and box[1] >= south_top and box[3] <= north_bottom
                     and abs(centre - width / 2) <= 0.05 * width)
     check.result(ok_table, f"{level}:geometry_table",
                  ", ".join(f"{t['name']} {t['orient']} at {t['box'][0]:.2f},{t['box'][1]:.2f}" for t in tables)

@@ -43,6 +43,12 @@ remove_fillers
 # Sign-off times the slow corner with 12% more wire capacitance than this
 # nominal extraction, and found slew, capacitance and setup misses that
 # the flow had passed, so each repair keeps a margin.
+#
+# The reroute below lengthens wires: x1 fanout buffers that met setup on the
+# routed database drove 0.2 to 0.28 pF with 1.2 to 1.75 ns of slew after it,
+# and the path missed by 0.503 ns (final-3). The ECO therefore holds every
+# net to 0.8 ns of slew, a limit of the flow alone, below Liberty's 2.5 ns.
+set_max_transition 0.8 [current_design]
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100
 repair_timing -hold -hold_margin 0.05 -max_utilization 100
@@ -52,7 +58,13 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 100
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.05 -max_utilization 100
+
+# The shift constraints add port delays with -add_delay, which the functional
+# constraints read after them would not replace.
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
 load_constraints
+set_max_transition 0.8 [current_design]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]

@@ -119,8 +119,16 @@ constrain_pins
 place_io
 # Resizing inside global placement is kept virtual, so the cells and the
 # utilization stay those of the netlist with scan flops.  repair_design follows.
-global_placement -timing_driven -routability_driven -density $density \
-    -keep_resize_below_overflow 0
+# The top's placement diverged after the second timing-driven reweighting
+# (HPWL from 3 to over 100 m, overflow back up from 0.19 to 0.96, with the
+# table against the south halo), so the top is placed for routability alone
+# and its timing is left to the repair that follows.
+if {$level eq "vbf_top"} {
+    global_placement -routability_driven -density $density
+} else {
+    global_placement -timing_driven -routability_driven -density $density \
+        -keep_resize_below_overflow 0
+}
 puts "PNR: global placement took [expr {[clock seconds] - $start}] s"
 
 # ----------------------------------------------------------------------------
