@@ -90,6 +90,44 @@ repair_design
 # top above 95% with its spine at 58%.
 set repair_limit [expr {$level eq "vbf_top" ? 100 : 95}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
+
+# In the top, setup repair strung up to 30 x1 rebuffer cells one after the
+# other on a cross-sum path and still missed it by 2.7 ns. Chains of four or
+# more such cells are removed, and setup is repaired once more.
+proc rebuffer_chains {} {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} {
+            continue
+        }
+        set chained 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isClocked] || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && [string match *rebuffer* [[$other getInst] getName]]} {
+                    incr chained
+                }
+            }
+        }
+        if {$chained >= 2} {
+            lappend members [$inst getName]
+        }
+    }
+    return $members
+}
+if {$level eq "vbf_top"} {
+    set chained [rebuffer_chains]
+    puts "PNR: [llength $chained] rebuffer cells between two others"
+    # remove_buffers strips every buffer, the tree too, when its argument
+    # matches nothing, so every name must match a cell first.
+    if {[llength $chained] >= 2 && [llength [get_cells $chained]] == [llength $chained]} {
+        remove_buffers {*}$chained
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
+    }
+}
 puts "PNR: setup repair took [expr {[clock seconds] - $start}] s"
 
 # Both corners are loaded, so hold is repaired at the fast corner and at the

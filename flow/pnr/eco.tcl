@@ -48,16 +48,27 @@ remove_fillers
 # routed database drove 0.2 to 0.28 pF with 1.2 to 1.75 ns of slew after it,
 # and the path missed by 0.503 ns (final-3). The ECO therefore holds every
 # net to 0.8 ns of slew, a limit of the flow alone, below Liberty's 2.5 ns.
+#
+# Sign-off wants a buffer at every port that switches; the test inputs are
+# freed from their case analysis for it. Setup repair keeps those buffers.
+# Capacitance keeps a margin of 30%, since SRAM outputs, limited to 64 fF,
+# came out at up to 77 fF after the reroute (final-3).
 set_max_transition 0.8 [current_design]
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports test_mode]
+repair_design -slew_margin 15 -cap_margin 30
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 100
 
 # Shift mode, with test mode set and the scan ports on their own budgets,
-# has hold paths of its own at the chain ends.
+# has hold paths of its own at the chain ends. Sign-off found the first flop
+# of a chain 0.175 ns short at the slow corner after a repair with 0.05 ns
+# (final-3), so shift mode keeps 0.25 ns; the functional budget of the scan
+# inputs leaves room for it.
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.05 -max_utilization 100
+repair_timing -hold -hold_margin 0.25 -max_utilization 100
 
 # The shift constraints add port delays with -add_delay, which the functional
 # constraints read after them would not replace.

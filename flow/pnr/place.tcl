@@ -51,9 +51,12 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
 
 # A partition keeps ten points of density above its utilization.  The top's
 # spine and channel are narrow, and global placement diverged there at 0.68
-# (GPL-0305), so the top is given 0.85.
+# (GPL-0305), so the top is given 0.80. Packed to 0.85, the logic around the
+# table in the middle of the spine overflowed global routing 19,696 times,
+# so the top's cells also keep one site free on each side.
 if {$level eq "vbf_top"} {
-    set density 0.85
+    set density 0.80
+    set_placement_padding -global -left 1 -right 1
 } else {
     set density [format %.2f [expr {max(0.60, min(0.90, $utilization / 100.0 + 0.10))}]]
 }
