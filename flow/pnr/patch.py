@@ -71,6 +71,14 @@ def union_area(rects):
     return area
 
 
+def shifts(grow):
+    """How far a patch of this growth reaches below or left of its piece:
+    centred first, then every grid step outwards to either end."""
+    centre = (grow // 2) // GRID * GRID
+    steps = sorted(range(0, grow + 1, GRID), key=lambda value: (abs(value - centre), value))
+    return steps
+
+
 def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
@@ -287,21 +295,24 @@ def main():
         y0 = min(r[1] for r in group)
         x1 = max(r[2] for r in group)
         y1 = max(r[3] for r in group)
+        # Patches that hold the piece: first along the layer's direction at
+        # the piece's width, centred and then shifted a grid step at a time;
+        # then squarer ones, 0.38 um across (below the wide-metal width),
+        # for pieces whose track is blocked both ways.
         options = []
-        if vertical[name]:
-            need = -(-min_area[name] // (x1 - x0))
-            need = -(-need // GRID) * GRID
-            grow = max(0, need - (y1 - y0))
-            low = (grow // 2) // GRID * GRID
-            for down in (low, 0, grow, grow // 4 // GRID * GRID, (3 * grow // 4) // GRID * GRID):
-                options.append((x0, y0 - down, x1, y1 + grow - down))
-        else:
-            need = -(-min_area[name] // (y1 - y0))
-            need = -(-need // GRID) * GRID
-            grow = max(0, need - (x1 - x0))
-            low = (grow // 2) // GRID * GRID
-            for left_part in (low, 0, grow, grow // 4 // GRID * GRID, (3 * grow // 4) // GRID * GRID):
-                options.append((x0 - left_part, y0, x1 + grow - left_part, y1))
+        width = (x1 - x0) if vertical[name] else (y1 - y0)
+        for across in (width, max(width, 380)):
+            along = -(-min_area[name] // across)
+            along = -(-along // GRID) * GRID
+            span = (y1 - y0) if vertical[name] else (x1 - x0)
+            grow = max(0, along - span)
+            widen = across - width
+            for back in shifts(grow):
+                for side in shifts(widen):
+                    if vertical[name]:
+                        options.append((x0 - side, y0 - back, x1 + widen - side, y1 + grow - back))
+                    else:
+                        options.append((x0 - back, y0 - side, x1 + grow - back, y1 + widen - side))
         chosen = None
         die = block.getDieArea()
         for rect in options:
