@@ -49,14 +49,49 @@ remove_fillers
 # and the path missed by 0.503 ns (final-3). The ECO therefore holds every
 # net to 0.8 ns of slew, a limit of the flow alone, below Liberty's 2.5 ns.
 #
-# Sign-off wants a buffer at every port that switches; the test inputs are
-# freed from their case analysis for it. Setup repair keeps those buffers.
-# Capacitance keeps a margin of 30%, since SRAM outputs, limited to 64 fF,
-# came out at up to 77 fF after the reroute (final-3).
+# Sign-off wants a buffer at every port that switches, and found eight ports
+# that met logic directly (final-3). Those ports alone get one: buffering
+# every port put 205 buffers at the south edge, and global routing then
+# overflowed there. Setup repair keeps the buffers. Capacitance keeps a
+# margin of 30%, since SRAM outputs, limited to 64 fF, came out at up to
+# 77 fF after the reroute (final-3).
+proc port_cell {iterm} {
+    return [[[$iterm getInst] getMaster] getName]
+}
+proc buffer_bare_ports {} {
+    set added {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [string match clk_* $name]} {
+            continue
+        }
+        # A port whose net meets only flops, buffers and delay cells is left
+        # as it is; antenna diodes beside the pins are no loads.
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set cell [port_cell $iterm]
+            if {![regexp {^sg13g2_(\w*df\w*|buf_\d+|dlygate\w*|dlyb\w*|antenna\w*)$} $cell]} {
+                incr logic
+            }
+        }
+        if {$logic == 0} {
+            continue
+        }
+        # without its own names, insert_buffer crashed (signal 11 in
+        # dbBlock::makeNewInstName)
+        set names [list -buffer_name port_buffer_[llength $added] -net_name port_net_[llength $added]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 {*}$names
+        } else {
+            insert_buffer -load_pins [get_ports [list $name]] -buffer_cell sg13g2_buf_2 {*}$names
+        }
+        lappend added $name
+    }
+    puts "PNR: port buffers on [llength $added] ports: $added"
+}
 set_max_transition 0.8 [current_design]
-unset_case_analysis [get_ports test_mode]
-buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports test_mode]
+buffer_bare_ports
 repair_design -slew_margin 15 -cap_margin 30
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 100
@@ -122,7 +157,10 @@ if {$changed > 0} {
         set_global_routing_layer_adjustment Metal3 0.50
         set_global_routing_layer_adjustment Metal4 0.15
         set_global_routing_layer_adjustment Metal5 0.15
-        global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco.congestion.rpt
+        # Any overflow left after 50 iterations goes to the detailed router,
+        # whose own check is the judge.
+        global_route -congestion_iterations 50 -allow_congestion \
+            -congestion_report_file $report_dir/eco.congestion.rpt
     }
     detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 }

@@ -199,16 +199,16 @@ if {$level eq "vbf_partition"} {
             [lindex $place 0] [lindex $place 1]]
     }
 
-    # The table (784 x 64 um) lies in the middle of the spine, against the
-    # south partitions' halo and mirrored so that its pins face north into the
-    # spine. Centred in height it split the spine into two narrow channels,
-    # and the top's global routing overflowed around it.
+    # The table (784 x 64 um) lies in the middle of the spine. Against the
+    # south partitions' halo (mirrored, pins north) it did not route better:
+    # with placement for routability alone, global routing overflowed 19,696
+    # times against 9,317 here with timing-driven placement.
     set table [lindex $tables 0]
     set table_master [$table getMaster]
     set table_x [snap [expr {($width - [um [$table_master getWidth]]) / 2.0}] $site_width]
-    set table_y [expr {ceil(($part_height + $macro_halo) / $row_height) * $row_height}]
-    place_block $table $table_x $table_y MX
-    puts $report [format "%-28s %12s at %.2f %.2f" [$table getName] MX $table_x $table_y]
+    set table_y [snap [expr {$part_height + ($spine - [um [$table_master getHeight]]) / 2.0}] $row_height]
+    place_block $table $table_x $table_y R0
+    puts $report [format "%-28s %12s at %.2f %.2f" [$table getName] R0 $table_x $table_y]
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
     # ------------------------------------------------------------------------

@@ -51,12 +51,11 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
 
 # A partition keeps ten points of density above its utilization.  The top's
 # spine and channel are narrow, and global placement diverged there at 0.68
-# (GPL-0305), so the top is given 0.80. Packed to 0.85, the logic around the
-# table in the middle of the spine overflowed global routing 19,696 times,
-# so the top's cells also keep one site free on each side.
+# (GPL-0305), so the top is given 0.85. At 0.80 with one free site beside
+# every cell, the top's logic spread along the whole spine and channel, and
+# global routing overflowed 100,379 times.
 if {$level eq "vbf_top"} {
-    set density 0.80
-    set_placement_padding -global -left 1 -right 1
+    set density 0.85
 } else {
     set density [format %.2f [expr {max(0.60, min(0.90, $utilization / 100.0 + 0.10))}]]
 }
@@ -122,16 +121,10 @@ constrain_pins
 place_io
 # Resizing inside global placement is kept virtual, so the cells and the
 # utilization stay those of the netlist with scan flops.  repair_design follows.
-# The top's placement diverged after the second timing-driven reweighting
-# (HPWL from 3 to over 100 m, overflow back up from 0.19 to 0.96, with the
-# table against the south halo), so the top is placed for routability alone
-# and its timing is left to the repair that follows.
-if {$level eq "vbf_top"} {
-    global_placement -routability_driven -density $density
-} else {
-    global_placement -timing_driven -routability_driven -density $density \
-        -keep_resize_below_overflow 0
-}
+# (Placed for routability alone, with the table against the south halo, the
+# top overflowed global routing 19,696 times, against 9,317 here.)
+global_placement -timing_driven -routability_driven -density $density \
+    -keep_resize_below_overflow 0
 puts "PNR: global placement took [expr {[clock seconds] - $start}] s"
 
 # ----------------------------------------------------------------------------
