@@ -100,19 +100,36 @@ the flow, ``/var/cache/ribes-vbf/exp/top_grt``)::
 
 Of those overflows, 7,081 were horizontal and 6,187 lay in tiles of no
 capacity; 96% lay between x = 1,200 and 2,000 um, where the geometry table
-(784 x 64 um, halo 10 um) stood in the middle of the spine's height and left
-two channels of about 115 um above and below it. The nets named most were
-the seed bus (4,659 times) and the raw-capture hop (2,227). The top's
-global-route and ECO stages now use those cuts, and the table lies against
-the south partitions' halo, mirrored so that its pins face north into the
-spine, which leaves one channel of about 230 um over it.
+(784 x 64 um, halo 10 um) stands in the middle of the spine's height and the
+seed engine, sequencer and APB registers crowd round it. The nets named most
+were the seed bus (4,659 times) and the raw-capture hop (2,227). The top's
+global-route and ECO stages now use those cuts.
 
-The first placement with the table moved diverged in the second
-timing-driven pass of global placement: after the virtual repair at
-overflow 0.19, the wire length rose from 3 m to over 100 m and the overflow
-to 0.96 within 6,000 iterations, and the run was stopped. The top is now
-placed for routability alone, and its timing is left to the repair that
-follows.
+Three placements were then tried on the partition's new views, each judged
+at global routing (15 iterations, congestion allowed):
+
+==========================================  ===========  ==============  ============
+placement                                   tree setup   demand          overflow
+==========================================  ===========  ==============  ============
+table against the south halo (MX),          -2.732 ns    636,018         19,696
+routability only, density 0.85
+the same, density 0.80, one free site       -1.688 ns    861,629         100,379
+beside every cell
+table in the middle, timing-driven,         see runs.rst see runs.rst    see runs.rst
+density 0.85 (the flow as committed)
+==========================================  ===========  ==============  ============
+
+The first moved table also made the second timing-driven pass of global
+placement diverge (wire length from 3 m to over 100 m, overflow back up from
+0.19 to 0.96 within 6,000 iterations), so those two runs were placed for
+routability alone. With the free sites, the top's logic spread along the
+whole spine and down the channel, and the demand rose by a third. The
+worst path after the tree in both runs ran through the cross-partition sum
+into ``u_cross_sum/west[12]``: repair strung up to 30 x1 rebuffer cells on
+it, and the tree stage now removes chains of them and repairs again (the
+second run, -1.688 ns, where repair built a shorter chain again). The rest of that path is the hop of
+the west partitions' sums to the east end of the spine (three wire buffers,
+about 0.9 ns) behind an adder, which the RTL does not register on the way.
 
 6 What is open
 ==============

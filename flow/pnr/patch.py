@@ -338,6 +338,47 @@ def main():
         index[name].add(chosen, ("N", net_name))
         placed[net_name].append((name, chosen, group[0]))
 
+    # Notches: two pieces of one net that face each other closer than the
+    # layer's spacing, which the router leaves between a via pad and a jog
+    # of the same wire, are joined by a fill across the gap.
+    notches = defaultdict(int)
+    filled = defaultdict(int)
+    seen = set()
+    for net_name, (net, shapes) in nets.items():
+        owner = ("N", net_name)
+        for name, a in shapes:
+            for b, other_owner in index[name].near(a, 210):
+                if other_owner != owner or b == a:
+                    continue
+                over_x = min(a[2], b[2]) - max(a[0], b[0])
+                over_y = min(a[3], b[3]) - max(a[1], b[1])
+                if over_x > 0 and -210 < over_y < 0:
+                    fill = (max(a[0], b[0]), min(a[3], b[3]), min(a[2], b[2]), max(a[1], b[1]))
+                elif over_y > 0 and -210 < over_x < 0:
+                    fill = (min(a[2], b[2]), max(a[1], b[1]), max(a[0], b[0]), min(a[3], b[3]))
+                else:
+                    continue
+                if (net_name, name, fill) in seen:
+                    continue
+                seen.add((net_name, name, fill))
+                # a gap already bridged by the net's own metal is no notch
+                if any(o == owner and other[0] <= fill[0] and other[1] <= fill[1] and other[2] >= fill[2]
+                       and other[3] >= fill[3] for other, o in index[name].near(fill, 0)):
+                    continue
+                notches[name] += 1
+                clear = True
+                for other, o in index[name].near(fill, 600):
+                    if o == owner:
+                        continue
+                    width = min(other[2] - other[0], other[3] - other[1])
+                    if gap(fill, other) < spacing_for(width, run_length(fill, other, vertical[name])):
+                        clear = False
+                        break
+                if clear:
+                    filled[name] += 1
+                    index[name].add(fill, owner)
+                    placed[net_name].append((name, fill, a))
+
     for net_name, patches in placed.items():
         net = nets[net_name][0]
         encoder = odb.dbWireEncoder()
@@ -356,6 +397,10 @@ def main():
         report.write("%-8s %10s %10s %10s\n" % ("layer", "found", "patched", "left"))
         for name in LAYERS:
             report.write("%-8s %10d %10d %10d\n" % (name, found[name], found[name] - left[name], left[name]))
+        report.write("Notches between pieces of one net\n")
+        report.write("%-8s %10s %10s %10s\n" % ("layer", "found", "filled", "left"))
+        for name in LAYERS:
+            report.write("%-8s %10d %10d %10d\n" % (name, notches[name], filled[name], notches[name] - filled[name]))
     with open(report_path) as report:
         sys.stdout.write(report.read())
     odb.write_db(db, target)
