@@ -99,11 +99,46 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 100
 # Shift mode, with test mode set and the scan ports on their own budgets,
 # has hold paths of its own at the chain ends. Sign-off found the first flop
 # of a chain 0.175 ns short at the slow corner after a repair with 0.05 ns
-# (final-3), so shift mode keeps 0.25 ns; the functional budget of the scan
-# inputs leaves room for it.
+# (final-3). A margin of 0.25 ns took 1,656 delay cells, crowded the pin
+# edge, and left 38 shorts after detailed routing, so each scan input gets
+# one delay cell of its own before its first flop instead.
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.25 -max_utilization 100
+repair_timing -hold -hold_margin 0.05 -max_utilization 100
+# The first flop of each chain is found from its scan input through the
+# buffers and delay cells that repair put on the way.
+proc chain_heads {} {
+    set heads {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend heads [$inst getName]
+                } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w*)$} $cell]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    return $heads
+}
+set delayed 0
+foreach head [chain_heads] {
+    insert_buffer -load_pins [get_pins -of_objects [get_cells $head] -filter "lib_pin_name == SCD"] \
+        -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_in_delay_$delayed -net_name scan_in_delayed_$delayed
+    incr delayed
+}
+puts "PNR: $delayed delay cells before the first flops of the chains"
 
 # The shift constraints add port delays with -add_delay, which the functional
 # constraints read after them would not replace.
