@@ -139,3 +139,52 @@ later, and every run passed on both netlists of final-2. The pin
 shorts lie at y = 0.048 um on the south edge, where the pins on Metal2 meet
 the grid, and the minimum-area polygons were not found by the detailed
 router. Neither cause was found in this pass.
+
+6 Third pass (final-3 and final-4)
+==================================
+
+The RTL of the legs changed twice after the second sign-off run, each time
+for a line of sign-off's rtl check: the term registers became a packed
+array, since read as a memory they were numbered from 1 in the RTL and from
+0 in the netlist (186 registers unmatched), and then only their upper bits
+are registered, since synthesis swept the lowest bit of the odd terms, which
+holds 1 for good (12 RTL registers without a partner). ``signoff run --only
+rtl`` on the next placed and globally routed netlist passed.
+
+The layout changed as sign-off of final-2 asked: one tie cell beside each
+tied reset pin (3,282 tie-high and 576 tie-low cells), pins kept 1 um clear
+of every TopMetal1 stripe on the south edge and spread three tracks apart,
+a functional budget of 3.0 ns on the scan inputs, and a stage after the ECO
+(``flow/pnr/patch.py``) that lengthens every piece of routed metal below the
+minimum area along its track. On final-2's ECO database it patched all
+35,704 + 5,414 + 2,815 pieces that sign-off's DRC had counted, and sign-off's
+routing check then found no minimum-area violation there.
+
+Final-3 (flow at ``587e5f5``) was checked with ``signoff run --only
+routing,drc,lvs,electrical,slack`` on a copy of its files:
+
+===========  ============================================================
+check        final-3
+===========  ============================================================
+lvs          pass (the pin shorts are gone)
+drc          4: M2.d 1, M3.d 2 (pieces the patch could not place), M2.b 1
+             (a notch the router left between a via pad and a jog of one
+             net)
+routing      the same pieces and notch
+slack        func setup -1.230 ns at the slow corner, 69 endpoints, behind
+             x1 fanout buffers that the ECO's reroute loaded with 0.2 to
+             0.28 pF; shift hold -0.175 ns at the first flop of chain 0 at
+             the slow corner
+electrical   slew met everywhere (it was over on 459 reset pins); 14 pins
+             over capacitance (x1 fanout buffers, SRAM B_DOUT at up to
+             77 fF against 64); 8 ports meeting logic with no buffer
+===========  ============================================================
+
+The ECO now holds every net to 0.8 ns of slew before it reroutes, keeps a
+capacitance margin of 30%, buffers the ports that meet logic (10), and puts
+one delay cell before the first flop of each chain. A first try with a
+shift-mode hold margin of 0.25 ns instead took 1,656 delay cells, overflowed
+global routing 775 times at the pin edge and left 38 Metal5 shorts after
+detailed routing (eco-4, stopped). The patch stage also fills notches
+between pieces of one net and tries more patch shapes, which left 2 of the
+3 pieces and none of the notches on final-3's ECO database.

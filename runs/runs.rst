@@ -32,8 +32,22 @@ tree-2        vbf_top        cts      -0.340                 -0.659          +0.
 grt-1         vbf_top        grt      -1.884                 -6.321          -0.396    92,021    -           stopped after 15 iterations
 place-3       vbf_top        place    +0.187                 0               -         -         -           raw-capture stages at edges
 grt-2         vbf_top        grt      -0.655                 -7.020          -0.417    65,347    -           stopped after 15 iterations
+place-4       vbf_partition  place    +0.032                 0               not run   -         -           492,980 um2 cells, 52.00%
+tree-3        vbf_partition  cts      +0.054                 0               +0.239    -         -           3,190 hold cells, 52,091 um2
+grt-4         vbf_partition  grt      +0.004                 0               +0.077    0         -           176 edge diodes
+route-2       vbf_partition  route    +0.766 (eco input)     0               -0.659    0         0           13 antenna nets
+final-3       vbf_partition  final    -0.503                 -2.990          +0.105    0         0           ECO rerouted x1 fanout nets
+eco-4         vbf_partition  eco      not reached            -               -         775       38          shift hold margin 0.25, stopped
+place-4       vbf_top        place    -0.264                 -0.365          -         -         -           table south, routability only
+tree-4        vbf_top        cts      -2.732                 -6.250          +0.100    -         -           rebuffer chain on cross sum
+grt-4         vbf_top        grt      -3.373 (before repair) -61.73          -0.220    19,696    -           stopped after 15 iterations
+grt-5         vbf_top        grt      -2.078 (before repair) -22.46          -0.001    100,379   -           density 0.80, free sites
+place-6       vbf_top        place    -0.007                 -0.012          -         -         -           table centred, timing-driven
+tree-6        vbf_top        cts      -                      -               -         -         -           DPL-0036 in the voxel FIFO
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
-place-2), layout_partition.rst (the partition from tree-1 to final-1) and
-layout_top.rst (the top's tree and global routing).
+place-2), layout_partition.rst (the partition from tree-1 on) and
+layout_top.rst (the top's tree and global routing). The rows from place-4 on
+come from the flow at commits 7e95b30 to b864ba2, whose stage logs are in
+build/pnr/LEVEL/logs.

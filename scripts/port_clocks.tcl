@@ -179,6 +179,10 @@ proc walk_tree {clock} {
         set leaves 0
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
             set instance [get_cells -of_objects $load]
+            # an antenna diode beside a clock input pin is no sink
+            if {[string match *antenna* [get_property $instance ref_name]]} {
+                continue
+            }
             set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
             if {[is_tree_cell $instance]} {
                 incr tree_cells
