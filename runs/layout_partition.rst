@@ -188,3 +188,15 @@ global routing 775 times at the pin edge and left 38 Metal5 shorts after
 detailed routing (eco-4, stopped). The patch stage also fills notches
 between pieces of one net and tries more patch shapes, which left 2 of the
 3 pieces and none of the notches on final-3's ECO database.
+
+Final-4 (flow at ``b864ba2``): the ECO changed 1,229 cells (10 port buffers,
+19 repair buffers, 147 hold cells, 4 chain-head delay cells), its global
+route left 775 overflows at the pin edge to the detailed router, which
+ended with 0 violations after three antenna rounds. The patch stage
+lengthened 44,538 of 44,539 pieces. Stage report: setup -0.244 ns, hold
++0.119 ns. Sign-off (runs/signoff_partition.rst): hold met in both modes at
+every corner, LVS, rtl and every other check pass but routing and drc (the
+one piece), slack (-0.948 ns, 41 endpoints behind x1 fanout buffers, which
+still met the ECO's slew limit before the reroute lengthened their wires)
+and electrical (capacitance on up to 17 pins). A repair after the reroute,
+with its own incremental route, is the next step.

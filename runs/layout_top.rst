@@ -106,18 +106,16 @@ were the seed bus (4,659 times) and the raw-capture hop (2,227). The top's
 global-route and ECO stages now use those cuts.
 
 Three placements were then tried on the partition's new views, each judged
-at global routing (15 iterations, congestion allowed):
+at global routing (15 iterations, congestion allowed); the committed one
+stopped in the tree stage (section 6):
 
-==========================================  ===========  ==============  ============
-placement                                   tree setup   demand          overflow
-==========================================  ===========  ==============  ============
-table against the south halo (MX),          -2.732 ns    636,018         19,696
-routability only, density 0.85
-the same, density 0.80, one free site       -1.688 ns    861,629         100,379
-beside every cell
-table in the middle, timing-driven,         see runs.rst see runs.rst    see runs.rst
-density 0.85 (the flow as committed)
-==========================================  ===========  ==============  ============
+========================================================  ===========  =========  ========
+placement                                                 tree setup   demand     overflow
+========================================================  ===========  =========  ========
+table south (MX), routability only, density 0.85          -2.732 ns    636,018    19,696
+the same at density 0.80, one free site beside each cell  -1.688 ns    861,629    100,379
+table in the middle, timing-driven, 0.85 (committed)      stopped      -          -
+========================================================  ===========  =========  ========
 
 The first moved table also made the second timing-driven pass of global
 placement diverge (wire length from 3 m to over 100 m, overflow back up from
@@ -134,9 +132,15 @@ about 0.9 ns) behind an adder, which the RTL does not register on the way.
 6 What is open
 ==============
 
-The spine cannot carry the top's wires while the partitions block every
-routing layer. Two changes would give the top the room it lacks. The
-partitions could leave Metal5 to the top outside their SRAM straps, so that
-the top routes over them, or the spine could be made taller, which moves
-the outline off the 1.6:1 ratio. Neither was tried. The top is not routed
-in detail and has no GDS, so it was not signed off.
+The committed flow places the top with the table in the middle and
+timing-driven placement at a density of 0.85 (place-6, -0.007 ns at
+placement). Its tree stage stopped with DPL-0036: the tree's buffers could
+not be legalized among the voxel FIFO's flops at the east end, which that
+density packs tight. So no global route of the committed flow exists on the
+partition's current views; the best one measured is the 9,317 of section 5,
+on the earlier placement. The spine carries about twice the logic of the
+plan, and the routes that overflow are the long buses through its middle.
+Left to try: registering the west partitions' sums on their way east, a
+placement region that keeps the FIFOs below the density that the tree
+needs, and a taller spine, which moves the outline off the 1.6:1 ratio. The
+top is not routed in detail and has no GDS, so it was not signed off.

@@ -38,16 +38,18 @@ grt-4         vbf_partition  grt      +0.004                 0               +0.
 route-2       vbf_partition  route    +0.766 (eco input)     0               -0.659    0         0           13 antenna nets
 final-3       vbf_partition  final    -0.503                 -2.990          +0.105    0         0           ECO rerouted x1 fanout nets
 eco-4         vbf_partition  eco      not reached            -               -         775       38          shift hold margin 0.25, stopped
+final-4       vbf_partition  final    -0.244                 -0.769          +0.119    775       0           sign-off -0.948 ns, 1 DRC
 place-4       vbf_top        place    -0.264                 -0.365          -         -         -           table south, routability only
 tree-4        vbf_top        cts      -2.732                 -6.250          +0.100    -         -           rebuffer chain on cross sum
-grt-4         vbf_top        grt      -3.373 (before repair) -61.73          -0.220    19,696    -           stopped after 15 iterations
-grt-5         vbf_top        grt      -2.078 (before repair) -22.46          -0.001    100,379   -           density 0.80, free sites
+grt-4         vbf_top        grt      -3.373 (unrepaired)    -61.73          -0.220    19,696    -           stopped after 15 iterations
+grt-5         vbf_top        grt      -2.078 (unrepaired)    -22.46          -0.001    100,379   -           density 0.80, free sites
 place-6       vbf_top        place    -0.007                 -0.012          -         -         -           table centred, timing-driven
 tree-6        vbf_top        cts      -                      -               -         -         -           DPL-0036 in the voxel FIFO
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
 place-2), layout_partition.rst (the partition from tree-1 on) and
-layout_top.rst (the top's tree and global routing). The rows from place-4 on
+layout_top.rst (the top's tree and global routing), signoff_partition.rst
+(sign-off of final-4). The rows from place-4 on
 come from the flow at commits 7e95b30 to b864ba2, whose stage logs are in
 build/pnr/LEVEL/logs.

@@ -17,67 +17,90 @@ the central band, legs in the column and the pins on the south edge.
 ## Status
 
 The design is **not signed off**. The partition is routed to GDS and has had
-two whole sign-off runs. On the second, on database final-2, 22 checks
-pass and seven stay open. The top is placed with its
-clock trees, but its global routing overflowed, so it has no routed database
-and no GDS. The RTL is frozen at commit `3468353`: from there on an RTL change
-needs a reason from a report, a review or a failing test.
+a third whole sign-off run, on database final-4, with the result below. The
+top is placed, but no placement of it has yet routed globally without
+overflow, and the last one stopped in the tree stage, so the top has no
+routed database, no GDS and no sign-off run, and flat timing has not run on
+routed views. The RTL was frozen at commit `3468353`; it has changed twice
+since, each time for a line of a sign-off report (below).
 
-The partition figures come from the layout flow at commit `909f663`
-(database final-2 in runs/runs.rst) and from
-`signoff run signoff/vbf_partition.toml` on it. The top's figures come from
-the flow at `93f397f` (runs/layout_top.rst, grt-2). Function figures
-(bench, coverage and mutants) come from CI of `9f7ec43`.
+Figures of the partition come from the layout flow at commit `b864ba2`
+(database final-4, runs/runs.rst) and from `signoff run
+signoff/vbf_partition.toml --record` on it; final-3 and the top's placements
+are recorded in runs/layout_partition.rst and runs/layout_top.rst. Function
+figures (bench, coverage, mutants) come from CI of `b864ba2`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup, slow corner, functional | WNS >= 0 | -0.457 ns (2 endpoints, scan_in[1] into scan data pins) | sign-off of final-2 |
-| partition hold, every corner, both modes | WNS >= 0 | met | sign-off of final-2 |
-| partition slew and capacitance | Liberty limits | up to 459 reset pins over in slew, 13 pins in capacitance | sign-off of final-2 |
-| partition routing and DRC | clean | 0 router violations; sign-off: 5 pin shorts with VSS, 43,933 minimum-area, 4 spacing | sign-off of final-2 |
-| partition LVS | clean | 1 short (VSS with two pin nets) | sign-off of final-2 |
-| partition gate simulation, antennas, grid, crossings, equivalence, clocks | pass | pass | sign-off of final-2 |
-| partition cell area after routing | | 607,827 um2 (final-1), of which 53,022 um2 hold cells from the tree stage | final-1 |
+| partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | 22 checks pass, 4 open (routing, drc, slack, electrical), and the two stale pending rows (rtl, lvs) now removed | sign-off of final-4 |
+| partition setup, slow corner, functional | WNS >= 0 | -0.948 ns, 41 endpoints, behind x1 fanout buffers | sign-off of final-4 |
+| partition hold, every corner, both modes | WNS >= 0 | +0.120 ns (fast corner) | sign-off of final-4 |
+| partition slew and capacitance | Liberty limits | slew met; capacitance over on up to 17 pins (up to 330 fF against 300; SRAM B_DOUT up to 76 fF against 64) | sign-off of final-4 |
+| partition routing and DRC | clean | 1 Metal2 piece below the minimum area, nothing else (43,937 violations on final-2) | sign-off of final-4 |
+| partition LVS, rtl, equivalence, gate simulation, antennas, grid, crossings, clocks, IR drop | pass | pass; IR drop 0.099% (limit 2%), power 24.1 mW | sign-off of final-4 |
+| partition setup, nominal extraction, slow corner | WNS >= 0 | -0.244 ns, behind x1 fanout buffers that the ECO's reroute loaded | final-4 stage report |
+| partition hold, nominal extraction | WNS >= 0 | +0.119 ns | final-4 stage report |
+| partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 522.8 ps off at the slow corner (fails); 227.1 ps at the fast corner; clk_ingest 25.0 ps | make port-clocks STAGE=final |
+| partition minimum-area pieces after routing | 0 | 44,539 found, 1 left after the patch stage | final-4 reports/patch.txt |
+| partition hold cells | | 3,190 cells, 52,091 um2 in the tree stage; 147 more in the ECO | tree-3, final-4 |
 | partition utilization at global placement | 52% | 52.00% | make check-floorplan |
-| top global routing | no overflow | 65,347 (92,021 before the raw-capture fix) | runs/layout_top.rst |
+| top global routing | no overflow | 9,317 at best (table in the middle, timing-driven placement, the top's layer cuts); 19,696 and 100,379 with other placements | runs/layout_top.rst |
 | outline | 1.6:1 | 3,656.16 x 2,286.90 um (1.599), 8,361,272 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
-| CI (`.ci/run` on a clean clone) | about 20 minutes | 30.9 minutes, 11 of 11 checks pass, with a sign-off run beside it on the machine | CI of `9f7ec43` |
-| coverage, lines and branches | 90% | 100% and 100%, both levels | CI |
-| mutants, all and control | 26 of 30, 14 of 20 | top 26 and 18, partition 29 and 19 | CI |
+| CI (`.ci/run` on a clean clone) | about 20 minutes | 33.1 minutes, 11 of 11 checks pass, with the partition's ECO running beside it | CI of `b864ba2` |
+| coverage, lines and branches | 90% | 100% and 100%, both levels | CI of `b864ba2` |
+| mutants, all and control | 26 of 30, 14 of 20 | top 26 and 18, partition 29 and 18 | CI of `b864ba2` |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain | pass | pass, placed netlists of both levels | make scan-sim |
+| scan shift, every chain | pass | pass on the routed partition (final-4) and the placed top | make scan-sim |
 | no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
+| sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
+
+RTL changes since the freeze, each for a line of a sign-off report:
+
+- `7e95b30`: the legs' term registers became a packed array. Sign-off's rtl
+  check on final-2: "186 of 3001 registers' next states differ from the
+  RTL", since the unpacked array was read as a memory numbered from 1 in the
+  RTL and from 0 in the netlist.
+- `72683af`: only the upper term bits are registered, the lowest being the
+  parity of k. Sign-off's rtl check on the placed netlist: "12 registers of
+  the RTL have no partner: ...u_leg.term[34], ...u_leg.term[0]", bits that
+  hold 1 for good and that synthesis swept. The check then passed on the
+  next netlist (`signoff run --only rtl` on its global-route database).
 
 ## What is open
 
-- The top: global routing overflowed 65,347 times, mostly in tiles over the
-  partitions, whose abstracts block every routing layer, on the seed bus and
-  the raw-capture hop. Fixing the raw-capture stages at their edges took it
-  down from 92,021. The spine is 58% full against the 35% of the plan. Next
-  is to leave Metal5 over the partitions to the top, or a taller spine. No routed database, GDS or sign-off
-  run of the top exists, and flat timing has not been run on routed views.
-- The partition's failed sign-off checks, each listed in signoff/pending
-  with its figure: rtl (186 leg registers unmatched), routing and DRC (pin shorts with VSS at the south
-  edge, minimum area), LVS (one short), slack (a scan input that shift-mode
-  hold repair delayed) and electrical (reset nets behind x1 fanout buffers).
+- The top. Its global routing overflowed 9,317 times at best, in the middle
+  of the spine round the geometry table, on the seed bus and the raw-capture
+  hop (runs/layout_top.rst). The last placement (table in the middle,
+  timing-driven, -0.007 ns) stopped in the tree stage with DPL-0036 in the
+  voxel FIFO. The cross-partition sum misses setup by 1.7 to 2.7 ns after
+  the tree: the west partitions' sums cross the spine to the east end behind
+  an adder, which the RTL does not register on the way. No routed database,
+  GDS or sign-off run of the top exists, so flat timing has run only on
+  synthesized netlists, and every layout check of the top is a pending row.
+- The partition's open sign-off checks, each in signoff/pending with its
+  figure. Setup misses behind x1 fanout buffers whose wires the ECO's full
+  reroute lengthened; the flow's slew limit in the ECO did not reach them,
+  since they met it before the reroute. A repair after the reroute is the
+  next step.
+- Port registers of clk_core spread 522.8 ps from the mean at the slow
+  corner (make port-clocks, bar 300 ps).
 - `make signoff` has not yet run end to end from a clean checkout. The
-  partition's databases were built stage by stage while the stage scripts
-  changed; changes that could not alter the partition (settings for the top
-  alone, thread-count plumbing) were not rebuilt for it.
+  partition was rebuilt from synthesis in this pass, but stage stamps were
+  carried over where a script changed only in the top's branch.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst).
-- The scan shift simulation has run on the placed netlists, not yet on the
-  routed one. Its patterns flip each input with a probability of 1/16 a
-  cycle, so the longest chains see only 12 to 18 transitions.
+- The scan shift patterns flip each input with a probability of 1/16 a
+  cycle, so the longest chains see only 12 to 18 transitions. The top's
+  chains were shifted on its placed netlist (place-6), which has no tree.
 - The reset simulation does not detect a reset shorter than its minimum,
   since every control output comes from a flop with an asynchronous reset.
 - A second draw of mutants (`--seed 2`) on vbf_top catches 25 of 30, below
   the bar of 26; the survivors are listed in that run's mutants.csv.
-- The sky130 reference synthesizes but misses 76.8 MHz at its slow corner,
-  and its gate simulation has not been run.
+- The sky130 reference synthesizes but misses 76.8 MHz at its slow corner;
+  it has no layout, so gate simulation covers its synthesized netlist only.
 
 ## Use
 
@@ -92,7 +115,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make signoff` | both levels to GDS, the sign-off command on every level, and the project's own checks below; it takes hours |
 | `make synth` | ORFS synthesis of the partition, the top and the sky130 reference |
 | `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, final), each redone only when its inputs' content changes |
-| `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels, four-state reset simulation in Icarus |
+| `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones, which the top needs until it is routed), four-state reset simulation in Icarus |
 | `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions, clock insertion delay and skew at port registers |
 | `make check-macros`, `make counts`, `make mapping` | macro check, cell counts, memory mapping table |
 
