@@ -200,3 +200,65 @@ one piece), slack (-0.948 ns, 41 endpoints behind x1 fanout buffers, which
 still met the ECO's slew limit before the reroute lengthened their wires)
 and electrical (capacitance on up to 17 pins). A repair after the reroute,
 with its own incremental route, is the next step.
+
+6 Repairs on extracted wires
+============================
+
+Until final-4 the ECO called ``extract_parasitics`` and then repaired, but
+extraction alone does not hand its values to the timer. Loaded in one
+session, final-4's database gave 0.766 ns of setup slack with no
+parasitics, and -0.518 ns both after placement estimates and after
+extraction, so extraction had changed nothing that the timer used (the
+ECO's log gave the same 0.766 ns as its starting figure). So every repair
+of the ECO had seen no wires, which is why the
+x1 fanout buffers and the SRAM outputs came out over their limits at
+sign-off. The ECO now writes and reads its extraction as SPEF (on the
+routed database it then found 0.069 ns of setup slack), repairs as before, and,
+after the fresh global route of the reroute, repairs slew, capacitance and
+setup once more on the global-route wires, with only the changed nets
+routed again (``global_route -start_incremental`` and ``-end_incremental``)
+before detailed routing.
+
+Final-5 (this ECO, eco.tcl without the hold cells kept): stage report setup
++0.336 ns, hold -0.089 ns. ``signoff run --only
+slack,electrical,routing,drc,lvs,antenna,equiv,ir,power,clocks,placement,structure,crossings,parasitics,corners``
+on a copy of its files: setup met in both modes at every corner (it missed
+by 0.948 ns on final-4); capacitance over on one pin only, an SRAM output
+(B_DOUT[9], 66.78 fF against 64; 17 pins on final-4); LVS, antennas,
+equivalence, IR drop, power, clocks, crossings pass; one Metal2 minimum-area
+piece; hold missed at the first flop of scan chain 0 (shift mode up to
+-1.214 ns at the slow corner) and at four SRAM address pins (func, up to
+-0.072 ns at the fast corner). The repair at global routing had sized the
+chain heads' delay cells and the hold buffers before them down to x1
+buffers, so the ECO now keeps hold and delay cells out of that repair.
+
+Final-6 (the ECO of this commit): the ECO changed 1,760 cells and kept 3,202
+hold and delay cells out of its repair at global routing; the detailed
+router ended with 0 violations after two antenna rounds (29 nets, then 1),
+and the patch stage lengthened 44,974 of 44,975 pieces. Stage report: setup
++0.336 ns, hold -0.087 ns. ``signoff run signoff/vbf_partition.toml --only
+slack,electrical,routing,lvs,antenna,equiv,clocks,structure,placement,parasitics,corners,crossings``
+on it, SIGNOFF PARTIAL with 9 checks passing and 3 open (cell area
+634,950 um2, wire length 1.97 m):
+
+===========  ============================================================
+check        final-6
+===========  ============================================================
+slack        setup met in both modes at every corner (functional +0.285,
+             +2.316 and +2.794 ns at slow, typical and fast); hold missed
+             at up to 4 SRAM address pins in both modes (-0.051, -0.066
+             and -0.078 ns), whose paths gained a wire buffer in the
+             repair at global routing after hold was repaired
+electrical   capacitance over on one pin, SRAM B_DOUT[9] at 67.63 fF
+             against 64; slew, fanout and port buffers pass
+routing      one Metal2 piece below the minimum area,
+             u_channel_sum/net10172 at (1097.215, 931.525) um, the same
+             as on final-5
+lvs          pass
+others       placement, structure, antenna, crossings, equiv, parasitics,
+             corners and clocks pass
+===========  ============================================================
+
+DRC, IR drop, power, gate simulation and the function checks were not run
+on final-6. The chain heads' hold, which final-5 missed, is met. A hold
+repair after the repair at global routing is the next step.

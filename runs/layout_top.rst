@@ -144,3 +144,41 @@ Left to try: registering the west partitions' sums on their way east, a
 placement region that keeps the FIFOs below the density that the tree
 needs, and a taller spine, which moves the outline off the 1.6:1 ratio. The
 top is not routed in detail and has no GDS, so it was not signed off.
+
+7 The spine's capacity
+======================
+
+Two changes to the place stage were tried on the same partition views
+(global-route views of final-4), outside the committed flow.
+
+With one free site on each side of every FIFO cell (11,153 cells of the voxel
+and partial FIFOs) to leave room for the tree, detailed placement already
+failed in the place stage (DPL-0036, voxel FIFO flops and one raw-capture
+flop at the east edge). Global placement's own figures show why
+(``place.log`` of that run)::
+
+   Placed Cell Area            999438.9293
+   Available Free Area         1039507.8624
+   Minimum Feasible Density        0.6400 (cell_area / free_area)
+   Total routability artificial inflation: 312847.29 (+47.53%)
+
+The top's cells take 64% of the free area of the spine and the channel
+(59.21% at global placement without the padding), and the routability
+mode then inflates them by 48%, to 96% of the free area, so the density
+target of 0.85 cannot hold and the cells pile up where timing pulls them:
+at the east edge, where the FIFOs meet the voxel and partial ports. The
+padding is not in the flow.
+
+The second change fixes the cross-partition sum's west and east registers
+(27 flops each) in blocks between their two partitions' sum pins, at
+(912.0, 1,141.56) um and (2,769.12, 1,141.56) um, so that the adder sits at
+the pins and the register's output has a full cycle to the east end. With it, the place stage ended at -0.021 ns (worst path in the seed
+engine's multiplier, none through the sum), but the tree stage stopped
+again with DPL-0036 on 18 voxel-FIFO flops, right after the tree and before
+any repair. Neither change is in the flow.
+
+Both runs point at one cause: the spine and channel are too small for the
+top's logic. Of the two ways out, a taller spine moves the outline off the
+1.6:1 ratio that the specification (section 8.2) derives it from, and less
+logic in the spine needs RTL changes to the FIFOs, which the specification
+makes 32 entries of flops. Neither was made in this pass.

@@ -45,11 +45,20 @@ grt-4         vbf_top        grt      -3.373 (unrepaired)    -61.73          -0.
 grt-5         vbf_top        grt      -2.078 (unrepaired)    -22.46          -0.001    100,379   -           density 0.80, free sites
 place-6       vbf_top        place    -0.007                 -0.012          -         -         -           table centred, timing-driven
 tree-6        vbf_top        cts      -                      -               -         -         -           DPL-0036 in the voxel FIFO
+place-7       vbf_top        place    -                      -               -         -         -           DPL-0036, FIFO cells padded
+place-8       vbf_top        place    -0.021                 -0.021          -         -         -           cross-sum registers at pins
+tree-8        vbf_top        cts      -                      -               -         -         -           DPL-0036, 18 voxel-FIFO flops
+final-5       vbf_partition  final    +0.336                 0               -0.089    -         0           ECO on extracted SPEF
+final-6       vbf_partition  final    +0.336                 0               -0.087    -         0           hold and delay cells kept
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
 place-2), layout_partition.rst (the partition from tree-1 on) and
 layout_top.rst (the top's tree and global routing), signoff_partition.rst
-(sign-off of final-4). The rows from place-4 on
+(sign-off of final-4). The rows from place-4 to tree-6
 come from the flow at commits 7e95b30 to b864ba2, whose stage logs are in
-build/pnr/LEVEL/logs.
+build/pnr/LEVEL/logs. Place-7, place-8 and tree-8 were runs of the place and
+tree stages outside the flow, with changes that are not committed
+(layout_top.rst, section 7). Final-5 and final-6 come from the ECO of this
+commit, final-5 before hold and delay cells were kept out of the repair at
+global routing (layout_partition.rst, section 6).

@@ -15,8 +15,15 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Extraction alone leaves the timer on its earlier parasitics: on final-4's
+# database the timer gave 0.766 ns of setup slack with no parasitics, and
+# after extraction the same -0.518 ns as after placement estimates. The
+# ECO's repairs had therefore seen no wires. The extracted values now go
+# through a SPEF file (0.069 ns on the routed database of final-5).
 proc extract {} {
     extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $::pnr_dir/eco.spef
+    read_spef $::pnr_dir/eco.spef
 }
 
 proc slack_line {} {
@@ -197,6 +204,36 @@ if {$changed > 0} {
         global_route -congestion_iterations 50 -allow_congestion \
             -congestion_report_file $report_dir/eco.congestion.rpt
     }
+    # The fresh global route lengthens some wires: x1 fanout buffers drove
+    # 0.18 to 0.27 pF after it and missed setup by 0.948 ns at sign-off
+    # (final-4). Setup and slew are repaired once more on its wires, and
+    # only the changed nets are routed again before detailed routing.
+    #
+    # That repair sized the chain heads' delay cells and the hold buffers
+    # before them down to x1 buffers, and the first flop of a chain missed
+    # hold by 0.089 ns in the fast corner (final-5), so hold cells and delay
+    # cells are left untouched there.
+    estimate_parasitics -global_routing
+    puts "PNR: eco at global routing: [slack_line]"
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(hold\d+|scan_in_delay_\d+)$} [lindex [split [$inst getName] /] end]]
+            || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
+    puts "PNR: [llength $kept] hold and delay cells kept out of the repair at global routing"
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 30
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/eco.repair.congestion.rpt
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+    estimate_parasitics -global_routing
+    puts "PNR: eco after repair at global routing: [slack_line]"
     detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
 

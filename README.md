@@ -11,38 +11,49 @@ is kept as the reference.
 
 ![Routed partition](runs/vbf_partition_final.png)
 
-The routed partition: three trace banks in the corners, their read edges on
-the central band, legs in the column and the pins on the south edge.
+The routed partition (final-6, the picture that the final stage writes,
+scaled to 1,000 pixels): three trace banks in the corners, their read edges
+on the central band, legs in the column and the pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS and has had
-a third whole sign-off run, on database final-4, with the result below. The
-top is placed, but no placement of it has yet routed globally without
-overflow, and the last one stopped in the tree stage, so the top has no
-routed database, no GDS and no sign-off run, and flat timing has not run on
-routed views. The RTL was frozen at commit `3468353`; it has changed twice
-since, each time for a line of a sign-off report (below).
+The design is **not signed off**. The partition is routed to GDS. Its last
+whole sign-off run was on database final-4; the ECO has since been corrected
+to repair on extracted wires, and its database final-6 was checked with
+`signoff run --only` (below). The top is placed, but no placement of it has
+yet routed globally without overflow, and its tree stage stops with DPL-0036
+in the voxel FIFO, so the top has no routed database, no GDS and no sign-off
+run, and flat timing has not run on routed views. The RTL was frozen at
+commit `3468353`; it has changed twice since, each time for a line of a
+sign-off report (below).
 
-Figures of the partition come from the layout flow at commit `b864ba2`
-(database final-4, runs/runs.rst) and from `signoff run
-signoff/vbf_partition.toml --record` on it; final-3 and the top's placements
-are recorded in runs/layout_partition.rst and runs/layout_top.rst. Function
-figures (bench, coverage, mutants) come from CI of `b864ba2`.
+Figures of the partition marked final-6 come from the layout flow of the
+commit that carries this README (stage reports) and from `signoff run
+signoff/vbf_partition.toml --only
+slack,electrical,routing,lvs,antenna,equiv,clocks,structure,placement,parasitics,corners,crossings`
+on its database; drc, IR drop, power, gate simulation and the other checks
+were not run on final-6, and their figures come from final-4 (flow at
+`b864ba2`, `signoff run signoff/vbf_partition.toml --record`, which wrote
+runs/signoff.csv) or final-5 (runs/layout_partition.rst, section 6). The
+top's placements are recorded in runs/layout_top.rst. Function figures
+(bench, coverage, mutants) come from CI of `b864ba2`; the RTL and bench have
+not changed since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | 22 checks pass, 4 open (routing, drc, slack, electrical), and the two stale pending rows (rtl, lvs) now removed | sign-off of final-4 |
-| partition setup, slow corner, functional | WNS >= 0 | -0.948 ns, 41 endpoints, behind x1 fanout buffers | sign-off of final-4 |
-| partition hold, every corner, both modes | WNS >= 0 | +0.120 ns (fast corner) | sign-off of final-4 |
-| partition slew and capacitance | Liberty limits | slew met; capacitance over on up to 17 pins (up to 330 fF against 300; SRAM B_DOUT up to 76 fF against 64) | sign-off of final-4 |
-| partition routing and DRC | clean | 1 Metal2 piece below the minimum area, nothing else (43,937 violations on final-2) | sign-off of final-4 |
-| partition LVS, rtl, equivalence, gate simulation, antennas, grid, crossings, clocks, IR drop | pass | pass; IR drop 0.099% (limit 2%), power 24.1 mW | sign-off of final-4 |
-| partition setup, nominal extraction, slow corner | WNS >= 0 | -0.244 ns, behind x1 fanout buffers that the ECO's reroute loaded | final-4 stage report |
-| partition hold, nominal extraction | WNS >= 0 | +0.119 ns | final-4 stage report |
-| partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 522.8 ps off at the slow corner (fails); 227.1 ps at the fast corner; clk_ingest 25.0 ps | make port-clocks STAGE=final |
-| partition minimum-area pieces after routing | 0 | 44,539 found, 1 left after the patch stage | final-4 reports/patch.txt |
-| partition hold cells | | 3,190 cells, 52,091 um2 in the tree stage; 147 more in the ECO | tree-3, final-4 |
+| partition sign-off, whole run (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | 22 checks pass, 4 open (routing, drc, slack, electrical) | sign-off of final-4 |
+| partition sign-off, layout and timing checks (`--only`, list above) | pass | SIGNOFF PARTIAL: 9 pass (placement, structure, antenna, crossings, equiv, parasitics, corners, clocks, lvs), 3 open: slack (hold), electrical (one pin), routing (one piece) | sign-off of final-6 |
+| partition setup, functional, slow / typical / fast | WNS >= 0 | +0.285 / +2.316 / +2.794 ns (final-4: -0.948 ns at slow) | sign-off of final-6 |
+| partition hold, functional and shift, slow / typical / fast | WNS >= 0 | -0.051 / -0.066 / -0.078 ns, at most 4 endpoints, all SRAM address pins behind a wire buffer that the repair at global routing added | sign-off of final-6 |
+| partition slew and capacitance | Liberty limits | slew met; capacitance over on one pin, SRAM B_DOUT[9] at 67.63 fF against 64 (17 pins on final-4) | sign-off of final-6 |
+| partition routing and DRC | clean | routing: 1 Metal2 piece below the minimum area; DRC not run on final-6 (final-5: the one M2.d piece, nothing else) | sign-off of final-6 and final-5 |
+| partition LVS, equivalence, antennas, crossings, clocks | pass | pass | sign-off of final-6 |
+| partition IR drop, power, rtl, gate simulation, grid | pass | pass; IR drop 0.099% (limit 2%), power 24.1 mW (final-5: 24.119 mW, IR pass) | sign-off of final-4 |
+| partition setup, nominal extraction, slow corner | WNS >= 0 | +0.336 ns | final-6 stage report |
+| partition hold, nominal extraction | WNS >= 0 | -0.087 ns, SRAM address pins | final-6 stage report |
+| partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 522.8 ps off at the slow corner (fails); 227.1 ps at the fast corner; clk_ingest 25.0 ps | make port-clocks STAGE=final on final-4 (not run on final-6) |
+| partition minimum-area pieces after routing | 0 | 44,975 found, 1 left after the patch stage | final-6 reports/patch.txt |
+| partition hold cells | | 3,190 cells, 52,091 um2 in the tree stage; 147 more in the ECO of final-4 (final-6's not counted) | tree-3, final-4 |
 | partition utilization at global placement | 52% | 52.00% | make check-floorplan |
 | top global routing | no overflow | 9,317 at best (table in the middle, timing-driven placement, the top's layer cuts); 19,696 and 100,379 with other placements | runs/layout_top.rst |
 | outline | 1.6:1 | 3,656.16 x 2,286.90 um (1.599), 8,361,272 um2 | specification section 8.2 |
@@ -54,7 +65,7 @@ figures (bench, coverage, mutants) come from CI of `b864ba2`.
 | mutants, all and control | 26 of 30, 14 of 20 | top 26 and 18, partition 29 and 18 | CI of `b864ba2` |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain | pass | pass on the routed partition (final-4) and the placed top | make scan-sim |
+| scan shift, every chain | pass | pass on the routed partition (final-4; not run on final-6) and the placed top | make scan-sim |
 | no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
@@ -74,18 +85,24 @@ RTL changes since the freeze, each for a line of a sign-off report:
 
 - The top. Its global routing overflowed 9,317 times at best, in the middle
   of the spine round the geometry table, on the seed bus and the raw-capture
-  hop (runs/layout_top.rst). The last placement (table in the middle,
-  timing-driven, -0.007 ns) stopped in the tree stage with DPL-0036 in the
-  voxel FIFO. The cross-partition sum misses setup by 1.7 to 2.7 ns after
-  the tree: the west partitions' sums cross the spine to the east end behind
-  an adder, which the RTL does not register on the way. No routed database,
-  GDS or sign-off run of the top exists, so flat timing has run only on
-  synthesized netlists, and every layout check of the top is a pending row.
-- The partition's open sign-off checks, each in signoff/pending with its
-  figure. Setup misses behind x1 fanout buffers whose wires the ECO's full
-  reroute lengthened; the flow's slew limit in the ECO did not reach them,
-  since they met it before the reroute. A repair after the reroute is the
-  next step.
+  hop (runs/layout_top.rst). Its tree stage stops with DPL-0036 in the voxel
+  FIFO, also with the cross-partition sum's registers fixed at their
+  partitions' pins (place-8 and tree-8, outside the flow); with one free
+  site beside each FIFO cell the place stage itself failed. Global
+  placement reports the top's cells at 64% of the free area of the spine
+  and channel, 96% with its routability inflation, so the spine is too
+  small for a top of twice the planned cells; a taller spine moves the
+  outline off the 1.6:1 ratio, and a smaller top means RTL changes to the
+  FIFOs. No routed database, GDS or sign-off run of the top exists, so flat
+  timing has run only on synthesized netlists, and every layout check of
+  the top is a pending row.
+- The partition's open sign-off checks on final-6, each in signoff/pending
+  with its figure: hold at up to 4 SRAM address pins (up to -0.078 ns at the
+  fast corner), where the repair at global routing put a wire buffer on the
+  path after hold was repaired; one SRAM output pin over its capacitance
+  limit; one Metal2 minimum-area piece. A hold repair after the repair at
+  global routing is next. A whole sign-off run of final-6 (drc, IR drop,
+  power, gate simulation, mutants and --record) has not been made.
 - Port registers of clk_core spread 522.8 ps from the mean at the slow
   corner (make port-clocks, bar 300 ps).
 - `make signoff` has not yet run end to end from a clean checkout. The
