@@ -51,7 +51,7 @@ not changed since.
 | partition IR drop, power, rtl, gate simulation, grid | pass | pass; IR drop 0.099% (limit 2%), power 24.1 mW (final-5: 24.119 mW, IR pass) | sign-off of final-4 |
 | partition setup, nominal extraction, slow corner | WNS >= 0 | +0.336 ns | final-6 stage report |
 | partition hold, nominal extraction | WNS >= 0 | -0.087 ns, SRAM address pins | final-6 stage report |
-| partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 522.8 ps off at the slow corner (fails); 227.1 ps at the fast corner; clk_ingest 25.0 ps | make port-clocks STAGE=final on final-4 (not run on final-6) |
+| partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 500.8 ps off at the slow corner (fails); 215.2 ps at the fast corner; clk_ingest 20.3 ps | make port-clocks STAGE=final PORT_LEVELS=vbf_partition on final-6 |
 | partition minimum-area pieces after routing | 0 | 44,975 found, 1 left after the patch stage | final-6 reports/patch.txt |
 | partition hold cells | | 3,190 cells, 52,091 um2 in the tree stage; 147 more in the ECO of final-4 (final-6's not counted) | tree-3, final-4 |
 | partition utilization at global placement | 52% | 52.00% | make check-floorplan |
@@ -65,7 +65,7 @@ not changed since.
 | mutants, all and control | 26 of 30, 14 of 20 | top 26 and 18, partition 29 and 18 | CI of `b864ba2` |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain | pass | pass on the routed partition (final-4; not run on final-6) and the placed top | make scan-sim |
+| scan shift, every chain | pass | pass on the routed partition (final-6, make scan-sim-partition) and the placed top (place-6) | make scan-sim |
 | no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
@@ -103,8 +103,8 @@ RTL changes since the freeze, each for a line of a sign-off report:
   limit; one Metal2 minimum-area piece. A hold repair after the repair at
   global routing is next. A whole sign-off run of final-6 (drc, IR drop,
   power, gate simulation, mutants and --record) has not been made.
-- Port registers of clk_core spread 522.8 ps from the mean at the slow
-  corner (make port-clocks, bar 300 ps).
+- Port registers of clk_core spread 500.8 ps from the mean at the slow
+  corner on final-6 (make port-clocks, bar 300 ps).
 - `make signoff` has not yet run end to end from a clean checkout. The
   partition was rebuilt from synthesis in this pass, but stage stamps were
   carried over where a script changed only in the top's branch.
