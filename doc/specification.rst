@@ -466,18 +466,18 @@ column width C, the free area is (2 Wm + C)(2 Hm + B) less the slots of the
 banks. The band takes the share of the free area that its own logic (capture
 flops, interpolation and weight) has of all cells, so 2 Wm B is that share of
 the free area, which fixes B, and C follows. The next table gives the figures
-of the first placement, with three pair channels.
+of the floorplan stage, with three pair channels.
 
 ===================================  ==============================
 quantity                             value
 ===================================  ==============================
-standard cells, with scan flops      35,617 (493,530 um2)
-free area (cells / 0.52)             949,095 um2
+standard cells, with scan flops      35,382 (492,980 um2)
+free area (cells / 0.52)             948,075 um2
 band share                           0.287
-band height B                        195.8 um
-column width C                       407.2 um
-outline, in sites and rows           3,746 x 261
-outline                              1,798.08 x 986.58 um
+band height B                        195.84 um
+column width C                       406.14 um
+outline, in sites and rows           3,744 x 261
+outline                              1,797.12 x 986.58 um
 utilization at global placement      52.00%
 ===================================  ==============================
 
@@ -487,14 +487,37 @@ bank.
 8.2 Top outline
 ---------------
 
-The top is two partitions and the 60 um channel wide, so 3,656.16 um. The
-spine takes the height that the 1.6:1 ratio leaves, W / 1.6 less two
-partition heights, rounded to 83 rows (313.74 um). The outline is therefore
-3,656.16 x 2,286.90 um (8.36 mm2, ratio 1.599). The east partitions sit at
-1,858.08 um, which is 3,871 pitches of Metal2 and Metal4 (0.48 um), so
-their pins fall on the top's tracks. The top's own logic fills 58% of the
-spine, above the 35% of the plan, because the top synthesizes to about
-31,000 cells in place of the planned 13,000.
+The top is 120 rows high in the spine and takes its width from the 1.6:1
+ratio. The plan's spine of 83 rows (313.74 um), which the ratio leaves over
+two partitions and the 60 um channel, held the top's logic at 58% of its free
+area, because the top synthesizes to about 31,000 cells in place of the
+planned 13,000. Its clock tree could not be legalized among the voxel FIFO's
+flops, and global routing overflowed in the middle of the spine, where the
+seed bus and the raw-capture hop run.
+
+With 120 rows (453.60 um) the height is 2 x 986.58 + 453.60 = 2,426.76 um, and
+1.6 times that is 3,882.82 um. Two partitions and the channel take 3,654.24
+um, so the rest, rounded down to 476 pitches of 0.48 um (228.48 um), is a bay
+at the east end beside the east partitions, where the FIFOs and the
+cross-partition sum meet the voxel and partial ports. The next table gives
+the result.
+
+===================================  ==============================
+quantity                             value
+===================================  ==============================
+partition                            1,797.12 x 986.58 um
+channel                              60.00 um
+spine height                         453.60 um (120 rows)
+east bay                             228.48 um
+outline                              3,882.72 x 2,426.76 um
+area                                 9,422,430 um2
+ratio                                1.6000
+east partition offset                1,857.12 um (3,869 pitches)
+===================================  ==============================
+
+The east partitions sit at a whole number of Metal2 and Metal4 pitches
+(0.48 um), so their pins fall on the top's tracks. The top's own logic fills
+29.8% of the free area of the spine, channel and bay at global placement.
 
 8.3 Pins
 --------
@@ -505,7 +528,7 @@ east edge within the spine. APB, ``irq``, ``clk_apb``, ``clk_core``,
 ``rst_core_n`` and ``rst_apb_n`` are on the north edge, in the mouth of the
 channel between the north partitions. The raw-capture bus has its first flop
 stage at the west edge and its second at the east edge, so each port path is
-short and the 3.6 mm hop has a full cycle. The geometry table lies in the
+short and the 3.9 mm hop has a full cycle. The geometry table lies in the
 middle of the spine.
 
 9 Power grid

@@ -99,6 +99,42 @@ proc buffer_bare_ports {} {
 }
 set_max_transition 0.8 [current_design]
 buffer_bare_ports
+
+# An SRAM output whose capture flop stands far from the macro drove up to
+# 67.63 fF against its limit of 64 at sign-off (B_DOUT, 247 um, final-6),
+# while the estimates that repair reads stayed under it. Each macro output
+# with a load more than 150 um away gets a buffer at the pin.
+proc buffer_far_macro_outputs {} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set far 0
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} {
+                    continue
+                }
+                lassign [[$load getInst] getLocation] load_x load_y
+                set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+            }
+            if {$far <= [dbu 150.0]} {
+                continue
+            }
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+                -location [list [um $x] [um $y]] -buffer_name macro_out_buffer_$added -net_name macro_out_net_$added
+            incr added
+        }
+    }
+    puts "PNR: $added macro outputs buffered at the pin"
+}
+buffer_far_macro_outputs
 repair_design -slew_margin 15 -cap_margin 30
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 100
@@ -224,11 +260,38 @@ if {$changed > 0} {
         }
     }
     puts "PNR: [llength $kept] hold and delay cells kept out of the repair at global routing"
-    global_route -start_incremental
+    # The top's incremental route could not end with the few overflows
+    # that its first route leaves (GRT-0232 in the global-route stage), so
+    # the top repairs on that route's wires and is then routed afresh.
+    if {$level ne "vbf_top"} {
+        global_route -start_incremental
+    }
     repair_design -slew_margin 15 -cap_margin 30
     repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
+
+    # That repair also put wire buffers on SRAM address paths that hold
+    # repair had met, and four address pins then missed hold by up to
+    # 0.078 ns at sign-off (final-6). Each macro input left within 0.1 ns of
+    # hold, with a nanosecond of setup to spare, gets a delay cell before it.
+    set delayed 0
+    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold eq "INF" || $hold >= 0.10 || [get_property $pin slack_max] < 1.0} {
+            continue
+        }
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+            -buffer_name macro_hold_delay_$delayed -net_name macro_hold_net_$delayed
+        incr delayed
+    }
+    puts "PNR: $delayed delay cells before macro inputs"
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/eco.repair.congestion.rpt
+    if {$level eq "vbf_top"} {
+        global_route -congestion_iterations 15 -allow_congestion \
+            -congestion_report_file $report_dir/eco.repair.congestion.rpt
+    } else {
+        global_route -end_incremental -congestion_report_file $report_dir/eco.repair.congestion.rpt
+    }
     foreach inst $kept {
         $inst setDoNotTouch 0
     }

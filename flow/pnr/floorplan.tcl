@@ -144,8 +144,12 @@ if {$level eq "vbf_partition"} {
     # Top outline
     # ------------------------------------------------------------------------
 
-    # Width is two partitions and the 60 um channel.  The spine takes what the
-    # 1.6:1 ratio leaves, rounded to whole rows.
+    # The spine is 120 rows high. The top synthesizes to about 2.4 times its
+    # planned cells, and at the plan's 83 rows its logic filled 58% of the
+    # spine and global routing overflowed in the middle, where the long
+    # buses run. The 1.6:1 ratio then sets the width, and what it leaves
+    # beyond two partitions and the 60 um channel is a bay at the east end,
+    # beside the east partitions, for the FIFOs and the cross-partition sum.
     set partitions {}
     set tables {}
     foreach inst [block_insts] {
@@ -162,18 +166,21 @@ if {$level eq "vbf_partition"} {
     set part_width  [um [$part_master getWidth]]
     set part_height [um [$part_master getHeight]]
 
+    set spine_rows 120
     set channel 60.0
     set east_x [expr {$part_width + $channel}]
     if {[$part_master getWidth] % [dbu $vertical_pitch] != 0 || [dbu $channel] % [dbu $vertical_pitch] != 0} {
         error "PNR: east partition offset $east_x um is not a whole number of Metal2 and Metal4 pitches"
     }
-    set width  [format %.2f [expr {2.0 * $part_width + $channel}]]
-    set spine  [format %.2f [snap [expr {$width / 1.6 - 2.0 * $part_height}] $row_height]]
+    set spine  [format %.2f [expr {$spine_rows * $row_height}]]
     set height [format %.2f [expr {2.0 * $part_height + $spine}]]
+    set bay    [format %.2f [expr {floor((1.6 * $height - 2.0 * $part_width - $channel) / $vertical_pitch) * $vertical_pitch}]]
+    set width  [format %.2f [expr {2.0 * $part_width + $channel + $bay}]]
     set north_y [expr {$part_height + $spine}]
 
     puts $report [format "%-28s %12.2f x %.2f um" "partition" $part_width $part_height]
     puts $report [format "%-28s %12.2f um" "channel" $channel]
+    puts $report [format "%-28s %12.2f um" "east bay" $bay]
     puts $report [format "%-28s %12.2f um (%d rows)" "spine height" $spine [expr {round($spine / $row_height)}]]
     puts $report [format "%-28s %12s x %s um (ratio %.4f)" "outline" $width $height [expr {$width / $height}]]
     puts $report [format "%-28s %12.2f um (%d pitches)" "east offset" $east_x [expr {round($east_x / $vertical_pitch)}]]

@@ -114,12 +114,24 @@ puts "PNR: grt before repair: setup [format %.3f [sta::worst_slack -max]] ns,\
 # that only their nets are routed again. Hold was repaired in the tree stage
 # with a margin that covers the longer wires here, since hold repair at this
 # stage legalizes after every buffer and crashed in the incremental router.
+#
+# In the top, that incremental route could not end with the few overflows
+# that the first route leaves (GRT-0232, after 35 minutes of repair), so the
+# top repairs on the first route's wires and is then routed afresh.
 set start [clock seconds]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization [expr {$level eq "vbf_top" ? 100 : 95}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt.repair.congestion.rpt
+if {$level eq "vbf_top"} {
+    repair_design
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 100
+    detailed_placement
+    global_route -congestion_iterations 15 -allow_congestion \
+        -congestion_report_file $report_dir/grt.repair.congestion.rpt
+} else {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 95
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/grt.repair.congestion.rpt
+}
 puts "PNR: repair at global routing took [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing

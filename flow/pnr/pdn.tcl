@@ -82,14 +82,24 @@ if {$level eq "vbf_partition"} {
         }
     }
 
+    # The east column's stripes continue at the same pitch over the bay
+    # beside the east partitions, whose rows have no other supply.
+    set die_right [um [[$block getDieArea] xMax]]
+    set east_origin [tcl::mathfunc::max {*}[dict keys $columns]]
     dict for {origin nets} $columns {
         dict for {net centres} $nets {
             set first [lindex $centres 0]
             set pitch [expr {[lindex $centres 1] - $first}]
+            set count [llength $centres]
+            if {$origin == $east_origin} {
+                while {$first + $count * $pitch + $top_width < $die_right} {
+                    incr count
+                }
+            }
             add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -nets $net \
-                -pitch $pitch -offset $first -number_of_straps [llength $centres] -extend_to_boundary
+                -pitch $pitch -offset $first -number_of_straps $count -extend_to_boundary
             puts [format "PNR: %s TopMetal1 stripes over the column at %.2f um: %d from %.2f, pitch %.2f" \
-                $net $origin [llength $centres] $first $pitch]
+                $net $origin $count $first $pitch]
         }
     }
 

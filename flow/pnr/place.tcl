@@ -49,13 +49,13 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
 # Global placement
 # ----------------------------------------------------------------------------
 
-# A partition keeps ten points of density above its utilization.  The top's
-# spine and channel are narrow, and global placement diverged there at 0.68
-# (GPL-0305), so the top is given 0.85. At 0.80 with one free site beside
-# every cell, the top's logic spread along the whole spine and channel, and
-# global routing overflowed 100,379 times.
+# A partition keeps ten points of density above its utilization. In the
+# plan's spine of 83 rows, the top's global placement diverged at 0.68
+# (GPL-0305), and at 0.85 its tree could not be legalized among the voxel
+# FIFO's flops (DPL-0036). The spine of 120 rows and the east bay leave the
+# top's logic at about a third of the free area, so it is given 0.65.
 if {$level eq "vbf_top"} {
-    set density 0.85
+    set density 0.65
 } else {
     set density [format %.2f [expr {max(0.60, min(0.90, $utilization / 100.0 + 0.10))}]]
 }
@@ -77,9 +77,25 @@ proc stack_at_edge {prefix side} {
             lappend flops $inst
         }
     }
+    set spine_low [$core yMax]
+    set spine_high [$core yMin]
+    foreach inst [block_insts] {
+        if {[[$inst getMaster] getName] ne "vbf_partition"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] == [$core yMin]} {
+            set spine_low [expr {min($spine_low, [$box yMax])}]
+        } else {
+            set spine_high [expr {max($spine_high, [$box yMin])}]
+        }
+    }
     set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
+        if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
+            continue
+        }
         if {$side eq "west" && [$box xMin] == [$core xMin] || $side eq "east" && [$box xMax] == [$core xMax]} {
             lappend rows $row
         }
