@@ -48,9 +48,10 @@ R11   The latency test fails on correct RTL, and the pipeline     serious   15-c
       was one cycle short.                                                  ``partial_tready`` low until the first seeds are loaded,
                                                                             and the run starves partials in mid-pass.
 R12   SRAM input hold is worst at the slow corner, so delay       serious   Hold repaired at both corners, about two delay cells a      the tree and ECO stages with both corners loaded;
-      cells sized at the fast corner fall short.                            pin, counted in the utilization.                            partition sign-off of final-4 met hold at every
-                                                                                                                                        corner; on final-6, 4 SRAM address pins miss by
-                                                                                                                                        up to 0.078 ns (open, signoff/pending)
+      cells sized at the fast corner fall short.                            pin, counted in the utilization.                            partition sign-off of final-7 meets hold at every
+                                                                                                                                        corner in both modes (+0.123 ns at fast), with a
+                                                                                                                                        delay cell at each SRAM input left near hold by
+                                                                                                                                        the ECO's repair at global routing
 R13   The planned outline does not give 52% with 10 um halos.     minor     Outline derived from banks, halos, band and column          ``make check-floorplan`` at global placement
                                                                             (specification section 8.1).
 R14   The outline is off the site, row and track grids.           minor     Widths in whole sites, heights in whole rows, and the east  ``make check-floorplan``

@@ -262,3 +262,54 @@ others       placement, structure, antenna, crossings, equiv, parasitics,
 DRC, IR drop, power, gate simulation and the function checks were not run
 on final-6. The chain heads' hold, which final-5 missed, is met. A hold
 repair after the repair at global routing is the next step.
+
+7 Buffers and delay cells at the SRAM pins (final-7)
+====================================================
+
+Final-6's four hold misses were SRAM address pins whose paths gained a wire
+buffer in the repair at global routing, after hold had been repaired, and
+its one capacitance miss was an SRAM output whose capture flop stands 247 um
+from the pin. Estimates at global routing had kept both inside their
+margins. The ECO now makes two targeted changes, each on the pins of the
+macros alone:
+
+- before its repairs, every macro output with a load more than 150 um away
+  gets an x4 buffer at the pin (30 outputs on the routed database);
+- after the repair at global routing, every macro input within 0.1 ns of
+  hold, with at least 1 ns of setup to spare, gets a delay cell before it
+  (11 pins).
+
+The ECO changed 2,004 cells; the detailed router ended with 0 violations
+after two antenna rounds (33 nets, then none). The patch stage lengthened
+36,320 of 36,323 Metal2 pieces and 5,745 of 5,746 Metal3 pieces and left 4
+for which it found no clear place. Stage report: setup +0.542 ns, hold
++0.123 ns.
+
+``signoff run signoff/vbf_partition.toml --record`` on final-7 passed 24
+checks. Slack and electrical passed on their own; they were reported as
+failed only because their pending rows of final-6 still stood, and those
+rows are now removed. Routing and drc stay open:
+
+===========  ============================================================
+check        final-7
+===========  ============================================================
+slack        setup +0.284 / +2.303 / +2.788 ns (func, slow / typical /
+             fast), hold +0.373 / +0.230 / +0.123 ns; shift setup
+             +25.19 ns, hold +0.123 ns
+electrical   pass (the SRAM output is within its 64 fF)
+routing      5 shapes: Metal2 minimum area at (1097.215, 931.525),
+             (1077.115, 820.950) and (1224.048, 659.638) um, Metal3
+             minimum area at (629.760, 489.720) um, one Metal2 notch at
+             (585.070, 388.850) um
+drc          the same 5 places (M2.d 3, M3.d 1, M2.a 1)
+ir, power    0.102% (limit 2%), 24.15 mW at typical
+mutants      29 of 30 and 18 of 20
+others       lock, design, size, placement, structure, equiv, crossings,
+             grid, antenna, bench, coverage, parasitics, corners, macros,
+             lvs, constrained, exceptions, clocks, sdc, rtl, gatesim pass
+===========  ============================================================
+
+The four pieces that the patch stage left have no clear place within its
+spacing rules. The piece at (1097.215, 931.525) um is the one that final-5
+and final-6 also left, after three independent reroutes. Why the notch at
+(585.070, 388.850) um remains was not looked into.

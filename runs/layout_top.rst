@@ -182,3 +182,60 @@ top's logic. Of the two ways out, a taller spine moves the outline off the
 1.6:1 ratio that the specification (section 8.2) derives it from, and less
 logic in the spine needs RTL changes to the FIFOs, which the specification
 makes 32 entries of flops. Neither was made in this pass.
+
+8 A spine of 120 rows and the east bay
+======================================
+
+The spine now has 120 rows (453.60 um) in place of 83, and the 1.6:1 ratio
+gives the width, which leaves a bay of 228.48 um at the east end beside the
+east partitions (specification, section 8.2). The outline is 3,882.72 x
+2,426.76 um. The east column's TopMetal1 stripes continue over the bay at
+their pitch (27 in place of 24), the raw-capture columns are kept to the
+spine's rows, and global placement runs at a density of 0.65.
+
+The next table compares the runs on the partition's global-route views.
+
+=====================================  ==================  ==================
+figure                                 spine of 83 rows    spine of 120 rows
+=====================================  ==================  ==================
+utilization at global placement        58.42%              29.77%
+setup after placement                  -0.007 ns (place-6) +0.080 ns (place-9)
+tree stage                             DPL-0036            -0.365 ns, 289 hold cells
+global-route overflow, before repair   9,317 at best       295
+global-route overflow, after repair    -                   303
+=====================================  ==================  ==================
+
+The worst paths after the tree were the partitions' scan outputs to the
+top's scan_out ports in functional mode (-0.365 ns); after repair at global
+routing they were voxel_tready to the voxel FIFO (-0.201 ns). Hold at global
+routing was -0.718 ns on scan hops inside the APB registers, which the ECO
+repairs on extracted wires.
+
+Of the 303 overflows, 179 lie on tiles of no capacity, and all but a few lie
+where the north channel meets the spine (x from 1,600 to 2,000 um, y from
+1,400 to 1,600 um), on APB and clock nets. Three changes were needed on the
+way:
+
+- The repair at global routing used an incremental route, which could not
+  end with those overflows and stopped with GRT-0232 after 35 minutes. The
+  top now repairs on the first route's wires and is routed again from the
+  start (four minutes).
+- Antenna repair routes its nets incrementally as well, and in the top that
+  route had not ended after 25 minutes, with two congestion iterations as
+  with fifteen. The top's global-route stage now leaves diodes out, and its
+  ECO puts one beside each gate that breaks the rule on the routed database
+  before it routes again.
+- Full capacity in the channel and its mouth by region adjustments
+  (grt-10) made the router's totals meaningless and raised the overflow to
+  1,952, so it was dropped.
+
+Detailed routing then stopped in pin access: "No access point for
+u_part_ne/clk_core" and the same on u_part_se (DRT-0073). Moving the east
+partitions by -5.76 to +0.96 um, disconnecting their clock pins (the error
+moved to clk_ingest) or via access inside the pins did not help, and with
+the east partitions mirrored the west ones failed too. The cause is the
+partition's abstract: ``write_abstract_lef -bloat_occupied_layers`` draws
+each layer's obstruction 0.63 um past the outline, over the pins. With the
+obstructions clipped to the outline, pin access passed on all four
+partitions (floorplan of the same top, scratch run). The abstract stage now
+clips them, which changes the views and reruns the top from its floorplan.

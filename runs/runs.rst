@@ -50,6 +50,11 @@ place-8       vbf_top        place    -0.021                 -0.021          -  
 tree-8        vbf_top        cts      -                      -               -         -         -           DPL-0036, 18 voxel-FIFO flops
 final-5       vbf_partition  final    +0.336                 0               -0.089    -         0           ECO on extracted SPEF
 final-6       vbf_partition  final    +0.336                 0               -0.087    -         0           hold and delay cells kept
+final-7       vbf_partition  final    +0.542                 0               +0.123    -         0           SRAM pin buffers and delays
+place-9       vbf_top        place    +0.080                 0               -         -         -           120-row spine, bay, 29.77%
+tree-9        vbf_top        cts      -0.365                 -1.306          +0.100    -         -           289 hold cells, 4,719 um2
+grt-9         vbf_top        grt      -0.201                 -14.890         -0.718    303       -           repaired, then routed afresh
+grt-10        vbf_top        grt      -0.473 (unrepaired)    -2.484          -0.124    1,952     -           region adjustments, stopped
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -59,6 +64,10 @@ layout_top.rst (the top's tree and global routing), signoff_partition.rst
 come from the flow at commits 7e95b30 to b864ba2, whose stage logs are in
 build/pnr/LEVEL/logs. Place-7, place-8 and tree-8 were runs of the place and
 tree stages outside the flow, with changes that are not committed
-(layout_top.rst, section 7). Final-5 and final-6 come from the ECO of this
-commit, final-5 before hold and delay cells were kept out of the repair at
-global routing (layout_partition.rst, section 6).
+(layout_top.rst, section 7). Final-5 and final-6 come from the ECO of
+commit 45efa08, final-5 before hold and delay cells were kept out of the
+repair at global routing (layout_partition.rst, section 6). Final-7 and the
+top's runs from place-9 on come from the flow of this commit
+(layout_partition.rst, section 7, and layout_top.rst, section 8); grt-10
+was stopped after its first route, and its region adjustments are not in
+the flow.

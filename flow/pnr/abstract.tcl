@@ -37,9 +37,15 @@ puts "PNR: wrote $abstract_dir/vbf_partition_$corner.lib"
 
 # The only TopMetal1 shapes are the supply stripes, which are pins.  Their
 # blanket obstruction is dropped so that the top can draw its stripes on them.
+#
+# The blanket obstructions reach 0.63 um past the outline and bury the pins,
+# and the top's detailed router found no access point on the east
+# partitions' clock pins (DRT-0073), so they are clipped to the outline.
 if {$corner eq "slow"} {
     set lef $abstract_dir/vbf_partition.lef
     write_abstract_lef -bloat_occupied_layers $lef
+    set die [[ord::get_db_block] getDieArea]
+    set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 
     set channel [open $lef r]
     set lines [split [read $channel] "\n"]
@@ -56,6 +62,11 @@ if {$corner eq "slow"} {
             set skip 0
         } elseif {$in_obs && $word eq "LAYER"} {
             set skip [expr {[lindex $line 1] eq "TopMetal1"}]
+        } elseif {$in_obs && $word eq "RECT"} {
+            lassign [lrange $line 1 4] x0 y0 x1 y1
+            lassign $outline left bottom right top
+            set line [format "     RECT  %s %s %s %s ;" [expr {max($x0, $left)}] [expr {max($y0, $bottom)}] \
+                [expr {min($x1, $right)}] [expr {min($y1, $top)}]]
         }
         if {!$skip} {
             lappend kept $line

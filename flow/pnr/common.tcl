@@ -258,3 +258,18 @@ proc place_io {} {
     place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance $spacing -min_distance_in_tracks \
         {*}$exclude
 }
+
+# ----------------------------------------------------------------------------
+# Global-route capacity of the top
+# ----------------------------------------------------------------------------
+
+# The spine carries long east-west buses (seed, raw capture, sums) on Metal3
+# and Metal5, and with Metal3 cut by half it overflowed 65,347 times. Full
+# capacity in the north channel and its mouth (region adjustments) made the
+# totals meaningless and raised the overflow from 303 to 1,952.
+proc set_top_routing_capacity {} {
+    set_global_routing_layer_adjustment Metal2 0.50
+    set_global_routing_layer_adjustment Metal3 0.15
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.10
+}

@@ -47,6 +47,42 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# The top's antenna rounds never ended in its incremental global route (see
+# the global-route stage), so each gate that breaks the rule on the routed
+# database gets a diode beside it here, ahead of the reroute.
+proc antenna_pins {file} {
+    set pins {}
+    set pin ""
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+            lappend pins $pin
+            set pin ""
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+if {$level eq "vbf_top"} {
+    check_antennas -report_file $report_dir/eco.route.antenna.rpt
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach pin [antenna_pins $report_dir/eco.route.antenna.rpt] {
+        set gate [$block findInst [file dirname $pin]]
+        if {$gate eq "NULL"} {
+            error "PNR: antenna report names $pin, whose cell is not in the database"
+        }
+        set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+        $diode setLocation {*}[$gate getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [[$gate findITerm [file tail $pin]] getNet]
+        incr diodes
+    }
+    puts "PNR: $diodes diodes beside gates that break the antenna rule"
+}
+
 # Sign-off times the slow corner with 12% more wire capacitance than this
 # nominal extraction, and found slew, capacitance and setup misses that
 # the flow had passed, so each repair keeps a margin.
@@ -219,15 +255,9 @@ puts "PNR: eco changed $changed cells, rebuilding $rebuilt nets"
 
 if {$changed > 0} {
     if {$level eq "vbf_top"} {
-        # The top's spine carries long east-west buses (seed, raw capture,
-        # sums) on Metal3 and Metal5, and with Metal3 cut by half it
-        # overflowed 65,347 times; with these cuts global routing from the
-        # same tree overflowed 9,317. As in the global-route stage, the top
-        # leaves what overflow remains to the detailed router.
-        set_global_routing_layer_adjustment Metal2 0.50
-        set_global_routing_layer_adjustment Metal3 0.15
-        set_global_routing_layer_adjustment Metal4 0.15
-        set_global_routing_layer_adjustment Metal5 0.10
+        # As in the global-route stage, the top leaves what overflow remains
+        # to the detailed router.
+        set_top_routing_capacity
         global_route -congestion_iterations 15 -allow_congestion \
             -congestion_report_file $report_dir/eco.congestion.rpt
     } else {
@@ -301,8 +331,9 @@ if {$changed > 0} {
 }
 
 # Diodes on the nets that still break the antenna rule, then their
-# routes again, as long as the count falls
-for {set round 1} {$round <= 3} {incr round} {
+# routes again, as long as the count falls. The top has had its diodes
+# before the reroute.
+for {set round 1} {$round <= ($level eq "vbf_top" ? 0 : 3)} {incr round} {
     set antenna_nets [check_antennas]
     puts "PNR: eco antenna round $round: $antenna_nets nets"
     if {$antenna_nets == 0} {

@@ -77,13 +77,7 @@ global_connect
 # hardest, which spreads the load and halves the detailed routing time.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 if {$level eq "vbf_top"} {
-    # The top's spine carries long east-west buses (seed, raw capture, sums)
-    # on Metal3 and Metal5, and with Metal3 cut by half it overflowed 65,347
-    # times; with these cuts global routing from the same tree overflowed 9,317.
-    set_global_routing_layer_adjustment Metal2 0.50
-    set_global_routing_layer_adjustment Metal3 0.15
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.10
+    set_top_routing_capacity
 } else {
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.50
@@ -150,8 +144,14 @@ puts "PNR: grt: setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f
 # Antennas and fillers
 # ============================================================================
 
+# Each antenna round routes its nets again incrementally. In the top, whose
+# last 300 or so overflows lie on tiles of no capacity beside the north
+# channel, that route did not end within 25 minutes, with two congestion
+# iterations as with fifteen, so the top's diodes are placed by the ECO.
 set start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+if {$level ne "vbf_top"} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+}
 check_antennas -report_file $report_dir/grt.antenna.rpt
 puts "PNR: antenna repair took [expr {[clock seconds] - $start}] s"
 
