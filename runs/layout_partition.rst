@@ -313,3 +313,38 @@ The four pieces that the patch stage left have no clear place within its
 spacing rules. The piece at (1097.215, 931.525) um is the one that final-5
 and final-6 also left, after three independent reroutes. Why the notch at
 (585.070, 388.850) um remains was not looked into.
+
+8 The last minimum-area pieces (final-8)
+========================================
+
+The patch stage now writes each piece that it leaves, with its place, into
+its report. Final-7's four were of two kinds:
+
+- A piece whose bounding box stands closer to a neighbour than the spacing
+  rule allows, at a corner that the piece itself does not fill (a via pad's
+  corner next to a jog, or a supply via 0.175 um away), so that every patch
+  as wide as the piece failed. A patch may now stand as close to a
+  neighbour as the piece already does, and may also lengthen one of the
+  piece's own rectangles past the piece's edge.
+- Two via pads 0.67 um apart on Metal3, where the first pad's patch, centred,
+  took the room that the second needed. A piece left without a place now
+  has its neighbours' patches taken out, is placed first, and the
+  neighbours are placed again, or everything is put back.
+
+On final-7's ECO database the stage then placed all 36,323 Metal2, 5,746
+Metal3 and 2,775 Metal4 pieces (final-8; the ECO database is final-7's).
+``signoff run signoff/vbf_partition.toml --record`` on final-8: routing now
+fails on one shape only, a Metal2 overlap of 0.1 um between two wires of
+one net at (585.070, 388.850) um that the router's checker calls NS Metal;
+the kit's decks report the same place as M2.a. Every other check passes.
+
+The NS Metal shape is a wire turn on Metal2 where both segments end at the
+turn without extension, (585.120, 388.800) um on
+``g_channel[0].u_channel/u_bank/net11442``: the joint square's outer corner
+stays open, and the deck's width rule reads 0.14 um across the step. The
+patch stage now fills the joint square wherever a turn leaves it open and
+the spacing allows (7 places on Metal2). That database is final-9. Its
+sign-off run (``--record``) passed every check it had finished, slack,
+electrical and LVS among them, but routing still flagged the same turn as
+NS Metal, so the filled square does not satisfy the router's checker there;
+its drc had not ended when this record was written.

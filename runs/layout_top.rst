@@ -239,3 +239,22 @@ each layer's obstruction 0.63 um past the outline, over the pins. With the
 obstructions clipped to the outline, pin access passed on all four
 partitions (floorplan of the same top, scratch run). The abstract stage now
 clips them, which changes the views and reruns the top from its floorplan.
+
+On the clipped views the top was built again from its floorplan. The next
+table gives the stages (place-10, tree-10, grt-11).
+
+=====================================  ====================
+figure                                 value
+=====================================  ====================
+setup after placement                  +0.000 ns
+tree stage setup, hold                 -0.353 ns, +0.100 ns
+hold cells                             322 (5,258 um2)
+global routing, setup after repair     -0.013 ns
+global routing, hold                   -0.522 ns
+overflow before and after repair       435, 441
+=====================================  ====================
+
+Pin access then passed on all four partitions, and detailed routing ran:
+6,822 violations after the first iteration, 159 after the fifth and 84 after
+the tenth, still running when this record was written. The ECO, patch and
+final stages of the top have not run.

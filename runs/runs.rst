@@ -55,6 +55,11 @@ place-9       vbf_top        place    +0.080                 0               -  
 tree-9        vbf_top        cts      -0.365                 -1.306          +0.100    -         -           289 hold cells, 4,719 um2
 grt-9         vbf_top        grt      -0.201                 -14.890         -0.718    303       -           repaired, then routed afresh
 grt-10        vbf_top        grt      -0.473 (unrepaired)    -2.484          -0.124    1,952     -           region adjustments, stopped
+final-8       vbf_partition  final    +0.542                 0               +0.123    -         0           every piece patched
+place-10      vbf_top        place    +0.000                 0               -         -         -           clipped views, 29.77%
+tree-10       vbf_top        cts      -0.353                 -1.255          +0.100    -         -           322 hold cells, 5,258 um2
+grt-11        vbf_top        grt      -0.013                 -0.013          -0.522    441       -           pin access passed
+route-10      vbf_top        route    -                      -               -         441       84 (10th)   still running
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -67,7 +72,8 @@ tree stages outside the flow, with changes that are not committed
 (layout_top.rst, section 7). Final-5 and final-6 come from the ECO of
 commit 45efa08, final-5 before hold and delay cells were kept out of the
 repair at global routing (layout_partition.rst, section 6). Final-7 and the
-top's runs from place-9 on come from the flow of this commit
+top's runs from place-9 on come from the flow of this commit (place-9 to
+grt-9 with the views before their obstructions were clipped)
 (layout_partition.rst, section 7, and layout_top.rst, section 8); grt-10
 was stopped after its first route, and its region adjustments are not in
 the flow.

@@ -10,7 +10,7 @@ vbf_partition,hold_slack_ns,0.123001
 vbf_partition,max_delays_ns,59.7656
 vbf_partition,period_ns,9.76562
 vbf_partition,power_mw,24.1452
-vbf_partition,setup_slack_ns,0.284326
+vbf_partition,setup_slack_ns,0.284327
 vbf_partition,synth_cells,35382
 vbf_partition,timed_endpoints,13059
 vbf_partition,wire_length_um,1.9752e+06

@@ -47,6 +47,14 @@ class Index:
             for j in range(y0 // BUCKET, y1 // BUCKET + 1):
                 self.cells[(i, j)].append((rect, owner))
 
+    def remove(self, rect, owner):
+        x0, y0, x1, y1 = rect
+        for i in range(x0 // BUCKET, x1 // BUCKET + 1):
+            for j in range(y0 // BUCKET, y1 // BUCKET + 1):
+                items = self.cells.get((i, j), [])
+                if (rect, owner) in items:
+                    items.remove((rect, owner))
+
     def near(self, rect, reach):
         x0, y0, x1, y1 = rect
         seen = set()
@@ -286,11 +294,9 @@ def main():
                     small.append((net_name, name, group))
 
     # Patches
-    placed = defaultdict(list)
-    left = defaultdict(int)
-    found = defaultdict(int)
-    for net_name, name, group in small:
-        found[name] += 1
+    die = block.getDieArea()
+
+    def patch_options(name, group):
         x0 = min(r[0] for r in group)
         y0 = min(r[1] for r in group)
         x1 = max(r[2] for r in group)
@@ -313,9 +319,27 @@ def main():
                         options.append((x0 - side, y0 - back, x1 + widen - side, y1 + grow - back))
                     else:
                         options.append((x0 - back, y0 - side, x1 + grow - back, y1 + widen - side))
-        chosen = None
-        die = block.getDieArea()
-        for rect in options:
+        # Last, one of the piece's own rectangles that ends at the piece's
+        # edge is lengthened past it, where a patch as wide as the whole
+        # piece would fill a corner next to a neighbour.
+        missing = min_area[name] - union_area(group)
+        for rect in group:
+            across = (rect[2] - rect[0]) if vertical[name] else (rect[3] - rect[1])
+            need = -(-(-(-missing // across)) // GRID) * GRID
+            if vertical[name]:
+                if rect[1] == y0:
+                    options.append((rect[0], y0 - need, rect[2], rect[3]))
+                if rect[3] == y1:
+                    options.append((rect[0], rect[1], rect[2], y1 + need))
+            else:
+                if rect[0] == x0:
+                    options.append((x0 - need, rect[1], rect[2], rect[3]))
+                if rect[2] == x1:
+                    options.append((rect[0], rect[1], x1 + need, rect[3]))
+        return options
+
+    def first_clear(net_name, name, group):
+        for rect in patch_options(name, group):
             if rect[0] < die.xMin() or rect[1] < die.yMin() or rect[2] > die.xMax() or rect[3] > die.yMax():
                 continue
             clear = True
@@ -326,17 +350,81 @@ def main():
                     continue
                 width = min(other[2] - other[0], other[3] - other[1])
                 run = run_length(rect, other, vertical[name])
-                if gap(rect, other) < spacing_for(width, run):
+                # a neighbour that the piece itself already stands this close
+                # to (a via pad's corner, a supply via) is left as routed
+                nearest = min(gap(g, other) for g in group)
+                if gap(rect, other) < spacing_for(width, run) and gap(rect, other) < nearest:
                     clear = False
                     break
             if clear:
-                chosen = rect
-                break
+                return rect
+        return None
+
+    patches = []
+    unpatched = []
+    found = defaultdict(int)
+    for net_name, name, group in small:
+        found[name] += 1
+        chosen = first_clear(net_name, name, group)
         if chosen is None:
-            left[name] += 1
+            unpatched.append((net_name, name, group))
             continue
         index[name].add(chosen, ("N", net_name))
-        placed[net_name].append((name, chosen, group[0]))
+        patches.append([net_name, name, chosen, group])
+
+    # A piece left without a place may be boxed in by a neighbour's patch.
+    # Those patches are taken out, the piece is placed first and the
+    # neighbours again after it, or all is put back as it was.
+    left = defaultdict(int)
+    still = []
+    for net_name, name, group in unpatched:
+        box = (min(r[0] for r in group), min(r[1] for r in group),
+               max(r[2] for r in group), max(r[3] for r in group))
+        near = [p for p in patches if p[1] == name and p[0] != net_name and gap(p[2], box) < 1000]
+        for p in near:
+            index[name].remove(p[2], ("N", p[0]))
+        chosen = first_clear(net_name, name, group)
+        moved = []
+        if chosen is not None:
+            index[name].add(chosen, ("N", net_name))
+            for p in near:
+                again = first_clear(p[0], name, p[3])
+                if again is None:
+                    break
+                index[name].add(again, ("N", p[0]))
+                moved.append(again)
+        if chosen is not None and len(moved) == len(near):
+            for p, again in zip(near, moved):
+                p[2] = again
+            patches.append([net_name, name, chosen, group])
+            continue
+        if chosen is not None:
+            index[name].remove(chosen, ("N", net_name))
+        for p, again in zip(near, moved):
+            index[name].remove(again, ("N", p[0]))
+        for p in near:
+            index[name].add(p[2], ("N", p[0]))
+        left[name] += 1
+        still.append((name, net_name) + box)
+    unpatched = still
+    placed = defaultdict(list)
+    for net_name, name, rect, group in patches:
+        placed[net_name].append((name, rect, group[0]))
+
+    def covered(name, rect, owner):
+        """The net's own metal already holds the whole rectangle."""
+        return any(o == owner and other[0] <= rect[0] and other[1] <= rect[1] and other[2] >= rect[2]
+                   and other[3] >= rect[3] for other, o in index[name].near(rect, 0))
+
+    def spaced(name, rect, owner):
+        """The rectangle keeps the layer's spacing to every other owner's shape."""
+        for other, o in index[name].near(rect, 600):
+            if o == owner:
+                continue
+            width = min(other[2] - other[0], other[3] - other[1])
+            if gap(rect, other) < spacing_for(width, run_length(rect, other, vertical[name])):
+                return False
+        return True
 
     # Notches: two pieces of one net that face each other closer than the
     # layer's spacing, which the router leaves between a via pad and a jog
@@ -362,22 +450,37 @@ def main():
                     continue
                 seen.add((net_name, name, fill))
                 # a gap already bridged by the net's own metal is no notch
-                if any(o == owner and other[0] <= fill[0] and other[1] <= fill[1] and other[2] >= fill[2]
-                       and other[3] >= fill[3] for other, o in index[name].near(fill, 0)):
+                if covered(name, fill, owner):
                     continue
                 notches[name] += 1
-                clear = True
-                for other, o in index[name].near(fill, 600):
-                    if o == owner:
-                        continue
-                    width = min(other[2] - other[0], other[3] - other[1])
-                    if gap(fill, other) < spacing_for(width, run_length(fill, other, vertical[name])):
-                        clear = False
-                        break
-                if clear:
+                if spaced(name, fill, owner):
                     filled[name] += 1
                     index[name].add(fill, owner)
                     placed[net_name].append((name, fill, a))
+
+    # Corners: where a wire turns with no extension on either segment, the
+    # outer corner of the joint square stays open, and the kit's width rule
+    # (M2.a) reads the step across it. The joint square is filled.
+    corners = defaultdict(int)
+    for net_name, (net, shapes) in nets.items():
+        owner = ("N", net_name)
+        for name, a in shapes:
+            if a[3] - a[1] <= a[2] - a[0]:
+                continue
+            for b, other_owner in index[name].near(a, 0):
+                if other_owner != owner or b[2] - b[0] <= b[3] - b[1]:
+                    continue
+                if not (a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]):
+                    continue
+                joint = (a[0], b[1], a[2], b[3])
+                if a[2] - a[0] != b[3] - b[1]:
+                    continue
+                if covered(name, joint, owner) or union_area([a, b, joint]) == union_area([a, b]):
+                    continue
+                if spaced(name, joint, owner):
+                    corners[name] += 1
+                    index[name].add(joint, owner)
+                    placed[net_name].append((name, joint, a))
 
     for net_name, patches in placed.items():
         net = nets[net_name][0]
@@ -397,6 +500,12 @@ def main():
         report.write("%-8s %10s %10s %10s\n" % ("layer", "found", "patched", "left"))
         for name in LAYERS:
             report.write("%-8s %10d %10d %10d\n" % (name, found[name], found[name] - left[name], left[name]))
+        for name, net_name, x0, y0, x1, y1 in unpatched:
+            report.write("left on %s: %s at %.3f %.3f to %.3f %.3f um\n"
+                         % (name, net_name, x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu))
+        report.write("Open corners filled at wire turns\n")
+        for name in LAYERS:
+            report.write("%-8s %10d\n" % (name, corners[name]))
         report.write("Notches between pieces of one net\n")
         report.write("%-8s %10s %10s %10s\n" % ("layer", "found", "filled", "left"))
         for name in LAYERS:

@@ -11,53 +11,51 @@ is kept as the reference.
 
 ![Routed partition](runs/vbf_partition_final.png)
 
-The routed partition (final-7, the picture that the final stage writes,
+The routed partition (final-8, the picture that the final stage writes,
 scaled to 1,000 pixels): three trace banks in the corners, their read edges
 on the central band, legs in the column and the pins on the south edge.
 
 ## Status
 
 The design is **not signed off**. The partition is routed to GDS, and its
-whole sign-off run on database final-7 passes every check but routing and
-drc, which flag the same 5 small shapes. The top now has a spine of 120 rows
-and an east bay at the 1.6:1 ratio; it places, builds its tree and routes
-globally with 303 overflows, but its detailed routing stopped in pin access
-at the east partitions' clock pins (DRT-0073). The cause was found in the
-partition's abstract, whose obstructions reached past the outline over the
-pins; the abstract stage now clips them, which reruns the top from its
-floorplan, and that rerun was not finished for this commit. So the top has
-no routed database, no GDS and no sign-off run, and flat timing has not run
-on routed views. The RTL was frozen at commit `3468353`; it has changed
+whole sign-off run on database final-8 passes 26 checks; routing and drc
+fail on one Metal2 wire turn. The top now has a spine of 120 rows and an
+east bay at the 1.6:1 ratio; it places, builds its tree, routes globally
+with 441 overflows and, since the partition's abstract no longer buries its
+pins under obstructions, routes in detail, but its ECO, GDS and sign-off
+run were not reached for this commit, and flat timing has not run on
+routed views. The RTL was frozen at commit `3468353`; it has changed
 twice since, each time for a line of a sign-off report (below).
 
-Figures of the partition marked final-7 come from the layout flow of the
-commit that carries this README (stage reports) and from `signoff run
-signoff/vbf_partition.toml --record` on its database, which wrote
-runs/signoff.csv. The top's figures come from the runs place-9, tree-9 and
-grt-9 of the same flow (runs/layout_top.rst, section 8). Function figures of
+Figures of the partition marked final-8 come from the layout flow of the
+commit that carries this README (stage reports, ECO database of final-7)
+and from `signoff run signoff/vbf_partition.toml --record` on its database,
+which wrote runs/signoff.csv. The top's figures come from the runs place-10,
+tree-10 and grt-11 of the same flow and its route stage (runs/layout_top.rst,
+section 8). Function figures of
 the top (bench, coverage, mutants) come from CI of `b864ba2`; the RTL and
 bench have not changed since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | 24 checks pass; open: routing and drc (5 shapes); slack and electrical pass but were reported failed against their stale pending rows, since removed | sign-off of final-7 |
-| partition setup, functional, slow / typical / fast | WNS >= 0 | +0.284 / +2.303 / +2.788 ns | sign-off of final-7 |
-| partition hold, functional, slow / typical / fast | WNS >= 0 | +0.373 / +0.230 / +0.123 ns (shift the same) | sign-off of final-7 |
-| partition slew and capacitance | Liberty limits | pass | sign-off of final-7 |
-| partition routing and DRC | clean | 5 places: 3 Metal2 and 1 Metal3 pieces below the minimum area, 1 Metal2 notch (M2.d, M3.d, M2.a in the kit's decks) | sign-off of final-7 |
-| partition LVS, equivalence, antennas, crossings, clocks, rtl, gate simulation, grid | pass | pass | sign-off of final-7 |
-| partition IR drop | 2.0% | 0.102% (VSS), 0.070% (VDD) | sign-off of final-7 |
-| partition power | | 24.15 mW at typical, workload run | sign-off of final-7 |
-| partition mutants, all and control | 85% and 70% | 29 of 30, 18 of 20 | sign-off of final-7 |
-| partition setup and hold, nominal extraction | WNS >= 0 | +0.542 ns, +0.123 ns | final-7 stage report |
+| partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; routing and drc fail on one Metal2 wire turn (NS Metal, M2.a at 585.07, 388.85 um) | sign-off of final-8 |
+| partition setup, functional, slow / typical / fast | WNS >= 0 | +0.284 / +2.303 / +2.788 ns | sign-off of final-8 (final-7 the same) |
+| partition hold, functional, slow / typical / fast | WNS >= 0 | +0.373 / +0.230 / +0.123 ns (shift the same) | sign-off of final-8 (final-7 the same) |
+| partition slew and capacitance | Liberty limits | pass | sign-off of final-8 (final-7 the same) |
+| partition routing and DRC | clean | 1 place, a wire turn with its outer corner open (final-7: 5 places) | sign-off of final-8 |
+| partition LVS, equivalence, antennas, crossings, clocks, rtl, gate simulation, grid | pass | pass | sign-off of final-8 (final-7 the same) |
+| partition IR drop | 2.0% | 0.102% (VSS), 0.070% (VDD) | sign-off of final-8 (final-7 the same) |
+| partition power | | 24.15 mW at typical, workload run | sign-off of final-8 (final-7 the same) |
+| partition mutants, all and control | 85% and 70% | 29 of 30, 18 of 20 | sign-off of final-8 (final-7 the same) |
+| partition setup and hold, nominal extraction | WNS >= 0 | +0.542 ns, +0.123 ns | final-8 stage report |
 | partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 504.3 ps off at the slow corner (fails); 213.9 ps at the fast corner; clk_ingest 19.8 ps | make port-clocks STAGE=final PORT_LEVELS=vbf_partition on final-7 |
-| partition minimum-area pieces after routing | 0 | 44,844 found, 4 left after the patch stage | final-7 reports/patch.txt |
+| partition minimum-area pieces after routing | 0 | 44,844 found, all patched (final-7: 4 left) | final-8 reports/patch.txt |
 | partition utilization at global placement | 52% | 52.00% | make check-floorplan |
-| top utilization at global placement | | 29.77% of the spine, channel and bay | place-9 |
-| top setup after placement, after the tree, at global routing | WNS >= 0 | +0.080, -0.365, -0.201 ns | place-9, tree-9, grt-9 |
-| top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (289 hold cells, 4,719 um2), -0.718 ns | tree-9, grt-9 |
-| top global routing | no overflow | 303 (9,317 at best with the 83-row spine) | grt-9 |
-| top detailed routing | clean | not reached: DRT-0073 at the east partitions' clock pins | route stage after grt-9 |
+| top utilization at global placement | | 29.77% of the spine, channel and bay | place-10 |
+| top setup after placement, after the tree, at global routing | WNS >= 0 | +0.000, -0.353, -0.013 ns | place-10, tree-10, grt-11 |
+| top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (322 hold cells, 5,258 um2), -0.522 ns | tree-10, grt-11 |
+| top global routing | no overflow | 441 (9,317 at best with the 83-row spine) | grt-11 |
+| top detailed routing | clean | 84 violations after 10 iterations, still routing when this README was written (the first route, on the old views, stopped with DRT-0073) | route stage after grt-11 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
@@ -85,18 +83,19 @@ RTL changes since the freeze, each for a line of a sign-off report:
 
 ## What is open
 
-- The top. Its detailed routing stopped at the east partitions' clock pins
-  (DRT-0073) on views whose obstructions reached 0.63 um past the outline;
-  the clipped views of this commit passed pin access in a scratch run, but
-  the top has not been rebuilt and routed on them. Its global routing still
-  leaves 303 overflows where the north channel meets the spine, and its
-  antenna diodes are placed by the ECO without a second round. No routed
-  database, GDS or sign-off run of the top exists, so flat timing has run
-  only on synthesized netlists, and every layout check of the top is a
-  pending row.
-- The partition's routing and drc checks on final-7: 4 pieces below the
-  minimum area that the patch stage found no clear place for, one of them
-  left by every ECO since final-5, and one Metal2 notch.
+- The top. On the clipped views it passes pin access and routes in detail,
+  but its ECO (repair on extracted wires, hold, antenna diodes), GDS and
+  sign-off run were not reached for this commit. Its global routing still
+  leaves 441 overflows where the north channel meets the spine, and its
+  antenna diodes come from one check of the routed database ahead of the
+  ECO's reroute, with no second round. No sign-off run of the top exists,
+  so flat timing has run only on synthesized netlists, and every layout
+  check of the top is a pending row.
+- The partition's routing and drc checks on final-8: one Metal2 wire turn
+  whose outer corner is open (NS Metal, M2.a). The patch stage of this
+  commit fills such corners (final-9, 7 places), but the router's checker
+  still flags that turn on final-9 (`signoff run --record` on final-9,
+  whose drc had not ended when this README was written).
 - Port registers of clk_core spread 504.3 ps from the mean at the slow
   corner on final-7 (make port-clocks, bar 300 ps).
 - `make signoff` has not yet run end to end from a clean checkout. Stage
