@@ -348,3 +348,22 @@ sign-off run (``--record``) passed every check it had finished, slack,
 electrical and LVS among them, but routing still flagged the same turn as
 NS Metal, so the filled square does not satisfy the router's checker there;
 its drc had not ended when this record was written.
+
+9 The open wire turn (final-10)
+===============================
+
+The patch stage decoded each wire segment with one extension for both of
+its ends, the extension of its second point. At the turn on
+``g_channel[0].u_channel/u_bank/net11442`` the horizontal segment runs
+from (584.640, 388.800) um, with the default extension, to the turn at
+(585.120, 388.800) um with none, so the stage saw it reaching 0.1 um past
+the turn, took the joint square as already covered, and did not fill it.
+Each end of a segment now takes its own point's extension, and a turn
+whose square has no room is listed in the report as left, in place of
+being passed over.
+
+The stage then filled 8 open turns on Metal2 and left none; the
+minimum-area counts are unchanged (final-10, on final-7's ECO database).
+``signoff run signoff/vbf_partition.toml --record`` on final-10: routing
+and drc find nothing, and both checks failed only on their pending rows,
+which said that something fails; the rows are removed.

@@ -60,6 +60,7 @@ place-10      vbf_top        place    +0.000                 0               -  
 tree-10       vbf_top        cts      -0.353                 -1.255          +0.100    -         -           322 hold cells, 5,258 um2
 grt-11        vbf_top        grt      -0.013                 -0.013          -0.522    441       -           pin access passed
 route-10      vbf_top        route    -                      -               -         441       84 (10th)   still running
+final-10      vbf_partition  final    +0.542                 0               +0.123    -         0           turn read by its own ends
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and

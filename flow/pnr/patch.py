@@ -127,6 +127,7 @@ def decode(net, layer_names):
     layer = None
     width = 0
     point = None
+    point_ext = 0
     path_start = True
     while True:
         op = dec.next()
@@ -148,15 +149,19 @@ def decode(net, layer_names):
             else:
                 x, y, ext = dec.getPoint_ext()
             if point is not None and not path_start and layer is not None:
+                # each end takes its own point's extension
                 px, py = point
                 half = width // 2
                 if px == x:
-                    rect = (x - half, min(py, y) - ext, x + half, max(py, y) + ext)
+                    low, high = (point_ext, ext) if py < y else (ext, point_ext)
+                    rect = (x - half, min(py, y) - low, x + half, max(py, y) + high)
                 else:
-                    rect = (min(px, x) - ext, y - half, max(px, x) + ext, y + half)
+                    low, high = (point_ext, ext) if px < x else (ext, point_ext)
+                    rect = (min(px, x) - low, y - half, max(px, x) + high, y + half)
                 if layer.getName() in layer_names:
                     shapes.append((layer.getName(), rect))
             point = (x, y)
+            point_ext = ext
             path_start = False
         elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
             via = dec.getVia() if op == odb.dbWireDecoder.VIA else dec.getTechVia()
@@ -173,11 +178,12 @@ def decode(net, layer_names):
             if other is not None:
                 layer = other
                 width = layer.getWidth()
+            point_ext = width // 2
         elif op == odb.dbWireDecoder.RECT:
-            dx0, dy0, dx1, dy1 = dec.getRect()
-            x, y = point
-            if layer.getName() in layer_names:
-                shapes.append((layer.getName(), (x + dx0, y + dy0, x + dx1, y + dy1)))
+            # the Python binding cannot return a patch's offsets (getRect
+            # takes them by reference), so a wire that holds one stops the stage
+            raise SystemExit("patch: net %s already holds a RECT patch, which this stage cannot read"
+                             % net.getName())
     return shapes
 
 
@@ -462,6 +468,7 @@ def main():
     # outer corner of the joint square stays open, and the kit's width rule
     # (M2.a) reads the step across it. The joint square is filled.
     corners = defaultdict(int)
+    open_corners = []
     for net_name, (net, shapes) in nets.items():
         owner = ("N", net_name)
         for name, a in shapes:
@@ -481,6 +488,8 @@ def main():
                     corners[name] += 1
                     index[name].add(joint, owner)
                     placed[net_name].append((name, joint, a))
+                else:
+                    open_corners.append((name, net_name) + joint)
 
     for net_name, patches in placed.items():
         net = nets[net_name][0]
@@ -503,9 +512,14 @@ def main():
         for name, net_name, x0, y0, x1, y1 in unpatched:
             report.write("left on %s: %s at %.3f %.3f to %.3f %.3f um\n"
                          % (name, net_name, x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu))
-        report.write("Open corners filled at wire turns\n")
+        report.write("Open corners at wire turns\n")
+        report.write("%-8s %10s %10s\n" % ("layer", "filled", "left"))
         for name in LAYERS:
-            report.write("%-8s %10d\n" % (name, corners[name]))
+            report.write("%-8s %10d %10d\n" % (name, corners[name],
+                                              sum(1 for c in open_corners if c[0] == name)))
+        for name, net_name, x0, y0, x1, y1 in open_corners:
+            report.write("left on %s: %s at %.3f %.3f to %.3f %.3f um\n"
+                         % (name, net_name, x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu))
         report.write("Notches between pieces of one net\n")
         report.write("%-8s %10s %10s %10s\n" % ("layer", "found", "filled", "left"))
         for name in LAYERS:
