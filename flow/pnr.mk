@@ -87,6 +87,13 @@ TOP_VIEWS := $(TOP_VIEW_DIR)/vbf_partition.lef $(TOP_VIEW_DIR)/vbf_partition_slo
              $(TOP_VIEW_DIR)/vbf_partition_typ.lib $(TOP_VIEW_DIR)/vbf_partition_fast.lib
 TOP_ENV   := ABSTRACT_DIR=$(TOP_VIEW_DIR) PARTITION_GDS=$(PART_DIR)/final.gds
 
+# From the ECO on, the top reads the final partition's views, which sign-off
+# reads too: the global-route views' clock arcs run up to 0.12 ns longer, so
+# that hold repaired against them would miss on partition outputs.
+FINAL_VIEWS    := $(VIEW_DIR)/vbf_partition.lef $(VIEW_DIR)/vbf_partition_slow.lib \
+                  $(VIEW_DIR)/vbf_partition_typ.lib $(VIEW_DIR)/vbf_partition_fast.lib
+TOP_FINAL_ENV  := ABSTRACT_DIR=$(VIEW_DIR) PARTITION_GDS=$(PART_DIR)/final.gds
+
 floorplan-top: synth-top views-partition-top
 	@$(call pnr_stage,vbf_top,floorplan,$(TOP_V) $(TOP_VIEWS),$(TOP_ENV))
 	@$(call pnr_stage,vbf_top,pdn,$(TOP_DIR)/floorplan.odb,$(TOP_ENV))
@@ -103,14 +110,14 @@ grt-top: cts-top
 route-top: grt-top
 	@$(call pnr_stage,vbf_top,route,$(TOP_DIR)/grt.odb,$(TOP_ENV))
 
-eco-top: route-top
-	@$(call pnr_stage,vbf_top,eco,$(TOP_DIR)/route.odb flow/constraints/vbf_top.func.sdc,$(TOP_ENV))
+eco-top: route-top views-partition
+	@$(call pnr_stage,vbf_top,eco,$(TOP_DIR)/route.odb flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
 
 patch-top: eco-top
-	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/eco.odb,$(TOP_ENV))
+	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/eco.odb,$(TOP_FINAL_ENV))
 
-final-top: patch-top final-partition
-	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds,$(TOP_ENV))
+final-top: patch-top final-partition views-partition
+	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds $(FINAL_VIEWS),$(TOP_FINAL_ENV))
 
 # ============================================================================
 # Checks
