@@ -48,7 +48,7 @@ R11   The latency test fails on correct RTL, and the pipeline     serious   15-c
       was one cycle short.                                                  ``partial_tready`` low until the first seeds are loaded,
                                                                             and the run starves partials in mid-pass.
 R12   SRAM input hold is worst at the slow corner, so delay       serious   Hold repaired at both corners, about two delay cells a      the tree and ECO stages with both corners loaded;
-      cells sized at the fast corner fall short.                            pin, counted in the utilization.                            partition sign-off of final-7 meets hold at every
+      cells sized at the fast corner fall short.                            pin, counted in the utilization.                            partition sign-off of final-10 meets hold at every
                                                                                                                                         corner in both modes (+0.123 ns at fast), with a
                                                                                                                                         delay cell at each SRAM input left near hold by
                                                                                                                                         the ECO's repair at global routing

@@ -11,26 +11,26 @@ is kept as the reference.
 
 ![Routed partition](runs/vbf_partition_final.png)
 
-The routed partition (final-8, the picture that the final stage writes,
+The routed partition (final-10, the picture that the final stage writes,
 scaled to 1,000 pixels): three trace banks in the corners, their read edges
 on the central band, legs in the column and the pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS, and its
-whole sign-off run on database final-8 passes 26 checks; routing and drc
-fail on one Metal2 wire turn. The top now has a spine of 120 rows and an
-east bay at the 1.6:1 ratio; it places, builds its tree, routes globally
-with 441 overflows and, since the partition's abstract no longer buries its
-pins under obstructions, routes in detail, but its ECO, GDS and sign-off
-run were not reached for this commit, and flat timing has not run on
-routed views. The RTL was frozen at commit `3468353`; it has changed
-twice since, each time for a line of a sign-off report (below).
+The design is **not signed off**: the partition is, and the top is not.
+`signoff run signoff/vbf_partition.toml --record` on the partition's
+database final-10 ends in SIGNOFF PASS with 28 checks passed, and wrote
+runs/signoff.csv. The top has a spine of 120 rows and an east bay at the
+1.6:1 ratio; it places, builds its tree, routes globally with 441
+overflows and routes in detail, but its ECO, GDS and sign-off run were not
+reached for this commit, and flat timing has not run on routed views. The
+RTL was frozen at commit `3468353`; it has changed twice since, each time
+for a line of a sign-off report (below).
 
-Figures of the partition marked final-8 come from the layout flow of the
-commit that carries this README (stage reports, ECO database of final-7)
-and from `signoff run signoff/vbf_partition.toml --record` on its database,
-which wrote runs/signoff.csv. The top's figures come from the runs place-10,
+Figures of the partition marked final-10 come from the layout flow of the
+commit that carries this README (stage reports; its ECO database is
+final-7's, the patch and final stages are this commit's) and from that
+sign-off run. The top's figures come from the runs place-10,
 tree-10 and grt-11 of the same flow and its route stage (runs/layout_top.rst,
 section 8). Function figures of
 the top (bench, coverage, mutants) come from CI of `b864ba2`; the RTL and
@@ -38,18 +38,18 @@ bench have not changed since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; routing and drc fail on one Metal2 wire turn (NS Metal, M2.a at 585.07, 388.85 um) | sign-off of final-8 |
-| partition setup, functional, slow / typical / fast | WNS >= 0 | +0.284 / +2.303 / +2.788 ns | sign-off of final-8 (final-7 the same) |
-| partition hold, functional, slow / typical / fast | WNS >= 0 | +0.373 / +0.230 / +0.123 ns (shift the same) | sign-off of final-8 (final-7 the same) |
-| partition slew and capacitance | Liberty limits | pass | sign-off of final-8 (final-7 the same) |
-| partition routing and DRC | clean | 1 place, a wire turn with its outer corner open (final-7: 5 places) | sign-off of final-8 |
-| partition LVS, equivalence, antennas, crossings, clocks, rtl, gate simulation, grid | pass | pass | sign-off of final-8 (final-7 the same) |
-| partition IR drop | 2.0% | 0.102% (VSS), 0.070% (VDD) | sign-off of final-8 (final-7 the same) |
-| partition power | | 24.15 mW at typical, workload run | sign-off of final-8 (final-7 the same) |
-| partition mutants, all and control | 85% and 70% | 29 of 30, 18 of 20 | sign-off of final-8 (final-7 the same) |
-| partition setup and hold, nominal extraction | WNS >= 0 | +0.542 ns, +0.123 ns | final-8 stage report |
-| partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 504.3 ps off at the slow corner (fails); 213.9 ps at the fast corner; clk_ingest 19.8 ps | make port-clocks STAGE=final PORT_LEVELS=vbf_partition on final-7 |
-| partition minimum-area pieces after routing | 0 | 44,844 found, all patched (final-7: 4 left) | final-8 reports/patch.txt |
+| partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | sign-off of final-10 |
+| partition setup, functional, slow / typical / fast | WNS >= 0 | +0.284 / +2.303 / +2.788 ns | sign-off of final-10 |
+| partition hold, functional, slow / typical / fast | WNS >= 0 | +0.373 / +0.230 / +0.123 ns (shift the same) | sign-off of final-10 |
+| partition slew and capacitance | Liberty limits | pass | sign-off of final-10 |
+| partition routing and DRC | clean | clean (final-8: one Metal2 wire turn) | sign-off of final-10 |
+| partition LVS, equivalence, antennas, crossings, clocks, rtl, gate simulation, grid | pass | pass | sign-off of final-10 |
+| partition IR drop | 2.0% | 0.102% (VSS), 0.070% (VDD) | sign-off of final-10 |
+| partition power | | 24.15 mW at typical, workload run | sign-off of final-10 |
+| partition mutants, all and control | 85% and 70% | 29 of 30, 18 of 20 | sign-off of final-10 |
+| partition setup and hold, nominal extraction | WNS >= 0 | +0.542 ns, +0.123 ns | final-10 stage report (final-7's ECO) |
+| partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 504.3 ps off at the slow corner (fails); 213.9 ps at the fast corner; clk_ingest 19.8 ps | make port-clocks STAGE=final PORT_LEVELS=vbf_partition on final-10 |
+| partition minimum-area pieces after routing | 0 | 44,844 found, all patched; 8 open wire turns filled | final-10 reports/patch.txt |
 | partition utilization at global placement | 52% | 52.00% | make check-floorplan |
 | top utilization at global placement | | 29.77% of the spine, channel and bay | place-10 |
 | top setup after placement, after the tree, at global routing | WNS >= 0 | +0.000, -0.353, -0.013 ns | place-10, tree-10, grt-11 |
@@ -65,7 +65,7 @@ bench have not changed since.
 | mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 | CI of `b864ba2` |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain | pass | pass on the routed partition (final-7, make scan-sim-partition) and the placed top (place-6) | make scan-sim |
+| scan shift, every chain | pass | pass on the routed partition (final-10, make scan-sim-partition) and the placed top (place-6) | make scan-sim |
 | no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
@@ -91,13 +91,16 @@ RTL changes since the freeze, each for a line of a sign-off report:
   ECO's reroute, with no second round. No sign-off run of the top exists,
   so flat timing has run only on synthesized netlists, and every layout
   check of the top is a pending row.
-- The partition's routing and drc checks on final-8: one Metal2 wire turn
-  whose outer corner is open (NS Metal, M2.a). The patch stage of this
-  commit fills such corners (final-9, 7 places), but the router's checker
-  still flags that turn on final-9 (`signoff run --record` on final-9,
-  whose drc had not ended when this README was written).
+- Three mutants survive the partition's bench (sign-off of final-10):
+  a leg's distance bit 12 stuck at 0, bit 6 of a leg's term adder stuck at
+  0, and the ingest reset synchronizer's stage left without reset. The
+  bars pass (29 of 30, 18 of 20), but no test catches these yet.
 - Port registers of clk_core spread 504.3 ps from the mean at the slow
-  corner on final-7 (make port-clocks, bar 300 ps).
+  corner on final-10 (make port-clocks, bar 300 ps). The three outside the
+  bar are the last flops of chains 0 to 2, whose only port is
+  `scan_out[0..2]`; they sit among the legs, on leaves 340 to 500 ps
+  earlier than the registers at the pin edge. The tree has no target for
+  them yet.
 - `make signoff` has not yet run end to end from a clean checkout. Stage
   stamps of the partition were carried over where a shared script changed
   only in the top's branch.
