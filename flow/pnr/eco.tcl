@@ -224,6 +224,17 @@ puts "PNR: $delayed delay cells before the first flops of the chains"
 unset_input_delay [all_inputs]
 unset_output_delay [all_outputs]
 load_constraints
+
+# Without -clock, unset_input_delay removes only unclocked delays, and a
+# delay with a reference pin cannot be removed at all, so the top's scan
+# inputs kept the shift budget of 10 ns against every clock and read
+# -7.458 ns at global routing. In the top, their functional setup is left
+# out of the repairs that follow, which the first functional repair above
+# already met with the right budget. The partition's ECO still carries these
+# delays, and its sign-off reads its own constraints.
+if {$level eq "vbf_top"} {
+    set_false_path -setup -from [get_ports scan_in*]
+}
 set_max_transition 0.8 [current_design]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -281,6 +292,9 @@ if {$changed > 0} {
     # cells are left untouched there.
     estimate_parasitics -global_routing
     puts "PNR: eco at global routing: [slack_line]"
+    if {$level eq "vbf_top"} {
+        report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3
+    }
     set kept {}
     foreach inst [$block getInsts] {
         if {[regexp {^(hold\d+|scan_in_delay_\d+)$} [lindex [split [$inst getName] /] end]]
@@ -303,6 +317,13 @@ if {$changed > 0} {
     # repair had met, and four address pins then missed hold by up to
     # 0.078 ns at sign-off (final-6). Each macro input left within 0.1 ns of
     # hold, with a nanosecond of setup to spare, gets a delay cell before it.
+    # In the top, a table input's net also feeds a kept hold cell, and
+    # insert_buffer refuses a net with a dont-touch load (RSZ-3006).
+    if {$level eq "vbf_top"} {
+        foreach inst $kept {
+            $inst setDoNotTouch 0
+        }
+    }
     set delayed 0
     set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
     foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
