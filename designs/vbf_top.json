@@ -69,6 +69,7 @@
       "+test=backpressure +seed=3",
       "+test=idle +seed=4",
       "+test=settings +seed=5",
+      "+test=distance +seed=12",
       "+test=queue +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_ingest +seed=8",

@@ -1362,6 +1362,159 @@ module vbf_tb;
     run_pass(record);
   endtask
 
+  // ==========================================================================
+  // Long distances and exact distance steps
+  // ==========================================================================
+
+  // Table words of this run only, written over APB and into the model
+  task automatic set_element(int element, int ex, int ey);
+    geometry.ex[element] = ex;
+    geometry.ey[element] = ey;
+    geometry.r8[element] = longint'(ex) * ex + longint'(ey) * ey;
+    apb_write(table_address(element, 1'b0), geometry.low_word(element));
+    apb_write(table_address(element, 1'b1), geometry.high_word(element));
+  endtask
+
+  function automatic bit delay_in_trace(PassSettings s, int p, int i, int j, int k);
+    longint tau4 = model.delay4(s, p, i, j, k);
+    return tau4 >= 0 && (tau4 >>> 4) <= LAST_INDEX;
+  endfunction
+
+  // A voxel whose D2 lies within 2^-15 of a d6 step, above it or below it
+  typedef struct {
+    int element;
+    int i;
+    int j;
+    int k;
+    bit below;
+  } StepVoxel;
+
+  task automatic test_distance();
+    PassSettings s;
+    PassRecord   record;
+    StepVoxel    below [$];
+    StepVoxel    above [$];
+    StepVoxel    hit;
+    longint      d2;
+    longint      root;
+    longint      tau6;
+    int          count;
+
+    // Transmit seeds just above 1,024 units with delays inside the trace.
+    // Z0 equals the radius of the far elements, which lie opposite the rays,
+    // and the receive elements lie beneath them, so that an offset near -512
+    // units brings the pair back below index 1,022.
+    for (int m = 0; m < 4; m++) begin
+      set_element(m, -5280 + 32 * m, 16 * m);
+      set_element(4 + m, 5280 - 32 * m, -16 * m);
+    end
+    s = new;
+    s.first  = 1'b1;
+    s.cols   = 2;
+    s.rows   = 2;
+    s.depths = 8;
+    s.tx0    = 512;
+    s.dtx    = -4;
+    s.ty0    = -8;
+    s.dty    = 16;
+    s.z0     = 5280;
+    s.dz     = 8;
+    s.random_pairs(0);
+    for (int p = 0; p < PAIRS; p++) begin
+      s.tx_element[p] = p % 4;
+      s.rx_element[p] = 4 + p / 4;
+      tau6 = model.leg_d6(s, s.tx_element[p], 0, 0, 0) + model.leg_d6(s, s.rx_element[p], 0, 0, 0);
+      s.offset[p] = int'(max_longint(-32768, 1000 * 64 - tau6));
+    end
+    require_legal(s, "seeds above 1,024 units");
+    count = 0;
+    for (int p = 0; p < PAIRS; p++)
+      if (model.leg_d6(s, s.tx_element[p], 1, 1, 0) >= 1024 * 64 && delay_in_trace(s, p, 1, 1, 0))
+        count++;
+    if (count != PAIRS)
+      fatal($sformatf("seeds above 1,024 units: %0d pairs reach the trace", count));
+    record = new_pass("seeds above 1,024 units", s, bank_load);
+    run_pass(record);
+
+    // Transmit legs that pass 2,048 units. The first ray runs at a tangent
+    // of 1 above the near element, with delays inside the trace, and the
+    // second at a tangent of 2, away from the far element.
+    set_element(8, -10368, 0);
+    set_element(9, 10368, 0);
+    load_traces();
+    s = new;
+    s.first  = 1'b0;
+    s.cols   = 2;
+    s.rows   = 1;
+    s.depths = 8;
+    s.tx0    = 256;
+    s.dtx    = 256;
+    s.ty0    = 0;
+    s.dty    = 0;
+    s.z0     = 10368;
+    s.dz     = 16;
+    s.random_pairs(0);
+    for (int p = 0; p < PAIRS; p++) begin
+      s.tx_element[p] = (p % 3 == 1) ? 8 : 9;
+      s.rx_element[p] = (p % 3 == 2) ? 8 : 9;
+      s.offset[p] = -32768 + int'($urandom_range(640));
+    end
+    require_legal(s, "transmit legs beyond 2,048 units");
+    count = 0;
+    for (int p = 0; p < PAIRS; p += 3)
+      if (delay_in_trace(s, p, 0, 0, 0))
+        count++;
+    if (count != PAIRS / 3 || model.leg_d6(s, 8, 1, 0, 0) < 2048 * 64)
+      fatal("transmit legs beyond 2,048 units: the settings miss a case");
+    record = new_pass("transmit legs beyond 2,048 units", s, bank_load);
+    run_pass(record);
+
+    // Voxels at a d6 step, found by search among small elements and short
+    // distances. Each pair takes one on its transmit leg, with an offset that
+    // turns a one-step error of d6 into a step of tau4.
+    for (int e = 10; e < ELEMENTS; e++)
+      set_element(e, $signed($urandom_range(90)) - 45, $signed($urandom_range(90)) - 45);
+    load_traces();
+    s = new;
+    s.first  = 1'b1;
+    s.cols   = 8;
+    s.rows   = 4;
+    s.depths = 64;
+    s.tx0    = -150 + int'($urandom_range(20));
+    s.dtx    = 43;
+    s.ty0    = 120 + int'($urandom_range(20));
+    s.dty    = -83;
+    s.z0     = 64;
+    s.dz     = 3;
+    s.random_pairs(0);
+    for (int e = 10; e < ELEMENTS; e++)
+      for (int j = 0; j < s.rows; j++)
+        for (int i = 0; i < s.cols; i++)
+          for (int k = 1; k < s.depths; k++) begin
+            d2   = model.leg_d2(s, e, i, j, k);
+            root = isqrt(d2 >>> 12);
+            if (d2 - 4096 * root * root < 512)
+              above.push_back('{e, i, j, k, 1'b0});
+            else if (4096 * (root + 1) * (root + 1) - d2 <= 512)
+              below.push_back('{e, i, j, k, 1'b1});
+          end
+    note($sformatf("d6 steps: %0d voxels just above a step, %0d just below", above.size(), below.size()));
+    if (above.size() < PAIRS / 2 || below.size() < PAIRS / 2)
+      fatal("d6 steps: too few voxels near a step");
+    for (int p = 0; p < PAIRS; p++) begin
+      hit = (p % 2 == 0) ? above[p / 2] : below[p / 2];
+      s.tx_element[p] = hit.element;
+      s.rx_element[p] = 10 + $urandom_range(ELEMENTS - 11);
+      s.weight[p] = (p % 4 < 2) ? 32767 : -32768;
+      tau6 = model.leg_d6(s, hit.element, hit.i, hit.j, hit.k)
+           + model.leg_d6(s, s.rx_element[p], hit.i, hit.j, hit.k) + 64 * 200;
+      s.offset[p] = 64 * 200 + int'(((hit.below ? 1 : 2) - tau6) & 3);
+    end
+    require_legal(s, "d6 steps");
+    record = new_pass("d6 steps", s, bank_load);
+    run_pass(record);
+  endtask
+
 
   // ==========================================================================
   // Shared steps of the reset and queue runs
@@ -2103,7 +2256,7 @@ module vbf_tb;
     $display("NOTE  run %s, seed %0d, PAIR_CHANNELS %0d", test_name, seed, PAIR_CHANNELS);
     watchdog_ns = (test_name == "reset_apb") ? 6_000_000.0 : 2_000_000.0;
     case (test_name)
-      "workload", "latency", "backpressure", "idle", "settings", "queue",
+      "workload", "latency", "backpressure", "idle", "settings", "distance", "queue",
       "reset_core", "reset_ingest", "reset_apb", "reset_table", "reset_min": ;
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
@@ -2156,6 +2309,14 @@ module vbf_tb;
     wait (bench_up);
     if (test_name == "settings") begin
       test_settings();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_up);
+    if (test_name == "distance") begin
+      test_distance();
       end_run();
     end
   end

@@ -291,17 +291,34 @@ package vbf_tb_pkg;
       bad_distance     = 0;
     endfunction
 
+    // D2 with 24 fraction bits for one element and voxel
+    function longint squared_distance(longint z, longint s16, longint tx, longint ty, int element);
+      longint l12;
+      l12 = tx * geometry.ex[element] + ty * geometry.ey[element];
+      return z * z * s16 - 512 * z * l12 + 65536 * geometry.r8[element];
+    endfunction
+
     // d6 = floor(sqrt(floor(D2 / 2^12))) for one element and voxel
     function longint distance6(longint z, longint s16, longint tx, longint ty, int element);
-      longint l12;
       longint d2;
-      l12 = tx * geometry.ex[element] + ty * geometry.ey[element];
-      d2  = z * z * s16 - 512 * z * l12 + 65536 * geometry.r8[element];
+      d2 = squared_distance(z, s16, tx, ty, element);
       if (d2 < 0) begin
         bad_distance++;
         d2 = 0;
       end
       return isqrt(d2 >>> 12);
+    endfunction
+
+    // The same for voxel (i, j, k) of a pass
+    function longint leg_d2(PassSettings s, int element, int i, int j, int k);
+      longint tx  = longint'(s.tx0) + longint'(i) * s.dtx;
+      longint ty  = longint'(s.ty0) + longint'(j) * s.dty;
+      longint z   = longint'(s.z0) + longint'(k) * s.dz;
+      return squared_distance(z, 65536 + tx * tx + ty * ty, tx, ty, element);
+    endfunction
+
+    function longint leg_d6(PassSettings s, int element, int i, int j, int k);
+      return isqrt(leg_d2(s, element, i, j, k) >>> 12);
     endfunction
 
     function longint delay4(PassSettings s, int p, int i, int j, int k);

@@ -304,6 +304,22 @@ if {$changed > 0} {
         }
     }
     puts "PNR: [llength $kept] hold and delay cells kept out of the repair at global routing"
+
+    # In the top, repair_design stopped on a port net whose load was a kept
+    # hold cell (RSZ-3006), so the nets into kept cells are kept as well.
+    set kept_nets {}
+    if {$level eq "vbf_top"} {
+        foreach inst $kept {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isDoNotTouch]} {
+                    $net setDoNotTouch 1
+                    lappend kept_nets $net
+                }
+            }
+        }
+        puts "PNR: [llength $kept_nets] nets into them kept too"
+    }
     # The top's incremental route could not end with the few overflows
     # that its first route leaves (GRT-0232 in the global-route stage), so
     # the top repairs on that route's wires and is then routed afresh.
@@ -322,6 +338,9 @@ if {$changed > 0} {
     if {$level eq "vbf_top"} {
         foreach inst $kept {
             $inst setDoNotTouch 0
+        }
+        foreach net $kept_nets {
+            $net setDoNotTouch 0
         }
     }
     set delayed 0
