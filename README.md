@@ -32,9 +32,9 @@ commit that carries this README (stage reports; its ECO database is
 final-7's, the patch and final stages are this commit's) and from that
 sign-off run. The top's figures come from the runs place-10,
 tree-10 and grt-11 of the same flow and its route stage (runs/layout_top.rst,
-section 8). Function figures of
-the top (bench, coverage, mutants) come from CI of `b864ba2`; the RTL and
-bench have not changed since.
+section 8). Coverage of the top comes from CI of `b864ba2`, and its mutant
+scores from `signoff run --only bench,mutants` with the bench run
+`distance` added in this commit; the RTL has not changed since `b864ba2`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ bench have not changed since.
 | partition LVS, equivalence, antennas, crossings, clocks, rtl, gate simulation, grid | pass | pass | sign-off of final-10 |
 | partition IR drop | 2.0% | 0.102% (VSS), 0.070% (VDD) | sign-off of final-10 |
 | partition power | | 24.15 mW at typical, workload run | sign-off of final-10 |
-| partition mutants, all and control | 85% and 70% | 29 of 30, 18 of 20 | sign-off of final-10 |
+| partition mutants, all and control | 85% and 70% | 29 of 30, 18 of 20 (the same with the run `distance`) | sign-off of final-10; `signoff run --only bench,coverage,mutants,gatesim` with `distance` |
 | partition setup and hold, nominal extraction | WNS >= 0 | +0.542 ns, +0.123 ns | final-10 stage report (final-7's ECO) |
 | partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 504.3 ps off at the slow corner (fails); 213.9 ps at the fast corner; clk_ingest 19.8 ps | make port-clocks STAGE=final PORT_LEVELS=vbf_partition on final-10 |
 | partition minimum-area pieces after routing | 0 | 44,844 found, all patched; 8 open wire turns filled | final-10 reports/patch.txt |
@@ -62,7 +62,7 @@ bench have not changed since.
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
 | CI (`.ci/run` on a clean clone) | about 20 minutes | 28.4 minutes, 11 of 11 checks pass | CI of `00e0ab2` |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | CI of `b864ba2` |
-| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 | CI of `b864ba2` |
+| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18; 27 and 19 in the draw `--seed 2` | `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
 | scan shift, every chain | pass | pass on the routed partition (final-10, make scan-sim-partition) and the placed top (place-6) | make scan-sim |
@@ -91,10 +91,11 @@ RTL changes since the freeze, each for a line of a sign-off report:
   ECO's reroute, with no second round. No sign-off run of the top exists,
   so flat timing has run only on synthesized netlists, and every layout
   check of the top is a pending row.
-- Three mutants survive the partition's bench (sign-off of final-10):
-  a leg's distance bit 12 stuck at 0, bit 6 of a leg's term adder stuck at
-  0, and the ingest reset synchronizer's stage left without reset. The
-  bars pass (29 of 30, 18 of 20), but no test catches these yet.
+- Thirteen mutants survive over the three draws (three in the partition,
+  six in the top, four in the top's draw `--seed 2`). The bars pass, and
+  each has a reason why no legal input shows it (runs/mutants.rst), but
+  those reasons come from reading the RTL, and only one was tried in
+  simulation.
 - Port registers of clk_core spread 504.3 ps from the mean at the slow
   corner on final-10 (make port-clocks, bar 300 ps). The three outside the
   bar are the last flops of chains 0 to 2, whose only port is
@@ -111,8 +112,6 @@ RTL changes since the freeze, each for a line of a sign-off report:
   chains were shifted on its placed netlist (place-6), which has no tree.
 - The reset simulation does not detect a reset shorter than its minimum,
   since every control output comes from a flop with an asynchronous reset.
-- A second draw of mutants (`--seed 2`) on vbf_top catches 25 of 30, below
-  the bar of 26; the survivors are listed in that run's mutants.csv.
 - The sky130 reference synthesizes but misses 76.8 MHz at its slow corner;
   it has no layout, so gate simulation covers its synthesized netlist only.
 
