@@ -256,5 +256,50 @@ overflow before and after repair       435, 441
 
 Pin access then passed on all four partitions, and detailed routing ran:
 6,822 violations after the first iteration, 159 after the fifth and 84 after
-the tenth, still running when this record was written. The ECO, patch and
-final stages of the top have not run.
+the tenth (route-10, stopped at the end of its session).
+
+9 The top's first ECO (route-11, eco-1)
+=======================================
+
+The route stage after grt-11 ended after 6,127 s of detailed routing with
+16 violations (route-11). Extracted, it read -1.422 ns of setup and
+-0.286 ns of hold. The ECO then put 250 diodes beside gates that break the
+antenna rule, buffered 167 ports and 143 macro outputs with far loads,
+repaired setup and hold on the extracted wires, and routed every signal net
+again from a fresh global route.
+
+Three faults of the ECO script showed in the top only, and each was fixed
+in its top branch:
+
+- insert_buffer refused a table input whose net also fed a hold cell kept
+  as dont-touch (RSZ-3006). The kept cells are released before those delay
+  cells are placed.
+- repair_design stopped the same way on a port net into a kept hold cell.
+  The nets into kept cells are kept as well.
+- After the shift-mode repair, the scan inputs kept the shift budget of
+  10 ns against every clock, since unset_input_delay without -clock
+  removes only unclocked delays and a delay with a reference pin cannot be
+  removed. They read -7.458 ns at global routing. Their functional setup is
+  now left out of the later repairs. The partition's ECO carries the same
+  stale delays, which its sign-off did not see, since it reads its own
+  constraints.
+
+The next table gives the ECO's steps.
+
+=====================================  ================================
+figure                                 value
+=====================================  ================================
+route-11, extracted                    setup -1.422 ns, hold -0.286 ns
+fresh global route, before repair      setup -0.119 ns, hold -0.620 ns
+after repair at global routing         setup +0.184 ns, hold -0.687 ns
+overflow, first and second route       582, 598
+delay cells before the table           1
+=====================================  ================================
+
+The ECO's detailed route went from 22,257 violations after its first
+iteration to 30 by its 18th and was still in its last iteration (the 64th)
+when this record was written, so the ECO, patch and final stages of the top
+have not ended and no sign-off run of the top exists. Hold at global
+routing (-0.687 ns) is read with global-route wires; at grt-11 that reading
+was 0.24 ns worse than the extracted one, but the ECO has no hold repair
+after its reroute, so hold misses on the extracted top are likely.

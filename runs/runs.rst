@@ -59,8 +59,10 @@ final-8       vbf_partition  final    +0.542                 0               +0.
 place-10      vbf_top        place    +0.000                 0               -         -         -           clipped views, 29.77%
 tree-10       vbf_top        cts      -0.353                 -1.255          +0.100    -         -           322 hold cells, 5,258 um2
 grt-11        vbf_top        grt      -0.013                 -0.013          -0.522    441       -           pin access passed
-route-10      vbf_top        route    -                      -               -         441       84 (10th)   still running
+route-10      vbf_top        route    -                      -               -         441       84 (10th)   stopped at the session's end
 final-10      vbf_partition  final    +0.542                 0               +0.123    -         0           turn read by its own ends
+route-11      vbf_top        route    -1.422                 -11.19          -0.286    441       16          6,127 s of detailed routing
+eco-1         vbf_top        eco      +0.184 (at grt)        0               -0.687    598       30 (64th)   not ended, rerouted afresh
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -77,4 +79,7 @@ top's runs from place-9 on come from the flow of this commit (place-9 to
 grt-9 with the views before their obstructions were clipped)
 (layout_partition.rst, section 7, and layout_top.rst, section 8); grt-10
 was stopped after its first route, and its region adjustments are not in
-the flow.
+the flow. Final-10 and the top's route-11 and eco-1 come from the flow of
+this commit (layout_partition.rst, section 9, and layout_top.rst, section
+9); eco-1's figures are those of its global route, since its detailed
+route had not ended when this table was written.

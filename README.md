@@ -22,17 +22,18 @@ The design is **not signed off**: the partition is, and the top is not.
 database final-10 ends in SIGNOFF PASS with 28 checks passed, and wrote
 runs/signoff.csv. The top has a spine of 120 rows and an east bay at the
 1.6:1 ratio; it places, builds its tree, routes globally with 441
-overflows and routes in detail, but its ECO, GDS and sign-off run were not
-reached for this commit, and flat timing has not run on routed views. The
+overflows and routes in detail with 16 violations, but its ECO had not
+ended for this commit, so it has no GDS and no sign-off run, and flat
+timing has not run on routed views. The
 RTL was frozen at commit `3468353`; it has changed twice since, each time
 for a line of a sign-off report (below).
 
 Figures of the partition marked final-10 come from the layout flow of the
 commit that carries this README (stage reports; its ECO database is
 final-7's, the patch and final stages are this commit's) and from that
-sign-off run. The top's figures come from the runs place-10,
-tree-10 and grt-11 of the same flow and its route stage (runs/layout_top.rst,
-section 8). Coverage of the top comes from CI of `b864ba2`, and its mutant
+sign-off run, which used the bench of this commit. The top's figures come
+from the runs place-10, tree-10, grt-11, route-11 and eco-1 of the same
+flow (runs/layout_top.rst, sections 8 and 9). Coverage of the top comes from CI of `b864ba2`, and its mutant
 scores from `signoff run --only bench,mutants` with the bench run
 `distance` added in this commit; the RTL has not changed since `b864ba2`.
 
@@ -55,7 +56,9 @@ scores from `signoff run --only bench,mutants` with the bench run
 | top setup after placement, after the tree, at global routing | WNS >= 0 | +0.000, -0.353, -0.013 ns | place-10, tree-10, grt-11 |
 | top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (322 hold cells, 5,258 um2), -0.522 ns | tree-10, grt-11 |
 | top global routing | no overflow | 441 (9,317 at best with the 83-row spine) | grt-11 |
-| top detailed routing | clean | 84 violations after 10 iterations, still routing when this README was written (the first route, on the old views, stopped with DRT-0073) | route stage after grt-11 |
+| top detailed routing | clean | 16 violations (route-11); the ECO's reroute at 30 in its last iteration when this README was written | route-11, eco-1 |
+| top setup and hold, extracted before the ECO | WNS >= 0 | -1.422 ns, -0.286 ns | route-11 (ECO log) |
+| top setup and hold after the ECO's repair, global-route wires | WNS >= 0 | +0.184 ns, -0.687 ns (598 overflows) | eco-1 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
@@ -83,14 +86,17 @@ RTL changes since the freeze, each for a line of a sign-off report:
 
 ## What is open
 
-- The top. On the clipped views it passes pin access and routes in detail,
-  but its ECO (repair on extracted wires, hold, antenna diodes), GDS and
-  sign-off run were not reached for this commit. Its global routing still
-  leaves 441 overflows where the north channel meets the spine, and its
-  antenna diodes come from one check of the routed database ahead of the
-  ECO's reroute, with no second round. No sign-off run of the top exists,
-  so flat timing has run only on synthesized netlists, and every layout
-  check of the top is a pending row.
+- The top. Its route stage ends with 16 violations (route-11), and its
+  ECO (repair on extracted wires, 250 antenna diodes, a fresh global route
+  with 598 overflows and a full detailed route) had not ended for this
+  commit, so it has no GDS and no sign-off run. The ECO has no hold repair
+  after its reroute, and hold read -0.687 ns on its global-route wires.
+  Flat timing has run only on synthesized netlists, and every layout check
+  of the top is a pending row.
+- The partition's ECO repairs functional timing with the shift budget of
+  10 ns still on its scan inputs against every clock, since such delays
+  cannot be removed in one session (runs/layout_top.rst, section 9). Its
+  sign-off reads its own constraints and passes.
 - Thirteen mutants survive over the three draws (three in the partition,
   six in the top, four in the top's draw `--seed 2`). The bars pass, and
   each has a reason why no legal input shows it (runs/mutants.rst), but
