@@ -297,7 +297,8 @@ delay cells before the table           1
 =====================================  ================================
 
 The ECO's detailed route went from 22,257 violations after its first
-iteration to 30 by its 18th and was still in its last iteration (the 64th)
+iteration to 30 by its 18th and was still in its last iteration (the 64th,
+stubborn tiles), which had stood at 40% of its tiles for over 35 minutes,
 when this record was written, so the ECO, patch and final stages of the top
 have not ended and no sign-off run of the top exists. Hold at global
 routing (-0.687 ns) is read with global-route wires; at grt-11 that reading
