@@ -25,7 +25,7 @@ pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(call pnr_script,$(2)) $(PNR_COMMO
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
 .PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
-        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top final-top layout \
+        patch-partition patch-top hold-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top final-top layout \
         check-floorplan check-floorplan-partition
 
 layout: final-partition final-top views-partition
@@ -113,8 +113,13 @@ route-top: grt-top
 eco-top: route-top views-partition
 	@$(call pnr_stage,vbf_top,eco,$(TOP_DIR)/route.odb flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
 
-patch-top: eco-top
-	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/eco.odb,$(TOP_FINAL_ENV))
+# Hold repair on the routed wires, since the ECO's reroute leaves hold to
+# be judged on global-route wires only (see the stage's script)
+hold-top: eco-top
+	@$(call pnr_stage,vbf_top,hold,$(TOP_DIR)/eco.odb flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
+
+patch-top: hold-top
+	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/hold.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=hold)
 
 final-top: patch-top final-partition views-partition
 	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds $(FINAL_VIEWS),$(TOP_FINAL_ENV))

@@ -367,7 +367,12 @@ if {$changed > 0} {
     }
     estimate_parasitics -global_routing
     puts "PNR: eco after repair at global routing: [slack_line]"
-    detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+    # The top's reroute came down to 26 violations in its 21st iteration and
+    # then swung between 26 and 47 up to the 64th, whose stubborn tiles had
+    # not ended after 35 minutes (eco-1). It stops after the 24th; the hold
+    # stage that follows routes again what is left.
+    set end_iter [expr {$level eq "vbf_top" ? 24 : 64}]
+    detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $end_iter -verbose 1
 }
 
 # Diodes on the nets that still break the antenna rule, then their
