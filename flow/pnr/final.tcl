@@ -81,9 +81,10 @@ set channel [open $lyt w]
 puts -nonewline $channel $tech
 close $channel
 
-# Eight BITKIT cells of the dual-port SRAM are empty in the kit's own GDS,
-# which the merge would count as missing.
-set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_2P_BITKIT_.*}
+# BITKIT cells of the SRAMs are empty in the kit's own GDS, which the merge
+# would count as missing: eight of the dual-port SRAM in the partition, and
+# four more of the top's single-port table.
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_[12]P_BITKIT_.*}
 set start [clock seconds]
 exec klayout -zz \
     -rd design_name=$level \

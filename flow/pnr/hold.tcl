@@ -1,6 +1,6 @@
 # ============================================================================
 # hold.tcl
-# Hold repair on the extracted wires of the routed ECO database
+# Setup and hold repair on the extracted wires of the routed ECO database
 # ============================================================================
 #
 # The ECO repairs hold on extracted wires and then routes every net again,
@@ -54,9 +54,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Every net is routed again below, so the margin is twice the ECO's. Setup
-# keeps the ECO's margin of 0.15 ns.
+# The ECO's closing report read setup +0.391 ns in its own session, whose
+# constraints had been through the shift mode's; read fresh, the same
+# database missed setup by 0.350 ns (eco-2). Setup is therefore repaired
+# first, with the ECO's margin of 0.15 ns. Every net is routed again below,
+# so the hold margin is twice the ECO's.
+# repair_timing crashed in the global router's callback when it first
+# resized a cell (signal 11 in GlobalRouter::addDirtyNet from
+# dbInst::swapMaster) unless repair_design had run before it in the
+# session, as in the ECO (scratch runs on eco-2).
 set start [clock seconds]
+repair_design -slew_margin 15 -cap_margin 30
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
+puts "PNR: hold stage after setup repair: [slack_line]"
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.15 -max_utilization 100
 puts "PNR: hold repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
