@@ -65,6 +65,40 @@ remove_fillers
 # session, as in the ECO (scratch runs on eco-2).
 set start [clock seconds]
 repair_design -slew_margin 15 -cap_margin 30
+
+# Sign-off counts a flop's pin as logic, and found 96 ports (ingest_tdata,
+# raw_out_data and others) that met flops with no buffer between (scratch
+# sign-off of eco-2), which the ECO had let pass. Every signal port whose net
+# meets anything but buffers, inverters, delay cells and diodes gets a
+# buffer here.
+proc buffer_logic_ports {} {
+    set added {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [string match clk_* $name]} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w*|dlyb\w*|antenna\w*)$} [[[$iterm getInst] getMaster] getName]]} {
+                incr logic
+            }
+        }
+        if {$logic == 0} {
+            continue
+        }
+        set names [list -buffer_name hold_port_buffer_[llength $added] -net_name hold_port_net_[llength $added]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 {*}$names
+        } else {
+            insert_buffer -load_pins [get_ports [list $name]] -buffer_cell sg13g2_buf_2 {*}$names
+        }
+        lappend added $name
+    }
+    puts "PNR: hold stage port buffers on [llength $added] ports: $added"
+}
+buffer_logic_ports
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 puts "PNR: hold stage after setup repair: [slack_line]"
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.15 -max_utilization 100
@@ -130,6 +164,62 @@ if {$changed > 0} {
     set start [clock seconds]
     detailed_route -output_drc $report_dir/hold.drc.rpt -droute_end_iter 24 -verbose 1
     puts "PNR: hold detailed routing took [expr {[clock seconds] - $start}] s"
+
+    # The reroute breaks the antenna rule on other nets than the ECO's
+    # diodes were placed for: 143 nets on eco-2, the worst a port net into a
+    # hold cell at a ratio of 1,027 (scratch sign-off). Antenna repair's own
+    # incremental global route did not end in the top (see the global-route
+    # stage), and a later session's detailed router cannot read these wires,
+    # so the diodes go beside the gates that break the rule, as in the ECO,
+    # and are routed in this session. Only the diodes may move in placement.
+    proc antenna_pins {file} {
+        set pins {}
+        set pin ""
+        set channel [open $file r]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+                set pin $name
+            } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+                lappend pins $pin
+                set pin ""
+            }
+        }
+        close $channel
+        return [lsort -unique $pins]
+    }
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    for {set round 1} {$round <= 2} {incr round} {
+        set antenna_nets [check_antennas -report_file $report_dir/hold.antenna.$round.rpt]
+        puts "PNR: hold antenna round $round: $antenna_nets nets"
+        if {$antenna_nets == 0} {
+            break
+        }
+        set placed {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend placed $inst
+            }
+        }
+        set diodes 0
+        foreach pin [antenna_pins $report_dir/hold.antenna.$round.rpt] {
+            set gate [$block findInst [file dirname $pin]]
+            if {$gate eq "NULL"} {
+                error "PNR: antenna report names $pin, whose cell is not in the database"
+            }
+            set diode [odb::dbInst_create $block $diode_master hold_diode_${round}_$diodes]
+            $diode setLocation {*}[$gate getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect [[$gate findITerm [file tail $pin]] getNet]
+            incr diodes
+        }
+        detailed_placement
+        foreach inst $placed {
+            $inst setPlacementStatus PLACED
+        }
+        puts "PNR: hold antenna round $round: $diodes diodes"
+        detailed_route -output_drc $report_dir/hold.drc.rpt -droute_end_iter 8 -verbose 1
+    }
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
