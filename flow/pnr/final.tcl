@@ -50,6 +50,24 @@ puts "PNR: final: setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.
     hold [format %.3f [sta::worst_slack -min]] ns, hold tns [format %.3f [sta::total_negative_slack -min]] ns"
 report_design_area
 
+# An empty special wire goes into the DEF as a bare '+ ROUTED', after which
+# KLayout's reader left out the wires that followed it: the top's grid
+# stages left four, and every TopMetal1 stripe of the top was missing from
+# its GDS (96 pieces, with VDD and VSS in three pieces each at LVS; scratch
+# sign-off of eco-2). They are dropped before the DEF is written.
+set empty 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        if {[llength [$swire getWires]] == 0} {
+            odb::dbSWire_destroy $swire
+            incr empty
+        }
+    }
+}
+puts "PNR: $empty empty special wires dropped"
 write_stage final
 write_def $pnr_dir/final.def
 write_verilog $pnr_dir/final.v

@@ -195,6 +195,16 @@ def main():
     odb.read_db(db, source)
     block = db.getChip().getBlock()
     tech = db.getTech()
+
+    # The top's hold stage put diodes beside the gates that its reroute left
+    # over the antenna rule and routed them in the same session, but not one
+    # of them was wired: the ratios stood unchanged, and sign-off found 142
+    # nets with partial parasitics, each open at its diode (hold-1). Such
+    # diodes are taken out again, so that their nets are whole.
+    unwired = [inst for inst in block.getInsts() if inst.getName().startswith("hold_diode_")]
+    for inst in unwired:
+        odb.dbInst.destroy(inst)
+    print("patch: %d unwired diodes of the hold stage removed" % len(unwired))
     layers = {name: tech.findLayer(name) for name in LAYERS}
     min_area = {name: layers[name].getArea() for name in LAYERS}   # um2
     dbu = tech.getDbUnitsPerMicron()
