@@ -24,13 +24,16 @@ FLAT_UNANNOTATED_MAX   ?= 10
 FLAT_PATHS             ?= 10
 
 # $(1) corner, $(2) output folder, $(3) overrides of the inputs
+# Sign-off names its SPEF files after the Liberty corners.
+flat_spef_slow := slow_1p08V_125C
+flat_spef_fast := fast_1p32V_m40C
 flat_env = FLAT_CORNER=$(1) \
            FLAT_REPORT=$(2)/$(1).rpt \
            FLAT_SUMMARY=$(2)/$(1).summary \
            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
            FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-           FLAT_TOP_SPEF=$(subst %,$(1),$(FLAT_TOP_SPEF)) \
-           FLAT_PARTITION_SPEF=$(subst %,$(1),$(FLAT_PARTITION_SPEF)) \
+           FLAT_TOP_SPEF=$(subst %,$(flat_spef_$(1)),$(FLAT_TOP_SPEF)) \
+           FLAT_PARTITION_SPEF=$(subst %,$(flat_spef_$(1)),$(FLAT_PARTITION_SPEF)) \
            FLAT_SDC=$(FLAT_SDC) \
            FLAT_PARASITICS=$(FLAT_PARASITICS) \
            FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \

@@ -1,5 +1,5 @@
 ======================================================
-Run record: clock tree and global routing of the top
+Run record: layout of the top
 ======================================================
 
 1 Setting
@@ -195,15 +195,15 @@ spine's rows, and global placement runs at a density of 0.65.
 
 The next table compares the runs on the partition's global-route views.
 
-=====================================  ==================  ==================
-figure                                 spine of 83 rows    spine of 120 rows
-=====================================  ==================  ==================
-utilization at global placement        58.42%              29.77%
-setup after placement                  -0.007 ns (place-6) +0.080 ns (place-9)
-tree stage                             DPL-0036            -0.365 ns, 289 hold cells
-global-route overflow, before repair   9,317 at best       295
-global-route overflow, after repair    -                   303
-=====================================  ==================  ==================
+=====================================  =====================  ==========================
+figure                                 spine of 83 rows       spine of 120 rows
+=====================================  =====================  ==========================
+utilization at global placement        58.42%                 29.77%
+setup after placement                  -0.007 ns (place-6)    +0.080 ns (place-9)
+tree stage                             DPL-0036               -0.365 ns, 289 hold cells
+global-route overflow, before repair   9,317 at best          295
+global-route overflow, after repair    -                      303
+=====================================  =====================  ==========================
 
 The worst paths after the tree were the partitions' scan outputs to the
 top's scan_out ports in functional mode (-0.365 ns); after repair at global
@@ -304,3 +304,178 @@ have not ended and no sign-off run of the top exists. Hold at global
 routing (-0.687 ns) is read with global-route wires; at grt-11 that reading
 was 0.24 ns worse than the extracted one, but the ECO has no hold repair
 after its reroute, so hold misses on the extracted top are likely.
+
+10 The top's second ECO and the hold stage (eco-2, hold-1)
+==========================================================
+
+The ECO's detailed route now stops after its 24th iteration, since eco-1
+reached 26 violations by its 21st and then swung between 26 and 47 until
+its 64th. Eco-2 ran the same ECO to that bound (5,029 s, 68 minutes of it
+in detailed routing) and ended with 26 violations, all of them shorts with the
+obstruction of ``u_part_ne`` where the north channel meets the spine (x from
+1,857 to 1,938 um, y from 1,440 to 1,570 um): ``u_sequencer/net20174`` (8),
+``delaynet_2_clk_core`` (8), ``u_sequencer/net20187`` (6) and ``irq`` (4).
+These are the tiles of no capacity that the global route overflows
+(section 8); the router sends those nets across the partition's corner.
+
+The ECO's closing report read setup +0.391 ns and hold -0.206 ns. That
+session had read the shift constraints before the functional ones (section
+9), and the same database, read fresh with the functional constraints
+alone, missed setup by 0.350 ns (28 endpoints, the worst at
+``u_apb_regs/weight[70]``), with the same hold.
+
+Eco-2's database went through the patch and final stages outside the flow
+(scratch, no hold stage) and through ``signoff run --only`` with all
+layout, logic and timing checks but drc (scratch configuration naming that
+database). Fourteen checks passed: placement, structure, grid, crossings,
+equiv, macros, parasitics, corners, constrained, clocks, exceptions, sdc,
+power and ir. Six failed:
+
+- routing: 31 shorts with ``u_part_ne`` on Metal2 to Metal5, from the four
+  nets above.
+- antenna: 143 nets over the rule, the worst a port net into a hold cell
+  of ``u_apb_regs`` at a ratio of 1,027 (limit 200). The ECO's diodes were
+  placed for the wires of route-11, and its reroute left other nets over
+  the rule.
+- electrical: 96 ports met flops with no buffer between (``ingest_tdata``,
+  ``raw_out_data`` and others), since the ECO had let a flop pass as a
+  port's load; slew at the slow corner on ten pins of the ingest reset
+  synchronizer (2.858 ns, limit 2.507); one wire buffer at 319.1 fF (limit
+  300); and the table's ``A_DIN[17]`` at 0.506 ns (typical, limit 0.476).
+- slack: setup -0.098 ns at slow (``apb_paddr[5]`` to
+  ``u_apb_regs/weight[70]``, 15 endpoints) and hold -0.186 ns at fast (34
+  endpoints, the worst a scan hop from the table's read register into the
+  seed engine), in both modes.
+- lvs: every TopMetal1 stripe of the top's grid was missing from the GDS
+  (96 pieces), so VDD and VSS read in three pieces each; and 596 faults at
+  the edge of ``u_part_ne``, from the same shorts. The top's database held
+  four empty special wires, which the DEF carries as a bare ``+ ROUTED``;
+  KLayout's reader then left out the wires that followed, the stripes
+  among them. With those lines removed from the same DEF, the stripes were
+  in the GDS (scratch stream). The final stage now drops empty special
+  wires before it writes the database and the DEF.
+- rtl: 33 of 6,074 registers' next states differ from the RTL, all of them
+  ``u_seed_engine.mul_a_q`` and ``mul_b_q``, with two bits of
+  ``u_multiplier.low_q`` undecided. Synthesis merged four pairs of operand
+  select registers whose next states are equal by construction:
+  ``select_b_q[B_Z0]`` into ``select_a_q[A_Z0]``, ``select_b_q[B_DEPTHS]``
+  into ``select_a_q[A_DZ]``, ``select_a_q[A_TX]`` into
+  ``select_b_q[B_EX]`` and ``select_a_q[A_TY]`` into ``select_b_q[B_EY]``
+  (build/synth/vbf_top/netlist.v has no flop for the four). The check pairs
+  registers by name, so the operand registers' next states read the four
+  as free inputs. The netlist itself is sound (equiv passes against the
+  synthesized netlist, and the bench passes on it), but the check fails
+  until the RTL keeps one register for each pair, which needs a new
+  synthesis and layout of the top.
+
+The scan shift simulation passed on that routed netlist (``make
+scan-sim-top`` with its final netlist, every chain, 309 s).
+
+The hold stage (``flow/pnr/hold.tcl``), between the ECO and the patch,
+answers the timing, port and antenna faults. On the ECO's database, read
+fresh and extracted, it repairs slew, capacitance and setup (margin
+0.15 ns) as the ECO does, buffers every port whose net meets a flop or
+logic, repairs hold with a margin of 0.10 ns, and routes every net again.
+After the detailed route it puts diodes beside the gates that break the
+antenna rule and routes them in the same session, in up to two rounds.
+Three findings of scratch runs on route-11 and eco-2 shaped it:
+
+- Global-route wires read hold far worse than extracted ones: route-11,
+  repaired to +0.102 ns on its extracted wires, read -0.752 ns on a fresh
+  global route. Hold is therefore judged and repaired only on extracted
+  wires.
+- The detailed router cannot read back every wire that it wrote. Asked to
+  route only the nets on changed cells, it stopped on 18 untouched nets
+  with "unsupported non-orthogonal wire" (DRT-1010), each a net whose wire
+  ends a path at an extended point and goes on with another path; the
+  database holds no such segment. With every such net cleared as well, its
+  first iteration counted 169,169 violations by half of its tiles. From
+  the same database written as DEF and read again the wires stood (1,758
+  violations after the first iteration with 636 nets cleared, 55 after the
+  third), but the SPEF extracted from that copy matched no hierarchical
+  name (``u_apb_regs/_3970_``: STA-1648, STA-1650), and setup read
+  +0.350 ns in place of -1.422 ns. The stage therefore routes every net
+  again, as the ECO does, and its antenna diodes are routed in the session
+  that routed the rest.
+- repair_timing crashed in the global router's callback on its first
+  resize (signal 11 in ``GlobalRouter::addDirtyNet``) unless repair_design
+  had run before it in the session.
+
+Hold-1 ran the stage on eco-2 (8 threads). Read fresh, eco-2 gave setup
+-0.350 ns and hold -0.206 ns. Repair of slew and capacitance added 116
+buffers on 351 nets (487 slew misses), setup repair reached +0.291 ns, and
+hold repair added 169 delay cells; with the 96 port buffers the stage added
+381 cells (4,625 um2). The detailed route took 4,472 s and ended with 4
+violations, all shorts with ``u_part_ne`` at the channel mouth (``irq`` and
+``u_sequencer/net20174``), against 26 for eco-2. Extracted with the flow's
+nominal rules, the routed stage read setup -0.205 ns and hold -0.006 ns;
+the final stage, after metal fill, read setup -0.544 ns (final-11).
+
+The antenna rounds did not work. Each round put 147 diodes beside the gates
+of 142 nets and routed in the same session, but the router wired none of
+them: the ratios stood unchanged to the second decimal, and the stage's own
+violation count rose from 4 to 12 (the same four shorts, reported once per
+route). Sign-off of that final database found the 142 nets open at their
+diodes (partial parasitics). The patch stage now takes the hold stage's
+diodes out again, and the nets are whole; the antenna rounds are still in
+the hold stage and cost two short routes. Repairing the antenna rule on the
+top is open: the global router's incremental mode does not end in the top,
+a later session's detailed router cannot read the wires, and diodes placed
+before the reroute (the ECO's 250) leave other nets over the rule after it.
+
+11 Sign-off of the top (final-11)
+=================================
+
+``signoff run signoff/vbf_top.toml --only`` with every layout, logic and
+timing check but drc (``build/signoff/vbf_top``), and drc alone
+(``build/signoff/vbf_top_drc``), on final-11:
+
+=============  ====================================================================
+check          result on final-11
+=============  ====================================================================
+pass           size, placement, structure, grid, crossings, equiv, macros,
+               parasitics, corners, clocks, constrained, exceptions, sdc,
+               gatesim (final netlist too), power (154.28 mW at typical, the four
+               partitions at 24.15 mW each from their own run), ir, levels
+routing        4 shorts of ``irq`` (Metal2) and ``u_sequencer/net20174``
+               (Metal3) with the obstruction of ``u_part_ne`` at the channel mouth
+lvs            231 faults at the edge of ``u_part_ne`` from the same wires;
+               the GDS's wires, the supply nets and the ports pass
+antenna        142 nets over the rule, the worst at a ratio of 1,020
+slack          setup -0.659 ns (slow, func, ``scan_in[5]`` into
+               ``u_part_ne/scan_in[1]``, 3 endpoints) and -0.532 ns on outputs
+               (``u_part_sw/scan_out[2]`` to ``scan_out[10]``, 4 endpoints);
+               hold -0.105 ns at fast in both modes (``apb_pwdata[30]`` to
+               ``u_apb_regs/table_wdata[30]``, 12 endpoints)
+electrical     slew on 10 pins at slow (the table's ``A_DIN[15]`` at 0.968 ns,
+               limit 0.595; the ingest reset synchronizer at 2.712 ns, limit
+               2.507); capacitance on 7 pins (341.2 fF, limit 300)
+rtl            33 registers differ, from the four merged select registers above
+drc            in a run of its own; see the README
+=============  ====================================================================
+
+Of the setup misses at slow, all but one are the scan ports' functional
+paths; the other is ``voxel_tready`` into the voxel FIFO at -0.007 ns
+(``build/signoff/vbf_top/timing/func/slow_1p08V_125C/setup.rpt``). Setup
+from the scan inputs was
+left out of the repairs after the ECO's first (section 9), and the scan
+outputs met +0.291 ns in the hold stage before its reroute and the final
+stage's metal fill.
+
+Flat timing (``make flat-timing`` on the netlists and SPEF files of the two
+sign-off runs, final-11 and final-10) reads setup -1.192 ns at the slow
+corner (50 endpoints; the worst the same functional scan path into
+``u_part_ne``, through two wire buffers with 1.07 ns of slew) and hold
+-0.215 ns at the fast corner (139 endpoints); across partition edges, the
+worst hold is +0.113 ns and the worst setup the same scan path. The
+sign-off run times the partitions by their views and read -0.659 ns on
+that path.
+
+The project's port-register script on final-11 (``make port-clocks
+STAGE=final PORT_LEVELS=vbf_top``) fails at both corners: 129 port
+registers of clk_core lie outside 300 ps of the mean, the farthest 631.0 ps
+at slow and 466.0 ps at fast (clk_ingest 327.1 ps, clk_apb 461.3 ps at
+slow), and the table's read clock arrives up to 2,210 ps before its first
+capture register at slow. Sign-off's clocks check passes on the same
+database; why the two differ was not examined. The scan shift simulation passes on final-11's netlist (``make
+scan-sim-top``, every chain, 314 s).

@@ -63,6 +63,9 @@ route-10      vbf_top        route    -                      -               -  
 final-10      vbf_partition  final    +0.542                 0               +0.123    -         0           turn read by its own ends
 route-11      vbf_top        route    -1.422                 -11.19          -0.286    441       16          6,127 s of detailed routing
 eco-1         vbf_top        eco      +0.184 (at grt)        0               -0.687    598       30 (64th)   not ended, rerouted afresh
+eco-2         vbf_top        eco      -0.350 (read fresh)    -7.319          -0.206    598       26 (24th)   route bounded, 5,029 s
+hold-1        vbf_top        hold     -0.205                 -0.272          -0.006    -         4 (24th)    381 cells, 4,625 um2, rerouted
+final-11      vbf_top        final    -0.544                 -0.822          -0.006    -         4 shorts    first GDS; sign-off below
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -82,4 +85,8 @@ was stopped after its first route, and its region adjustments are not in
 the flow. Final-10 and the top's route-11 and eco-1 come from the flow of
 this commit (layout_partition.rst, section 9, and layout_top.rst, section
 9); eco-1's figures are those of its global route, since its detailed
-route had not ended when this table was written.
+route had not ended when this table was written. Eco-2, hold-1 and final-11
+come from the flow of this commit (layout_top.rst, section 10); eco-2's
+setup and hold are those of the hold stage's first, fresh reading of its
+database, and final-11's DRC count is the hold stage's last detailed route
+(four shorts, each listed three times in its report).

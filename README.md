@@ -20,22 +20,29 @@ on the central band, legs in the column and the pins on the south edge.
 The design is **not signed off**: the partition is, and the top is not.
 `signoff run signoff/vbf_partition.toml --record` on the partition's
 database final-10 ends in SIGNOFF PASS with 28 checks passed, and wrote
-runs/signoff.csv. The top has a spine of 120 rows and an east bay at the
-1.6:1 ratio; it places, builds its tree, routes globally with 441
-overflows and routes in detail with 16 violations, but its ECO had not
-ended for this commit, so it has no GDS and no sign-off run, and flat
-timing has not run on routed views. The
-RTL was frozen at commit `3468353`; it has changed twice since, each time
-for a line of a sign-off report (below).
+runs/signoff.csv. The top now has a GDS (final-11). `signoff run
+signoff/vbf_top.toml --only` with every check but drc and the RTL-level
+ones (bench, coverage, mutants, run on the RTL in CI) passes 17 checks on
+it and leaves six open: routing (4 shorts at the channel mouth), lvs (the
+same wires at the edge of `u_part_ne`), antenna (142 nets), slack (setup
+-0.659 ns on a functional scan path, hold -0.105 ns at an APB port),
+electrical (10 slew and 7 capacitance misses) and rtl (four registers that
+synthesis merged). Each is a row of signoff/pending with its figure and
+cause. The drc check of the top ran in a run of its own; see the open
+items for its end. The RTL was frozen at commit `3468353`; it has changed
+twice since, each time for a line of a sign-off report (below).
 
 Figures of the partition marked final-10 come from the layout flow of the
 commit that carries this README (stage reports; its ECO database is
-final-7's, the patch and final stages are this commit's) and from that
-sign-off run, which used the bench of this commit. The top's figures come
-from the runs place-10, tree-10, grt-11, route-11 and eco-1 of the same
-flow (runs/layout_top.rst, sections 8 and 9). Coverage of the top comes from CI of `b864ba2`, and its mutant
-scores from `signoff run --only bench,mutants` with the bench run
-`distance` added in this commit; the RTL has not changed since `b864ba2`.
+final-7's, the patch and final stages are of earlier commits whose changes
+did not alter its output) and from that sign-off run. The top's figures
+come from the runs place-10, tree-10, grt-11, route-11, eco-2, hold-1 and
+final-11 of the flow of this commit (runs/layout_top.rst, sections 8 to
+11), from the sign-off runs named above on final-11, and from `make
+flat-timing`, `make port-clocks` and `make scan-sim-top` on final-11.
+Coverage of the top comes from CI of `b864ba2`, and its mutant scores from
+`signoff run --only bench,mutants` with the bench run `distance`; the RTL
+has not changed since `b864ba2`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,9 +63,17 @@ scores from `signoff run --only bench,mutants` with the bench run
 | top setup after placement, after the tree, at global routing | WNS >= 0 | +0.000, -0.353, -0.013 ns | place-10, tree-10, grt-11 |
 | top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (322 hold cells, 5,258 um2), -0.522 ns | tree-10, grt-11 |
 | top global routing | no overflow | 441 (9,317 at best with the 83-row spine) | grt-11 |
-| top detailed routing | clean | 16 violations (route-11); the ECO's reroute at 30 in its last iteration when this README was written | route-11, eco-1 |
-| top setup and hold, extracted before the ECO | WNS >= 0 | -1.422 ns, -0.286 ns | route-11 (ECO log) |
-| top setup and hold after the ECO's repair, global-route wires | WNS >= 0 | +0.184 ns, -0.687 ns (598 overflows) | eco-1 |
+| top detailed routing | clean | 4 shorts with `u_part_ne` at the channel mouth (26 for eco-2, 16 for route-11) | hold-1 (final-11) |
+| top setup and hold after the ECO, extracted | WNS >= 0 | -0.350 ns, -0.206 ns (read fresh) | eco-2 (hold stage log) |
+| top setup and hold after the hold stage, nominal extraction | WNS >= 0 | -0.205 ns, -0.006 ns; -0.544 ns setup after metal fill | hold-1, final-11 |
+| top hold stage's cells | | 381 (4,625 um2): 169 delay cells, 96 port buffers, the rest slew and setup buffers | hold-1 |
+| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | 17 pass; open: routing, lvs, antenna, slack, electrical, rtl | sign-off of final-11 |
+| top setup, functional, slow / typical / fast | WNS >= 0 | -0.659 / +1.552 / +2.762 ns (slow: scan_in[5] into `u_part_ne`, 3 endpoints; -0.532 ns on scan outputs); shift +19.861 ns at slow | sign-off of final-11 |
+| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.320 / +0.083 / -0.105 ns (fast: apb_pwdata[30], 12 endpoints) | sign-off of final-11 |
+| top antenna | clean | 142 nets, worst ratio 1,020 (limit 200) | sign-off of final-11 |
+| top IR drop, power | 2.0% | pass; 154.28 mW at typical with the four partitions | sign-off of final-11 |
+| flat timing across the hierarchy | WNS >= 0 | setup -1.192 ns at slow (50 endpoints, the same scan path), hold -0.215 ns at fast (139 endpoints); across partition edges hold +0.113 ns | make flat-timing on final-11 and final-10 |
+| top port registers, clock arrival | within 300 ps of the mean | fails: clk_core 631.0 ps at slow, 466.0 ps at fast (129 registers outside) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-11 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
@@ -68,7 +83,7 @@ scores from `signoff run --only bench,mutants` with the bench run
 | mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18; 27 and 19 in the draw `--seed 2` | `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain | pass | pass on the routed partition (final-10, make scan-sim-partition) and the placed top (place-6) | make scan-sim |
+| scan shift, every chain | pass | pass on the routed partition (final-10) and the routed top (final-11) | make scan-sim-partition, make scan-sim-top |
 | no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
@@ -86,13 +101,33 @@ RTL changes since the freeze, each for a line of a sign-off report:
 
 ## What is open
 
-- The top. Its route stage ends with 16 violations (route-11), and its
-  ECO (repair on extracted wires, 250 antenna diodes, a fresh global route
-  with 598 overflows and a full detailed route) had not ended for this
-  commit, so it has no GDS and no sign-off run. The ECO has no hold repair
-  after its reroute, and hold read -0.687 ns on its global-route wires.
-  Flat timing has run only on synthesized netlists, and every layout check
-  of the top is a pending row.
+- The top's sign-off (final-11). Six checks are open, each a row of
+  signoff/pending: routing and lvs (four shorts of `irq` and
+  `u_sequencer/net20174` through the corner of `u_part_ne`, where the
+  north channel meets the spine and the global route overflows on tiles
+  of no capacity: a floorplan cause); antenna (142 nets: each reroute
+  leaves other nets over the rule than the diodes were placed for, and the
+  hold stage's in-session diodes were never wired, so the patch stage
+  removes them again); slack (functional setup on scan ports, which the
+  repairs after the ECO's first leave out or which the reroute and metal
+  fill moved, -0.007 ns on `voxel_tready`, and hold -0.105 ns at
+  `apb_pwdata[30]`); electrical (slew at the table's `A_DIN[15]` and the
+  ingest reset synchronizer, 7 capacitance misses, all after the hold
+  stage's reroute); and rtl (below).
+- The drc check of the top (`signoff run --only drc`, its own run on
+  final-11) had not ended when this README was written; its pending row
+  stays.
+- rtl on the top: synthesis merged four pairs of operand-select registers
+  of the seed engine that are equal by construction, and the check pairs
+  registers by name, so 33 operand registers read as different. The
+  netlist is sound (equiv and the bench pass), but the RTL is to keep one
+  register for each pair, which needs a new synthesis and layout of the
+  top.
+- Flat timing on the routed views misses: setup -1.192 ns at slow on the
+  same functional scan path, hold -0.215 ns at fast (139 endpoints).
+- The top's port registers spread up to 631.0 ps from the mean on clk_core
+  at slow (make port-clocks, bar 300 ps), while sign-off's clocks check
+  passes; why the two differ was not examined.
 - The partition's ECO repairs functional timing with the shift budget of
   10 ns still on its scan inputs against every clock, since such delays
   cannot be removed in one session (runs/layout_top.rst, section 9). Its
@@ -110,12 +145,13 @@ RTL changes since the freeze, each for a line of a sign-off report:
   them yet.
 - `make signoff` has not yet run end to end from a clean checkout. Stage
   stamps of the partition were carried over where a shared script changed
-  only in the top's branch.
+  only in the top's branch or in a way that leaves the partition's output
+  as it was (the ECO's route bound, the final stage's empty special wires
+  and SRAM cell list, the patch stage's diode removal).
 - The cell counts are twice the plan (runs/synthesis_sizing.rst), which is
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
 - The scan shift patterns flip each input with a probability of 1/16 a
-  cycle, so the longest chains see only 12 to 18 transitions. The top's
-  chains were shifted on its placed netlist (place-6), which has no tree.
+  cycle, so the longest chains see only 12 to 18 transitions.
 - The reset simulation does not detect a reset shorter than its minimum,
   since every control output comes from a flop with an asynchronous reset.
 - The sky130 reference synthesizes but misses 76.8 MHz at its slow corner;
