@@ -15,6 +15,12 @@ The routed partition (final-10, the picture that the final stage writes,
 scaled to 1,000 pixels): three trace banks in the corners, their read edges
 on the central band, legs in the column and the pins on the south edge.
 
+![Routed top](runs/vbf_top_final.png)
+
+The routed top (final-11, the picture that the final stage writes, scaled
+to 1,000 pixels): the four partitions, the spine between them with the
+top's logic, the north channel and the east bay.
+
 ## Status
 
 The design is **not signed off**: the partition is, and the top is not.
