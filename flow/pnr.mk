@@ -51,7 +51,7 @@ route-partition: grt-partition
 	@$(call pnr_stage,vbf_partition,route,$(PART_DIR)/grt.odb)
 
 eco-partition: route-partition
-	@$(call pnr_stage,vbf_partition,eco,$(PART_DIR)/route.odb flow/constraints/vbf_partition.func.sdc)
+	@$(call pnr_stage,vbf_partition,eco,$(PART_DIR)/route.odb $(PNR_SCRIPTS)/eco_procs.tcl flow/constraints/vbf_partition.func.sdc)
 
 # Minimum-area patches that the detailed router leaves out
 patch-partition: eco-partition
@@ -111,12 +111,12 @@ route-top: grt-top
 	@$(call pnr_stage,vbf_top,route,$(TOP_DIR)/grt.odb,$(TOP_ENV))
 
 eco-top: route-top views-partition
-	@$(call pnr_stage,vbf_top,eco,$(TOP_DIR)/route.odb flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
+	@$(call pnr_stage,vbf_top,eco,$(TOP_DIR)/route.odb $(PNR_SCRIPTS)/eco_procs.tcl flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
 
 # Hold repair on the routed wires, since the ECO's reroute leaves hold to
 # be judged on global-route wires only (see the stage's script)
 hold-top: eco-top
-	@$(call pnr_stage,vbf_top,hold,$(TOP_DIR)/eco.odb flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
+	@$(call pnr_stage,vbf_top,hold,$(TOP_DIR)/eco.odb $(PNR_SCRIPTS)/eco_procs.tcl flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
 
 patch-top: hold-top
 	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/hold.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=hold)

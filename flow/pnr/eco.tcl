@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_procs.tcl
 
 read_stage route
 set ::clock_tree_built 1
@@ -50,36 +51,9 @@ remove_fillers
 # The top's antenna rounds never ended in its incremental global route (see
 # the global-route stage), so each gate that breaks the rule on the routed
 # database gets a diode beside it here, ahead of the reroute.
-proc antenna_pins {file} {
-    set pins {}
-    set pin ""
-    set channel [open $file r]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-            set pin $name
-        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
-            lappend pins $pin
-            set pin ""
-        }
-    }
-    close $channel
-    return [lsort -unique $pins]
-}
 if {$level eq "vbf_top"} {
     check_antennas -report_file $report_dir/eco.route.antenna.rpt
-    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-    set diodes 0
-    foreach pin [antenna_pins $report_dir/eco.route.antenna.rpt] {
-        set gate [$block findInst [file dirname $pin]]
-        if {$gate eq "NULL"} {
-            error "PNR: antenna report names $pin, whose cell is not in the database"
-        }
-        set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
-        $diode setLocation {*}[$gate getLocation]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect [[$gate findITerm [file tail $pin]] getNet]
-        incr diodes
-    }
+    set diodes [place_diodes $report_dir/eco.route.antenna.rpt eco_diode_]
     puts "PNR: $diodes diodes beside gates that break the antenna rule"
 }
 
@@ -98,43 +72,12 @@ if {$level eq "vbf_top"} {
 # overflowed there. Setup repair keeps the buffers. Capacitance keeps a
 # margin of 30%, since SRAM outputs, limited to 64 fF, came out at up to
 # 77 fF after the reroute (final-3).
-proc port_cell {iterm} {
-    return [[[$iterm getInst] getMaster] getName]
-}
-proc buffer_bare_ports {} {
-    set added {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        set name [$bterm getName]
-        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [string match clk_* $name]} {
-            continue
-        }
-        # A port whose net meets only flops, buffers and delay cells is left
-        # as it is; antenna diodes beside the pins are no loads.
-        set logic 0
-        foreach iterm [$net getITerms] {
-            set cell [port_cell $iterm]
-            if {![regexp {^sg13g2_(\w*df\w*|buf_\d+|dlygate\w*|dlyb\w*|antenna\w*)$} $cell]} {
-                incr logic
-            }
-        }
-        if {$logic == 0} {
-            continue
-        }
-        # without its own names, insert_buffer crashed (signal 11 in
-        # dbBlock::makeNewInstName)
-        set names [list -buffer_name port_buffer_[llength $added] -net_name port_net_[llength $added]]
-        if {[$bterm getIoType] eq "INPUT"} {
-            insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 {*}$names
-        } else {
-            insert_buffer -load_pins [get_ports [list $name]] -buffer_cell sg13g2_buf_2 {*}$names
-        }
-        lappend added $name
-    }
-    puts "PNR: port buffers on [llength $added] ports: $added"
-}
+#
+# A port whose net meets only flops, buffers and delay cells is left as it
+# is; antenna diodes beside the pins are no loads.
 set_max_transition 0.8 [current_design]
-buffer_bare_ports
+set added [buffer_ports {^sg13g2_(\w*df\w*|buf_\d+|dlygate\w*|dlyb\w*|antenna\w*)$} port_]
+puts "PNR: port buffers on [llength $added] ports: $added"
 
 # An SRAM output whose capture flop stands far from the macro drove up to
 # 67.63 fF against its limit of 64 at sign-off (B_DOUT, 247 um, final-6),

@@ -13,6 +13,7 @@
 # again.
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_procs.tcl
 
 read_stage eco
 set ::clock_tree_built 1
@@ -71,34 +72,8 @@ repair_design -slew_margin 15 -cap_margin 30
 # sign-off of eco-2), which the ECO had let pass. Every signal port whose net
 # meets anything but buffers, inverters, delay cells and diodes gets a
 # buffer here.
-proc buffer_logic_ports {} {
-    set added {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        set name [$bterm getName]
-        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [string match clk_* $name]} {
-            continue
-        }
-        set logic 0
-        foreach iterm [$net getITerms] {
-            if {![regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w*|dlyb\w*|antenna\w*)$} [[[$iterm getInst] getMaster] getName]]} {
-                incr logic
-            }
-        }
-        if {$logic == 0} {
-            continue
-        }
-        set names [list -buffer_name hold_port_buffer_[llength $added] -net_name hold_port_net_[llength $added]]
-        if {[$bterm getIoType] eq "INPUT"} {
-            insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 {*}$names
-        } else {
-            insert_buffer -load_pins [get_ports [list $name]] -buffer_cell sg13g2_buf_2 {*}$names
-        }
-        lappend added $name
-    }
-    puts "PNR: hold stage port buffers on [llength $added] ports: $added"
-}
-buffer_logic_ports
+set added [buffer_ports {^sg13g2_(buf_\d+|inv_\d+|dlygate\w*|dlyb\w*|antenna\w*)$} hold_port_]
+puts "PNR: hold stage port buffers on [llength $added] ports: $added"
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 puts "PNR: hold stage after setup repair: [slack_line]"
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.15 -max_utilization 100
@@ -172,22 +147,9 @@ if {$changed > 0} {
     # stage), and a later session's detailed router cannot read these wires,
     # so the diodes go beside the gates that break the rule, as in the ECO,
     # and are routed in this session. Only the diodes may move in placement.
-    proc antenna_pins {file} {
-        set pins {}
-        set pin ""
-        set channel [open $file r]
-        while {[gets $channel line] >= 0} {
-            if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-                set pin $name
-            } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
-                lappend pins $pin
-                set pin ""
-            }
-        }
-        close $channel
-        return [lsort -unique $pins]
-    }
-    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    # On hold-1 the router wired none of them (the ratios stood unchanged,
+    # and sign-off found each of their nets open at the diode), so the patch
+    # stage removes them again; these rounds are kept until that is solved.
     for {set round 1} {$round <= 2} {incr round} {
         set antenna_nets [check_antennas -report_file $report_dir/hold.antenna.$round.rpt]
         puts "PNR: hold antenna round $round: $antenna_nets nets"
@@ -201,18 +163,7 @@ if {$changed > 0} {
                 lappend placed $inst
             }
         }
-        set diodes 0
-        foreach pin [antenna_pins $report_dir/hold.antenna.$round.rpt] {
-            set gate [$block findInst [file dirname $pin]]
-            if {$gate eq "NULL"} {
-                error "PNR: antenna report names $pin, whose cell is not in the database"
-            }
-            set diode [odb::dbInst_create $block $diode_master hold_diode_${round}_$diodes]
-            $diode setLocation {*}[$gate getLocation]
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect [[$gate findITerm [file tail $pin]] getNet]
-            incr diodes
-        }
+        set diodes [place_diodes $report_dir/hold.antenna.$round.rpt hold_diode_${round}_]
         detailed_placement
         foreach inst $placed {
             $inst setPlacementStatus PLACED
