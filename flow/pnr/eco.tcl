@@ -197,33 +197,11 @@ foreach inst [$block getInsts] {
 # With no cell changed, the routed wires stand as they are.
 set rebuilt 0
 if {$changed > 0} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr rebuilt
-    }
+    set rebuilt [route_afresh $report_dir/eco.congestion.rpt]
 }
-puts "PNR: eco changed $changed cells, rebuilding $rebuilt nets"
+puts "PNR: eco changed $changed cells, rebuilt $rebuilt nets"
 
 if {$changed > 0} {
-    if {$level eq "vbf_top"} {
-        # As in the global-route stage, the top leaves what overflow remains
-        # to the detailed router.
-        set_top_routing_capacity
-        global_route -congestion_iterations 15 -allow_congestion \
-            -congestion_report_file $report_dir/eco.congestion.rpt
-    } else {
-        set_global_routing_layer_adjustment Metal2 0.65
-        set_global_routing_layer_adjustment Metal3 0.50
-        set_global_routing_layer_adjustment Metal4 0.15
-        set_global_routing_layer_adjustment Metal5 0.15
-        # Any overflow left after 50 iterations goes to the detailed router,
-        # whose own check is the judge.
-        global_route -congestion_iterations 50 -allow_congestion \
-            -congestion_report_file $report_dir/eco.congestion.rpt
-    }
     # The fresh global route lengthens some wires: x1 fanout buffers drove
     # 0.18 to 0.27 pF after it and missed setup by 0.948 ns at sign-off
     # (final-4). Setup and slew are repaired once more on its wires, and

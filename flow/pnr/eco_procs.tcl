@@ -72,3 +72,31 @@ proc place_diodes {file prefix} {
     }
     return $diodes
 }
+
+# Every signal net loses its wires, and the level's global route gives each
+# a fresh guide for the detailed router. Returns the nets cleared.
+#
+# As in the global-route stage, the top leaves what overflow remains to the
+# detailed router after 15 iterations; the partition after 50, with the
+# detailed router's own check as the judge.
+proc route_afresh {report} {
+    set rebuilt 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rebuilt
+    }
+    if {$::level eq "vbf_top"} {
+        set_top_routing_capacity
+        global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $report
+    } else {
+        set_global_routing_layer_adjustment Metal2 0.65
+        set_global_routing_layer_adjustment Metal3 0.50
+        set_global_routing_layer_adjustment Metal4 0.15
+        set_global_routing_layer_adjustment Metal5 0.15
+        global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report
+    }
+    return $rebuilt
+}

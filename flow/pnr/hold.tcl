@@ -112,27 +112,7 @@ puts "PNR: hold changed $changed cells, $added of them new ([format %.1f $area] 
 # in place of -1.422 ns (scratch runs on route-11). Every signal net is
 # therefore routed again, as in the ECO.
 if {$changed > 0} {
-    set rebuilt 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr rebuilt
-    }
-    puts "PNR: hold rebuilds $rebuilt nets"
-    if {$level eq "vbf_top"} {
-        set_top_routing_capacity
-        global_route -congestion_iterations 15 -allow_congestion \
-            -congestion_report_file $report_dir/hold.congestion.rpt
-    } else {
-        set_global_routing_layer_adjustment Metal2 0.65
-        set_global_routing_layer_adjustment Metal3 0.50
-        set_global_routing_layer_adjustment Metal4 0.15
-        set_global_routing_layer_adjustment Metal5 0.15
-        global_route -congestion_iterations 50 -allow_congestion \
-            -congestion_report_file $report_dir/hold.congestion.rpt
-    }
+    puts "PNR: hold rebuilt [route_afresh $report_dir/hold.congestion.rpt] nets"
     # As in the ECO, the route stops after its 24th iteration; the ECO's
     # reroute of the top came down to 26 violations by its 21st and went no
     # lower in 43 more (eco-1).
