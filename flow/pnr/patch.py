@@ -200,11 +200,32 @@ def main():
     # over the antenna rule and routed them in the same session, but not one
     # of them was wired: the ratios stood unchanged, and sign-off found 142
     # nets with partial parasitics, each open at its diode (hold-1). Such
-    # diodes are taken out again, so that their nets are whole.
+    # diodes are taken out again, so that their nets are whole, and fillers
+    # take their sites: the bare gaps left an NWell notch of 0.48 um where
+    # two of them met across a row (NW.b, drc of final-11).
     unwired = [inst for inst in block.getInsts() if inst.getName().startswith("hold_diode_")]
+    fillers = {master.getName(): master for master in (db.findMaster("sg13g2_fill_%d" % n) for n in (8, 4, 2, 1))}
+    site = min(master.getWidth() for master in fillers.values())
+    refilled = 0
     for inst in unwired:
+        name = inst.getName()
+        x, y = inst.getLocation()
+        orient = inst.getOrient()
+        width = inst.getMaster().getWidth()
         odb.dbInst.destroy(inst)
-    print("patch: %d unwired diodes of the hold stage removed" % len(unwired))
+        for size in (8, 4, 2, 1):
+            master = fillers["sg13g2_fill_%d" % size]
+            while width >= master.getWidth():
+                filler = odb.dbInst.create(block, master, "%s_fill_%d" % (name, refilled))
+                filler.setOrient(orient)
+                filler.setLocation(x, y)
+                filler.setPlacementStatus("PLACED")
+                x += master.getWidth()
+                width -= master.getWidth()
+                refilled += 1
+        if width:
+            raise SystemExit("patch: %s leaves %d dbu that no filler fits (site %d)" % (name, width, site))
+    print("patch: %d unwired diodes of the hold stage removed, %d fillers in their sites" % (len(unwired), refilled))
     layers = {name: tech.findLayer(name) for name in LAYERS}
     min_area = {name: layers[name].getArea() for name in LAYERS}   # um2
     dbu = tech.getDbUnitsPerMicron()
