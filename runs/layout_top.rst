@@ -409,29 +409,35 @@ hold repair added 169 delay cells; with the 96 port buffers the stage added
 violations, all shorts with ``u_part_ne`` at the channel mouth (``irq`` and
 ``u_sequencer/net20174``), against 26 for eco-2. Extracted with the flow's
 nominal rules, the routed stage read setup -0.205 ns and hold -0.006 ns;
-the final stage, after metal fill, read setup -0.544 ns (final-11).
+the final stage, after metal fill, read setup -0.544 ns (final-11 to
+final-13 alike).
 
 The antenna rounds did not work. Each round put 147 diodes beside the gates
 of 142 nets and routed in the same session, but the router wired none of
 them: the ratios stood unchanged to the second decimal, and the stage's own
 violation count rose from 4 to 12 (the same four shorts, reported once per
-route). Sign-off of that final database found the 142 nets open at their
-diodes (partial parasitics). The patch stage now takes the hold stage's
-diodes out again, and the nets are whole; the antenna rounds are still in
-the hold stage and cost two short routes. Repairing the antenna rule on the
+route). Sign-off of that final database (final-11) found the 142 nets open
+at their diodes (partial parasitics). The patch stage then took the hold
+stage's diodes out again, and the nets were whole (final-12); but where two
+of the bare gaps met across a row, the drc run found an NWell notch of
+0.48 um (NW.b at 1,808.4 um, 2,407.5 um, in the first of its decks, after
+which that run was stopped). The patch stage now puts fillers in the
+diodes' sites (588 fillers for 294 diodes), which gives final-13. The
+antenna rounds are still in the hold stage and cost two short routes. Repairing the antenna rule on the
 top is open: the global router's incremental mode does not end in the top,
 a later session's detailed router cannot read the wires, and diodes placed
 before the reroute (the ECO's 250) leave other nets over the rule after it.
 
-11 Sign-off of the top (final-11)
+11 Sign-off of the top (final-13)
 =================================
 
 ``signoff run signoff/vbf_top.toml --only`` with every layout, logic and
 timing check but drc (``build/signoff/vbf_top``), and drc alone
-(``build/signoff/vbf_top_drc``), on final-11:
+(``build/signoff/vbf_top_drc``), on final-13. The same run on final-12 gave
+the same result in every check (runs/signoff_top.rst gives the excerpts):
 
 =============  ====================================================================
-check          result on final-11
+check          result on final-13
 =============  ====================================================================
 pass           size, placement, structure, grid, crossings, equiv, macros,
                parasitics, corners, clocks, constrained, exceptions, sdc,
@@ -463,7 +469,7 @@ outputs met +0.291 ns in the hold stage before its reroute and the final
 stage's metal fill.
 
 Flat timing (``make flat-timing`` on the netlists and SPEF files of the two
-sign-off runs, final-11 and final-10) reads setup -1.192 ns at the slow
+sign-off runs, final-13 and final-10) reads setup -1.192 ns at the slow
 corner (50 endpoints; the worst the same functional scan path into
 ``u_part_ne``, through two wire buffers with 1.07 ns of slew) and hold
 -0.215 ns at the fast corner (139 endpoints); across partition edges, the
@@ -471,11 +477,11 @@ worst hold is +0.113 ns and the worst setup the same scan path. The
 sign-off run times the partitions by their views and read -0.659 ns on
 that path.
 
-The project's port-register script on final-11 (``make port-clocks
+The project's port-register script on final-13 (``make port-clocks
 STAGE=final PORT_LEVELS=vbf_top``) fails at both corners: 129 port
 registers of clk_core lie outside 300 ps of the mean, the farthest 631.0 ps
 at slow and 466.0 ps at fast (clk_ingest 327.1 ps, clk_apb 461.3 ps at
 slow), and the table's read clock arrives up to 2,210 ps before its first
 capture register at slow. Sign-off's clocks check passes on the same
-database; why the two differ was not examined. The scan shift simulation passes on final-11's netlist (``make
-scan-sim-top``, every chain, 314 s).
+database; why the two differ was not examined. The scan shift simulation
+passes on final-13's netlist (``make scan-sim-top``, every chain, 366 s).

@@ -65,7 +65,9 @@ route-11      vbf_top        route    -1.422                 -11.19          -0.
 eco-1         vbf_top        eco      +0.184 (at grt)        0               -0.687    598       30 (64th)   not ended, rerouted afresh
 eco-2         vbf_top        eco      -0.350 (read fresh)    -7.319          -0.206    598       26 (24th)   route bounded, 5,029 s
 hold-1        vbf_top        hold     -0.205                 -0.272          -0.006    -         4 (24th)    381 cells, 4,625 um2, rerouted
-final-11      vbf_top        final    -0.544                 -0.822          -0.006    -         4 shorts    first GDS; sign-off below
+final-11      vbf_top        final    -0.544                 -0.822          -0.006    -         4 shorts    first GDS; 142 nets open at diodes
+final-12      vbf_top        final    -0.544                 -0.822          -0.006    -         4 shorts    diodes removed; NW.b at a gap
+final-13      vbf_top        final    -0.544                 -0.822          -0.006    -         4 shorts    gaps filled; signed off: no
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -85,8 +87,10 @@ was stopped after its first route, and its region adjustments are not in
 the flow. Final-10 and the top's route-11 and eco-1 come from the flow of
 this commit (layout_partition.rst, section 9, and layout_top.rst, section
 9); eco-1's figures are those of its global route, since its detailed
-route had not ended when this table was written. Eco-2, hold-1 and final-11
-come from the flow of this commit (layout_top.rst, section 10); eco-2's
+route had not ended when this table was written. Eco-2, hold-1 and final-13
+come from the flow of this commit; final-11 and final-12 came from earlier
+states of its patch stage, which first left the hold stage's diodes in and
+then, at commit 24e15a6, took them out without fillers (layout_top.rst, section 10); eco-2's
 setup and hold are those of the hold stage's first, fresh reading of its
-database, and final-11's DRC count is the hold stage's last detailed route
+database, and the finals' DRC count is the hold stage's last detailed route
 (four shorts, each listed three times in its report).

@@ -1,9 +1,9 @@
 =================================================
-Run record: sign-off of the top (final-11)
+Run record: sign-off of the top (final-13)
 =================================================
 
 Excerpts of the reports of ``signoff run signoff/vbf_top.toml --only``
-(every check but drc and the RTL-level checks) on final-11, of ``make
+(every check but drc and the RTL-level checks) on final-13, of ``make
 flat-timing`` and of ``make port-clocks STAGE=final PORT_LEVELS=vbf_top``,
 copied from the files named above each block. The run record is
 layout_top.rst, sections 10 and 11.
@@ -13,35 +13,36 @@ layout_top.rst, sections 10 and 11.
 
 From the run's console output::
 
-   PASS  size         2 of 2 items passed, 11 s
-   PASS  placement    3 of 3 items passed, 36 s
-   PASS  structure    7 of 7 items passed, 63 s
-   PASS  grid         7 of 7 items passed, 66 s
-   OPEN  antenna      0 of 1 items passed, 133 s
-   PASS  crossings    11 of 11 items passed, 195 s
-   PASS  equiv        6 of 6 items passed, 199 s
-   FAIL  macros       11 of 12 items passed, 211 s
-   FAIL  parasitics   3 of 4 items passed, 231 s
-   OPEN  electrical   9 of 19 items passed, 232 s
-   OPEN  slack        35 of 39 items passed, 235 s
-   PASS  corners      12 of 12 items passed, 238 s
-   PASS  clocks       22 of 22 items passed, 449 s
-   PASS  constrained  19 of 19 items passed, 450 s
-   PASS  exceptions   3 of 3 items passed, 450 s
-   PASS  sdc          22 of 22 items passed, 452 s
-   OPEN  routing      5 of 7 items passed, 1158 s
-   FAIL  gatesim      24 of 25 items passed, 1169 s
-   FAIL  power        5 of 6 items passed, 1198 s
-   OPEN  rtl          5 of 6 items passed, 1329 s
-   FAIL  ir           2 of 3 items passed, 1440 s
-   OPEN  lvs          10 of 11 items passed, 1577 s
-   FAIL  levels       1 of 2 items passed, 0 s
-   SIGNOFF FAIL vbf_top (not signed off): 11 passed; failed: gatesim, macros, power, ir, parasitics, levels; open: rtl, routing, antenna, lvs, slack, electrical; not run: lock, design, bench, coverage, mutants, frozen, drc, rebuilt, goals, faults, record
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  placement    3 of 3 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 77 s
+   OPEN  antenna      0 of 1 items passed, 138 s
+   PASS  crossings    11 of 11 items passed, 226 s
+   PASS  equiv        6 of 6 items passed, 237 s
+   PASS  parasitics   3 of 3 items passed, 245 s
+   OPEN  electrical   9 of 19 items passed, 246 s
+   OPEN  slack        35 of 39 items passed, 251 s
+   PASS  corners      12 of 12 items passed, 256 s
+   PASS  macros       11 of 11 items passed, 526 s
+   PASS  constrained  19 of 19 items passed, 539 s
+   PASS  clocks       22 of 22 items passed, 540 s
+   PASS  exceptions   3 of 3 items passed, 541 s
+   PASS  sdc          22 of 22 items passed, 543 s
+   PASS  power        5 of 5 items passed, 1342 s
+   OPEN  routing      5 of 7 items passed, 1362 s
+   PASS  gatesim      24 of 24 items passed, 1447 s
+   OPEN  rtl          5 of 6 items passed, 1565 s
+   PASS  ir           2 of 2 items passed, 1615 s
+   OPEN  lvs          10 of 11 items passed, 1762 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL vbf_top (not signed off): 17 passed; open: rtl, routing, antenna, lvs, slack, electrical; not run: lock, design, bench, coverage, mutants, frozen, drc, rebuilt, goals, faults, record
 
-Six checks (macros, parasitics, gatesim, power, ir, levels) failed only on
-their pending item ("nothing fails under the pending row ...: remove the
-row"); every other item of theirs passed, and their rows were removed after
-this run. The run figures::
+The same checks on final-12, before the hold stage's diode sites were
+filled, gave the same figures; there, six checks (macros, parasitics,
+gatesim, power, ir, levels) failed only on their pending item ("nothing
+fails under the pending row ...: remove the row"), and those rows were
+removed. The run figures::
 
    figures: synth_cells=33636 die_area_um2=9.4224e+06 
    core_area_um2=9.4224e+06 cell_area_um2=8.0811e+05 

@@ -17,7 +17,7 @@ on the central band, legs in the column and the pins on the south edge.
 
 ![Routed top](runs/vbf_top_final.png)
 
-The routed top (final-11, the picture that the final stage writes, scaled
+The routed top (final-13, the picture that the final stage writes, scaled
 to 1,000 pixels): the four partitions, the spine between them with the
 top's logic, the north channel and the east bay.
 
@@ -26,7 +26,7 @@ top's logic, the north channel and the east bay.
 The design is **not signed off**: the partition is, and the top is not.
 `signoff run signoff/vbf_partition.toml --record` on the partition's
 database final-10 ends in SIGNOFF PASS with 28 checks passed, and wrote
-runs/signoff.csv. The top now has a GDS (final-11). `signoff run
+runs/signoff.csv. The top now has a GDS (final-13). `signoff run
 signoff/vbf_top.toml --only` with every check but drc and the RTL-level
 ones (bench, coverage, mutants, run on the RTL in CI) passes 17 checks on
 it and leaves six open: routing (4 shorts at the channel mouth), lvs (the
@@ -43,9 +43,9 @@ commit that carries this README (stage reports; its ECO database is
 final-7's, the patch and final stages are of earlier commits whose changes
 did not alter its output) and from that sign-off run. The top's figures
 come from the runs place-10, tree-10, grt-11, route-11, eco-2, hold-1 and
-final-11 of the flow of this commit (runs/layout_top.rst, sections 8 to
-11), from the sign-off runs named above on final-11, and from `make
-flat-timing`, `make port-clocks` and `make scan-sim-top` on final-11.
+final-13 of the flow of this commit (runs/layout_top.rst, sections 8 to
+11), from the sign-off runs named above on final-13, and from `make
+flat-timing`, `make port-clocks` and `make scan-sim-top` on final-13.
 Coverage of the top comes from CI of `b864ba2`, and its mutant scores from
 `signoff run --only bench,mutants` with the bench run `distance`; the RTL
 has not changed since `b864ba2`.
@@ -69,17 +69,17 @@ has not changed since `b864ba2`.
 | top setup after placement, after the tree, at global routing | WNS >= 0 | +0.000, -0.353, -0.013 ns | place-10, tree-10, grt-11 |
 | top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (322 hold cells, 5,258 um2), -0.522 ns | tree-10, grt-11 |
 | top global routing | no overflow | 441 (9,317 at best with the 83-row spine) | grt-11 |
-| top detailed routing | clean | 4 shorts with `u_part_ne` at the channel mouth (26 for eco-2, 16 for route-11) | hold-1 (final-11) |
+| top detailed routing | clean | 4 shorts with `u_part_ne` at the channel mouth (26 for eco-2, 16 for route-11) | hold-1 (final-13) |
 | top setup and hold after the ECO, extracted | WNS >= 0 | -0.350 ns, -0.206 ns (read fresh) | eco-2 (hold stage log) |
-| top setup and hold after the hold stage, nominal extraction | WNS >= 0 | -0.205 ns, -0.006 ns; -0.544 ns setup after metal fill | hold-1, final-11 |
+| top setup and hold after the hold stage, nominal extraction | WNS >= 0 | -0.205 ns, -0.006 ns; -0.544 ns setup after metal fill | hold-1, final-13 |
 | top hold stage's cells | | 381 (4,625 um2): 169 delay cells, 96 port buffers, the rest slew and setup buffers | hold-1 |
-| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | 17 pass; open: routing, lvs, antenna, slack, electrical, rtl | sign-off of final-11 |
-| top setup, functional, slow / typical / fast | WNS >= 0 | -0.659 / +1.552 / +2.762 ns (slow: scan_in[5] into `u_part_ne`, 3 endpoints; -0.532 ns on scan outputs); shift +19.861 ns at slow | sign-off of final-11 |
-| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.320 / +0.083 / -0.105 ns (fast: apb_pwdata[30], 12 endpoints) | sign-off of final-11 |
-| top antenna | clean | 142 nets, worst ratio 1,020 (limit 200) | sign-off of final-11 |
-| top IR drop, power | 2.0% | pass; 154.28 mW at typical with the four partitions | sign-off of final-11 |
-| flat timing across the hierarchy | WNS >= 0 | setup -1.192 ns at slow (50 endpoints, the same scan path), hold -0.215 ns at fast (139 endpoints); across partition edges hold +0.113 ns | make flat-timing on final-11 and final-10 |
-| top port registers, clock arrival | within 300 ps of the mean | fails: clk_core 631.0 ps at slow, 466.0 ps at fast (129 registers outside) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-11 |
+| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | 17 pass; open: routing, lvs, antenna, slack, electrical, rtl | sign-off of final-13 |
+| top setup, functional, slow / typical / fast | WNS >= 0 | -0.659 / +1.552 / +2.762 ns (slow: scan_in[5] into `u_part_ne`, 3 endpoints; -0.532 ns on scan outputs); shift +19.861 ns at slow | sign-off of final-13 |
+| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.320 / +0.083 / -0.105 ns (fast: apb_pwdata[30], 12 endpoints) | sign-off of final-13 |
+| top antenna | clean | 142 nets, worst ratio 1,020 (limit 200) | sign-off of final-13 |
+| top IR drop, power | 2.0% | pass; 154.28 mW at typical with the four partitions | sign-off of final-13 |
+| flat timing across the hierarchy | WNS >= 0 | setup -1.192 ns at slow (50 endpoints, the same scan path), hold -0.215 ns at fast (139 endpoints); across partition edges hold +0.113 ns | make flat-timing on final-13 and final-10 |
+| top port registers, clock arrival | within 300 ps of the mean | fails: clk_core 631.0 ps at slow, 466.0 ps at fast (129 registers outside) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-13 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
@@ -89,7 +89,7 @@ has not changed since `b864ba2`.
 | mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18; 27 and 19 in the draw `--seed 2` | `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain | pass | pass on the routed partition (final-10) and the routed top (final-11) | make scan-sim-partition, make scan-sim-top |
+| scan shift, every chain | pass | pass on the routed partition (final-10) and the routed top (final-13) | make scan-sim-partition, make scan-sim-top |
 | no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
@@ -107,21 +107,21 @@ RTL changes since the freeze, each for a line of a sign-off report:
 
 ## What is open
 
-- The top's sign-off (final-11). Six checks are open, each a row of
+- The top's sign-off (final-13). Six checks are open, each a row of
   signoff/pending: routing and lvs (four shorts of `irq` and
   `u_sequencer/net20174` through the corner of `u_part_ne`, where the
   north channel meets the spine and the global route overflows on tiles
   of no capacity: a floorplan cause); antenna (142 nets: each reroute
   leaves other nets over the rule than the diodes were placed for, and the
   hold stage's in-session diodes were never wired, so the patch stage
-  removes them again); slack (functional setup on scan ports, which the
+  removes them again and fills their sites); slack (functional setup on scan ports, which the
   repairs after the ECO's first leave out or which the reroute and metal
   fill moved, -0.007 ns on `voxel_tready`, and hold -0.105 ns at
   `apb_pwdata[30]`); electrical (slew at the table's `A_DIN[15]` and the
   ingest reset synchronizer, 7 capacitance misses, all after the hold
   stage's reroute); and rtl (below).
 - The drc check of the top (`signoff run --only drc`, its own run on
-  final-11) had not ended when this README was written; its pending row
+  final-13) had not ended when this README was written; its pending row
   stays.
 - rtl on the top: synthesis merged four pairs of operand-select registers
   of the seed engine that are equal by construction, and the check pairs
