@@ -84,7 +84,7 @@ has not changed since `b864ba2`.
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
-| CI (`.ci/run` on a clean clone) | about 20 minutes | 41.8 minutes beside layout and sign-off runs, 10 of 11 checks pass; the eleventh (`function_vbf_top`) was stopped by hand in that run and passed alone in the same clone (14.8 minutes at -j 4) | `.ci/run` on a clone of `d92ae8b` |
+| CI (`.ci/run` on a clean clone) | about 20 minutes | 41.8 minutes beside layout and sign-off runs, 10 of 11 checks pass; the eleventh (`function_vbf_top`) was ended from outside in that run, along with other sign-off runs of the top, and passed alone in the same clone (14.8 minutes at -j 4) | `.ci/run` on a clone of `d92ae8b` |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | CI of `b864ba2` |
 | mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18; 27 and 19 in the draw `--seed 2` | `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
