@@ -114,10 +114,10 @@ RTL changes since the freeze, each for a line of a sign-off report:
   of no capacity: a floorplan cause); antenna (142 nets: each reroute
   leaves other nets over the rule than the diodes were placed for, and the
   hold stage's in-session diodes were never wired, so the patch stage
-  removes them again and fills their sites); slack (functional setup on scan ports, which the
-  repairs after the ECO's first leave out or which the reroute and metal
-  fill moved, -0.007 ns on `voxel_tready`, and hold -0.105 ns at
-  `apb_pwdata[30]`); electrical (slew at the table's `A_DIN[15]` and the
+  removes them again and fills their sites); slack (functional setup on
+  scan ports, which the repairs after the ECO's first leave out or which
+  the reroute and metal fill moved, -0.007 ns on `voxel_tready`, and hold
+  -0.105 ns at `apb_pwdata[30]`); electrical (slew at the table's `A_DIN[15]` and the
   ingest reset synchronizer, 7 capacitance misses, all after the hold
   stage's reroute); and rtl (below).
 - The drc check of the top (`signoff run --only drc`, its own run on
@@ -153,7 +153,9 @@ RTL changes since the freeze, each for a line of a sign-off report:
   stamps of the partition were carried over where a shared script changed
   only in the top's branch or in a way that leaves the partition's output
   as it was (the ECO's route bound, the final stage's empty special wires
-  and SRAM cell list, the patch stage's diode removal).
+  and SRAM cell list, the patch stage's diode removal and refill), and
+  those of both ECO stages and the top's hold stage where their port
+  buffers, diodes and reroute moved into one shared script unchanged.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst), which is
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
 - The scan shift patterns flip each input with a probability of 1/16 a
