@@ -350,13 +350,12 @@ module vbf_seed_engine
     A_SOURCES
   } a_source_t;
 
+  // Operand B's Z0, depth count, EX and EY always issue with operand A's Z0,
+  // DZ, TX and TY, so each such pair shares the A register's select bit and
+  // has one register.
   typedef enum int {
-    B_Z0,
-    B_DEPTHS,
     B_S16,
     B_DZ_S16,
-    B_EX,
-    B_EY,
     B_L12,
     B_SOURCES
   } b_source_t;
@@ -399,7 +398,6 @@ module vbf_seed_engine
     if (check_go) begin
       tag_next                = MUL_DEPTH_SPAN;
       select_a_next[A_DZ]     = 1'b1;
-      select_b_next[B_DEPTHS] = 1'b1;
     end else if ((check_next | seed_next) & (lead_time_q == TIME_BITS'(-2))) begin
       tag_next                = MUL_DZ_S16;
       select_a_next[A_DZ_LOW] = 1'b1;
@@ -418,7 +416,6 @@ module vbf_seed_engine
           if (lead_frame < 6'(LEGS_PER_PASS)) begin
             tag_next            = MUL_TX_EX;
             select_a_next[A_TX] = 1'b1;
-            select_b_next[B_EX] = 1'b1;
           end else begin
             tag_next                = MUL_G;
             select_a_next[A_DZ_LOW] = 1'b1;
@@ -429,7 +426,6 @@ module vbf_seed_engine
           if (lead_frame < 6'(LEGS_PER_PASS)) begin
             tag_next            = MUL_TY_EY;
             select_a_next[A_TY] = 1'b1;
-            select_b_next[B_EY] = 1'b1;
           end
         end
         2'd2: begin
@@ -460,7 +456,6 @@ module vbf_seed_engine
     // Idle cycles hold Z0 on both operands for the square at check_start
     if (tag_next == MUL_NONE) begin
       select_a_next[A_Z0] = 1'b1;
-      select_b_next[B_Z0] = 1'b1;
     end
   end
 
@@ -468,7 +463,7 @@ module vbf_seed_engine
     if (!rst_n) begin
       tag_issue_q <= MUL_NONE;
       select_a_q  <= A_SOURCES'(1) << A_Z0;
-      select_b_q  <= B_SOURCES'(1) << B_Z0;
+      select_b_q  <= '0;
     end else begin
       tag_issue_q <= tag_next;
       select_a_q  <= select_a_next;
@@ -489,12 +484,12 @@ module vbf_seed_engine
                | ({MUL_A_BITS{select_a_q[A_Z0_LOW]}}         & MUL_A_BITS'(z0[13:0]))
                | ({MUL_A_BITS{select_a_q[A_Z0_TWICE_DZ]}}    & MUL_A_BITS'(z0_twice_dz_q));
 
-  assign mul_b = ({MUL_B_BITS{select_b_q[B_Z0]}}     & MUL_B_BITS'(z0))
-               | ({MUL_B_BITS{select_b_q[B_DEPTHS]}} & MUL_B_BITS'(depths_m1))
+  assign mul_b = ({MUL_B_BITS{select_a_q[A_Z0]}}     & MUL_B_BITS'(z0))
+               | ({MUL_B_BITS{select_a_q[A_DZ]}}     & MUL_B_BITS'(depths_m1))
                | ({MUL_B_BITS{select_b_q[B_S16]}}    & MUL_B_BITS'(s16_q))
                | ({MUL_B_BITS{select_b_q[B_DZ_S16]}} & MUL_B_BITS'(dz_s16_q))
-               | ({MUL_B_BITS{select_b_q[B_EX]}}     & MUL_B_BITS'(ex_q))
-               | ({MUL_B_BITS{select_b_q[B_EY]}}     & MUL_B_BITS'(ey_q))
+               | ({MUL_B_BITS{select_a_q[A_TX]}}     & MUL_B_BITS'(ex_q))
+               | ({MUL_B_BITS{select_a_q[A_TY]}}     & MUL_B_BITS'(ey_q))
                | ({MUL_B_BITS{select_b_q[B_L12]}}    & MUL_B_BITS'(l12_q));
 
   // Operands, partial products, product

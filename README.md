@@ -104,6 +104,13 @@ RTL changes since the freeze, each for a line of a sign-off report:
   the RTL have no partner: ...u_leg.term[34], ...u_leg.term[0]", bits that
   hold 1 for good and that synthesis swept. The check then passed on the
   next netlist (`signoff run --only rtl` on its global-route database).
+- The seed engine's operand B keeps no select register of its own for Z0,
+  the depth count, EX and EY, which always issue with operand A's Z0, DZ,
+  TX and TY, and reads those four bits of operand A's select register.
+  Sign-off's rtl check on final-13: "33 of 6,074 registers' next states
+  differ (u_seed_engine.mul_a_q and mul_b_q)", since synthesis had merged
+  each pair into one flop and the check pairs registers by name. The bench
+  passes on the changed RTL (`signoff run --only bench`, 17 of 17).
 
 ## What is open
 
