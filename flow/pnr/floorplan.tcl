@@ -218,6 +218,22 @@ if {$level eq "vbf_partition"} {
     puts $report [format "%-28s %12s at %.2f %.2f" [$table getName] R0 $table_x $table_y]
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+    # The channels between west and east partitions carry the APB, clock
+    # and reset ports to the spine. Global placement filled the north one
+    # with 189 cells of the APB registers and the sequencer (place-10), and
+    # their nets overflowed the global route where the channel meets the
+    # spine, on tiles over the partitions' corners of no capacity; the
+    # detailed router then left shorts with u_part_ne there (final-13).
+    # A soft blockage keeps global placement out of both channels and still
+    # lets repair and legalization put buffers in them.
+    foreach {y0 y1} [list 0.0 $part_height $north_y $height] {
+        set blockage [odb::dbBlockage_create [ord::get_db_block] \
+            [dbu $part_width] [dbu $y0] [dbu $east_x] [dbu $y1]]
+        $blockage setSoft
+        puts $report [format "%-28s %12s x %.2f to %.2f, y %.2f to %.2f" "channel blockage" soft \
+            $part_width $east_x $y0 $y1]
+    }
+
     # ------------------------------------------------------------------------
     # Top pins by interface
     # ------------------------------------------------------------------------
