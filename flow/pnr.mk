@@ -110,13 +110,18 @@ grt-top: cts-top
 route-top: grt-top
 	@$(call pnr_stage,vbf_top,route,$(TOP_DIR)/grt.odb,$(TOP_ENV))
 
-eco-top: route-top views-partition
-	@$(call pnr_stage,vbf_top,eco,$(TOP_DIR)/route.odb $(PNR_SCRIPTS)/eco_procs.tcl flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
+# Two rounds of repair on the routed wires, each routed incrementally: the
+# ECO on the routed database and the hold stage on the ECO's
+pnr_round = $(call staged,pnr-vbf_top-$(2),$(1) $(PNR_SCRIPTS)/eco_round.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
+  flow/constraints/vbf_top.func.sdc flow/constraints/vbf_top.shift.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/$(2).odb,\
+  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_round $(2) $(TOP_FINAL_ENV) \
+  ECO_SOURCE=$(basename $(notdir $(1))) ECO_TARGET=$(2))
 
-# Hold repair on the routed wires, since the ECO's reroute leaves hold to
-# be judged on global-route wires only (see the stage's script)
+eco-top: route-top views-partition
+	@$(call pnr_round,$(TOP_DIR)/route.odb,eco)
+
 hold-top: eco-top
-	@$(call pnr_stage,vbf_top,hold,$(TOP_DIR)/eco.odb $(PNR_SCRIPTS)/eco_procs.tcl flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS),$(TOP_FINAL_ENV))
+	@$(call pnr_round,$(TOP_DIR)/eco.odb,hold)
 
 patch-top: hold-top
 	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/hold.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=hold)

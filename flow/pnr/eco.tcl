@@ -1,6 +1,7 @@
 # ============================================================================
 # eco.tcl
-# Timing repair on the routed database
+# Timing repair on the routed database of the partition (the top's ECO
+# stages run eco_round.tcl)
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -48,15 +49,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# The top's antenna rounds never ended in its incremental global route (see
-# the global-route stage), so each gate that breaks the rule on the routed
-# database gets a diode beside it here, ahead of the reroute.
-if {$level eq "vbf_top"} {
-    check_antennas -report_file $report_dir/eco.route.antenna.rpt
-    set diodes [place_diodes $report_dir/eco.route.antenna.rpt eco_diode_]
-    puts "PNR: $diodes diodes beside gates that break the antenna rule"
-}
-
 # Sign-off times the slow corner with 12% more wire capacitance than this
 # nominal extraction, and found slew, capacitance and setup misses that
 # the flow had passed, so each repair keeps a margin.
@@ -79,40 +71,6 @@ set_max_transition 0.8 [current_design]
 set added [buffer_ports {^sg13g2_(\w*df\w*|buf_\d+|dlygate\w*|dlyb\w*|antenna\w*)$} port_]
 puts "PNR: port buffers on [llength $added] ports: $added"
 
-# An SRAM output whose capture flop stands far from the macro drove up to
-# 67.63 fF against its limit of 64 at sign-off (B_DOUT, 247 um, final-6),
-# while the estimates that repair reads stayed under it. Each macro output
-# with a load more than 150 um away gets a buffer at the pin.
-proc buffer_far_macro_outputs {} {
-    set added 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            set far 0
-            foreach load [$net getITerms] {
-                if {$load eq $iterm} {
-                    continue
-                }
-                lassign [[$load getInst] getLocation] load_x load_y
-                set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
-            }
-            if {$far <= [dbu 150.0]} {
-                continue
-            }
-            insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
-                -location [list [um $x] [um $y]] -buffer_name macro_out_buffer_$added -net_name macro_out_net_$added
-            incr added
-        }
-    }
-    puts "PNR: $added macro outputs buffered at the pin"
-}
 buffer_far_macro_outputs
 repair_design -slew_margin 15 -cap_margin 30
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
@@ -127,33 +85,6 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 100
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.05 -max_utilization 100
-# The first flop of each chain is found from its scan input through the
-# buffers and delay cells that repair put on the way.
-proc chain_heads {} {
-    set heads {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        set nets [list [$bterm getNet]]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set cell [[$inst getMaster] getName]
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    lappend heads [$inst getName]
-                } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w*)$} $cell]} {
-                    lappend nets [[$inst findITerm X] getNet]
-                }
-            }
-        }
-    }
-    return $heads
-}
 set delayed 0
 foreach head [chain_heads] {
     insert_buffer -load_pins [get_pins -of_objects [get_cells $head] -filter "lib_pin_name == SCD"] \
@@ -169,15 +100,10 @@ unset_output_delay [all_outputs]
 load_constraints
 
 # Without -clock, unset_input_delay removes only unclocked delays, and a
-# delay with a reference pin cannot be removed at all, so the top's scan
-# inputs kept the shift budget of 10 ns against every clock and read
-# -7.458 ns at global routing. In the top, their functional setup is left
-# out of the repairs that follow, which the first functional repair above
-# already met with the right budget. The partition's ECO still carries these
-# delays, and its sign-off reads its own constraints.
-if {$level eq "vbf_top"} {
-    set_false_path -setup -from [get_ports scan_in*]
-}
+# delay with a reference pin cannot be removed at all, so scan inputs keep
+# the shift budget of 10 ns against every clock here (the top's earlier ECO
+# read -7.458 ns on them at global routing). Sign-off reads the level's own
+# constraints.
 set_max_transition 0.8 [current_design]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -213,9 +139,6 @@ if {$changed > 0} {
     # cells are left untouched there.
     estimate_parasitics -global_routing
     puts "PNR: eco at global routing: [slack_line]"
-    if {$level eq "vbf_top"} {
-        report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3
-    }
     set kept {}
     foreach inst [$block getInsts] {
         if {[regexp {^(hold\d+|scan_in_delay_\d+)$} [lindex [split [$inst getName] /] end]]
@@ -226,27 +149,7 @@ if {$changed > 0} {
     }
     puts "PNR: [llength $kept] hold and delay cells kept out of the repair at global routing"
 
-    # In the top, repair_design stopped on a port net whose load was a kept
-    # hold cell (RSZ-3006), so the nets into kept cells are kept as well.
-    set kept_nets {}
-    if {$level eq "vbf_top"} {
-        foreach inst $kept {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isDoNotTouch]} {
-                    $net setDoNotTouch 1
-                    lappend kept_nets $net
-                }
-            }
-        }
-        puts "PNR: [llength $kept_nets] nets into them kept too"
-    }
-    # The top's incremental route could not end with the few overflows
-    # that its first route leaves (GRT-0232 in the global-route stage), so
-    # the top repairs on that route's wires and is then routed afresh.
-    if {$level ne "vbf_top"} {
-        global_route -start_incremental
-    }
+    global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 30
     repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 
@@ -254,16 +157,6 @@ if {$changed > 0} {
     # repair had met, and four address pins then missed hold by up to
     # 0.078 ns at sign-off (final-6). Each macro input left within 0.1 ns of
     # hold, with a nanosecond of setup to spare, gets a delay cell before it.
-    # In the top, a table input's net also feeds a kept hold cell, and
-    # insert_buffer refuses a net with a dont-touch load (RSZ-3006).
-    if {$level eq "vbf_top"} {
-        foreach inst $kept {
-            $inst setDoNotTouch 0
-        }
-        foreach net $kept_nets {
-            $net setDoNotTouch 0
-        }
-    }
     set delayed 0
     set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
     foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
@@ -277,29 +170,18 @@ if {$changed > 0} {
     }
     puts "PNR: $delayed delay cells before macro inputs"
     detailed_placement
-    if {$level eq "vbf_top"} {
-        global_route -congestion_iterations 15 -allow_congestion \
-            -congestion_report_file $report_dir/eco.repair.congestion.rpt
-    } else {
-        global_route -end_incremental -congestion_report_file $report_dir/eco.repair.congestion.rpt
-    }
+    global_route -end_incremental -congestion_report_file $report_dir/eco.repair.congestion.rpt
     foreach inst $kept {
         $inst setDoNotTouch 0
     }
     estimate_parasitics -global_routing
     puts "PNR: eco after repair at global routing: [slack_line]"
-    # The top's reroute came down to 26 violations in its 21st iteration and
-    # then swung between 26 and 47 up to the 64th, whose stubborn tiles had
-    # not ended after 35 minutes (eco-1). It stops after the 24th; the hold
-    # stage that follows routes again what is left.
-    set end_iter [expr {$level eq "vbf_top" ? 24 : 64}]
-    detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $end_iter -verbose 1
+    detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # Diodes on the nets that still break the antenna rule, then their
-# routes again, as long as the count falls. The top has had its diodes
-# before the reroute.
-for {set round 1} {$round <= ($level eq "vbf_top" ? 0 : 3)} {incr round} {
+# routes again, as long as the count falls.
+for {set round 1} {$round <= 3} {incr round} {
     set antenna_nets [check_antennas]
     puts "PNR: eco antenna round $round: $antenna_nets nets"
     if {$antenna_nets == 0} {

@@ -1,6 +1,7 @@
 # ============================================================================
 # eco_procs.tcl
-# Port buffers and antenna diodes, shared by the ECO and hold stages
+# Port buffers, macro-output buffers, chain heads, the partition's full
+# reroute and hold mending, shared by the ECO stages
 # ============================================================================
 
 # Gives each signal port but the clocks a buffer of its own, unless its net
@@ -36,49 +37,9 @@ proc buffer_ports {exempt prefix} {
     return $added
 }
 
-# The gate pins that check_antennas reports over the rule
-proc antenna_pins {file} {
-    set pins {}
-    set pin ""
-    set channel [open $file r]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-            set pin $name
-        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
-            lappend pins $pin
-            set pin ""
-        }
-    }
-    close $channel
-    return [lsort -unique $pins]
-}
-
-# A diode named PREFIX N on the spot of each gate that the report names, on
-# the gate's net, left for detailed placement to legalize. Returns the count.
-proc place_diodes {file prefix} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_antennanp]
-    set diodes 0
-    foreach pin [antenna_pins $file] {
-        set gate [$block findInst [file dirname $pin]]
-        if {$gate eq "NULL"} {
-            error "PNR: antenna report names $pin, whose cell is not in the database"
-        }
-        set diode [odb::dbInst_create $block $master $prefix$diodes]
-        $diode setLocation {*}[$gate getLocation]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect [[$gate findITerm [file tail $pin]] getNet]
-        incr diodes
-    }
-    return $diodes
-}
-
-# Every signal net loses its wires, and the level's global route gives each
-# a fresh guide for the detailed router. Returns the nets cleared.
-#
-# As in the global-route stage, the top leaves what overflow remains to the
-# detailed router after 15 iterations; the partition after 50, with the
-# detailed router's own check as the judge.
+# Every signal net loses its wires, and a global route gives each a fresh
+# guide for the detailed router, which is left what overflow remains after
+# 50 congestion iterations. Returns the nets cleared.
 proc route_afresh {report} {
     set rebuilt 0
     foreach net [[ord::get_db_block] getNets] {
@@ -88,15 +49,107 @@ proc route_afresh {report} {
         odb::dbWire_destroy [$net getWire]
         incr rebuilt
     }
-    if {$::level eq "vbf_top"} {
-        set_top_routing_capacity
-        global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $report
-    } else {
-        set_global_routing_layer_adjustment Metal2 0.65
-        set_global_routing_layer_adjustment Metal3 0.50
-        set_global_routing_layer_adjustment Metal4 0.15
-        set_global_routing_layer_adjustment Metal5 0.15
-        global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report
-    }
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report
     return $rebuilt
+}
+
+# Every instance pin whose hold slack stays under 'margin' after
+# repair_timing -hold, and whose setup slack is at least 'room', gets a
+# delay cell of its own before it, named PREFIX delay_N on net PREFIX net_N.
+# repair_timing -hold leaves a few endpoints under its margin in every
+# round (RSZ-0064). Returns the count.
+proc mend_hold {margin room prefix} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        if {[dict exists $pins $name]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup < $room} {
+            puts "PNR: hold at $name left, with [format %.3f $setup] ns of setup"
+            continue
+        }
+        dict set pins $name $pin
+    }
+    set count 0
+    foreach name [dict keys $pins] {
+        insert_buffer -load_pins [list [dict get $pins $name]] -buffer_cell sg13g2_dlygate4sd3_1 \
+            -buffer_name ${prefix}delay_$count -net_name ${prefix}net_$count
+        incr count
+    }
+    return $count
+}
+
+# An SRAM output whose capture flop stands far from the macro drove up to
+# 67.63 fF against its limit of 64 at sign-off (B_DOUT, 247 um, final-6),
+# while the estimates that repair reads stayed under it. Each macro output
+# with a load more than 150 um away gets a buffer at the pin, named PREFIX
+# buffer_N on net PREFIX net_N.
+proc buffer_far_macro_outputs {{prefix macro_out_}} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set far 0
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} {
+                    continue
+                }
+                lassign [[$load getInst] getLocation] load_x load_y
+                set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+            }
+            if {$far <= [dbu 150.0]} {
+                continue
+            }
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+                -location [list [um $x] [um $y]] -buffer_name ${prefix}buffer_$added -net_name ${prefix}net_$added
+            incr added
+        }
+    }
+    puts "PNR: $added macro outputs buffered at the pin"
+}
+
+# The first flop of each chain is found from its scan input through the
+# buffers and delay cells that repair put on the way.
+proc chain_heads {} {
+    set heads {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend heads [$inst getName]
+                } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w*)$} $cell]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    return $heads
 }

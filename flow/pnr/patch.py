@@ -12,8 +12,9 @@
 # A patch is placed only where it keeps the layer's spacing to every other
 # shape; pieces with no such place are counted and left.
 #
-# Run by run_stage.sh in 'openroad -python'. Reads PNR_DIR/eco.odb and writes
-# PNR_DIR/patch.odb and PNR_DIR/reports/patch.txt.
+# Run by run_stage.sh in 'openroad -python'. Reads PNR_DIR/eco.odb, or
+# PNR_DIR/PATCH_SOURCE.odb where that is set, and writes PNR_DIR/patch.odb
+# and PNR_DIR/reports/patch.txt.
 
 import os
 import sys
@@ -116,12 +117,31 @@ def placed_rect(transform, box):
     return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
 
 
+def patch_offsets(wire):
+    """Offsets of each RECT patch in a wire, in order, from its raw encoding.
+
+    The Python binding cannot return a patch's offsets from the decoder
+    (getRect takes them by reference). In the encoding, a RECT opcode (14)
+    holds the first offset and three operands follow it with the rest.
+    """
+    offsets = []
+    index = 0
+    while index < wire.length():
+        if wire.getOpcode(index) & 0x1f == 14:
+            offsets.append(tuple(wire.getData(index + k) for k in range(4)))
+            index += 4
+        else:
+            index += 1
+    return offsets
+
+
 def decode(net, layer_names):
     """Rectangles of a net's routed wire, per layer, with the via points."""
     shapes = []
     wire = net.getWire()
     if wire is None:
         return shapes
+    patches = iter(patch_offsets(wire))
     dec = odb.dbWireDecoder()
     dec.begin(wire)
     layer = None
@@ -180,10 +200,16 @@ def decode(net, layer_names):
                 width = layer.getWidth()
             point_ext = width // 2
         elif op == odb.dbWireDecoder.RECT:
-            # the Python binding cannot return a patch's offsets (getRect
-            # takes them by reference), so a wire that holds one stops the stage
-            raise SystemExit("patch: net %s already holds a RECT patch, which this stage cannot read"
-                             % net.getName())
+            # a patch of the router's own, at the last point on the current layer
+            offsets = next(patches, None)
+            if offsets is None or point is None or layer is None:
+                raise SystemExit("patch: net %s holds a RECT patch that this stage cannot place"
+                                 % net.getName())
+            x, y = point
+            dx1, dy1, dx2, dy2 = offsets
+            if layer.getName() in layer_names:
+                shapes.append((layer.getName(), (x + min(dx1, dx2), y + min(dy1, dy2),
+                                                 x + max(dx1, dx2), y + max(dy1, dy2))))
     return shapes
 
 
@@ -196,36 +222,6 @@ def main():
     block = db.getChip().getBlock()
     tech = db.getTech()
 
-    # The top's hold stage put diodes beside the gates that its reroute left
-    # over the antenna rule and routed them in the same session, but not one
-    # of them was wired: the ratios stood unchanged, and sign-off found 142
-    # nets with partial parasitics, each open at its diode (hold-1). Such
-    # diodes are taken out again, so that their nets are whole, and fillers
-    # take their sites: the bare gaps left an NWell notch of 0.48 um where
-    # two of them met across a row (NW.b, drc of final-11).
-    unwired = [inst for inst in block.getInsts() if inst.getName().startswith("hold_diode_")]
-    fillers = {master.getName(): master for master in (db.findMaster("sg13g2_fill_%d" % n) for n in (8, 4, 2, 1))}
-    site = min(master.getWidth() for master in fillers.values())
-    refilled = 0
-    for inst in unwired:
-        name = inst.getName()
-        x, y = inst.getLocation()
-        orient = inst.getOrient()
-        width = inst.getMaster().getWidth()
-        odb.dbInst.destroy(inst)
-        for size in (8, 4, 2, 1):
-            master = fillers["sg13g2_fill_%d" % size]
-            while width >= master.getWidth():
-                filler = odb.dbInst.create(block, master, "%s_fill_%d" % (name, refilled))
-                filler.setOrient(orient)
-                filler.setLocation(x, y)
-                filler.setPlacementStatus("PLACED")
-                x += master.getWidth()
-                width -= master.getWidth()
-                refilled += 1
-        if width:
-            raise SystemExit("patch: %s leaves %d dbu that no filler fits (site %d)" % (name, width, site))
-    print("patch: %d unwired diodes of the hold stage removed, %d fillers in their sites" % (len(unwired), refilled))
     layers = {name: tech.findLayer(name) for name in LAYERS}
     min_area = {name: layers[name].getArea() for name in LAYERS}   # um2
     dbu = tech.getDbUnitsPerMicron()

@@ -1,0 +1,299 @@
+# ============================================================================
+# eco_round.tcl
+# One round of repair on the top's routed database, routed incrementally
+# ============================================================================
+#
+# The top runs two rounds: the ECO stage on the routed database (ECO_SOURCE
+# route, ECO_TARGET eco) and the hold stage on the ECO's (eco, hold). Each
+# round reads the routed wires, extracts them, repairs slew, capacitance,
+# setup and hold with margins, buffers the ports, and routes again: the
+# first round every signal net, the second only the nets on changed cells,
+# while the rest keep their wires. Then it repairs the antenna rule in the
+# same session.
+#
+# The first round adds about 4,800 cells and moves 9,000 more (eco-3, with
+# a hold margin of 0.20 ns). With their 18,000 nets the incremental global
+# route had not ended after 15 minutes, while a fresh global route of the
+# whole top takes about four (grt-12), so that round routes afresh.
+#
+# The top's earlier ECO and hold stages cleared every signal wire and routed
+# the top again, since the detailed router could not read back the routed
+# wires of the top (DRT-1010 on 18 untouched nets of route-11), and since
+# the global router's incremental mode, and with it repair_antennas, did not
+# end while the channel mouth overflowed. With the channels kept free of
+# logic (floorplan stage), both work on the top (scratch sessions on grt-12
+# and route-12): an incremental round with repair_design and setup repair
+# took 344 s at global routing, repair_antennas took 164 s and left 4 of 242
+# nets, and 40 buffers on a routed copy of route-12 routed in 510 s of
+# detailed routing with no violation and no DRT-1010. A full reroute had
+# taken 4,472 s (hold-1) and left its own hold and slew misses.
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_procs.tcl
+
+set source $::env(ECO_SOURCE)
+set target $::env(ECO_TARGET)
+read_stage $source
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# The functional constraints, with the scan enable free. The scan inputs
+# keep their functional budget and their setup is repaired: left out, as
+# the earlier ECO did, they missed by 0.659 ns at sign-off (scan_in[5] into
+# u_part_ne, final-13).
+proc functional_constraints {} {
+    load_constraints
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    # The reroute lengthens wires, and x1 fanout buffers that met setup on
+    # routed wires drove 0.2 to 0.28 pF with up to 1.75 ns of slew after it
+    # (partition final-3), so every net is held to 0.8 ns of slew, a limit
+    # of the flow alone, below Liberty's 2.5 ns.
+    set_max_transition 0.8 [current_design]
+}
+functional_constraints
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $::pnr_dir/$::target.spef
+    read_spef $::pnr_dir/$::target.spef
+}
+
+proc slack_line {} {
+    return "setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns,\
+        hold [format %.3f [sta::worst_slack -min]] ns, hold tns [format %.3f [sta::total_negative_slack -min]] ns"
+}
+
+define_process_corner -ext_model_index 0 nominal
+extract
+puts "PNR: $target before: [slack_line]"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+set incremental [expr {$source ne "route"}]
+set_top_routing_capacity
+if {$incremental} {
+    global_route -start_incremental
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set start [clock seconds]
+
+# Sign-off counts a flop's pin as logic, and found 96 ports (ingest_tdata,
+# raw_out_data and others) that met flops with no buffer between. Every
+# signal port whose net meets anything but buffers, inverters, delay cells
+# and diodes gets a buffer.
+set added [buffer_ports {^sg13g2_(buf_\d+|inv_\d+|dlygate\w*|dlyb\w*|antenna\w*)$} ${target}_port_]
+puts "PNR: $target port buffers on [llength $added] ports: $added"
+buffer_far_macro_outputs ${target}_macro_out_
+
+# Held at 0 by case analysis, the test-mode net had no slew for repair to
+# see, and sign-off found it at 2.712 ns on the reset synchronizers' bypass
+# gates (limit 2.507, final-13). The case is lifted for this repair alone,
+# which fixes slew and capacitance, and set again before timing repair.
+# Sign-off times the slow corner with 12% more wire capacitance than this
+# nominal extraction, and found slew and capacitance misses that the flow
+# had passed, so each repair keeps a margin.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 15 -cap_margin 30
+set_case_analysis 0 [get_ports test_mode]
+
+# After the earlier full reroute and metal fill, sign-off at the slow corner
+# read up to 0.544 ns less setup than this nominal extraction on long port
+# and scan wires (hold-1 and final-13), so setup keeps a margin of 0.30 ns.
+repair_timing -setup -setup_margin 0.30 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
+puts "PNR: $target after setup repair: [slack_line]"
+
+# Hold-1 repaired with a margin of 0.10 ns, and sign-off at the fast corner
+# read -0.105 ns (apb_pwdata[30], final-13). The margin is 0.15 ns (0.20
+# took 3,052 delay cells in eco-3), and the endpoints that repair leaves
+# under it get a delay cell each.
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.30 -max_utilization 100
+puts "PNR: $target after hold repair: [slack_line]"
+puts "PNR: [mend_hold 0.15 1.0 ${target}_mend_] endpoints mended with a delay cell"
+
+# An SRAM input left within 0.1 ns of hold, with a nanosecond of setup to
+# spare, gets a delay cell before it (partition final-6).
+set delayed 0
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold eq "INF" || $hold >= 0.10 || [get_property $pin slack_max] < 1.0} {
+        continue
+    }
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+        -buffer_name ${target}_macro_hold_delay_$delayed -net_name ${target}_macro_hold_net_$delayed
+    incr delayed
+}
+puts "PNR: $delayed delay cells before macro inputs"
+puts "PNR: $target after functional repair: [slack_line]"
+
+# Shift mode, with test mode set and the scan ports on their own budgets,
+# has hold paths of its own at the chain ends; the first round repairs
+# them and gives each chain's first flop a delay cell of its own (ECO
+# stage of the partition). Its constraints stay in the session, so nothing
+# after it reads timing.
+if {$source eq "route"} {
+    read_sdc $::env(SDC_SHIFT)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin 0.05 -max_utilization 100
+    set delayed 0
+    foreach head [chain_heads] {
+        insert_buffer -load_pins [get_pins -of_objects [get_cells $head] -filter "lib_pin_name == SCD"] \
+            -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_in_delay_$delayed -net_name scan_in_delayed_$delayed
+        incr delayed
+    }
+    puts "PNR: $delayed delay cells before the first flops of the chains"
+}
+puts "PNR: $target repair took [expr {[clock seconds] - $start}] s"
+detailed_placement
+
+# ============================================================================
+# Route
+# ============================================================================
+
+# The partitions' layouts reach past their outlines: the supply vias at the
+# edge that faces the spine stand 0.31 um out on Metal5, which the abstract
+# (clipped to the outline) does not show. The top's Metal5 wires beside
+# that edge then broke M5.b and M5.e (13 of each, drc of final-13). A
+# Metal5 obstruction of 0.35 um along each such edge keeps them out: the
+# first round routes every net with it in place, and in the second the
+# detailed router finds any wire too near it as a violation and routes
+# that wire again, and its last count says whether any is left.
+proc keep_partition_edges {layer_name depth} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set kept 0
+    foreach inst [block_insts] {
+        if {[[$inst getMaster] getName] ne "vbf_partition"} {
+            continue
+        }
+        # The pin edge faces the spine: the bottom edge of a north partition
+        # (R0), the top edge of a south one (MX).
+        set box [$inst getBBox]
+        switch -- [$inst getOrient] {
+            R0 {
+                set y0 [expr {[$box yMin] - [dbu $depth]}]
+                set y1 [$box yMin]
+            }
+            MX {
+                set y0 [$box yMax]
+                set y1 [expr {[$box yMax] + [dbu $depth]}]
+            }
+            default {
+                error "PNR: partition [$inst getName] is placed [$inst getOrient], not R0 or MX"
+            }
+        }
+        odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
+        incr kept
+    }
+    return $kept
+}
+if {$incremental} {
+    puts "PNR: $target keeps the first round's [llength [$block getObstructions]] obstructions"
+} else {
+    puts "PNR: $target Metal5 keep-outs along [keep_partition_edges Metal5 0.35] partition edges"
+}
+
+# In the second round, every net on a new, resized or moved cell loses its
+# wires and is routed again; the others keep theirs.
+set changed 0
+set added 0
+set area 0.0
+set masters [dict create]
+set cleared 0
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set new [expr {![dict exists $before [$inst getName]]}]
+    if {$new} {
+        incr added
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        dict incr masters [$master getName]
+    }
+    if {$new || [dict get $before [$inst getName]] ne $now} {
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+}
+puts "PNR: $target changed $changed cells, $added of them new ([format %.1f $area] um2): $masters"
+if {$incremental} {
+    puts "PNR: $target cleared the wires of $cleared nets on changed cells"
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$target.congestion.rpt
+} else {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "PNR: $target cleared the wires of all $cleared nets"
+    # As in the global-route stage, the top leaves what overflow remains
+    # after 15 iterations to the detailed router.
+    global_route -congestion_iterations 15 -allow_congestion \
+        -congestion_report_file $report_dir/$target.congestion.rpt -verbose
+}
+set start [clock seconds]
+detailed_route -output_drc $report_dir/$target.drc.rpt -droute_end_iter 24 -verbose 1
+puts "PNR: $target detailed routing took [expr {[clock seconds] - $start}] s"
+
+# Diodes on the nets that break the antenna rule, whose repair routes them
+# globally in its own incremental round, then their routes again, as long
+# as any are left.
+for {set round 1} {$round <= 3} {incr round} {
+    set antenna_nets [check_antennas -report_file $report_dir/$target.antenna.$round.rpt]
+    puts "PNR: $target antenna round $round: $antenna_nets nets"
+    if {$antenna_nets == 0} {
+        break
+    }
+    set start [clock seconds]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    detailed_route -output_drc $report_dir/$target.drc.rpt -droute_end_iter 24 -verbose 1
+    puts "PNR: $target antenna round $round took [expr {[clock seconds] - $start}] s"
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# ============================================================================
+# Report
+# ============================================================================
+
+# The shift constraints of the first round cannot be taken out of the
+# session (a port delay with a reference pin cannot be removed), so the
+# report reads the functional constraints in a session of its own: the next
+# round's first reading, or sign-off.
+set antenna_nets [check_antennas -report_file $report_dir/$target.antenna.rpt]
+if {$source ne "route"} {
+    extract
+    puts "PNR: $target after: [slack_line]"
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -group_path_count 3 -digits 3
+}
+set metrics [open $report_dir/$target.txt w]
+if {$source ne "route"} {
+    puts $metrics [slack_line]
+}
+puts $metrics "new cells $added, [format %.1f $area] um2"
+puts $metrics "antenna nets $antenna_nets"
+close $metrics
+
+write_stage $target
