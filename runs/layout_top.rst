@@ -485,3 +485,135 @@ slow), and the table's read clock arrives up to 2,210 ps before its first
 capture register at slow. Sign-off's clocks check passes on the same
 database; why the two differ was not examined. The scan shift simulation
 passes on final-13's netlist (``make scan-sim-top``, every chain, 366 s).
+
+12 Channels kept free, ECO rounds (place-11 onwards)
+=====================================================
+
+Three findings on final-13 set the next layout of the top:
+
+- The drc run of final-13 (``signoff run --only drc``, its own ``--out``,
+  5,809 s) ended with 3 of 7 items passed. Metal2 and Metal3 spacing (14
+  M2.b, 1 M3.b) failed at the four shorts of the channel mouth. Metal5
+  spacing (13 M5.b, 13 M5.e) failed along the edges of the partitions that
+  face the spine: the partition's layout has supply vias that stand 0.31 um
+  past its outline on Metal5 (its GDS reaches 0.145 um past it on Metal2 and
+  Metal4, 0.63 um on TopMetal1), which the abstract, clipped to the outline
+  (section 8), does not show, and the top's Metal5 wires ran 0.01 um from
+  them.
+- The rtl check failed on four operand-select registers of the seed engine
+  that synthesis had merged (section 10). The RTL now keeps one register
+  for each pair, and the check passes on the new netlist (``signoff run
+  --only rtl`` on the database of grt-12, a scratch configuration: 19,288
+  compare points, two of them over 20,000 random cycles).
+- Global placement had filled the north channel with 189 cells of the APB
+  registers and the sequencer (place-10), and the global route overflowed
+  where the channel meets the spine. A soft placement blockage now covers
+  each channel (floorplan stage).
+
+The next table gives the stages from the new synthesis.
+
+=====================================  ====================================
+figure                                 value
+=====================================  ====================================
+cells in the north channel             9 (189 in place-10)
+utilization at global placement        29.74% (place-11)
+setup after placement                  -0.027 ns (place-11)
+tree stage setup, hold                 -0.393 ns, +0.100 ns (tree-11)
+hold cells of the tree stage           339 (5,536 um2)
+first global route, overflow           0 (435 in grt-11)
+global routing after repair            setup +0.083 ns, hold -0.143 ns
+detailed routing                       0 violations, 2,690 s (route-12)
+antenna nets after detailed routing    263
+route-12 extracted (nominal)           setup -1.051 ns, hold -0.028 ns
+=====================================  ====================================
+
+With the mouth clear, the two faults that had shaped the ECO and hold
+stages went away (scratch sessions):
+
+- On grt-12, an incremental round of the global router (repair_design and
+  setup repair between ``-start_incremental`` and ``-end_incremental``)
+  ended in 344 s, and ``repair_antennas`` ended in 164 s, leaving 4 of 242
+  nets over the rule on global-route wires.
+- On route-12 read in a new session, 40 buffers on random nets (149 nets
+  cleared, with the cells that legalization moved) routed in 510 s of
+  detailed routing, to no violation in its third iteration, with no
+  DRT-1010. The router's failure to read back the top's wires (section 10)
+  came with the wires through the corner of ``u_part_ne``.
+
+Route-12 also holds the router's own RECT patches, which the patch stage
+could not read through the Python binding; it now reads their offsets from
+the wire's raw encoding, and on the partition its output is the same
+database byte for byte.
+
+The ECO and hold stages of the top are now two rounds of one script
+(``flow/pnr/eco_round.tcl``). Each reads the routed wires, extracts them,
+buffers every port that meets logic and each far macro output, repairs
+slew and capacitance (with the test-mode net's case lifted, since its
+slew had gone unseen), setup with a margin of 0.30 ns (scan inputs
+included) and hold with a margin of 0.15 ns, puts a delay cell at each
+endpoint left under that margin, and routes again: the first round every
+net from a fresh global route, the second only the nets on changed cells.
+Each then repairs the antenna rule with ``repair_antennas`` in its own
+session. A Metal5 obstruction of 0.35 um along each partition edge that
+faces the spine keeps the top's wires clear of the partitions' vias.
+
+- Eco-3 (hold margin 0.20 ns, both rounds incremental) added 3,052 delay
+  cells and 4,827 cells in all and moved 9,164 more; the incremental global
+  route of their 17,989 nets had not ended after 15 minutes, and the run
+  was stopped. The first round now routes afresh, with a margin of
+  0.15 ns.
+- Eco-4 (margin 0.15 ns): 329 delay cells, 2,104 new cells (21,278 um2);
+  setup +0.170 ns and hold +0.150 ns before the reroute. The fresh global
+  route overflowed twice, and detailed routing reached no violation in
+  2,027 s. Then ``repair_antennas`` put 445 diodes on 234 nets, and the
+  detailed router refused its guides as congested (DRT-0352), which ended
+  the stage. Antenna repair now allows congestion, and the stage writes
+  the routed database before it.
+
+Eco-5 ran the same stage with that change (8 threads, 4,701 s). The first
+reading and repair were eco-4's (the runs repeat exactly): 258 port
+buffers, 139 macro outputs buffered, setup +0.170 ns and hold +0.150 ns
+before the reroute, and no violation after 1,955 s of detailed routing.
+Antenna repair took three rounds: 234 nets (445 diodes, 1,091 s), 17 (855
+s) and 1 (519 s), leaving none; each round costs a full pass of the
+detailed router over the top. Read fresh in the next stage, eco-5 gave
+setup +0.100 ns and hold -0.015 ns (one endpoint) at nominal extraction.
+
+The second round (hold-2, incremental, on eco-5) repaired setup to
++0.305 ns and hold to +0.150 ns with 310 new cells (62 delay cells,
+3,032 um2) and 1,923 changed cells, cleared 3,193 nets, and then stopped
+in the detailed router: it could not read back 17 wires that eco-5's
+router had written, each a segment that changes both coordinates at a
+port on the die's edge (``raw_out_data[48]``, ``voxel_tdata[17]``,
+``apb_prdata[13]``) or at a partition pin on the spine edge
+(``net23392``, ``net20386``), "unsupported non-orthogonal wire"
+(DRT-1010). Route-12 had held no such wire; the ports of eco-5 have buffers
+of their own beside them. The top's chain therefore goes from the ECO to
+the patch stage, and hold-2's repair is not in the layout.
+
+The patch stage on eco-5 found no piece under the minimum area (the
+router's own patches, 72,462 of them, now stand in the wires) and filled
+17 open corners and 4 notches; the final stage then gave final-14 (setup
++0.100 ns, hold -0.015 ns at nominal extraction, no metal-fill change to
+timing). Sign-off of final-14 (runs/signoff_top.rst) passes 20 checks:
+the channel mouth's shorts, the LVS faults at ``u_part_ne``, the antenna
+nets and the rtl check's merged registers are gone. Open are:
+
+- slack: setup -0.215 ns at slow inside the seed engine (two wire
+  buffers of x1 on the way, 2 endpoints) and hold -0.004 ns at fast on
+  one scan input, both moved by the ECO's reroute after its repair;
+- electrical: slew on 16 pins (worst 3.528 ns, limit 2.507),
+  capacitance on 18 (a port buffer at 773.8 fF, limit 600) and one
+  fanout of 10; sign-off counts the 445 antenna diodes as capacitance,
+  and the repair came before them;
+- routing: 9,860 pieces under the minimum area on Metal2 to Metal4. The
+  final stage's extraction took every RECT patch out of the top's wires
+  (72,462 in patch.odb, none in final.odb), while the partition's patches,
+  which the patch stage writes, stood through it (44,854 before and
+  after). The final stage now writes the top before extraction.
+
+Flat timing on final-14 with final-10 reads setup -1.088 ns at slow (the
+worst ``scan_in[4]`` into the reset synchronizer at the head of a chain
+of ``u_part_ne``) and hold -0.042 ns at fast (17 endpoints); across
+partition edges hold is +0.301 ns. The scan shift simulation passes on
+final-14's netlist (every chain, 411 s).

@@ -68,6 +68,16 @@ hold-1        vbf_top        hold     -0.205                 -0.272          -0.
 final-11      vbf_top        final    -0.544                 -0.822          -0.006    -         4 shorts    first GDS; 142 nets open at diodes
 final-12      vbf_top        final    -0.544                 -0.822          -0.006    -         4 shorts    diodes removed; NW.b at a gap
 final-13      vbf_top        final    -0.544                 -0.822          -0.006    -         4 shorts    gaps filled; signed off: no
+place-11      vbf_top        place    -0.027                 -0.084          -         -         -           channels blocked (soft), 29.74%
+tree-11       vbf_top        cts      -0.393                 -1.419          +0.100    -         -           339 hold cells, 5,536 um2
+grt-12        vbf_top        grt      +0.083                 0               -0.143    0         -           first route without overflow
+route-12      vbf_top        route    -1.051                 -23.49          -0.028    0         0           2,690 s; 263 antenna nets
+eco-3         vbf_top        eco      +0.170 (before route)  0               +0.200    -         -           hold margin 0.20, stopped in GR
+eco-4         vbf_top        eco      +0.170 (before route)  0               +0.150    2         0           DRT-0352 after antenna repair
+eco-5         vbf_top        eco      +0.100 (read fresh)    0               -0.015    2         0           2,104 cells; antennas 234, 17, 1, 0
+hold-2        vbf_top        hold     +0.305 (before route)  0               +0.150    -         -           DRT-1010 on 17 wires, stopped
+final-14      vbf_top        final    +0.100                 0               -0.015    -         0           patch and final on eco-5
+final-15      vbf_top        final    +0.100                 0               -0.015    -         0           written before extraction
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -93,4 +103,9 @@ states of its patch stage, which first left the hold stage's diodes in and
 then, at commit 24e15a6, took them out without fillers (layout_top.rst, section 10); eco-2's
 setup and hold are those of the hold stage's first, fresh reading of its
 database, and the finals' DRC count is the hold stage's last detailed route
-(four shorts, each listed three times in its report).
+(four shorts, each listed three times in its report). The top's runs from
+place-11 on come from the flow of this commit on the seed engine's
+changed RTL (layout_top.rst, section 12): eco-3 and eco-4 from earlier
+states of its ECO script (hold margin 0.20 ns and incremental routing;
+antenna repair without allowed congestion), and hold-2 from the second,
+incremental round that the flow has since dropped.

@@ -1,162 +1,142 @@
 =================================================
-Run record: sign-off of the top (final-13)
+Run record: sign-off of the top (final-14)
 =================================================
 
 Excerpts of the reports of ``signoff run signoff/vbf_top.toml --only``
-(every check but drc and the RTL-level checks) on final-13, of ``make
-flat-timing`` and of ``make port-clocks STAGE=final PORT_LEVELS=vbf_top``,
-copied from the files named above each block. The run record is
-layout_top.rst, sections 10 and 11.
+(every check but drc and the RTL-level checks: lock, gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, routing, antenna,
+power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, levels) on final-14, and of ``make
+flat-timing``, copied from the files named above each block. The run
+record is layout_top.rst, section 12. The record of final-13 is in this
+file's history (commit ``b83484d``).
 
 1 Verdict
 =========
 
-From the run's console output::
+From the run's console output (``build/signoff/vbf_top``), in the order
+that the checks ended::
 
-   PASS  size         2 of 2 items passed, 14 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 11 s
    PASS  placement    3 of 3 items passed, 38 s
-   PASS  grid         7 of 7 items passed, 68 s
-   PASS  structure    7 of 7 items passed, 77 s
-   OPEN  antenna      0 of 1 items passed, 138 s
-   PASS  crossings    11 of 11 items passed, 226 s
-   PASS  equiv        6 of 6 items passed, 237 s
-   PASS  parasitics   3 of 3 items passed, 245 s
-   OPEN  electrical   9 of 19 items passed, 246 s
-   OPEN  slack        35 of 39 items passed, 251 s
-   PASS  corners      12 of 12 items passed, 256 s
-   PASS  macros       11 of 11 items passed, 526 s
-   PASS  constrained  19 of 19 items passed, 539 s
-   PASS  clocks       22 of 22 items passed, 540 s
-   PASS  exceptions   3 of 3 items passed, 541 s
-   PASS  sdc          22 of 22 items passed, 543 s
-   PASS  power        5 of 5 items passed, 1342 s
-   OPEN  routing      5 of 7 items passed, 1362 s
-   PASS  gatesim      24 of 24 items passed, 1447 s
-   OPEN  rtl          5 of 6 items passed, 1565 s
-   PASS  ir           2 of 2 items passed, 1615 s
-   OPEN  lvs          10 of 11 items passed, 1762 s
-   PASS  levels       1 of 1 items passed, 0 s
-   SIGNOFF PARTIAL vbf_top (not signed off): 17 passed; open: rtl, routing, antenna, lvs, slack, electrical; not run: lock, design, bench, coverage, mutants, frozen, drc, rebuilt, goals, faults, record
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 70 s
+   FAIL  antenna      1 of 2 items passed, 119 s
+           fail pending/*: nothing fails under the pending row vbf_top:antenna: remove the row
+   PASS  parasitics   3 of 3 items passed, 209 s
+   PASS  crossings    11 of 11 items passed, 210 s
+   OPEN  electrical   3 of 19 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 212 s
+   OPEN  slack        36 of 39 items passed, 214 s
+   PASS  corners      12 of 12 items passed, 220 s
+   PASS  macros       11 of 11 items passed, 278 s
+   PASS  constrained  19 of 19 items passed, 522 s
+   PASS  clocks       22 of 22 items passed, 522 s
+   PASS  exceptions   3 of 3 items passed, 522 s
+   PASS  sdc          22 of 22 items passed, 524 s
+   PASS  power        5 of 5 items passed, 1114 s
+   PASS  gatesim      24 of 24 items passed, 1140 s
+   OPEN  routing      5 of 11 items passed, 1158 s
+   FAIL  rtl          7 of 8 items passed, 1278 s
+           fail pending/*: nothing fails under the pending row vbf_top:rtl: remove the row
+   PASS  ir           2 of 2 items passed, 1359 s
+   FAIL  lvs          11 of 12 items passed, 1473 s
+           fail pending/*: nothing fails under the pending row vbf_top:lvs: remove the row
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail vbf_partition: build/signoff/vbf_partition/report.json says PASS, but changed since: rtl/top/vbf_seed_engine.sv
+   figures: synth_cells=33503 die_area_um2=9.4224e+06 core_area_um2=9.4224e+06 cell_area_um2=7.9933e+05
+      wire_length_um=4.5315e+06 power_mw=154.1 period_ns=9.7656 setup_slack_ns=-0.21525 hold_slack_ns=-0.004063
+      timed_endpoints=26971 exceptions=30 excepted_endpoints=3892 max_delays_ns=79.766
+   SIGNOFF FAIL vbf_top (not signed off): 17 passed; failed: rtl, antenna, lvs, levels; open: routing, slack, electrical; ...
 
-The same checks on final-12, before the hold stage's diode sites were
-filled, gave the same figures; there, six checks (macros, parasitics,
-gatesim, power, ir, levels) failed only on their pending item ("nothing
-fails under the pending row ...: remove the row"), and those rows were
-removed. The run figures::
-
-   figures: synth_cells=33636 die_area_um2=9.4224e+06 
-   core_area_um2=9.4224e+06 cell_area_um2=8.0811e+05 
-   wire_length_um=4.6121e+06 power_mw=154.28 period_ns=9.7656 
-   setup_slack_ns=-0.65856 hold_slack_ns=-0.10541 timed_endpoints=26974 
-   exceptions=30 excepted_endpoints=3898 max_delays_ns=79.766
+The antenna, rtl and lvs rows were removed after this run, so those
+checks pass on final-14. Levels fails until the partition's whole run is
+redone on the current RTL.
 
 2 Worst setup path (functional, slow corner)
-============================================
+=============================================
 
-From build/signoff/vbf_top/timing/func/slow_1p08V_125C/setup.rpt, the
-launch clock's tree left out (lines 2 to 37 of the path)::
+From ``build/signoff/vbf_top/timing/func/slow_1p08V_125C/setup.rpt``
+(the data path's end, and the capture clock's end)::
 
-   Startpoint: scan_in[5] (input port clocked by clk_core)
-                                 4.5000    8.9350 ^ input external delay
-        1    9.2072    0.0457    0.0232    8.9582 ^ scan_in[5] (in)
-        1   77.4712    0.0795    0.1429    9.1011 ^ port_buffer_11022394/X (sg13g2_buf_8)
-        1  168.9491    1.0657    0.8667    9.9678 ^ wire24439/X (sg13g2_buf_1)
-        1  316.0928    1.0031    1.0984   11.0663 ^ wire24438/X (sg13g2_buf_2)
-                       1.0330    0.1441   11.2104 ^ u_part_ne/scan_in[1] (vbf_partition)
-                                          11.2104   data arrival time
-                                 9.7656    9.7656   clock clk_core (rise edge)
-                                 0.0000    9.7656   clock source latency
-        1  121.5778    0.3923    0.2728   10.0384 ^ clk_core (in)
-        2  185.0835    0.0893    0.2480   10.2864 ^ wire20893/X (sg13g2_buf_16)
-        2  100.6437    0.0632    0.2612   10.5475 ^ clkbuf_0_clk_core/X (sg13g2_buf_16)
-        1   75.9413    0.0494    0.1288   10.6764 ^ clkbuf_1_1_0_clk_core/X (sg13g2_buf_16)
-        1  279.8777    0.0782    0.1330   10.8093 ^ clkbuf_1_1_1_clk_core/X (sg13g2_buf_16)
-        2  443.9800    0.1654    0.4012   11.2105 ^ clkbuf_1_1_2_clk_core/X (sg13g2_buf_16)
-                       0.3302    0.1346   11.3451 ^ u_part_ne/clk_core (vbf_partition)
-                                -0.2930   11.0521   clock uncertainty
-                                 0.0000   11.0521   clock reconvergence pessimism
-                                -0.5003   10.5518   library setup time
-                                          10.5518   data required time
+   Startpoint: u_seed_engine/u_multiplier/product[5]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_seed_engine/f0_q[40]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: max
+   ...
+        2    8.4149    0.0844    0.1119   10.4335 ^ u_seed_engine/_11499_/Y (sg13g2_nand2_2)
+        2   31.0572    0.4541    0.4178   10.8513 v u_seed_engine/_11502_/Y (sg13g2_nand3_1)
+        2    7.7602    0.1117    0.1444   10.9957 ^ u_seed_engine/_11504_/Y (sg13g2_nand2_2)
+        2   10.1870    0.1798    0.2086   11.2043 v u_seed_engine/_11507_/Y (sg13g2_nand3_1)
+        2    7.7925    0.0830    0.0977   11.3020 ^ u_seed_engine/_11509_/Y (sg13g2_nand2_2)
+        2   12.5232    0.2111    0.2217   11.5236 v u_seed_engine/_11512_/Y (sg13g2_nand3_1)
+        2    9.2490    0.0852    0.1097   11.6333 ^ u_seed_engine/_11514_/Y (sg13g2_nand2_2)
+        2   10.5722    0.1848    0.2020   11.8353 v u_seed_engine/_11517_/Y (sg13g2_nand3_1)
+        2    6.6552    0.0684    0.0949   11.9302 ^ u_seed_engine/_11519_/Y (sg13g2_nand2_2)
+        2   12.7502    0.2132    0.2175   12.1477 v u_seed_engine/_11523_/Y (sg13g2_nand3_1)
+        2    7.5803    0.0737    0.1037   12.2514 ^ u_seed_engine/_13736_/Y (sg13g2_nand2_2)
+        1    5.4369    0.1207    0.1619   12.4133 v u_seed_engine/_13738_/Y (sg13g2_nand3b_1)
+        1    9.6935    0.1651    0.1262   12.5395 ^ u_seed_engine/_13741_/Y (sg13g2_nand3_1)
+        1   42.3053    0.2753    0.3395   12.8791 ^ u_seed_engine/wire22668/X (sg13g2_buf_1)
+        1   51.4951    0.3328    0.4224   13.3015 ^ u_seed_engine/wire22667/X (sg13g2_buf_1)
+        1    3.2289    0.1039    0.1605   13.4620 v u_seed_engine/_13743_/Y (sg13g2_nand2_1)
+                       0.1039    0.0001   13.4621 v u_seed_engine/f0_q[40]$_DFFE_PP_/D (sg13g2_sdfrbpq_
+                                          13.4621   data arrival time
+   ...
+        4   95.3876    0.0565    0.1203   13.5064 ^ clkbuf_7_10__f_clk_core_regs/X (sg13g2_buf_16)
+        8   41.7167    0.0382    0.1203   13.6267 ^ clkbuf_leaf_476_clk_core_regs/X (sg13g2_buf_16)
+                       0.0382    0.0021   13.6288 ^ u_seed_engine/f0_q[40]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                                -0.2930   13.3358   clock uncertainty
+                                 0.2752   13.6110   clock reconvergence pessimism
+                                -0.3642   13.2468   library setup time
+                                          13.2468   data required time
    -------------------------------------------------------------------------------------
-                                          10.5518   data required time
-                                         -11.2104   data arrival time
+                                          13.2468   data required time
+                                         -13.4621   data arrival time
    -------------------------------------------------------------------------------------
-                                          -0.6586   slack (VIOLATED)
+                                          -0.2152   slack (VIOLATED)
 
 3 Worst hold path (functional, fast corner)
 ===========================================
 
-From build/signoff/vbf_top/timing/func/fast_1p32V_m40C/hold.rpt. The port
-budget's reference register gets clk_apb at 0.748 ns and the capturing
-register at 1.411 ns::
+From ``build/signoff/vbf_top/timing/func/fast_1p32V_m40C/hold.rpt``: the
+only endpoint under zero, ``u_sequencer/partial_tready`` to
+``u_cross_sum/east[21]`` (scan input), -0.0041 ns; typical +0.0965 ns,
+slow +0.2909 ns. Shift mode gives the same endpoint (-0.0041 ns).
 
-   Startpoint: apb_pwdata[30] (input port clocked by clk_apb)
-   Endpoint: u_apb_regs/table_wdata[30]$_DFFE_PP_
-             (rising edge-triggered flip-flop clocked by clk_apb)
-   Path Group: clk_apb
-   Path Type: min
-   Fanout       Cap      Slew     Delay      Time   Description
-   -------------------------------------------------------------------------------------
-                                 0.0000    0.0000   clock clk_apb (rise edge)
-                                 0.0000    0.0000   clock source latency
-        1  172.2557    0.2243    0.1817    0.1817 ^ clk_apb (in)
-        2   91.7293    0.0335    0.1096    0.2912 ^ clkbuf_0_clk_apb/X (sg13g2_buf_16)
-        6  147.2053    0.0319    0.0545    0.6739 ^ clkbuf_5_9__f_clk_apb/X (sg13g2_buf_16)
-        8   47.8118    0.0186    0.0696    0.7435 ^ clkbuf_leaf_14_clk_apb/X (sg13g2_buf_16)
-                       0.0196    0.0041    0.7476 ^ u_apb_regs/snap_offset[187]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
-                                 0.0000    0.7476 v input external delay
-        1    8.7975    0.0170    0.0077    0.7553 v apb_pwdata[30] (in)
-        2   92.4055    0.1026    0.1017    0.8570 v port_buffer_6822352/X (sg13g2_buf_2)
-        1   57.0012    0.1606    0.1657    1.0227 ^ u_apb_regs/_4727_/Y (sg13g2_inv_1)
-        8  265.9129    0.0846    0.1221    1.1448 ^ u_apb_regs/wire20882/X (sg13g2_buf_8)
-        1    5.4101    0.0319    0.1128    1.2576 v u_apb_regs/_6035_/Y (sg13g2_o21ai_1)
-                       0.0319    0.0003    1.2580 v u_apb_regs/table_wdata[30]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
-                                           1.2580   data arrival time
-                                 0.0000    0.0000   clock clk_apb (rise edge)
-                                 0.0000    0.0000   clock source latency
-        1  172.2557    0.2243    0.2008    0.2008 ^ clk_apb (in)
-        2   91.7293    0.0335    0.1211    0.3219 ^ clkbuf_0_clk_apb/X (sg13g2_buf_16)
-        6  157.5933    0.0342    0.0673    1.3373 ^ clkbuf_5_24__f_clk_apb/X (sg13g2_buf_16)
-        8   52.6170    0.0191    0.0714    1.4087 ^ clkbuf_leaf_131_clk_apb/X (sg13g2_buf_16)
-                       0.0193    0.0025    1.4112 ^ u_apb_regs/table_wdata[30]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
-                                 0.0500    1.4612   clock uncertainty
-                                 0.0000    1.4612   clock reconvergence pessimism
-                                -0.0978    1.3634   library hold time
-                                           1.3634   data required time
-   -------------------------------------------------------------------------------------
-                                           1.3634   data required time
-                                          -1.2580   data arrival time
-   -------------------------------------------------------------------------------------
-                                          -0.1054   slack (VIOLATED)
+4 Electrical and routing
+========================
 
-4 Routing violations
-====================
+From the run's console output::
 
-From build/signoff/vbf_top/routing/violations.txt::
+   fail slew/func/slow_1p08V_125C: 16 pins over; worst u_seed_engine/u_table_port/table_rdata[26]$_DFFE_PP_/D 3.528 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 18 pins over; worst eco_port_buffer_19922468/X 773.8 fF (at most 600), wire23649/X 396 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_apb_regs/_6838_/X 10 (at most 8)
+   fail slew/func/typ_1p20V_25C: 1 pins over; worst u_seed_engine/u_table_port/u_table/u_macro/A_DIN[43] 0.5794 ns (at most 0.476)
+   fail rules/Metal_Spacing/Metal2: 2 in .../routing/violations.txt: u_partial_fifo/net23181 at 3239.988 1052.727 um, ...
+   fail rules/Min_Area/Metal2: 8570 in .../routing/violations.txt: clk_ingest at 900.480 1332.240 um, ...
+   fail rules/Min_Area/Metal3: 909 ...
+   fail rules/Min_Area/Metal4: 381 ...
+   fail rules/NS_Metal/Metal2: 1 ...: net20351 at 2887.250 1022.450 um
+   fail rules/NS_Metal/Metal4: 3 ...: net20296 at 2887.150 1375.150 um, ...
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
 
-   Short/Metal2: inst:u_part_ne and irq at 1887.410 1493.940 um
-   Short/Metal2: inst:u_part_ne and irq at 1917.600 1467.110 um
-   Short/Metal3: inst:u_part_ne and u_sequencer/net20174 at 1887.170 1491.840 um
-   Short/Metal3: inst:u_part_ne and u_sequencer/net20174 at 1917.120 1466.060 um
+The minimum-area faults come from the final stage's extraction, which took
+the router's patches out of the top's wires (layout_top.rst, section 12).
 
 5 Flat timing
 =============
 
-From build/flat/summary.txt::
+From build/flat/summary.txt (``make flat-timing`` on the SPEF files of
+this run and of the partition's final-10)::
 
-   slow   setup  WNS   -1.192 ns  TNS     -4.809 ns      50 violating  edge WNS   -1.192 ns     221 s  SPEF, 0 drivers unannotated
-   fast   hold   WNS   -0.215 ns  TNS    -11.067 ns     139 violating  edge WNS    0.113 ns     246 s  SPEF, 0 drivers unannotated
+   slow   setup  WNS   -1.088 ns  TNS     -6.205 ns      53 violating  edge WNS   -1.088 ns     191 s  SPEF, 0 drivers unannotated
+   fast   hold   WNS   -0.042 ns  TNS     -0.235 ns      17 violating  edge WNS    0.301 ns     214 s  SPEF, 0 drivers unannotated
 
-6 Port registers
-================
-
-From the console output of make port-clocks (build/port_clocks)::
-
-   vbf_top        slow  final  FAIL  clk_core 2149 skew 802.1 off 631.0 ps, clk_ingest 342 skew 595.0 
-   off 327.1 ps, clk_apb 1401 skew 876.5 off 461.3 ps, SRAM read clock up to -2210.1 ps after its 
-   first capture register. 3 findings, the first: clk_core has 129 port registers outside the bar of 
-   300 ps, the farthest 631.0 ps from the mean
-   vbf_top        fast  final  FAIL  clk_core 2149 skew 555.8 off 466.0 ps, clk_ingest 342 skew 361.3 
-   off 208.5 ps, clk_apb 1401 skew 670.6 off 353.4 ps, SRAM read clock up to -1172.4 ps after its 
-   first capture register. 2 findings, the first: clk_core has 129 port registers outside the bar of 
-   300 ps, the farthest 466.0 ps from the mean
+The worst setup path runs from ``scan_in[4]`` into
+``u_part_ne/u_core_reset/stage[0]``, the partition's reset synchronizer at
+the head of its chain, which the top's sign-off times through the
+partition's view.

@@ -22,19 +22,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # after extraction the same -0.518 ns as after placement estimates. The
 # ECO's repairs had therefore seen no wires. The extracted values now go
 # through a SPEF file (0.069 ns on the routed database of final-5).
-proc extract {} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    write_spef $::pnr_dir/eco.spef
-    read_spef $::pnr_dir/eco.spef
-}
-
-proc slack_line {} {
-    return "setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns,\
-        hold [format %.3f [sta::worst_slack -min]] ns, hold tns [format %.3f [sta::total_negative_slack -min]] ns"
-}
-
 define_process_corner -ext_model_index 0 nominal
-extract
+extract eco
 puts "PNR: eco before: [slack_line]"
 
 # ============================================================================
@@ -82,16 +71,7 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 100
 # (final-3). A margin of 0.25 ns took 1,656 delay cells, crowded the pin
 # edge, and left 38 shorts after detailed routing, so each scan input gets
 # one delay cell of its own before its first flop instead.
-read_sdc $::env(SDC_SHIFT)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.05 -max_utilization 100
-set delayed 0
-foreach head [chain_heads] {
-    insert_buffer -load_pins [get_pins -of_objects [get_cells $head] -filter "lib_pin_name == SCD"] \
-        -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_in_delay_$delayed -net_name scan_in_delayed_$delayed
-    incr delayed
-}
-puts "PNR: $delayed delay cells before the first flops of the chains"
+repair_shift_hold
 
 # The shift constraints add port delays with -add_delay, which the functional
 # constraints read after them would not replace.
@@ -157,18 +137,7 @@ if {$changed > 0} {
     # repair had met, and four address pins then missed hold by up to
     # 0.078 ns at sign-off (final-6). Each macro input left within 0.1 ns of
     # hold, with a nanosecond of setup to spare, gets a delay cell before it.
-    set delayed 0
-    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-    foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
-        set hold [get_property $pin slack_min]
-        if {$hold eq "" || $hold eq "INF" || $hold >= 0.10 || [get_property $pin slack_max] < 1.0} {
-            continue
-        }
-        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
-            -buffer_name macro_hold_delay_$delayed -net_name macro_hold_net_$delayed
-        incr delayed
-    }
-    puts "PNR: $delayed delay cells before macro inputs"
+    puts "PNR: [delay_macro_inputs macro_hold_] delay cells before macro inputs"
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/eco.repair.congestion.rpt
     foreach inst $kept {
@@ -194,7 +163,7 @@ for {set round 1} {$round <= 3} {incr round} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-extract
+extract eco
 puts "PNR: eco after: [slack_line]"
 
 

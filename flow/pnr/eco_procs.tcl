@@ -153,3 +153,51 @@ proc chain_heads {} {
     }
     return $heads
 }
+
+# Hold in shift mode: the shift constraints are read, hold is repaired with
+# a margin of 0.05 ns, and each chain's first flop gets a delay cell of its
+# own before its scan input. The shift constraints stay in the session.
+proc repair_shift_hold {} {
+    read_sdc $::env(SDC_SHIFT)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin 0.05 -max_utilization 100
+    set delayed 0
+    foreach head [chain_heads] {
+        insert_buffer -load_pins [get_pins -of_objects [get_cells $head] -filter "lib_pin_name == SCD"] \
+            -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_in_delay_$delayed -net_name scan_in_delayed_$delayed
+        incr delayed
+    }
+    puts "PNR: $delayed delay cells before the first flops of the chains"
+}
+
+# Extraction with the flow's nominal rules, through a SPEF file named
+# NAME.spef: extraction alone left the timer on its earlier parasitics
+# (partition final-4), so the values are read back from the file.
+proc extract {name} {
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $::pnr_dir/$name.spef
+    read_spef $::pnr_dir/$name.spef
+}
+
+proc slack_line {} {
+    return "setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns,\
+        hold [format %.3f [sta::worst_slack -min]] ns, hold tns [format %.3f [sta::total_negative_slack -min]] ns"
+}
+
+# Each SRAM input left within 0.1 ns of hold, with a nanosecond of setup to
+# spare, gets a delay cell before it, named PREFIX delay_N on net PREFIX
+# net_N. Returns the count.
+proc delay_macro_inputs {prefix} {
+    set delayed 0
+    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold eq "INF" || $hold >= 0.10 || [get_property $pin slack_max] < 1.0} {
+            continue
+        }
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+            -buffer_name ${prefix}delay_$delayed -net_name ${prefix}net_$delayed
+        incr delayed
+    }
+    return $delayed
+}

@@ -1,15 +1,18 @@
 # ============================================================================
 # eco_round.tcl
-# One round of repair on the top's routed database, routed incrementally
+# One round of repair on the top's routed database
 # ============================================================================
 #
-# The top runs two rounds: the ECO stage on the routed database (ECO_SOURCE
-# route, ECO_TARGET eco) and the hold stage on the ECO's (eco, hold). Each
-# round reads the routed wires, extracts them, repairs slew, capacitance,
-# setup and hold with margins, buffers the ports, and routes again: the
-# first round every signal net, the second only the nets on changed cells,
-# while the rest keep their wires. Then it repairs the antenna rule in the
-# same session.
+# A round reads the routed wires, extracts them, repairs slew, capacitance,
+# setup and hold with margins, buffers the ports, and routes again: from a
+# fresh global route when it reads the routed database (ECO_SOURCE route,
+# the ECO stage), or, on a later round's database, only the nets on changed
+# cells, while the rest keep their wires. Then it repairs the antenna rule
+# in the same session. The flow runs the first round only: a second,
+# incremental round on the ECO's database (ECO_SOURCE eco, ECO_TARGET hold,
+# hold-2) stopped in the detailed router, which could not read back the
+# wires of 17 nets at port and partition pins (DRT-1010, "unsupported
+# non-orthogonal wire").
 #
 # The first round adds about 4,800 cells and moves 9,000 more (eco-3, with
 # a hold margin of 0.20 ns). With their 18,000 nets the incremental global
@@ -26,7 +29,9 @@
 # took 344 s at global routing, repair_antennas took 164 s and left 4 of 242
 # nets, and 40 buffers on a routed copy of route-12 routed in 510 s of
 # detailed routing with no violation and no DRT-1010. A full reroute had
-# taken 4,472 s (hold-1) and left its own hold and slew misses.
+# taken 4,472 s (hold-1) and left its own hold and slew misses. The wires
+# that the ECO's own reroute writes at port and partition pins brought
+# DRT-1010 back in the second round (hold-2).
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_procs.tcl
@@ -56,19 +61,8 @@ proc functional_constraints {} {
 }
 functional_constraints
 
-proc extract {} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    write_spef $::pnr_dir/$::target.spef
-    read_spef $::pnr_dir/$::target.spef
-}
-
-proc slack_line {} {
-    return "setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns,\
-        hold [format %.3f [sta::worst_slack -min]] ns, hold tns [format %.3f [sta::total_negative_slack -min]] ns"
-}
-
 define_process_corner -ext_model_index 0 nominal
-extract
+extract $target
 puts "PNR: $target before: [slack_line]"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
@@ -125,18 +119,7 @@ puts "PNR: [mend_hold 0.15 1.0 ${target}_mend_] endpoints mended with a delay ce
 
 # An SRAM input left within 0.1 ns of hold, with a nanosecond of setup to
 # spare, gets a delay cell before it (partition final-6).
-set delayed 0
-set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
-    set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold eq "INF" || $hold >= 0.10 || [get_property $pin slack_max] < 1.0} {
-        continue
-    }
-    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
-        -buffer_name ${target}_macro_hold_delay_$delayed -net_name ${target}_macro_hold_net_$delayed
-    incr delayed
-}
-puts "PNR: $delayed delay cells before macro inputs"
+puts "PNR: [delay_macro_inputs ${target}_macro_hold_] delay cells before macro inputs"
 puts "PNR: $target after functional repair: [slack_line]"
 
 # Shift mode, with test mode set and the scan ports on their own budgets,
@@ -145,16 +128,7 @@ puts "PNR: $target after functional repair: [slack_line]"
 # stage of the partition). Its constraints stay in the session, so nothing
 # after it reads timing.
 if {$source eq "route"} {
-    read_sdc $::env(SDC_SHIFT)
-    set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin 0.05 -max_utilization 100
-    set delayed 0
-    foreach head [chain_heads] {
-        insert_buffer -load_pins [get_pins -of_objects [get_cells $head] -filter "lib_pin_name == SCD"] \
-            -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_in_delay_$delayed -net_name scan_in_delayed_$delayed
-        incr delayed
-    }
-    puts "PNR: $delayed delay cells before the first flops of the chains"
+    repair_shift_hold
 }
 puts "PNR: $target repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
@@ -254,6 +228,8 @@ if {$incremental} {
 set start [clock seconds]
 detailed_route -output_drc $report_dir/$target.drc.rpt -droute_end_iter 24 -verbose 1
 puts "PNR: $target detailed routing took [expr {[clock seconds] - $start}] s"
+# The routed database before antenna repair, for a restart by hand
+write_db $pnr_dir/${target}_routed.odb
 
 # Diodes on the nets that break the antenna rule, whose repair routes them
 # globally in its own incremental round, then their routes again, as long
@@ -265,7 +241,10 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     set start [clock seconds]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    # Its own incremental route leaves the guides of the rerouted nets
+    # over capacity here and there, and the detailed router then refused
+    # them (DRT-0352 after 234 nets, eco-4) unless congestion is allowed.
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
     detailed_route -output_drc $report_dir/$target.drc.rpt -droute_end_iter 24 -verbose 1
     puts "PNR: $target antenna round $round took [expr {[clock seconds] - $start}] s"
 }
@@ -283,7 +262,7 @@ global_connect
 # round's first reading, or sign-off.
 set antenna_nets [check_antennas -report_file $report_dir/$target.antenna.rpt]
 if {$source ne "route"} {
-    extract
+    extract $target
     puts "PNR: $target after: [slack_line]"
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
     report_checks -path_delay min -group_path_count 3 -digits 3

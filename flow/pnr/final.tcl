@@ -27,6 +27,39 @@ json.dump(rules, open(sys.argv[2], "w"), indent=1)
 density_fill -rules $fill_rules
 global_connect
 
+# An empty special wire goes into the DEF as a bare '+ ROUTED', after which
+# KLayout's reader left out the wires that followed it: the top's grid
+# stages left four, and every TopMetal1 stripe of the top was missing from
+# its GDS (96 pieces, with VDD and VSS in three pieces each at LVS; scratch
+# sign-off of eco-2). They are dropped before the DEF is written.
+set empty 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        if {[llength [$swire getWires]] == 0} {
+            odb::dbSWire_destroy $swire
+            incr empty
+        }
+    }
+}
+puts "PNR: $empty empty special wires dropped"
+proc write_final {} {
+    write_stage final
+    write_def $::pnr_dir/final.def
+    write_verilog $::pnr_dir/final.v
+}
+
+# Extraction took every RECT patch of the router's out of the top's wires
+# (72,462 in patch.odb, none in final.odb, final-14), and sign-off found
+# 9,860 pieces under the minimum area on Metal2 to Metal4. The top is
+# therefore written before extraction. The partition's patches, written by
+# the patch stage, stand through it (44,854 before and after, final-10).
+if {$level eq "vbf_top"} {
+    write_final
+}
+
 # ============================================================================
 # Extraction and timing
 # ============================================================================
@@ -50,27 +83,9 @@ puts "PNR: final: setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.
     hold [format %.3f [sta::worst_slack -min]] ns, hold tns [format %.3f [sta::total_negative_slack -min]] ns"
 report_design_area
 
-# An empty special wire goes into the DEF as a bare '+ ROUTED', after which
-# KLayout's reader left out the wires that followed it: the top's grid
-# stages left four, and every TopMetal1 stripe of the top was missing from
-# its GDS (96 pieces, with VDD and VSS in three pieces each at LVS; scratch
-# sign-off of eco-2). They are dropped before the DEF is written.
-set empty 0
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        if {[llength [$swire getWires]] == 0} {
-            odb::dbSWire_destroy $swire
-            incr empty
-        }
-    }
+if {$level ne "vbf_top"} {
+    write_final
 }
-puts "PNR: $empty empty special wires dropped"
-write_stage final
-write_def $pnr_dir/final.def
-write_verilog $pnr_dir/final.v
 
 # ============================================================================
 # GDS

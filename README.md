@@ -17,38 +17,33 @@ on the central band, legs in the column and the pins on the south edge.
 
 ![Routed top](runs/vbf_top_final.png)
 
-The routed top (final-13, the picture that the final stage writes, scaled
+The routed top (final-14, the picture that the final stage writes, scaled
 to 1,000 pixels): the four partitions, the spine between them with the
-top's logic, the north channel and the east bay.
+top's logic, the north channel (kept free of logic) and the east bay.
 
 ## Status
 
 The design is **not signed off**: the partition is, and the top is not.
 `signoff run signoff/vbf_partition.toml --record` on the partition's
 database final-10 ends in SIGNOFF PASS with 28 checks passed, and wrote
-runs/signoff.csv. The top now has a GDS (final-13). `signoff run
-signoff/vbf_top.toml --only` with every check but drc and the RTL-level
-ones (bench, coverage, mutants, run on the RTL in CI) passes 17 checks on
-it and leaves six open: routing (4 shorts at the channel mouth), lvs (the
-same wires at the edge of `u_part_ne`), antenna (142 nets), slack (setup
--0.659 ns on a functional scan path, hold -0.105 ns at an APB port),
-electrical (10 slew and 7 capacitance misses) and rtl (four registers that
-synthesis merged). Each is a row of signoff/pending with its figure and
-cause. The drc check of the top ran in a run of its own; see the open
-items for its end. The RTL was frozen at commit `3468353`; it has changed
-twice since, each time for a line of a sign-off report (below).
+runs/signoff.csv. The top was laid out again from a new synthesis (the
+RTL change below) with its channels kept free of logic, and now routes
+clean (final-14). `signoff run signoff/vbf_top.toml --only` with every
+check but drc and the RTL-level ones (bench, coverage, mutants, which CI
+runs on the RTL) on final-14: see the table and the open items. The drc
+check of the top runs in a run of its own. The RTL was frozen at commit
+`3468353`; it has changed three times since, each time for a line of a
+sign-off report (below).
 
 Figures of the partition marked final-10 come from the layout flow of the
 commit that carries this README (stage reports; its ECO database is
 final-7's, the patch and final stages are of earlier commits whose changes
 did not alter its output) and from that sign-off run. The top's figures
-come from the runs place-10, tree-10, grt-11, route-11, eco-2, hold-1 and
-final-13 of the flow of this commit (runs/layout_top.rst, sections 8 to
-11), from the sign-off runs named above on final-13, and from `make
-flat-timing`, `make port-clocks` and `make scan-sim-top` on final-13.
-Coverage of the top comes from CI of `b864ba2`, and its mutant scores from
-`signoff run --only bench,mutants` with the bench run `distance`; the RTL
-has not changed since `b864ba2`.
+come from the runs place-11, tree-11, grt-12, route-12, eco-5 and final-14
+of the flow of this commit (runs/layout_top.rst, section 12), from the
+sign-off runs named in the table on final-14, and from `make
+flat-timing` and `make scan-sim-top` on final-14. Coverage and mutant
+scores come from CI of `f01bdc1`, whose RTL is this commit's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,31 +60,30 @@ has not changed since `b864ba2`.
 | partition port registers, clock arrival | within 300 ps of the mean | clk_core: 3 registers up to 504.3 ps off at the slow corner (fails); 213.9 ps at the fast corner; clk_ingest 19.8 ps | make port-clocks STAGE=final PORT_LEVELS=vbf_partition on final-10 |
 | partition minimum-area pieces after routing | 0 | 44,844 found, all patched; 8 open wire turns filled | final-10 reports/patch.txt |
 | partition utilization at global placement | 52% | 52.00% | make check-floorplan |
-| top utilization at global placement | | 29.77% of the spine, channel and bay | place-10 |
-| top setup after placement, after the tree, at global routing | WNS >= 0 | +0.000, -0.353, -0.013 ns | place-10, tree-10, grt-11 |
-| top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (322 hold cells, 5,258 um2), -0.522 ns | tree-10, grt-11 |
-| top global routing | no overflow | 441 (9,317 at best with the 83-row spine) | grt-11 |
-| top detailed routing | clean | 4 shorts with `u_part_ne` at the channel mouth (26 for eco-2, 16 for route-11) | hold-1 (final-13) |
-| top setup and hold after the ECO, extracted | WNS >= 0 | -0.350 ns, -0.206 ns (read fresh) | eco-2 (hold stage log) |
-| top setup and hold after the hold stage, nominal extraction | WNS >= 0 | -0.205 ns, -0.006 ns; -0.544 ns setup after metal fill | hold-1, final-13 |
-| top hold stage's cells | | 381 (4,625 um2): 169 delay cells, 96 port buffers, the rest slew and setup buffers | hold-1 |
-| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | 17 pass; open: routing, lvs, antenna, slack, electrical, rtl | sign-off of final-13 |
-| top setup, functional, slow / typical / fast | WNS >= 0 | -0.659 / +1.552 / +2.762 ns (slow: scan_in[5] into `u_part_ne`, 3 endpoints; -0.532 ns on scan outputs); shift +19.861 ns at slow | sign-off of final-13 |
-| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.320 / +0.083 / -0.105 ns (fast: apb_pwdata[30], 12 endpoints) | sign-off of final-13 |
-| top antenna | clean | 142 nets, worst ratio 1,020 (limit 200) | sign-off of final-13 |
-| top IR drop, power | 2.0% | pass; 154.28 mW at typical with the four partitions | sign-off of final-13 |
-| flat timing across the hierarchy | WNS >= 0 | setup -1.192 ns at slow (50 endpoints, the same scan path), hold -0.215 ns at fast (139 endpoints); across partition edges hold +0.113 ns | make flat-timing on final-13 and final-10 |
-| top port registers, clock arrival | within 300 ps of the mean | fails: clk_core 631.0 ps at slow, 466.0 ps at fast (129 registers outside) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-13 |
+| top utilization at global placement | | 29.74% of the spine, channel and bay | place-11 |
+| top setup after placement, after the tree, at global routing | WNS >= 0 | -0.027, -0.393, +0.083 ns | place-11, tree-11, grt-12 |
+| top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (339 hold cells, 5,536 um2), -0.143 ns | tree-11, grt-12 |
+| top global routing | no overflow | 0 on the first route (435 for grt-11 before the channels were blocked); 2 on the ECO's fresh route | grt-12, eco-5 |
+| top detailed routing | clean | 0 violations (route-12, 2,690 s; the ECO's reroute and each antenna round too) | route-12, eco-5 |
+| top setup and hold on routed wires, nominal extraction | WNS >= 0 | route-12: -1.051 ns, -0.028 ns; eco-5, read fresh: +0.100 ns, -0.015 ns (one endpoint) | eco-5 and final-14 stage logs |
+| top ECO's cells | | 2,104 new (21,278 um2): 329 delay cells, 258 port buffers, 139 macro-output buffers, the rest slew and setup buffers; 445 antenna diodes in three rounds | eco-5 |
+| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | on final-14, 20 pass (lock, size, placement, structure, grid, antenna, parasitics, crossings, equiv, corners, macros, constrained, clocks, exceptions, sdc, power, gatesim, rtl, ir, lvs); open: slack, electrical, routing; levels fails until the partition's whole run is redone on this RTL | sign-off of final-14 |
+| top setup, functional, slow / typical / fast | WNS >= 0 | -0.215 / +1.902 / +2.902 ns (slow: `u_multiplier/product[5]` to `f0_q[40]` in the seed engine, 2 endpoints); shift +19.903 ns at slow | sign-off of final-14 |
+| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.291 / +0.096 / -0.004 ns (fast: `partial_tready` to the scan input of `u_cross_sum/east[21]`, 1 endpoint) | sign-off of final-14 |
+| top antenna | clean | clean (final-13: 142 nets) | sign-off of final-14 |
+| top IR drop, power | 2.0% | pass; 154.1 mW at typical with the four partitions | sign-off of final-14 |
+| flat timing across the hierarchy | WNS >= 0 | setup -1.088 ns at slow (53 endpoints; the worst `scan_in[4]` into the reset synchronizer at the head of a chain of `u_part_ne`), hold -0.042 ns at fast (17 endpoints); across partition edges hold +0.301 ns | make flat-timing on final-14 and final-10 |
+| top port registers, clock arrival | within 300 ps of the mean | fails: clk_core 631.0 ps at slow, 466.0 ps at fast (129 registers outside) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-13 (not run on final-14) |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
-| CI (`.ci/run` on a clean clone) | about 20 minutes | 41.8 minutes beside layout and sign-off runs, 10 of 11 checks pass; the eleventh (`function_vbf_top`) was ended from outside in that run, along with other sign-off runs of the top, and passed alone in the same clone (14.8 minutes at -j 4) | `.ci/run` on a clone of `d92ae8b` |
-| coverage, lines and branches | 90% | 100% and 100%, both levels | CI of `b864ba2` |
-| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18; 27 and 19 in the draw `--seed 2` | `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
+| CI (`.ci/run` on a clean clone) | about 20 minutes | 35.5 minutes (2,131 s) beside a layout run of the top, 11 of 11 checks pass | `.ci/run` on a clone of `f01bdc1`, empty HOME |
+| coverage, lines and branches | 90% | 100% and 100%, both levels | CI of `f01bdc1` |
+| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (CI of `f01bdc1`, the same on the RTL before the seed engine's change); 27 and 19 in the draw `--seed 2` before that change | CI; `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain | pass | pass on the routed partition (final-10) and the routed top (final-13) | make scan-sim-partition, make scan-sim-top |
+| scan shift, every chain | pass | pass on the routed partition (final-10) and the routed top (final-14, 411 s) | make scan-sim-partition, make scan-sim-top |
 | no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
@@ -114,33 +108,47 @@ RTL changes since the freeze, each for a line of a sign-off report:
 
 ## What is open
 
-- The top's sign-off (final-13). Six checks are open, each a row of
-  signoff/pending: routing and lvs (four shorts of `irq` and
-  `u_sequencer/net20174` through the corner of `u_part_ne`, where the
-  north channel meets the spine and the global route overflows on tiles
-  of no capacity: a floorplan cause); antenna (142 nets: each reroute
-  leaves other nets over the rule than the diodes were placed for, and the
-  hold stage's in-session diodes were never wired, so the patch stage
-  removes them again and fills their sites); slack (functional setup on
-  scan ports, which the repairs after the ECO's first leave out or which
-  the reroute and metal fill moved, -0.007 ns on `voxel_tready`, and hold
-  -0.105 ns at `apb_pwdata[30]`); electrical (slew at the table's `A_DIN[15]` and the
-  ingest reset synchronizer, 7 capacitance misses, all after the hold
-  stage's reroute); and rtl (below).
-- The drc check of the top (`signoff run --only drc`, its own run on
-  final-13) had not ended when this README was written; its pending row
-  stays.
-- rtl on the top: synthesis merged four pairs of operand-select registers
-  of the seed engine that are equal by construction, and the check pairs
-  registers by name, so 33 operand registers read as different. The
-  netlist is sound (equiv and the bench pass), but the RTL is to keep one
-  register for each pair, which needs a new synthesis and layout of the
-  top.
-- Flat timing on the routed views misses: setup -1.192 ns at slow on the
-  same functional scan path, hold -0.215 ns at fast (139 endpoints).
+- The top's sign-off (final-14). The open checks are rows of
+  signoff/pending with their figures and causes: slack (setup -0.215 ns at
+  slow inside the seed engine, 2 endpoints; hold -0.004 ns at fast, one
+  scan input) and electrical (slew on 16 pins, worst 3.528 ns against
+  2.507; capacitance on 18, worst a port buffer at 773.8 fF against 600;
+  one fanout of 10). Both come after the ECO's fresh reroute and its 445
+  antenna diodes, which sign-off counts as capacitance: the ECO repaired
+  with margins before that reroute, and its second, incremental round,
+  which was to repair what the reroute moved, stopped in the detailed
+  router (DRT-1010 on 17 wires at port and partition pins that the ECO's
+  router had written). Repairing after the last route, in a session that
+  can read those wires or by diodes chosen before the repair, is open.
+- Routing of the top on final-14: 9,860 pieces under the minimum area,
+  because the final stage's extraction took the router's RECT patches out
+  of the top's wires before the database was written. The final stage now
+  writes the top before extraction: final-15, the same layout with its
+  72,462 patches, whose routing, lvs, antenna and drc checks had not ended
+  at this commit. Also 2 Metal2 spacing and 4 non-default-spacing faults on
+  final-14.
+- No drc run of the current layout has ended. On final-13 (5,809 s) it
+  found the channel mouth's shorts and 13 Metal5 spacing faults (M5.b and
+  M5.e) along the partitions' spine edges, where the partition's supply
+  vias stand 0.31 um past its outline; the top now keeps Metal5 out of a
+  band of 0.35 um there. The run on final-14 was stopped once its patches
+  were found missing.
+- The partition's abstract is clipped to its outline, while its layout
+  reaches up to 0.63 um past it (TopMetal1, 0.31 um on Metal5, 0.145 um on
+  Metal2 and Metal4). The top keeps Metal5 clear of the spine edges; the
+  other layers and edges have no keep-out, and only the drc run shows
+  whether they need one.
+- Flat timing on the routed views misses (final-14 with final-10): setup
+  -1.088 ns at slow on `scan_in[4]` into the reset synchronizer at the head
+  of a chain of `u_part_ne`, which the top's sign-off times through the
+  partition's view, and hold -0.042 ns at fast (17 endpoints).
+- levels: the partition's whole sign-off run predates the seed engine's
+  RTL change, which is among its sources, so the top's check reads it as
+  stale. Its whole run on this RTL had not ended at this commit.
 - The top's port registers spread up to 631.0 ps from the mean on clk_core
-  at slow (make port-clocks, bar 300 ps), while sign-off's clocks check
-  passes; why the two differ was not examined.
+  at slow on final-13 (make port-clocks, bar 300 ps), while sign-off's
+  clocks check passes; why the two differ was not examined, and the script
+  has not run on final-14.
 - The partition's ECO repairs functional timing with the shift budget of
   10 ns still on its scan inputs against every clock, since such delays
   cannot be removed in one session (runs/layout_top.rst, section 9). Its
@@ -160,9 +168,15 @@ RTL changes since the freeze, each for a line of a sign-off report:
   stamps of the partition were carried over where a shared script changed
   only in the top's branch or in a way that leaves the partition's output
   as it was (the ECO's route bound, the final stage's empty special wires
-  and SRAM cell list, the patch stage's diode removal and refill), and
-  those of both ECO stages and the top's hold stage where their port
-  buffers, diodes and reroute moved into one shared script unchanged.
+  and SRAM cell list; this commit: the ECO's procedures for extraction,
+  shift-mode hold and macro-input delays moved to eco_procs.tcl and its
+  top branches removed, and the final stage writes the top, not the
+  partition, before extraction), and the top's ECO stamp where only the
+  comments of eco_round.tcl changed after eco-5 and the same procedures
+  moved. The
+  partition's patch stage ran again on this commit's script (its RECT
+  reading and the removed diode code) and wrote the same database byte
+  for byte.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst), which is
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
 - The scan shift patterns flip each input with a probability of 1/16 a
@@ -184,8 +198,8 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on both IHP levels and the bench on the reference, synthesis, macro check, partition placement, floorplan check and `signoff run --early` on every level |
 | `make signoff` | both levels to GDS, the sign-off command on every level, and the project's own checks below; it takes hours |
 | `make synth` | ORFS synthesis of the partition, the top and the sky130 reference |
-| `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top has a hold stage between eco and patch), each redone only when its inputs' content changes |
-| `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones, which the top needs until it is routed), four-state reset simulation in Icarus |
+| `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top's ECO runs eco_round.tcl), each redone only when its inputs' content changes |
+| `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones), four-state reset simulation in Icarus |
 | `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions, clock insertion delay and skew at port registers |
 | `make check-macros`, `make counts`, `make mapping` | macro check, cell counts, memory mapping table |
 
