@@ -51,8 +51,10 @@ that the checks ended::
    SIGNOFF FAIL vbf_top (not signed off): 17 passed; failed: rtl, antenna, lvs, levels; open: routing, slack, electrical; ...
 
 The antenna, rtl and lvs rows were removed after this run, so those
-checks pass on final-14. Levels fails until the partition's whole run is
-redone on the current RTL.
+checks pass on final-14. Levels failed because the partition's whole run
+predated the seed engine's RTL change; with that run repeated on the
+current RTL (SIGNOFF PASS, the same figures), ``signoff run --only
+levels`` passes.
 
 2 Worst setup path (functional, slow corner)
 =============================================

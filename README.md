@@ -26,7 +26,8 @@ top's logic, the north channel (kept free of logic) and the east bay.
 The design is **not signed off**: the partition is, and the top is not.
 `signoff run signoff/vbf_partition.toml --record` on the partition's
 database final-10 ends in SIGNOFF PASS with 28 checks passed, and wrote
-runs/signoff.csv. The top was laid out again from a new synthesis (the
+runs/signoff.csv; it was run again on this commit's RTL (the seed
+engine's change is among the partition's sources) with the same figures. The top was laid out again from a new synthesis (the
 RTL change below) with its channels kept free of logic, and now routes
 clean (final-14). `signoff run signoff/vbf_top.toml --only` with every
 check but drc and the RTL-level ones (bench, coverage, mutants, which CI
@@ -47,7 +48,7 @@ scores come from CI of `f01bdc1`, whose RTL is this commit's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | sign-off of final-10 |
+| partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; the whole run repeated on this commit's RTL with the same figures (runs/signoff.csv unchanged) | sign-off of final-10 |
 | partition setup, functional, slow / typical / fast | WNS >= 0 | +0.284 / +2.303 / +2.788 ns | sign-off of final-10 |
 | partition hold, functional, slow / typical / fast | WNS >= 0 | +0.373 / +0.230 / +0.123 ns (shift the same) | sign-off of final-10 |
 | partition slew and capacitance | Liberty limits | pass | sign-off of final-10 |
@@ -67,7 +68,7 @@ scores come from CI of `f01bdc1`, whose RTL is this commit's.
 | top detailed routing | clean | 0 violations (route-12, 2,690 s; the ECO's reroute and each antenna round too) | route-12, eco-5 |
 | top setup and hold on routed wires, nominal extraction | WNS >= 0 | route-12: -1.051 ns, -0.028 ns; eco-5, read fresh: +0.100 ns, -0.015 ns (one endpoint) | eco-5 and final-14 stage logs |
 | top ECO's cells | | 2,104 new (21,278 um2): 329 delay cells, 258 port buffers, 139 macro-output buffers, the rest slew and setup buffers; 445 antenna diodes in three rounds | eco-5 |
-| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | on final-14, 20 pass (lock, size, placement, structure, grid, antenna, parasitics, crossings, equiv, corners, macros, constrained, clocks, exceptions, sdc, power, gatesim, rtl, ir, lvs); open: slack, electrical, routing; levels fails until the partition's whole run is redone on this RTL | sign-off of final-14 |
+| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | on final-14, 20 pass (lock, size, placement, structure, grid, antenna, parasitics, crossings, equiv, corners, macros, constrained, clocks, exceptions, sdc, power, gatesim, rtl, ir, lvs); open: slack, electrical, routing; levels passes once the partition's whole run was redone on this RTL (`signoff run --only levels`) | sign-off of final-14 |
 | top setup, functional, slow / typical / fast | WNS >= 0 | -0.215 / +1.902 / +2.902 ns (slow: `u_multiplier/product[5]` to `f0_q[40]` in the seed engine, 2 endpoints); shift +19.903 ns at slow | sign-off of final-14 |
 | top hold, slow / typical / fast, both modes | WNS >= 0 | +0.291 / +0.096 / -0.004 ns (fast: `partial_tready` to the scan input of `u_cross_sum/east[21]`, 1 endpoint) | sign-off of final-14 |
 | top antenna | clean | clean (final-13: 142 nets) | sign-off of final-14 |
@@ -142,9 +143,6 @@ RTL changes since the freeze, each for a line of a sign-off report:
   -1.088 ns at slow on `scan_in[4]` into the reset synchronizer at the head
   of a chain of `u_part_ne`, which the top's sign-off times through the
   partition's view, and hold -0.042 ns at fast (17 endpoints).
-- levels: the partition's whole sign-off run predates the seed engine's
-  RTL change, which is among its sources, so the top's check reads it as
-  stale. Its whole run on this RTL had not ended at this commit.
 - The top's port registers spread up to 631.0 ps from the mean on clk_core
   at slow on final-13 (make port-clocks, bar 300 ps), while sign-off's
   clocks check passes; why the two differ was not examined, and the script
