@@ -617,3 +617,7 @@ worst ``scan_in[4]`` into the reset synchronizer at the head of a chain
 of ``u_part_ne``) and hold -0.042 ns at fast (17 endpoints); across
 partition edges hold is +0.301 ns. The scan shift simulation passes on
 final-14's netlist (every chain, 411 s).
+
+The final stage now writes the top before extraction (final-15): its
+database holds all 72,462 patches, and sign-off's routing check passes on
+it with no fault left.

@@ -142,3 +142,19 @@ The worst setup path runs from ``scan_in[4]`` into
 ``u_part_ne/u_core_reset/stage[0]``, the partition's reset synchronizer at
 the head of its chain, which the top's sign-off times through the
 partition's view.
+
+6 Routing of final-15
+=====================
+
+Final-15 is final-14 written before the final stage's extraction, with its
+72,462 patches. ``signoff run signoff/vbf_top.toml --only routing`` on it
+(``build/signoff/vbf_top_15``)::
+
+   FAIL  routing      6 of 7 items passed, 386 s
+           fail pending/*: nothing fails under the pending row vbf_top:routing: remove the row
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+
+The row was removed, so routing passes on final-15. A first run of the
+same checks with lvs and antenna beside the drc run ended after its
+antenna check (pass): the machine ran out of memory and the kernel ended
+KLayout processes. Lvs has not run on final-15.

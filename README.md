@@ -27,12 +27,13 @@ The design is **not signed off**: the partition is, and the top is not.
 `signoff run signoff/vbf_partition.toml --record` on the partition's
 database final-10 ends in SIGNOFF PASS with 28 checks passed, and wrote
 runs/signoff.csv; it was run again on this commit's RTL (the seed
-engine's change is among the partition's sources) with the same figures. The top was laid out again from a new synthesis (the
-RTL change below) with its channels kept free of logic, and now routes
-clean (final-14). `signoff run signoff/vbf_top.toml --only` with every
-check but drc and the RTL-level ones (bench, coverage, mutants, which CI
-runs on the RTL) on final-14: see the table and the open items. The drc
-check of the top runs in a run of its own. The RTL was frozen at commit
+engine's change is among the partition's sources) with the same figures.
+The top was laid out again from a new synthesis (the RTL change below)
+with its channels kept free of logic, and now routes clean (final-15).
+`signoff run signoff/vbf_top.toml --only` with every check but drc and
+the RTL-level ones (bench, coverage, mutants, which CI runs on the RTL)
+passes all but slack and electrical on final-14 and final-15 (table and
+open items). The drc check of the top runs in a run of its own. The RTL was frozen at commit
 `3468353`; it has changed three times since, each time for a line of a
 sign-off report (below).
 
@@ -40,8 +41,9 @@ Figures of the partition marked final-10 come from the layout flow of the
 commit that carries this README (stage reports; its ECO database is
 final-7's, the patch and final stages are of earlier commits whose changes
 did not alter its output) and from that sign-off run. The top's figures
-come from the runs place-11, tree-11, grt-12, route-12, eco-5 and final-14
-of the flow of this commit (runs/layout_top.rst, section 12), from the
+come from the runs place-11, tree-11, grt-12, route-12, eco-5, final-14
+and final-15 of the flow of this commit (final-15 is final-14 written
+before extraction, with its patches) (runs/layout_top.rst, section 12), from the
 sign-off runs named in the table on final-14, and from `make
 flat-timing` and `make scan-sim-top` on final-14. Coverage and mutant
 scores come from CI of `f01bdc1`, whose RTL is this commit's.
@@ -65,10 +67,10 @@ scores come from CI of `f01bdc1`, whose RTL is this commit's.
 | top setup after placement, after the tree, at global routing | WNS >= 0 | -0.027, -0.393, +0.083 ns | place-11, tree-11, grt-12 |
 | top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (339 hold cells, 5,536 um2), -0.143 ns | tree-11, grt-12 |
 | top global routing | no overflow | 0 on the first route (435 for grt-11 before the channels were blocked); 2 on the ECO's fresh route | grt-12, eco-5 |
-| top detailed routing | clean | 0 violations (route-12, 2,690 s; the ECO's reroute and each antenna round too) | route-12, eco-5 |
+| top detailed routing | clean | 0 violations (route-12, 2,690 s; the ECO's reroute and each antenna round too); sign-off's routing check passes on final-15 | route-12, eco-5, final-15 |
 | top setup and hold on routed wires, nominal extraction | WNS >= 0 | route-12: -1.051 ns, -0.028 ns; eco-5, read fresh: +0.100 ns, -0.015 ns (one endpoint) | eco-5 and final-14 stage logs |
 | top ECO's cells | | 2,104 new (21,278 um2): 329 delay cells, 258 port buffers, 139 macro-output buffers, the rest slew and setup buffers; 445 antenna diodes in three rounds | eco-5 |
-| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | on final-14, 20 pass (lock, size, placement, structure, grid, antenna, parasitics, crossings, equiv, corners, macros, constrained, clocks, exceptions, sdc, power, gatesim, rtl, ir, lvs); open: slack, electrical, routing; levels passes once the partition's whole run was redone on this RTL (`signoff run --only levels`) | sign-off of final-14 |
+| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | on final-14, 20 pass (lock, size, placement, structure, grid, antenna, parasitics, crossings, equiv, corners, macros, constrained, clocks, exceptions, sdc, power, gatesim, rtl, ir, lvs); open: slack, electrical; routing passes on final-15; levels passes once the partition's whole run was redone on this RTL | sign-off of final-14; `--only routing` and `--only levels` on final-15 |
 | top setup, functional, slow / typical / fast | WNS >= 0 | -0.215 / +1.902 / +2.902 ns (slow: `u_multiplier/product[5]` to `f0_q[40]` in the seed engine, 2 endpoints); shift +19.903 ns at slow | sign-off of final-14 |
 | top hold, slow / typical / fast, both modes | WNS >= 0 | +0.291 / +0.096 / -0.004 ns (fast: `partial_tready` to the scan input of `u_cross_sum/east[21]`, 1 endpoint) | sign-off of final-14 |
 | top antenna | clean | clean (final-13: 142 nets) | sign-off of final-14 |
@@ -121,13 +123,14 @@ RTL changes since the freeze, each for a line of a sign-off report:
   router (DRT-1010 on 17 wires at port and partition pins that the ECO's
   router had written). Repairing after the last route, in a session that
   can read those wires or by diodes chosen before the repair, is open.
-- Routing of the top on final-14: 9,860 pieces under the minimum area,
+- Routing of the top: final-14 had 9,860 pieces under the minimum area,
   because the final stage's extraction took the router's RECT patches out
   of the top's wires before the database was written. The final stage now
   writes the top before extraction: final-15, the same layout with its
-  72,462 patches, whose routing, lvs, antenna and drc checks had not ended
-  at this commit. Also 2 Metal2 spacing and 4 non-default-spacing faults on
-  final-14.
+  72,462 patches, passes the routing check (`signoff run --only routing`,
+  no fault left, the 2 spacing and 4 non-default-spacing faults of
+  final-14 gone too). The other checks ran on final-14; lvs and drc have
+  not run on final-15.
 - No drc run of the current layout has ended. On final-13 (5,809 s) it
   found the channel mouth's shorts and 13 Metal5 spacing faults (M5.b and
   M5.e) along the partitions' spine edges, where the partition's supply
