@@ -135,8 +135,9 @@ RTL changes since the freeze, each for a line of a sign-off report:
   found the channel mouth's shorts and 13 Metal5 spacing faults (M5.b and
   M5.e) along the partitions' spine edges, where the partition's supply
   vias stand 0.31 um past its outline; the top now keeps Metal5 out of a
-  band of 0.35 um there. The run on final-14 was stopped once its patches
-  were found missing.
+  band of 0.35 um there. The run on final-15 had ended two of its decks
+  with no marker (wells and the fourth extra deck) after 110 minutes, and
+  the rest had not ended at this commit.
 - The partition's abstract is clipped to its outline, while its layout
   reaches up to 0.63 um past it (TopMetal1, 0.31 um on Metal5, 0.145 um on
   Metal2 and Metal4). The top keeps Metal5 clear of the spine edges; the
