@@ -158,3 +158,22 @@ The row was removed, so routing passes on final-15. A first run of the
 same checks with lvs and antenna beside the drc run ended after its
 antenna check (pass): the machine ran out of memory and the kernel ended
 KLayout processes. Lvs has not run on final-15.
+
+7 Drc of final-15
+=================
+
+``signoff run signoff/vbf_top.toml --only drc -j 6`` on final-15, alone
+on the machine but for the second ECO round
+(``build/signoff/vbf_top_drc15``)::
+
+   FAIL  drc          3 of 4 items passed, 4177 s
+           fail pending/*: nothing fails under the pending row vbf_top:drc: remove the row
+           note: black boxes, not checked inside: vbf_partition (passed in .../vbf_partition/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+No deck found a marker: the channel mouth's Metal2 and Metal3 shorts and
+the Metal5 spacing faults at the partitions' spine edges of final-13 are
+gone. The pending row was removed, so drc passes on final-15. The check
+notes that it did not judge density, and no density check of the top was
+run.
