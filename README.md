@@ -131,13 +131,10 @@ RTL changes since the freeze, each for a line of a sign-off report:
   no fault left, the 2 spacing and 4 non-default-spacing faults of
   final-14 gone too). The other checks ran on final-14; lvs and drc have
   not run on final-15.
-- No drc run of the current layout has ended. On final-13 (5,809 s) it
-  found the channel mouth's shorts and 13 Metal5 spacing faults (M5.b and
-  M5.e) along the partitions' spine edges, where the partition's supply
-  vias stand 0.31 um past its outline; the top now keeps Metal5 out of a
-  band of 0.35 um there. The run on final-15 had ended two of its decks
-  with no marker (wells and the fourth extra deck) after 110 minutes, and
-  the rest had not ended at this commit.
+- Drc of the top passes on final-15 (`signoff run --only drc`, 4,177 s,
+  runs/signoff_top.rst, section 7): no deck found a marker, so the channel
+  mouth's shorts and the Metal5 spacing faults of final-13 along the
+  partitions' spine edges are gone. The check did not judge density.
 - The partition's abstract is clipped to its outline, while its layout
   reaches up to 0.63 um past it (TopMetal1, 0.31 um on Metal5, 0.145 um on
   Metal2 and Metal4). The top keeps Metal5 clear of the spine edges; the
