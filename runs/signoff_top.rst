@@ -159,8 +159,8 @@ same checks with lvs and antenna beside the drc run ended after its
 antenna check (pass): the machine ran out of memory and the kernel ended
 KLayout processes. Lvs has not run on final-15.
 
-7 Drc of final-15
-=================
+7 Drc and lvs of final-15
+=========================
 
 ``signoff run signoff/vbf_top.toml --only drc -j 6`` on final-15, alone
 on the machine but for the second ECO round
@@ -177,3 +177,12 @@ the Metal5 spacing faults at the partitions' spine edges of final-13 are
 gone. The pending row was removed, so drc passes on final-15. The check
 notes that it did not judge density, and no density check of the top was
 run.
+
+``signoff run signoff/vbf_top.toml --only lvs -j 4`` on final-15
+(``build/signoff/vbf_top_lvs15``), beside the second ECO round::
+
+   PASS  lvs          11 of 11 items passed, 1273 s
+
+With routing (section 6), drc and lvs passing, final-15's open checks are
+slack and electrical (sections 2 to 4, read on final-14, whose cells and
+wires final-15 keeps).

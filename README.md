@@ -129,8 +129,8 @@ RTL changes since the freeze, each for a line of a sign-off report:
   writes the top before extraction: final-15, the same layout with its
   72,462 patches, passes the routing check (`signoff run --only routing`,
   no fault left, the 2 spacing and 4 non-default-spacing faults of
-  final-14 gone too). The other checks ran on final-14; lvs and drc have
-  not run on final-15.
+  final-14 gone too). Lvs passes on final-15 too (`signoff run --only
+  lvs`, 1,273 s); the other checks ran on final-14.
 - Drc of the top passes on final-15 (`signoff run --only drc`, 4,177 s,
   runs/signoff_top.rst, section 7): no deck found a marker, so the channel
   mouth's shorts and the Metal5 spacing faults of final-13 along the
