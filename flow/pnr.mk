@@ -25,7 +25,7 @@ pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(call pnr_script,$(2)) $(PNR_COMMO
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
 .PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
-        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top final-top layout \
+        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top trim-top final-top layout \
         check-floorplan check-floorplan-partition
 
 layout: final-partition final-top views-partition
@@ -110,11 +110,10 @@ grt-top: cts-top
 route-top: grt-top
 	@$(call pnr_stage,vbf_top,route,$(TOP_DIR)/grt.odb,$(TOP_ENV))
 
-# Repair on the routed wires, routed afresh (eco_round.tcl). Its second,
-# incremental round on the ECO's database (the hold stage) stopped in the
-# detailed router, which could not read back the wires of 17 port and
-# partition-pin nets (DRT-1010, hold-2), so the top's chain goes from the
-# ECO to the patch stage.
+# Repair on the routed wires, routed afresh (eco_round.tcl), then a second
+# round on the ECO's database (eco2) that repairs on its wires, extracted
+# apart and scaled to each corner as sign-off reads them, and routes only
+# the nets it changes.
 pnr_round = $(call staged,pnr-vbf_top-$(2),$(1) $(PNR_SCRIPTS)/eco_round.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
   flow/constraints/vbf_top.func.sdc flow/constraints/vbf_top.shift.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/$(2).odb,\
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_round $(2) $(TOP_FINAL_ENV) \
@@ -123,8 +122,19 @@ pnr_round = $(call staged,pnr-vbf_top-$(2),$(1) $(PNR_SCRIPTS)/eco_round.tcl $(P
 eco-top: route-top views-partition
 	@$(call pnr_round,$(TOP_DIR)/route.odb,eco)
 
-patch-top: eco-top
-	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/eco.odb,$(TOP_FINAL_ENV))
+eco2-top: eco-top
+	@$(call pnr_round,$(TOP_DIR)/eco.odb,eco2)
+
+# The last violations, mended by resizing, drivers' buffers and delay cells
+# on the second round's database, which keeps its wires but on the nets of
+# changed cells (eco_trim.tcl)
+trim-top: eco2-top
+	@$(call staged,pnr-vbf_top-trim,$(TOP_DIR)/eco2.odb $(PNR_SCRIPTS)/eco_trim.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
+	  flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/trim.odb,\
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_trim trim $(TOP_FINAL_ENV) ECO_SOURCE=eco2 ECO_TARGET=trim)
+
+patch-top: trim-top
+	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/trim.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=trim)
 
 final-top: patch-top final-partition views-partition
 	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds $(FINAL_VIEWS),$(TOP_FINAL_ENV))

@@ -621,3 +621,77 @@ final-14's netlist (every chain, 411 s).
 The final stage now writes the top before extraction (final-15): its
 database holds all 72,462 patches, and sign-off's routing check passes on
 it with no fault left.
+
+13 Second ECO round and trim (eco2, trim, final-16)
+===================================================
+
+Final-15 passed routing, drc and lvs (runs/signoff_top.rst, sections 6
+and 7); slack and electrical stayed open. The top's chain is now ECO
+(eco-5, unchanged) -> second round (``eco_round.tcl`` with ECO_SOURCE
+eco, ECO_TARGET eco2) -> trim (``eco_trim.tcl``) -> patch -> final.
+
+Three causes were found on the way, each from a run's own figures:
+
+- Extraction in the session that routes. OpenRCX orders each net's wires
+  into one path. The final stage's extraction had dropped all 72,462
+  RECT patches this way, and hold-2, which extracted in its session
+  before routing, stopped on DRT-1010. The later rounds now extract in an
+  OpenROAD session of their own (``extract_apart``) and read the SPEF
+  back; no later round stopped on DRT-1010 (eco2-1 to eco2-4, trim).
+- Corner scaling. The flow read one nominal SPEF at every corner. Read
+  at the slow corner with 12% more capacitance and at the fast corner
+  with 12% less (the SPEF's C_UNIT), as sign-off times, eco-5's database
+  gave setup -0.215 ns and hold -0.004 ns, sign-off's figures on final-14
+  to the picosecond, where the nominal reading had given +0.100 and
+  -0.015 ns.
+- New nets without wires. A repair on SPEF parasitics times each net it
+  makes with no wire at all ("EST-0027 no estimated parasitics. Using
+  wire load models."). It therefore put x1 wire buffers on long nets:
+  eco2-3 routed such buffers on the scan-input nets and read setup
+  -1.844 ns (``scan_in[12]`` into ``u_part_se``, two x1 buffers driving
+  0.29 and 0.33 pF with 1.8 to 2.1 ns of slew). The same held for eco-5's
+  repair, which explains final-14's capacitance misses on ``wire*``
+  buffers.
+
+Runs (8 threads each unless noted):
+
+- eco2-1: repair on the scaled SPEF (repair_design, then setup margin
+  0.10 ns and hold margin 0.05 ns): setup +0.106 ns, hold +0.054 ns, 326
+  new cells and 1,123 changed (unchanged cells locked during
+  legalization). Incremental routing of the 1,871 nets on changed cells,
+  the rest keeping their wires: the detailed router had 27,163
+  violations after its first pass and 3,297 after its sixth, falling by
+  4% a pass. Stopped.
+- eco2-2: the same repair; the incremental global route reported a total
+  overflow of 12,687 (10,367 on Metal3) for its 1,037 rerouted nets.
+  Stopped before detailed routing.
+- eco2-3: every signal net routed afresh (global overflow 3; detailed
+  routing to no violation in 1,903 s; antenna round 1: 114 nets). Read
+  in a scratch session on its routed database: setup -1.844 ns, hold
+  +0.032 ns, with the new x1 buffers overloaded. Stopped.
+- eco2-4 (the flow's eco2): after the SPEF repair, every net is held to
+  slew, capacitance and fanout once more on placement estimates, which
+  give the new nets wires. 861 new cells (15,716 um2: 541 x8, 28 x4, 232
+  x2 and 59 x1 buffers, one delay cell) and 1,699 changed. Fresh route:
+  overflow 3, no violation after 1,827 s of detailed routing, antenna
+  rounds of 105 and 7 nets (576 s, 426 s) to none. Read on its database:
+  setup -0.273 ns (scan inputs into the partitions, through the x8
+  buffers that the second repair added), hold +0.064 ns; over the
+  Liberty limits were 13 slew, 2 capacitance and 10 fanout pins (the
+  last counted with antenna diodes).
+- trim: mends the last violations on eco2's database without any repair
+  that times a new net: each driver of a pin over its slew or
+  capacitance limit becomes an x8 buffer or gets one at its output, each
+  driver over the fanout limit (diodes aside) hands its farthest loads to
+  an x4 buffer, setup is repaired by sizing and pin swaps alone, and hold
+  endpoints under 0.03 ns get a delay cell. Only the nets on changed
+  cells are routed again (incremental global and detailed routing).
+  Trim-1 (scratch, on eco2's database before its antenna rounds, 4
+  threads): 17 cells changed, 31 nets rerouted, global overflow 0,
+  detailed routing to no violation in 691 s. Trim-2 stopped on a fanout
+  line of report_check_types with no slack, which the parser did not
+  know. Trim-3: 27 cells changed (12 new, 192 um2), 42 nets rerouted, no
+  violation after 504 s, no antenna net; read on its database: setup
+  +0.059 ns, hold +0.065 ns, and one fanout of 10 on the buffer that
+  took a net's loads with seven antenna diodes among them. The fanout
+  count now leaves the diodes out (trim-4).

@@ -179,6 +179,39 @@ proc extract {name} {
     read_spef $::pnr_dir/$name.spef
 }
 
+# Extraction of a stage's database in an OpenROAD session of its own, so
+# that the wires of the session that repairs stay as the router wrote them.
+# Extraction orders each net's wires into one path, which drops the
+# router's RECT patches (final-14 lost all 72,462), and a detailed route of
+# the top after an extraction in its session could not read back the wires
+# of 17 port and partition-pin nets (DRT-1010, hold-2). The nominal SPEF is
+# read at the slow corner with 12% more capacitance and at the fast corner
+# with 12% less, the spread between the kit's rules and nominal that
+# sign-off times with, through the SPEF's capacitance unit.
+proc extract_apart {stage name} {
+    set script $::pnr_dir/$name.extract.tcl
+    set channel [open $script w]
+    puts $channel "read_db $::pnr_dir/$stage.odb"
+    puts $channel "define_process_corner -ext_model_index 0 nominal"
+    puts $channel "extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules"
+    puts $channel "write_spef $::pnr_dir/$name.spef"
+    close $channel
+    exec openroad -no_init -exit -threads $::threads $script >& $::pnr_dir/logs/$name.extract.log
+    set channel [open $::pnr_dir/$name.spef r]
+    set spef [read $channel]
+    close $channel
+    if {![regexp -line {^\*C_UNIT 1 PF$} $spef]} {
+        error "PNR: $name.spef has no '*C_UNIT 1 PF' line to scale"
+    }
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set file $::pnr_dir/$name.$corner.spef
+        set channel [open $file w]
+        puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $factor PF"]
+        close $channel
+        read_spef -corner $corner $file
+    }
+}
+
 proc slack_line {} {
     return "setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns,\
         hold [format %.3f [sta::worst_slack -min]] ns, hold tns [format %.3f [sta::total_negative_slack -min]] ns"

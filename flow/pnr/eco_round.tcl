@@ -4,34 +4,32 @@
 # ============================================================================
 #
 # A round reads the routed wires, extracts them, repairs slew, capacitance,
-# setup and hold with margins, buffers the ports, and routes again: from a
-# fresh global route when it reads the routed database (ECO_SOURCE route,
-# the ECO stage), or, on a later round's database, only the nets on changed
-# cells, while the rest keep their wires. Then it repairs the antenna rule
-# in the same session. The flow runs the first round only: a second,
-# incremental round on the ECO's database (ECO_SOURCE eco, ECO_TARGET hold,
-# hold-2) stopped in the detailed router, which could not read back the
-# wires of 17 nets at port and partition pins (DRT-1010, "unsupported
-# non-orthogonal wire").
+# fanout, setup and hold with margins, buffers the ports, routes every
+# signal net afresh and repairs the antenna rule in the same session. The
+# flow runs two rounds: the ECO stage on the routed database (ECO_SOURCE
+# route, ECO_TARGET eco) and a second on the ECO's database (ECO_SOURCE
+# eco, ECO_TARGET eco2).
 #
-# The first round adds about 4,800 cells and moves 9,000 more (eco-3, with
-# a hold margin of 0.20 ns). With their 18,000 nets the incremental global
-# route had not ended after 15 minutes, while a fresh global route of the
-# whole top takes about four (grt-12), so that round routes afresh.
+# The first round repairs on the flow's nominal extraction, adds about
+# 2,100 cells and changes about 5,900 (eco-5), so that its reroute moves
+# most wires; sign-off of its database still found setup, hold, slew and
+# capacitance misses (final-14). The second round reads that database's
+# wires extracted in a session of their own and scaled to each corner as
+# sign-off scales them, which read the same worst setup and hold as
+# sign-off (-0.215 ns, -0.004 ns), and repairs with narrow margins.
 #
-# The top's earlier ECO and hold stages cleared every signal wire and routed
-# the top again, since the detailed router could not read back the routed
-# wires of the top (DRT-1010 on 18 untouched nets of route-11), and since
-# the global router's incremental mode, and with it repair_antennas, did not
-# end while the channel mouth overflowed. With the channels kept free of
-# logic (floorplan stage), both work on the top (scratch sessions on grt-12
-# and route-12): an incremental round with repair_design and setup repair
-# took 344 s at global routing, repair_antennas took 164 s and left 4 of 242
-# nets, and 40 buffers on a routed copy of route-12 routed in 510 s of
-# detailed routing with no violation and no DRT-1010. A full reroute had
-# taken 4,472 s (hold-1) and left its own hold and slew misses. The wires
-# that the ECO's own reroute writes at port and partition pins brought
-# DRT-1010 back in the second round (hold-2).
+# Extraction in the session that routes broke the later routing: it orders
+# each net's wires into one path, and a detailed route after it could not
+# read back the wires of 17 nets at port and partition pins (DRT-1010,
+# "unsupported non-orthogonal wire", hold-2), and the final stage's
+# extraction took out the router's RECT patches. A later round therefore
+# extracts apart (extract_apart).
+#
+# The detailed router could not read back the routed wires of route-11
+# either (DRT-1010 on 18 untouched nets), and the global router's
+# incremental mode, and with it repair_antennas, did not end while the
+# channel mouth overflowed; with the channels kept free of logic
+# (floorplan stage) both work on the top.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_procs.tcl
@@ -61,8 +59,16 @@ proc functional_constraints {} {
 }
 functional_constraints
 
-define_process_corner -ext_model_index 0 nominal
-extract $target
+set later [expr {$source ne "route"}]
+if {$later} {
+    # Liberty's fanout limit, which sign-off holds every net to, and which
+    # the first round's repair left broken on one net (final-14)
+    set_max_fanout 8 [current_design]
+    extract_apart $source $target
+} else {
+    define_process_corner -ext_model_index 0 nominal
+    extract $target
+}
 puts "PNR: $target before: [slack_line]"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
@@ -72,17 +78,24 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
-set incremental [expr {$source ne "route"}]
 set_top_routing_capacity
-if {$incremental} {
-    global_route -start_incremental
-}
 
 # ============================================================================
 # Repair
 # ============================================================================
 
 set start [clock seconds]
+
+# The first round repairs on nominal wires, before a reroute that moves
+# thousands of cells' wires, so it keeps wide margins (below). A later
+# round reads the routed wires at each corner as sign-off scales them and
+# changes about a thousand cells, so its margins are those of the reroute
+# alone.
+if {$later} {
+    lassign {15 15 0.10 0.05} slew_margin cap_margin setup_margin hold_margin
+} else {
+    lassign {15 30 0.30 0.15} slew_margin cap_margin setup_margin hold_margin
+}
 
 # Sign-off counts a flop's pin as logic, and found 96 ports (ingest_tdata,
 # raw_out_data and others) that met flops with no buffer between. Every
@@ -100,22 +113,22 @@ buffer_far_macro_outputs ${target}_macro_out_
 # nominal extraction, and found slew and capacitance misses that the flow
 # had passed, so each repair keeps a margin.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 15 -cap_margin 30
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 
 # After the earlier full reroute and metal fill, sign-off at the slow corner
 # read up to 0.544 ns less setup than this nominal extraction on long port
 # and scan wires (hold-1 and final-13), so setup keeps a margin of 0.30 ns.
-repair_timing -setup -setup_margin 0.30 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 puts "PNR: $target after setup repair: [slack_line]"
 
 # Hold-1 repaired with a margin of 0.10 ns, and sign-off at the fast corner
 # read -0.105 ns (apb_pwdata[30], final-13). The margin is 0.15 ns (0.20
 # took 3,052 delay cells in eco-3), and the endpoints that repair leaves
 # under it get a delay cell each.
-repair_timing -hold -hold_margin 0.15 -setup_margin 0.30 -max_utilization 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 100
 puts "PNR: $target after hold repair: [slack_line]"
-puts "PNR: [mend_hold 0.15 1.0 ${target}_mend_] endpoints mended with a delay cell"
+puts "PNR: [mend_hold $hold_margin 1.0 ${target}_mend_] endpoints mended with a delay cell"
 
 # An SRAM input left within 0.1 ns of hold, with a nanosecond of setup to
 # spare, gets a delay cell before it (partition final-6).
@@ -127,11 +140,43 @@ puts "PNR: $target after functional repair: [slack_line]"
 # them and gives each chain's first flop a delay cell of its own (ECO
 # stage of the partition). Its constraints stay in the session, so nothing
 # after it reads timing.
-if {$source eq "route"} {
+if {$later} {
+    # The nets that repair made have no parasitics of the SPEF, and repair
+    # times them with no wire at all: eco2's third attempt put x1 wire
+    # buffers on long port nets that the reroute then loaded with 0.29 to
+    # 0.33 pF (2.07 ns of slew, setup -1.844 ns at scan_in[12] into
+    # u_part_se, read on its routed database). Every net is therefore held
+    # to slew, capacitance and fanout once more on placement estimates,
+    # which give the new nets their wires.
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports test_mode]
+    puts "PNR: $target after second design repair: [slack_line]"
+} else {
     repair_shift_hold
 }
 puts "PNR: $target repair took [expr {[clock seconds] - $start}] s"
+
+# A later round legalizes only its new and resized cells: the others are
+# locked, so that the placement, and with it the global route, stays as
+# the repair read it (hold-2 moved 1,613 untouched cells for 310 new ones).
+set locked {}
+if {$later} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "PNR: $target locked [llength $locked] unchanged cells for legalization"
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # ============================================================================
 # Route
@@ -174,19 +219,17 @@ proc keep_partition_edges {layer_name depth} {
     }
     return $kept
 }
-if {$incremental} {
+if {$later} {
     puts "PNR: $target keeps the first round's [llength [$block getObstructions]] obstructions"
 } else {
     puts "PNR: $target Metal5 keep-outs along [keep_partition_edges Metal5 0.35] partition edges"
 }
 
-# In the second round, every net on a new, resized or moved cell loses its
-# wires and is routed again; the others keep theirs.
+# Cells that the round added, resized or moved
 set changed 0
 set added 0
 set area 0.0
 set masters [dict create]
-set cleared 0
 foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     set new [expr {![dict exists $before [$inst getName]]}]
@@ -198,33 +241,30 @@ foreach inst [$block getInsts] {
     }
     if {$new || [dict get $before [$inst getName]] ne $now} {
         incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
     }
 }
 puts "PNR: $target changed $changed cells, $added of them new ([format %.1f $area] um2): $masters"
-if {$incremental} {
-    puts "PNR: $target cleared the wires of $cleared nets on changed cells"
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$target.congestion.rpt
-} else {
-    set cleared 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
+
+# Each round routes every signal net afresh. A second round that kept the
+# untouched nets' wires and rerouted the 1,871 nets on its 1,123 changed
+# cells (eco2's first attempt) got from the incremental global route a
+# total overflow of 12,687 (10,367 on Metal3), against 2 for a fresh route
+# of the whole top (eco-5), and the detailed router then still had 3,297
+# violations after its sixth pass, falling by 4% a pass. A fresh global
+# route of the same placement gives the untouched nets guides close to
+# their earlier ones.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
-    puts "PNR: $target cleared the wires of all $cleared nets"
-    # As in the global-route stage, the top leaves what overflow remains
-    # after 15 iterations to the detailed router.
-    global_route -congestion_iterations 15 -allow_congestion \
-        -congestion_report_file $report_dir/$target.congestion.rpt -verbose
 }
+puts "PNR: $target cleared the wires of all $cleared nets"
+# As in the global-route stage, the top leaves what overflow remains after
+# 15 iterations to the detailed router.
+global_route -congestion_iterations 15 -allow_congestion \
+    -congestion_report_file $report_dir/$target.congestion.rpt -verbose
 set start [clock seconds]
 detailed_route -output_drc $report_dir/$target.drc.rpt -droute_end_iter 24 -verbose 1
 puts "PNR: $target detailed routing took [expr {[clock seconds] - $start}] s"
@@ -261,18 +301,19 @@ global_connect
 # report reads the functional constraints in a session of its own: the next
 # round's first reading, or sign-off.
 set antenna_nets [check_antennas -report_file $report_dir/$target.antenna.rpt]
-if {$source ne "route"} {
-    extract $target
+write_stage $target
+set metrics [open $report_dir/$target.txt w]
+if {$later} {
+    # Read on the database as written, extracted apart, in the functional
+    # constraints that the session still holds (a later round does not
+    # read the shift constraints).
+    extract_apart $target ${target}_after
     puts "PNR: $target after: [slack_line]"
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
     report_checks -path_delay min -group_path_count 3 -digits 3
-}
-set metrics [open $report_dir/$target.txt w]
-if {$source ne "route"} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
     puts $metrics [slack_line]
 }
 puts $metrics "new cells $added, [format %.1f $area] um2"
 puts $metrics "antenna nets $antenna_nets"
 close $metrics
-
-write_stage $target
