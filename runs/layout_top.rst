@@ -695,3 +695,24 @@ Runs (8 threads each unless noted):
   +0.059 ns, hold +0.065 ns, and one fanout of 10 on the buffer that
   took a net's loads with seven antenna diodes among them. The fanout
   count now leaves the diodes out (trim-4).
+
+Trim-4 (the flow's trim): 13 slew, 2 capacitance and 10 fanout pins over
+their limits on eco2's database; 4 buffers resized to x8, 2 x8 buffers
+added at drivers, 6 drivers split (the other 4 fanout pins were over the
+limit only with their antenna diodes), 11 cells upsized and 2 pin swaps
+for setup, no hold endpoint under 0.03 ns: 23 cells changed (8 new,
+134 um2), 38 nets rerouted. Incremental global route without overflow,
+no violation after 420 s of detailed routing, no antenna net. Read on its
+database: setup +0.059 ns, hold +0.063 ns, and no pin over the slew or
+capacitance limit; the six fanout lines left each count antenna diodes.
+
+The patch stage on trim-4 found no piece under the minimum area and
+filled 19 open corners on Metal2; the final stage gave final-16 (setup
++0.244 ns and hold +0.058 ns at nominal extraction). Its sign-off is in
+runs/signoff_top.rst, section 8. On final-16, ``make scan-sim-top``
+passes (every chain, 209 s), ``make port-clocks`` fails at the slow
+corner (clk_core 313.6 ps from the mean, 22 registers outside the bar of
+300 ps; clk_ingest 350.0 ps) and passes at the fast one, and ``make
+flat-timing`` with final-10 reads setup -0.232 ns at slow (50 endpoints,
+scan inputs through the partitions' scan-input pins) and hold -0.054 ns
+at fast (38 endpoints); across partition edges hold is +0.345 ns.

@@ -78,6 +78,14 @@ eco-5         vbf_top        eco      +0.100 (read fresh)    0               -0.
 hold-2        vbf_top        hold     +0.305 (before route)  0               +0.150    -         -           DRT-1010 on 17 wires, stopped
 final-14      vbf_top        final    +0.100                 0               -0.015    -         0           patch and final on eco-5
 final-15      vbf_top        final    +0.100                 0               -0.015    -         0           written before extraction
+eco2-1        vbf_top        eco2     +0.106 (before route)  0               +0.054    -         3,297 (6th) kept wires rerouted, stopped
+eco2-2        vbf_top        eco2     +0.106 (before route)  0               +0.054    12,687    -           kept guides, stopped
+eco2-3        vbf_top        eco2     -1.844 (routed, read)  -               +0.032    3         0           x1 buffers on SPEF, stopped
+eco2-4        vbf_top        eco2     -0.273 (read after)    -0.937          +0.064    3         0           861 cells, 15,716 um2
+trim-1        vbf_top        trim     +0.095 (before route)  0               +0.066    0         0           scratch, on eco2-4 unrouted
+trim-3        vbf_top        trim     +0.059 (read after)    0               +0.065    0         0           27 cells; fanout with diodes
+trim-4        vbf_top        trim     +0.059 (read after)    0               +0.063    0         0           23 cells, 134 um2, 420 s DR
+final-16      vbf_top        final    +0.244 (nominal)       0               +0.058    -         0           patch and final on trim-4
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -108,4 +116,15 @@ place-11 on come from the flow of this commit on the seed engine's
 changed RTL (layout_top.rst, section 12): eco-3 and eco-4 from earlier
 states of its ECO script (hold margin 0.20 ns and incremental routing;
 antenna repair without allowed congestion), and hold-2 from the second,
-incremental round that the flow has since dropped.
+incremental round that the flow has since dropped. The rows from eco2-1 on
+come from the flow of this commit (layout_top.rst, section 13): eco2-1
+to eco2-3 from earlier states of its second round, trim-1 from a scratch
+session of the trim stage on eco2-4's database before its antenna
+rounds, and trim-3 from the trim stage before its fanout count left the
+antenna diodes out. From eco2 on, setup and hold are read on the SPEF
+scaled to the slow and the fast corner as sign-off scales it (section
+13), not at nominal; final-16's own line is nominal. Eco-5's stage log
+was overwritten by a restart of the ECO stage, which a change to the
+shared script had made stale and which was stopped at once; its database
+stands, and its figures are the ones recorded in section 12 of
+layout_top.rst.
