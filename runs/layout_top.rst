@@ -649,9 +649,9 @@ Three causes were found on the way, each from a run's own figures:
   wire load models."). It therefore put x1 wire buffers on long nets:
   eco2-3 routed such buffers on the scan-input nets and read setup
   -1.844 ns (``scan_in[12]`` into ``u_part_se``, two x1 buffers driving
-  0.29 and 0.33 pF with 1.8 to 2.1 ns of slew). The same held for eco-5's
-  repair, which explains final-14's capacitance misses on ``wire*``
-  buffers.
+  0.29 and 0.33 pF with 1.8 to 2.1 ns of slew). Eco-5's repair ran the
+  same way, which fits final-14's capacitance misses on the ECO's
+  ``wire*`` buffers; they were not traced one by one.
 
 Runs (8 threads each unless noted):
 
