@@ -186,3 +186,93 @@ run.
 With routing (section 6), drc and lvs passing, final-15's open checks are
 slack and electrical (sections 2 to 4, read on final-14, whose cells and
 wires final-15 keeps).
+
+8 Sign-off of final-16
+======================
+
+``signoff run signoff/vbf_top.toml --record -j 8`` on final-16 (trim-4
+through the patch and final stages; ``build/signoff/vbf_top``), with the
+pending rows for slack, electrical and record taken out before the run.
+The console's verdict lines::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  placement    3 of 3 items passed, 146 s
+   PASS  grid         7 of 7 items passed, 165 s
+   PASS  antenna      1 of 1 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 180 s
+   PASS  parasitics   3 of 3 items passed, 271 s
+   PASS  crossings    11 of 11 items passed, 271 s
+   PASS  electrical   19 of 19 items passed, 272 s
+   PASS  slack        39 of 39 items passed, 273 s
+   PASS  corners      12 of 12 items passed, 292 s
+   PASS  bench        17 of 17 items passed, 410 s
+   PASS  coverage     5 of 5 items passed, 427 s
+   PASS  macros       11 of 11 items passed, 532 s
+   PASS  constrained  19 of 19 items passed, 1136 s
+   PASS  clocks       22 of 22 items passed, 1138 s
+   PASS  exceptions   3 of 3 items passed, 1157 s
+   PASS  gatesim      24 of 24 items passed, 1167 s
+   PASS  sdc          22 of 22 items passed, 1170 s
+   PASS  routing      6 of 6 items passed, 1184 s
+   PASS  power        5 of 5 items passed, 1203 s
+   PASS  ir           2 of 2 items passed, 1420 s
+   PASS  rtl          7 of 7 items passed, 1545 s
+   PASS  lvs          11 of 11 items passed, 1547 s
+   PASS  mutants      2 of 2 items passed, 1655 s
+   PASS  drc          3 of 3 items passed, 4230 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vbf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Worst setup path, functional mode, slow corner (from
+``timing/func/slow_1p08V_125C/setup.rpt``, clock tree cut)::
+
+   Startpoint: u_ingest_reset/stage[1]$_DFF_PN0_ (clk_ingest)
+   Endpoint: ingest_tready (output port clocked by clk_ingest)
+        ...
+     1  416.2838  0.2811  0.3117  4.3401 ^ load_slew19417/X (sg13g2_buf_8)
+     2  225.6878  0.1958  0.7264  5.0665 ^ wire19416/X (sg13g2_buf_8)
+     8   68.1045  0.2237  0.3694  5.4359 ^ u_ingest/fanout19415/X (sg13g2_buf_2)
+        ...
+     1   15.4296  0.0710  0.2260  8.2867 ^ eco_port_buffer_8022349/X (sg13g2_buf_2)
+                  0.0710  0.0007  8.2874 ^ ingest_tready (out)
+                                  0.1903   slack (MET)
+
+Worst slack of each mode and corner (lowest ``slack`` line of each
+report):
+
+=====  ===========  ==========  =========
+mode   corner       setup (ns)  hold (ns)
+=====  ===========  ==========  =========
+func   slow         +0.1903     +0.3601
+func   typical      +2.1106     +0.1903
+func   fast         +3.0923     +0.0631
+shift  slow         +20.7787    +0.3601
+shift  typical      +24.0984    +0.1903
+shift  fast         +25.9169    +0.0631
+=====  ===========  ==========  =========
+
+The worst hold path at the fast corner runs from
+``u_cross_sum/voxel_valid`` to ``u_sequencer/dty[1]`` (+0.0631 ns). The
+flow's own reading of trim-4 (SPEF scaled as sign-off scales it) gave
+setup +0.059 ns and hold +0.063 ns: hold agrees to the picosecond. The
+flow's worst setup path, the input ``partial_tvalid`` into
+``u_partial_fifo/store[15][8]``, reads +0.227 ns at sign-off; its input
+budget counts from the mean clock arrival at the registers, and why the
+two sessions place that reference 0.17 ns apart was not examined.
+
+Other figures of the run (report.json): IR drop 0.153% (1.84 mV); power
+155.28 mW at typical with the four partitions (macros 96.64 mW, clock
+26.04 mW); coverage 100% of lines and branches; mutants 86.7% of all and
+90% of control mutants killed (26 of 30 and 18 of 20; survivors 3, 15,
+22 and 29 of all, 93 and 99 of control); 47,828 placed cells, no router
+violation, 4,560,314 um of wire. The drc check (4,230 s) found no marker
+and notes, as on final-15, that it did not judge density. The record
+check wrote the top's 15 figures to runs/signoff.csv.

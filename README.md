@@ -17,36 +17,32 @@ on the central band, legs in the column and the pins on the south edge.
 
 ![Routed top](runs/vbf_top_final.png)
 
-The routed top (final-14, the picture that the final stage writes, scaled
+The routed top (final-16, the picture that the final stage writes, scaled
 to 1,000 pixels): the four partitions, the spine between them with the
 top's logic, the north channel (kept free of logic) and the east bay.
 
 ## Status
 
-The design is **not signed off**: the partition is, and the top is not.
-`signoff run signoff/vbf_partition.toml --record` on the partition's
-database final-10 ends in SIGNOFF PASS with 28 checks passed, and wrote
-runs/signoff.csv; it was run again on this commit's RTL (the seed
-engine's change is among the partition's sources) with the same figures.
-The top was laid out again from a new synthesis (the RTL change below)
-with its channels kept free of logic, and now routes clean (final-15).
-`signoff run signoff/vbf_top.toml --only` with every check but drc and
-the RTL-level ones (bench, coverage, mutants, which CI runs on the RTL)
-passes all but slack and electrical on final-14 and final-15 (table and
-open items). The drc check of the top runs in a run of its own. The RTL was frozen at commit
-`3468353`; it has changed three times since, each time for a line of a
-sign-off report (below).
+Both levels are signed off at this commit's layout. `signoff run
+signoff/vbf_partition.toml --record` on the partition's database final-10
+ends in SIGNOFF PASS with 28 checks passed (run again on this commit's RTL
+with the same figures), and `signoff run signoff/vbf_top.toml --record`
+on the top's database final-16 ends in SIGNOFF PASS with 30 checks passed (frozen, rebuilt, faults and record not applicable); both wrote their
+rows in runs/signoff.csv. The RTL was frozen at commit `3468353`; it has
+changed three times since, each time for a line of a sign-off report
+(below). The project's own checks of flat timing across the hierarchy
+and of the clock spread at port registers still fail (open items).
 
 Figures of the partition marked final-10 come from the layout flow of the
 commit that carries this README (stage reports; its ECO database is
 final-7's, the patch and final stages are of earlier commits whose changes
 did not alter its output) and from that sign-off run. The top's figures
-come from the runs place-11, tree-11, grt-12, route-12, eco-5, final-14
-and final-15 of the flow of this commit (final-15 is final-14 written
-before extraction, with its patches) (runs/layout_top.rst, section 12), from the
-sign-off runs named in the table on final-14, and from `make
-flat-timing` and `make scan-sim-top` on final-14. Coverage and mutant
-scores come from CI of `f01bdc1`, whose RTL is this commit's.
+come from the runs place-11, tree-11, grt-12, route-12, eco-5, eco2-4,
+trim-4 and final-16 of the flow of this commit (runs/layout_top.rst,
+sections 12 and 13), from the sign-off run of final-16 (runs/signoff_top.rst,
+section 8), and from `make flat-timing`, `make scan-sim-top` and `make
+port-clocks` on final-16. Coverage and mutant scores of the top come from
+that sign-off run; the partition's from its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -66,27 +62,28 @@ scores come from CI of `f01bdc1`, whose RTL is this commit's.
 | top utilization at global placement | | 29.74% of the spine, channel and bay | place-11 |
 | top setup after placement, after the tree, at global routing | WNS >= 0 | -0.027, -0.393, +0.083 ns | place-11, tree-11, grt-12 |
 | top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (339 hold cells, 5,536 um2), -0.143 ns | tree-11, grt-12 |
-| top global routing | no overflow | 0 on the first route (435 for grt-11 before the channels were blocked); 2 on the ECO's fresh route | grt-12, eco-5 |
-| top detailed routing | clean | 0 violations (route-12, 2,690 s; the ECO's reroute and each antenna round too); sign-off's routing check passes on final-15 | route-12, eco-5, final-15 |
-| top setup and hold on routed wires, nominal extraction | WNS >= 0 | route-12: -1.051 ns, -0.028 ns; eco-5, read fresh: +0.100 ns, -0.015 ns (one endpoint) | eco-5 and final-14 stage logs |
-| top ECO's cells | | 2,104 new (21,278 um2): 329 delay cells, 258 port buffers, 139 macro-output buffers, the rest slew and setup buffers; 445 antenna diodes in three rounds | eco-5 |
-| top sign-off (`signoff run --only`, all but drc and the RTL checks) | SIGNOFF PASS | on final-14, 20 pass (lock, size, placement, structure, grid, antenna, parasitics, crossings, equiv, corners, macros, constrained, clocks, exceptions, sdc, power, gatesim, rtl, ir, lvs); open: slack, electrical; routing passes on final-15; levels passes once the partition's whole run was redone on this RTL | sign-off of final-14; `--only routing` and `--only levels` on final-15 |
-| top setup, functional, slow / typical / fast | WNS >= 0 | -0.215 / +1.902 / +2.902 ns (slow: `u_multiplier/product[5]` to `f0_q[40]` in the seed engine, 2 endpoints); shift +19.903 ns at slow | sign-off of final-14 |
-| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.291 / +0.096 / -0.004 ns (fast: `partial_tready` to the scan input of `u_cross_sum/east[21]`, 1 endpoint) | sign-off of final-14 |
-| top antenna | clean | clean (final-13: 142 nets) | sign-off of final-14 |
-| top IR drop, power | 2.0% | pass; 154.1 mW at typical with the four partitions | sign-off of final-14 |
-| flat timing across the hierarchy | WNS >= 0 | setup -1.088 ns at slow (53 endpoints; the worst `scan_in[4]` into the reset synchronizer at the head of a chain of `u_part_ne`), hold -0.042 ns at fast (17 endpoints); across partition edges hold +0.301 ns | make flat-timing on final-14 and final-10 |
-| top port registers, clock arrival | within 300 ps of the mean | fails: clk_core 631.0 ps at slow, 466.0 ps at fast (129 registers outside) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-13 (not run on final-14) |
+| top global routing | no overflow | 0 on the first route (435 for grt-11 before the channels were blocked); 2 on the ECO's fresh route, 3 on the second round's, 0 on the trim's incremental route | grt-12, eco-5, eco2-4, trim-4 |
+| top detailed routing | clean | 0 violations (route-12, 2,690 s; eco-5, eco2-4 and trim-4, each antenna round too); sign-off's routing check passes | route-12, eco-5, eco2-4, trim-4; sign-off of final-16 |
+| top setup and hold on routed wires, flow's extraction | WNS >= 0 | route-12 (nominal): -1.051 ns, -0.028 ns; eco-5 read scaled to the corners: -0.215 ns, -0.004 ns; eco2-4: -0.273 ns, +0.064 ns; trim-4: +0.059 ns, +0.063 ns | stage logs of eco2 and trim |
+| top ECO's cells | | eco-5: 2,104 new (21,278 um2: 329 delay cells, 258 port buffers, 139 macro-output buffers), 445 antenna diodes; eco2-4: 861 new (15,716 um2, 541 of them x8 buffers), 190 antenna diodes; trim-4: 8 new (134 um2: 2 x8 drivers' buffers, 6 x4 fanout buffers), 4 buffers resized to x8 and 11 cells upsized for setup | eco-5, eco2-4, trim-4 |
+| top sign-off (`signoff run signoff/vbf_top.toml --record`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass; 15 figures written to runs/signoff.csv | sign-off of final-16 |
+| top setup, functional, slow / typical / fast | WNS >= 0 | +0.190 / +2.111 / +3.092 ns (slow: `u_ingest_reset/stage[1]` to the port `ingest_tready`); shift +20.779 ns at slow | sign-off of final-16 |
+| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.360 / +0.190 / +0.063 ns (fast: `u_cross_sum/voxel_valid` to `u_sequencer/dty[1]`) | sign-off of final-16 |
+| top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off of final-16 |
+| top drc, lvs, antenna | clean | drc clean (no marker, 4,230 s; density not judged), lvs 11 of 11, antenna clean (final-15 had passed drc and lvs too) | sign-off of final-16 |
+| top IR drop, power | 2.0% | 0.153% (1.84 mV); 155.28 mW at typical with the four partitions | sign-off of final-16 |
+| flat timing across the hierarchy | WNS >= 0 | setup -0.232 ns at slow (50 endpoints; the worst `scan_in[13]` through `u_part_se`'s scan input to a leg register), hold -0.054 ns at fast (38 endpoints; the worst `u_ingest/wr_sample[100]` from its port); across partition edges hold +0.345 ns | make flat-timing on final-16 and final-10 |
+| top port registers, clock arrival | within 300 ps of the mean | fails at slow: clk_core 313.6 ps (22 registers outside), clk_ingest 350.0 ps; passes at fast (230.2 ps, 231.8 ps) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-16 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
 | CI (`.ci/run` on a clean clone) | about 20 minutes | 35.5 minutes (2,131 s) beside a layout run of the top, 11 of 11 checks pass | `.ci/run` on a clone of `f01bdc1`, empty HOME |
-| coverage, lines and branches | 90% | 100% and 100%, both levels | CI of `f01bdc1` |
-| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (CI of `f01bdc1`, the same on the RTL before the seed engine's change); 27 and 19 in the draw `--seed 2` before that change | CI; `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
+| coverage, lines and branches | 90% | 100% and 100%, both levels | CI of `f01bdc1`; the top again in its sign-off run of final-16 |
+| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (sign-off of final-16 and CI of `f01bdc1`; the same on the RTL before the seed engine's change); 27 and 19 in the draw `--seed 2` before that change | CI; `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain | pass | pass on the routed partition (final-10) and the routed top (final-14, 411 s) | make scan-sim-partition, make scan-sim-top |
+| scan shift, every chain | pass | pass on the routed partition (final-10) and the routed top (final-16, 209 s) | make scan-sim-partition, make scan-sim-top |
 | no unknown control output after reset | pass | pass, 1,495 samples | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
@@ -111,71 +108,65 @@ RTL changes since the freeze, each for a line of a sign-off report:
 
 ## What is open
 
-- The top's sign-off (final-14). The open checks are rows of
-  signoff/pending with their figures and causes: slack (setup -0.215 ns at
-  slow inside the seed engine, 2 endpoints; hold -0.004 ns at fast, one
-  scan input) and electrical (slew on 16 pins, worst 3.528 ns against
-  2.507; capacitance on 18, worst a port buffer at 773.8 fF against 600;
-  one fanout of 10). Both come after the ECO's fresh reroute and its 445
-  antenna diodes, which sign-off counts as capacitance: the ECO repaired
-  with margins before that reroute, and its second, incremental round,
-  which was to repair what the reroute moved, stopped in the detailed
-  router (DRT-1010 on 17 wires at port and partition pins that the ECO's
-  router had written). Repairing after the last route, in a session that
-  can read those wires or by diodes chosen before the repair, is open.
-- Routing of the top: final-14 had 9,860 pieces under the minimum area,
-  because the final stage's extraction took the router's RECT patches out
-  of the top's wires before the database was written. The final stage now
-  writes the top before extraction: final-15, the same layout with its
-  72,462 patches, passes the routing check (`signoff run --only routing`,
-  no fault left, the 2 spacing and 4 non-default-spacing faults of
-  final-14 gone too). Lvs passes on final-15 too (`signoff run --only
-  lvs`, 1,273 s); the other checks ran on final-14.
-- Drc of the top passes on final-15 (`signoff run --only drc`, 4,177 s,
-  runs/signoff_top.rst, section 7): no deck found a marker, so the channel
-  mouth's shorts and the Metal5 spacing faults of final-13 along the
-  partitions' spine edges are gone. The check did not judge density.
+The project's own checks that still fail, and the weaknesses that are
+known:
+
+- Flat timing on the routed views misses (final-16 with final-10): setup
+  -0.232 ns at slow (50 endpoints), all on scan inputs through the
+  partitions' scan-input pins to their first flops (the worst
+  `scan_in[13]` into `u_part_se`), which the top's sign-off times through
+  the partition's view; hold -0.054 ns at fast (38 endpoints), on the top's
+  own registers behind input ports (`u_ingest/wr_sample[*]`,
+  `u_raw_west/out_data[*]`) and `u_sequencer/voxel_credits[1]`. The flat
+  run reads the port budgets from the mean clock arrival of all
+  registers, the partitions' included, where the top's sign-off reads them
+  from the top's own; how much of the miss that accounts for was not
+  examined.
+- The top's port registers spread up to 313.6 ps from the mean on clk_core
+  and 350.0 ps on clk_ingest at the slow corner on final-16 (make
+  port-clocks, bar 300 ps; 631.0 ps on final-13), and pass at the fast
+  corner; sign-off's clocks check, with its own bar, passes.
+- Port registers of clk_core in the partition spread 504.3 ps from the
+  mean at the slow corner on final-10 (make port-clocks, bar 300 ps). The
+  three outside the bar are the last flops of chains 0 to 2, whose only
+  port is `scan_out[0..2]`; they sit among the legs, on leaves 340 to 500
+  ps earlier than the registers at the pin edge. The tree has no target
+  for them yet.
 - The partition's abstract is clipped to its outline, while its layout
   reaches up to 0.63 um past it (TopMetal1, 0.31 um on Metal5, 0.145 um on
   Metal2 and Metal4). The top keeps Metal5 clear of the spine edges; the
-  other layers and edges have no keep-out, and only the drc run shows
-  whether they need one.
-- Flat timing on the routed views misses (final-14 with final-10): setup
-  -1.088 ns at slow on `scan_in[4]` into the reset synchronizer at the head
-  of a chain of `u_part_ne`, which the top's sign-off times through the
-  partition's view, and hold -0.042 ns at fast (17 endpoints).
-- The top's port registers spread up to 631.0 ps from the mean on clk_core
-  at slow on final-13 (make port-clocks, bar 300 ps), while sign-off's
-  clocks check passes; why the two differ was not examined, and the script
-  has not run on final-14.
+  other layers and edges have no keep-out. Drc passes on final-15 and
+  final-16 with that alone.
 - The partition's ECO repairs functional timing with the shift budget of
   10 ns still on its scan inputs against every clock, since such delays
   cannot be removed in one session (runs/layout_top.rst, section 9). Its
   sign-off reads its own constraints and passes.
-- Thirteen mutants survive over the three draws (three in the partition,
-  six in the top, four in the top's draw `--seed 2`). The bars pass, and
-  each has a reason why no legal input shows it (runs/mutants.rst), but
-  those reasons come from reading the RTL, and only one was tried in
-  simulation.
-- Port registers of clk_core spread 504.3 ps from the mean at the slow
-  corner on final-10 (make port-clocks, bar 300 ps). The three outside the
-  bar are the last flops of chains 0 to 2, whose only port is
-  `scan_out[0..2]`; they sit among the legs, on leaves 340 to 500 ps
-  earlier than the registers at the pin edge. The tree has no target for
-  them yet.
+- The top's first ECO round repairs on the SPEF and so times the nets that
+  it makes with no wire (runs/layout_top.rst, section 13); the second
+  round and the trim stage mend what that leaves, and the second round
+  adds 541 x8 buffers on placement estimates, more than the misses need.
+  The first round was not changed, so that its database stands.
+- The drc check notes that it did not judge density, and no density check
+  of the top was run.
+- Mutants that survive (runs/mutants.rst; in the top's sign-off run of final-16, 4 of 30 and 2 of 20) each
+  have a reason why no legal input shows them, but those reasons come from
+  reading the RTL, and only one was tried in simulation.
 - `make signoff` has not yet run end to end from a clean checkout. Stage
-  stamps of the partition were carried over where a shared script changed
-  only in the top's branch or in a way that leaves the partition's output
-  as it was (the ECO's route bound, the final stage's empty special wires
-  and SRAM cell list; this commit: the ECO's procedures for extraction,
-  shift-mode hold and macro-input delays moved to eco_procs.tcl and its
-  top branches removed, and the final stage writes the top, not the
-  partition, before extraction), and the top's ECO stamp where only the
-  comments of eco_round.tcl changed after eco-5 and the same procedures
-  moved. The
-  partition's patch stage ran again on this commit's script (its RECT
-  reading and the removed diode code) and wrote the same database byte
-  for byte.
+  stamps were carried over where a shared script changed in a way that
+  leaves a stage's output as it was: of the partition, the ECO's route
+  bound, the final stage's empty special wires and SRAM cell list, the
+  ECO's procedures moved to eco_procs.tcl, the final stage writing the
+  top before extraction, and the new procedure `extract_apart` in
+  eco_procs.tcl, which the partition's ECO does not call; of the top, the
+  ECO (eco-5) where eco_round.tcl changed only in comments, moved
+  procedures and the branches of later rounds. The partition's patch
+  stage ran again on an earlier commit's script and wrote the same
+  database byte for byte.
+- The trim stage (eco_trim.tcl) repeats the ECO round's session set-up
+  (10 lines) and its legalization of changed cells alone (6 lines), which
+  `duplicates` lists; they were left as they are, since moving them into
+  shared procedures would change the scripts of stages whose databases
+  were signed off.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst), which is
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
 - The scan shift patterns flip each input with a probability of 1/16 a
