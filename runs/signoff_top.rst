@@ -1,6 +1,11 @@
-=================================================
-Run record: sign-off of the top (final-14)
-=================================================
+=====================================================
+Run record: sign-off of the top (final-14 to final-16)
+=====================================================
+
+Section 8 holds the run that signs the top off: ``signoff run
+signoff/vbf_top.toml --record`` on final-16, SIGNOFF PASS. Sections 1 to
+7 are the earlier layouts' runs. Their output folder,
+``build/signoff/vbf_top``, now holds the run of final-16.
 
 Excerpts of the reports of ``signoff run signoff/vbf_top.toml --only``
 (every check but drc and the RTL-level checks: lock, gatesim, size, equiv,
