@@ -281,3 +281,19 @@ Other figures of the run (report.json): IR drop 0.153% (1.84 mV); power
 violation, 4,560,314 um of wire. The drc check (4,230 s) found no marker
 and notes, as on final-15, that it did not judge density. The record
 check wrote the top's 15 figures to runs/signoff.csv.
+
+Flat timing of final-16 with final-10 (``make flat-timing``, which reads
+this run's netlist and SPEF files; build/flat/summary.txt)::
+
+   slow   setup  WNS   -0.232 ns  TNS     -2.251 ns      50 violating  edge WNS   -0.232 ns     176 s  SPEF, 0 drivers unannotated
+   fast   hold   WNS   -0.054 ns  TNS     -0.627 ns      38 violating  edge WNS    0.345 ns     174 s  SPEF, 0 drivers unannotated
+
+Worst slack through partition edges at the slow corner (setup), ns::
+
+
+
+The setup misses are scan inputs through the partitions' scan-input pins
+to their first flops (worst ``scan_in[13]`` into ``u_part_se``, -0.232
+ns); the hold misses are the top's registers behind input ports
+(``u_ingest/wr_sample[100]``, -0.054 ns) and
+``u_sequencer/voxel_credits[1]`` (-0.007 ns).
