@@ -290,7 +290,11 @@ this run's netlist and SPEF files; build/flat/summary.txt)::
 
 Worst slack through partition edges at the slow corner (setup), ns::
 
-
+   Partition        Entering      Leaving
+   u_part_nw          -0.064        0.691
+   u_part_ne          -0.184        1.375
+   u_part_sw          -0.120        0.674
+   u_part_se          -0.232        1.396
 
 The setup misses are scan inputs through the partitions' scan-input pins
 to their first flops (worst ``scan_in[13]`` into ``u_part_se``, -0.232
