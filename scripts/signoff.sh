@@ -12,8 +12,10 @@ mkdir -p "$log"
 
 source scripts/steps.sh
 
-# Layout of both levels, and the partition's views
-check layout make layout views-partition
+# Layout of both levels, and the partition's views. Two stages run side by
+# side, so that the top starts on the partition's global-route views while
+# the partition is routed in detail.
+check layout make -j 2 layout views-partition
 
 # The partition first, since the top's levels check reads its verdict
 check signoff_vbf_partition signoff run signoff/vbf_partition.toml
