@@ -16,6 +16,7 @@ FLAT_PARTITION_NETLIST ?= $(FLAT_SIGNOFF)/vbf_partition/layout/final.v
 FLAT_TOP_SPEF          ?= $(FLAT_SIGNOFF)/vbf_top/parasitics/%.spef
 FLAT_PARTITION_SPEF    ?= $(FLAT_SIGNOFF)/vbf_partition/parasitics/%.spef
 FLAT_SDC               ?= $(FLAT_ROOT)/flow/constraints/vbf_top.func.sdc
+FLAT_CELL_LIB_DIR      ?= $(FLAT_ROOT)/build/platform/ihp-sg13g2/lib
 
 # FLAT_PARASITICS=none times the netlists without wires and with ideal
 # clocks, which suits synthesized netlists only.
@@ -35,6 +36,7 @@ flat_env = FLAT_CORNER=$(1) \
            FLAT_TOP_SPEF=$(subst %,$(flat_spef_$(1)),$(FLAT_TOP_SPEF)) \
            FLAT_PARTITION_SPEF=$(subst %,$(flat_spef_$(1)),$(FLAT_PARTITION_SPEF)) \
            FLAT_SDC=$(FLAT_SDC) \
+           FLAT_CELL_LIB_DIR=$(FLAT_CELL_LIB_DIR) \
            FLAT_PARASITICS=$(FLAT_PARASITICS) \
            FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
            FLAT_PATHS=$(FLAT_PATHS) \
@@ -83,7 +85,7 @@ FLAT_CASE_PARTITION  ?= $(FLAT_ROOT)/build/synth/vbf_partition/netlist.v
 FLAT_CASE_BASE       := FLAT_TOP_NETLIST=$(FLAT_CASE_TOP) FLAT_PARTITION_NETLIST=$(FLAT_CASE_PARTITION) \
                         FLAT_PARASITICS=none
 FLAT_CASE_NAMES      := missing_netlist missing_spef unannotated shared_module missing_partition \
-                        black_box unconstrained unmatched
+                        black_box unconstrained unmatched missing_liberty
 
 flat_expect_missing_netlist   := top netlist .* is missing
 flat_inputs_missing_netlist   := FLAT_TOP_NETLIST=$(FLAT_CASES)/absent.v
@@ -107,6 +109,9 @@ flat_inputs_black_box         := FLAT_PARTITION_NETLIST=$(FLAT_CASES)/renamed_pa
 
 flat_expect_unconstrained     := unconstrained endpoint
 flat_inputs_unconstrained     := FLAT_SDC=$(FLAT_CASES)/no_irq_budget.sdc
+
+flat_expect_missing_liberty   := Liberty .* is missing
+flat_inputs_missing_liberty   := FLAT_CELL_LIB_DIR=$(FLAT_CASES)/no_platform
 
 flat_expect_unmatched         := constraints that match nothing
 flat_inputs_unmatched         := FLAT_SDC=$(FLAT_CASES)/misnamed_reset.sdc

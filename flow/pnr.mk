@@ -79,6 +79,27 @@ views-partition-top: $(TOP_VIEW_STAGE)-partition
 	@$(call view_stage,$(TOP_VIEW_STAGE),$(TOP_VIEW_DIR),typ)
 	@$(call view_stage,$(TOP_VIEW_STAGE),$(TOP_VIEW_DIR),fast)
 
+# Probe, not part of the flow: the final views written again from the
+# partition's SPEF scaled to the slow and the fast corner (capacitance 1.12
+# and 0.88 times nominal, as sign-off scales its extraction), and compared
+# with the flow's views, which read the nominal SPEF at every corner
+VIEW_RC_DIR := $(PART_DIR)/views-rc
+
+.PHONY: views-rc-probe
+views-rc-probe: views-partition
+	@mkdir -p $(VIEW_RC_DIR)
+	@set -e; grep -q '^\*C_UNIT 1 PF$$' $(PART_DIR)/final.spef || \
+	  { echo "views-rc-probe: final.spef has no '*C_UNIT 1 PF' line to scale" >&2; exit 1; }; \
+	for pair in slow:1.12 fast:0.88; do \
+	  corner=$${pair%%:*}; factor=$${pair#*:}; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$factor PF/" $(PART_DIR)/final.spef > $(VIEW_RC_DIR)/final.$$corner.spef; \
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_partition abstract views_rc_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final ABSTRACT_DIR=$(VIEW_RC_DIR) \
+	    ABSTRACT_SPEF=$(VIEW_RC_DIR)/final.$$corner.spef; \
+	  $(PYTHON) scripts/compare_views.py $(VIEW_DIR)/vbf_partition_$$corner.lib \
+	    $(VIEW_RC_DIR)/vbf_partition_$$corner.lib | tee $(VIEW_RC_DIR)/$$corner.txt; \
+	done
+
 # ============================================================================
 # Top
 # ============================================================================

@@ -82,8 +82,13 @@ if {![info exists cell_corner($corner)]} {
 }
 set path_delay $check($corner)
 
+# The cells' Liberty is the platform's, which the layout flow and sign-off
+# read too. The kit's own copy is a later revision (0.1.4 against 0.1.3) with
+# wider pin capacitance ranges, and times the same netlists up to 0.37 ns
+# slower at the slow corner.
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list [need $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib "Liberty"]]
+set cell_dir  $::env(FLAT_CELL_LIB_DIR)
+set libraries [list [need $cell_dir/sg13g2_stdcell_$cell_corner($corner).lib "Liberty"]]
 foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     lappend libraries [need $kit/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib "Liberty"]
 }
@@ -288,6 +293,39 @@ if {[array exists ::clock_arrival::chosen]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
         lassign [split $key ,] clock pin
         puts $report [format "Budget reference of %-10s %s" $clock $pin]
+    }
+    # The budgets count from the mean over every register, the partitions'
+    # included, where the top's sign-off, which reads the partitions as
+    # macros, counts from the top's own registers. Both means are listed,
+    # so that a port path's slack can be read against either.
+    puts $report ""
+    puts $report [format "%-12s %10s %10s %12s %10s %12s" "Clock" "Registers" "Mean (ns)" \
+                      "Top's own" "Mean (ns)" "Top - all"]
+    set arrivals [::clock_arrival::latencies]
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set clock [lindex [split $key ,] 0]
+        if {![dict exists $arrivals $clock]} {
+            fail "no register arrival of $clock to compare the budget reference with"
+        }
+        set all {}
+        set own {}
+        dict for {pin corners} [dict get $arrivals $clock] {
+            if {[dict size $corners] != 1} {
+                fail "[sta::get_full_name $pin] has [dict size $corners] corners, where one is loaded"
+            }
+            set time [lindex [dict values $corners] 0]
+            lappend all $time
+            if {[lindex [split [sta::get_full_name $pin] /] 0] ni $partitions} {
+                lappend own $time
+            }
+        }
+        if {![llength $own]} {
+            fail "$clock reaches no register of the top's own"
+        }
+        set all_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+        set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+        puts $report [format "%-12s %10d %10s %12d %10s %12s" $clock [llength $all] [ns $all_mean] \
+                          [llength $own] [ns $own_mean] [ns [expr {$own_mean - $all_mean}]]]
     }
 } else {
     puts $report "Port budgets count from the ideal clock edges"

@@ -25,7 +25,12 @@ if {$stage eq "place"} {
     estimate_parasitics -placement
 } elseif {$stage eq "final"} {
     set_propagated_clock [all_clocks]
-    read_spef $pnr_dir/final.spef
+    # ABSTRACT_SPEF names other parasitics for a probe; the flow leaves it unset.
+    if {[info exists ::env(ABSTRACT_SPEF)]} {
+        read_spef $::env(ABSTRACT_SPEF)
+    } else {
+        read_spef $pnr_dir/final.spef
+    }
 } else {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
