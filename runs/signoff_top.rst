@@ -301,3 +301,89 @@ to their first flops (worst ``scan_in[13]`` into ``u_part_se``, -0.232
 ns); the hold misses are the top's registers behind input ports
 (``u_ingest/wr_sample[100]``, -0.054 ns) and
 ``u_sequencer/voxel_credits[1]`` (-0.007 ns).
+
+The paragraph above describes the flat run with the kit's cell Liberty,
+which section 9 replaces.
+
+9 Flat timing with the platform's Liberty
+=========================================
+
+The flat run of section 8 read the cell Liberty from the kit in
+``$PDK_ROOT`` (revision 0.1.4), while synthesis, the layout flow and
+sign-off read the platform's copy (revision 0.1.3, the files that sign-off
+lists in ``timing/*/*/sta.tcl``). Revision 0.1.4 gives the cells' input
+pins capacitance ranges, whose upper ends the timer takes on late paths:
+on the path ``u_seed_engine/mul_a_q[0]`` to
+``u_seed_engine/u_multiplier/low_q[26]`` the buffer ``fanout19907`` drives
+85 fF in 0.484 ns flat and 81.5 fF in 0.466 ns at sign-off, and the path
+reads -0.109 ns flat against +0.262 ns at sign-off. A leg path inside
+``u_part_se`` (``residual[24]`` to ``term[47]``) read -0.042 ns. Since the
+commit that follows final-16, ``make flat-timing`` reads the platform's
+Liberty (``FLAT_CELL_LIB_DIR``, the project's platform copy), and a case
+with that Liberty missing fails, as it must (``make
+flat-case-missing_liberty``).
+
+``make flat-timing`` on final-16 with final-10, platform Liberty
+(build/flat/summary.txt)::
+
+   slow   setup  WNS   -0.200 ns  TNS     -0.783 ns       8 violating  edge WNS   -0.134 ns     145 s  SPEF, 0 drivers unannotated
+   fast   hold   WNS   -0.020 ns  TNS     -0.035 ns       7 violating  edge WNS    0.391 ns     167 s  SPEF, 0 drivers unannotated
+
+Every miss is a port path. At the slow corner, seven are scan inputs
+through the partitions' scan-input pins to the scan data pins of their
+first flops in the functional mode (worst ``scan_in[13]`` to
+``u_part_se/g_channel[1].u_channel/g_leg[0].u_leg/term[21]``, -0.134 ns,
+through the partition's four hold delay cells of the scan path), and one is
+the output ``ingest_tready`` (-0.200 ns; +0.190 ns at sign-off). At the
+fast corner the seven are the top's registers behind input ports
+(``u_ingest/wr_sample[100]`` -0.020 ns, ``wr_sample[112]``,
+``wr_sample[145]``, ``u_raw_west/out_data[*]``).
+
+The budgets count from the mean clock arrival over the registers (the
+constraints' ``at_mean_arrival``). In the flat run that mean takes in the
+partitions' registers, while the top's sign-off reads the partitions as
+macros and counts from the top's own. The flat report now lists both
+(``Constraints`` section)::
+
+   slow    Clock         Registers  Mean (ns)    Top's own  Mean (ns)    Top - all
+           clk_apb            1413      1.727         1413      1.727        0.000
+           clk_core          15877      3.748         4009      3.922        0.174
+           clk_ingest         1055      2.774          355      3.122        0.349
+   fast    clk_apb            1413      0.700         1413      0.700        0.000
+           clk_core          15877      1.665         4009      1.708        0.043
+           clk_ingest         1055      1.267          355      1.436        0.170
+
+The top's own registers are clocked 0.174 ns (clk_core) and 0.349 ns
+(clk_ingest) later than the whole block's mean at the slow corner, and
+0.043 and 0.170 ns later at the fast corner. Counted from the earlier
+mean, an output's budget ends earlier and an input's data arrives
+earlier: ``ingest_tready`` loses about the 0.349 ns of clk_ingest (0.390
+ns between the two runs), and the input registers' hold loses up to the
+0.170 ns of clk_ingest at the fast corner. The flat run holds the budgets
+to the whole block's mean, as its registers stand, and so fails; no
+setting of the flat run was changed to pass it.
+
+Partition views and corner parasitics. The partition's views are written
+from the final stage's SPEF at nominal extraction at every corner, while
+sign-off and the flat run scale the capacitance by 1.12 at the slow corner
+and 0.88 at the fast one. ``make views-rc-probe`` writes the views again
+from the scaled SPEF and compares every timing table (scripts/compare_views.py;
+build/pnr/vbf_partition/views-rc/{slow,fast}.txt). Largest differences
+of one table entry, probe less flow, ns::
+
+   slow   sum_data[23]  clk_core  rising_edge  cell_rise   4.5599  4.7241  +0.1642
+          scan_out[2]   clk_core  rising_edge  cell_rise   3.8875  4.0254  +0.1379
+          scan_out[3]   clk_ingest rising_edge cell_rise   3.3478  3.4791  +0.1314
+   fast   sum_data[23]  clk_core  rising_edge  cell_rise   1.9499  1.8822  -0.0677
+          scan_out[2]   clk_core  rising_edge  cell_rise   1.7137  1.6560  -0.0577
+          scan_out[3]   clk_ingest rising_edge cell_rise   1.4445  1.3906  -0.0539
+
+So the views that the top was closed and signed off on time the
+partition's outputs up to 0.164 ns early at the slow corner and up to
+0.068 ns late at the fast corner, which is optimistic for both setup and
+hold at the top. The flat run, with the partition netlists and the scaled
+SPEF, reads every path through a partition edge at +0.391 ns of hold or
+more at the fast corner, and every path leaving a partition at +0.951 ns
+of setup or more at the slow corner; the misses entering the partitions
+are the scan inputs above. The views were left as the flow writes them,
+since new views would stale the top's ECO and later stages.

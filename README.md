@@ -40,7 +40,8 @@ did not alter its output) and from that sign-off run. The top's figures
 come from the runs place-11, tree-11, grt-12, route-12, eco-5, eco2-4,
 trim-4 and final-16 of the flow of this commit (runs/layout_top.rst,
 sections 12 and 13), from the sign-off run of final-16 (runs/signoff_top.rst,
-section 8), and from `make flat-timing`, `make scan-sim-top` and `make
+sections 8 and 9), and from `make flat-timing` (with the platform's
+Liberty, from the commit after final-16's), `make scan-sim-top` and `make
 port-clocks` on final-16. Coverage and mutant scores of the top come from
 that sign-off run; the partition's from its own.
 
@@ -72,7 +73,7 @@ that sign-off run; the partition's from its own.
 | top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off of final-16 |
 | top drc, lvs, antenna | clean | drc clean (no marker, 4,230 s; density not judged), lvs 11 of 11, antenna clean (final-15 had passed drc and lvs too) | sign-off of final-16 |
 | top IR drop, power | 2.0% | 0.153% (1.84 mV); 155.28 mW at typical with the four partitions | sign-off of final-16 |
-| flat timing across the hierarchy | WNS >= 0 | setup -0.232 ns at slow (50 endpoints; the worst `scan_in[13]` through `u_part_se`'s scan input to a leg register), hold -0.054 ns at fast (38 endpoints; the worst `u_ingest/wr_sample[100]` from its port); across partition edges hold +0.345 ns | make flat-timing on final-16 and final-10 |
+| flat timing across the hierarchy | WNS >= 0 | setup -0.200 ns at slow (8 endpoints, all port paths: seven scan inputs through the partitions' scan-input pins, worst `scan_in[13]` at -0.134 ns, and `ingest_tready`), hold -0.020 ns at fast (7 endpoints, the top's registers behind input ports); across partition edges hold +0.391 ns, setup leaving the partitions +0.951 ns | make flat-timing on final-16 and final-10, platform Liberty (runs/signoff_top.rst, section 9) |
 | top port registers, clock arrival | within 300 ps of the mean | fails at slow: clk_core 313.6 ps (22 registers outside), clk_ingest 350.0 ps; passes at fast (230.2 ps, 231.8 ps) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-16 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
@@ -111,17 +112,34 @@ RTL changes since the freeze, each for a line of a sign-off report:
 The project's own checks that still fail, and the weaknesses that are
 known:
 
-- Flat timing on the routed views misses (final-16 with final-10): setup
-  -0.232 ns at slow (50 endpoints), all on scan inputs through the
-  partitions' scan-input pins to their first flops (the worst
-  `scan_in[13]` into `u_part_se`), which the top's sign-off times through
-  the partition's view; hold -0.054 ns at fast (38 endpoints), on the top's
-  own registers behind input ports (`u_ingest/wr_sample[*]`,
-  `u_raw_west/out_data[*]`) and `u_sequencer/voxel_credits[1]`. The flat
-  run reads the port budgets from the mean clock arrival of all
-  registers, the partitions' included, where the top's sign-off reads them
-  from the top's own; how much of the miss that accounts for was not
-  examined.
+- Flat timing on the routed views misses (final-16 with final-10,
+  runs/signoff_top.rst, section 9): setup -0.200 ns at slow (8 endpoints:
+  seven scan inputs through the partitions' scan-input pins to the scan
+  data pins of their first flops in the functional mode, and the output
+  `ingest_tready`), hold -0.020 ns at fast (7 endpoints, the top's
+  registers behind input ports, `u_ingest/wr_sample[*]` and
+  `u_raw_west/out_data[*]`). All are port paths. The flat run counts the
+  budgets from the mean clock arrival over every register, the
+  partitions' included; the top's own registers are clocked 0.174 ns
+  (clk_core) and 0.349 ns (clk_ingest) later than that mean at the slow
+  corner and 0.043 and 0.170 ns later at the fast corner, which the top's
+  sign-off, counting from the top's own registers, does not see. No path
+  between registers misses.
+- Until the commit after final-16 the flat run read the kit's cell
+  Liberty (revision 0.1.4) where the flow and sign-off read the
+  platform's (revision 0.1.3); with 0.1.4 it read -0.232 ns and -0.054
+  ns, and paths between registers missed too (-0.109 ns in the top's seed
+  multiplier, -0.042 ns in a partition's leg). The design is closed and
+  signed off against revision 0.1.3 only.
+- The partition's views are written from its nominal extraction at every
+  corner, while sign-off scales capacitance by 1.12 at slow and 0.88 at
+  fast. `make views-rc-probe` shows the views time the partition's
+  outputs up to 0.164 ns early at slow and 0.068 ns late at fast
+  (`sum_data[23]`), optimistic for setup and hold at the top; the flat
+  run, which reads the scaled SPEF, has every path leaving a partition at
+  +0.951 ns of setup and every edge path at +0.391 ns of hold or more.
+  The views stay as they are, since new views would stale the top's ECO
+  and later stages.
 - The top's port registers spread up to 313.6 ps from the mean on clk_core
   and 350.0 ps on clk_ingest at the slow corner on final-16 (make
   port-clocks, bar 300 ps; 631.0 ps on final-13), and pass at the fast
@@ -191,6 +209,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, and trim, eco_trim.tcl, between its ECO and patch stages), each redone only when its inputs' content changes |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones), four-state reset simulation in Icarus |
 | `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions, clock insertion delay and skew at port registers |
+| `make views-rc-probe` | the partition's views written again from its SPEF scaled to the slow and fast corners, compared with the flow's views |
 | `make check-macros`, `make counts`, `make mapping` | macro check, cell counts, memory mapping table |
 
 The specification is in doc/ (specification, interface, design review,
