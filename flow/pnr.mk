@@ -170,3 +170,17 @@ check-floorplan:
 # The partition alone, as CI places it
 check-floorplan-partition:
 	$(PYTHON) scripts/check_floorplan.py --build $(PNR_BUILD) --level vbf_partition
+
+# Whether the build of another checkout (OTHER=ITS_ROOT) wrote the same
+# stage outputs as this one, byte for byte but for the checkout's folder
+COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v \
+  $(foreach stage,floorplan pdn place cts grt route eco patch final,pnr/vbf_partition/$(stage).odb) \
+  pnr/vbf_partition/final.gds pnr/vbf_partition/views/vbf_partition.lef \
+  $(foreach corner,slow typ fast,pnr/vbf_partition/views/vbf_partition_$(corner).lib) \
+  $(foreach stage,floorplan pdn place cts grt route eco eco2 trim patch final,pnr/vbf_top/$(stage).odb) \
+  pnr/vbf_top/final.gds
+
+.PHONY: compare-builds
+compare-builds:
+	@test -n "$(OTHER)" || { echo "compare-builds: name the other checkout's root as OTHER=" >&2; exit 1; }
+	$(PYTHON) scripts/compare_builds.py $(CURDIR) $(OTHER) $(COMPARE_OUTPUTS)

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+# ============================================================================
+# compare_builds.py
+# Whether two builds of the layout flow wrote the same stage outputs
+# ============================================================================
+"""Compares the named outputs of two build folders byte for byte, after
+replacing each build's root folder with one token. An OpenROAD database
+records the path of the extraction rules that a stage read, with its length
+in the four bytes ahead of it, so a checkout in another folder writes other
+bytes there and nowhere else. Fails on a missing file and on any other
+difference, which it locates."""
+
+import argparse
+import re
+import struct
+import sys
+
+
+def normalized(path, root):
+    """The file's bytes with every length-prefixed or plain copy of root
+    (and the rest of that path) replaced by one token."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    token = b"<ROOT>"
+    root = root.encode()
+    out = bytearray()
+    start = 0
+    for match in re.finditer(re.escape(root) + rb"[^\x00\s\"']*", data):
+        begin = match.start()
+        text = match.group(0)
+        prefix = data[begin - 4:begin] if begin >= 4 else b""
+        if len(prefix) == 4 and struct.unpack("<I", prefix)[0] == len(text) + 1:
+            out += data[start:begin - 4] + b"\0\0\0\0"
+        else:
+            out += data[start:begin]
+        out += token + text[len(root):]
+        start = match.end()
+    out += data[start:]
+    return bytes(out)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("first", help="root of the first checkout (its build/ holds the outputs)")
+    parser.add_argument("second", help="root of the second checkout")
+    parser.add_argument("files", nargs="+", help="outputs, relative to each build/ folder")
+    args = parser.parse_args()
+
+    differ = 0
+    for name in args.files:
+        paths = [f"{root}/build/{name}" for root in (args.first, args.second)]
+        try:
+            left, right = (normalized(path, root) for path, root in zip(paths, (args.first, args.second)))
+        except OSError as error:
+            sys.exit(f"compare_builds: {error}")
+        if left == right:
+            print(f"same    {name}")
+            continue
+        differ += 1
+        at = next((index for index, (a, b) in enumerate(zip(left, right)) if a != b), min(len(left), len(right)))
+        print(f"DIFFERS {name}: {len(left)} and {len(right)} bytes, first at byte {at}")
+    if differ:
+        sys.exit(f"compare_builds: {differ} of {len(args.files)} outputs differ")
+
+
+if __name__ == "__main__":
+    main()
