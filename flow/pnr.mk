@@ -173,7 +173,7 @@ check-floorplan-partition:
 
 # Whether the build of another checkout (OTHER=ITS_ROOT) wrote the same
 # stage outputs as this one, byte for byte but for the checkout's folder
-COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v \
+COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v pnr/vbf_partition/final.spef \
   $(foreach stage,floorplan pdn place cts grt route eco patch final,pnr/vbf_partition/$(stage).odb) \
   pnr/vbf_partition/final.gds pnr/vbf_partition/views/vbf_partition.lef \
   $(foreach corner,slow typ fast,pnr/vbf_partition/views/vbf_partition_$(corner).lib) \

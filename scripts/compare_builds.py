@@ -7,8 +7,9 @@
 replacing each build's root folder with one token. An OpenROAD database
 records the path of the extraction rules that a stage read, with its length
 in the four bytes ahead of it, so a checkout in another folder writes other
-bytes there and nowhere else. Fails on a missing file and on any other
-difference, which it locates."""
+bytes there and nowhere else. A SPEF's *DATE line and a GDS file's library
+and structure dates hold the time of writing, and are left out too. Fails
+on a missing file and on any other difference, which it locates."""
 
 import argparse
 import re
@@ -39,6 +40,29 @@ def normalized(path, root):
     return bytes(out)
 
 
+def undated(name, data):
+    """The bytes with the time of writing blanked: a SPEF's *DATE line, and
+    the twelve date words of each GDS BGNLIB and BGNSTR record."""
+    if name.endswith(".spef"):
+        return re.sub(rb"(?m)^\*DATE \"[^\"\n]*\"$", b'*DATE ""', data, count=1)
+    if name.endswith(".gds"):
+        out = bytearray(data)
+        at = 0
+        while at + 4 <= len(out):
+            length = struct.unpack(">H", out[at:at + 2])[0]
+            if length < 4:
+                sys.exit(f"compare_builds: {name} has a GDS record of {length} bytes at byte {at}")
+            if out[at + 2] in (0x01, 0x05) and out[at + 3] == 0x02:
+                out[at + 4:at + length] = bytes(length - 4)
+            if out[at + 2] == 0x04:
+                break
+            at += length
+        else:
+            sys.exit(f"compare_builds: {name} ends without an ENDLIB record")
+        return bytes(out)
+    return data
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("first", help="root of the first checkout (its build/ holds the outputs)")
@@ -50,7 +74,8 @@ def main():
     for name in args.files:
         paths = [f"{root}/build/{name}" for root in (args.first, args.second)]
         try:
-            left, right = (normalized(path, root) for path, root in zip(paths, (args.first, args.second)))
+            left, right = (undated(name, normalized(path, root))
+                           for path, root in zip(paths, (args.first, args.second)))
         except OSError as error:
             sys.exit(f"compare_builds: {error}")
         if left == right:
