@@ -71,6 +71,7 @@ that sign-off run; the partition's from its own.
 | top setup, functional, slow / typical / fast | WNS >= 0 | +0.190 / +2.111 / +3.092 ns (slow: `u_ingest_reset/stage[1]` to the port `ingest_tready`); shift +20.779 ns at slow | sign-off of final-16 |
 | top hold, slow / typical / fast, both modes | WNS >= 0 | +0.360 / +0.190 / +0.063 ns (fast: `u_cross_sum/voxel_valid` to `u_sequencer/dty[1]`) | sign-off of final-16 |
 | top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off of final-16 |
+| metal density, kit's rules (not in the sign-off configurations) | Metal1 to Metal5 >= 35% | fails: partition 25.7% to 33.7%, top 25.6% to 32.9%; TopMetal2 0% (the chip's layer) | `signoff run --only drc` with `density = true` on final-10 and final-16 (runs/density.rst) |
 | top drc, lvs, antenna | clean | drc clean (no marker, 4,230 s; density not judged), lvs 11 of 11, antenna clean (final-15 had passed drc and lvs too) | sign-off of final-16 |
 | top IR drop, power | 2.0% | 0.153% (1.84 mV); 155.28 mW at typical with the four partitions | sign-off of final-16 |
 | flat timing across the hierarchy | WNS >= 0 | setup -0.200 ns at slow (8 endpoints, all port paths: seven scan inputs through the partitions' scan-input pins, worst `scan_in[13]` at -0.134 ns, and `ingest_tready`), hold -0.020 ns at fast (7 endpoints, the top's registers behind input ports); across partition edges hold +0.391 ns, setup leaving the partitions +0.951 ns | make flat-timing on final-16 and final-10, platform Liberty (runs/signoff_top.rst, section 9) |
@@ -164,8 +165,15 @@ known:
   round and the trim stage mend what that leaves, and the second round
   adds 541 x8 buffers on placement estimates, more than the misses need.
   The first round was not changed, so that its database stands.
-- The drc check notes that it did not judge density, and no density check
-  of the top was run.
+- Metal density fails the kit's rules, which the sign-off configurations
+  leave out (runs/density.rst: `signoff run --only drc` with `density =
+  true` added, on final-10 and final-16). Global density of Metal1 to
+  Metal5 is 25.7% to 33.7% in the partition and 25.6% to 32.9% over the
+  top, against 35%, and some 800 um windows of Metal1, Metal2, Metal3 and
+  Metal5 hold under 25%: the final stage fills with one shape size (2 x 5
+  um), which leaves routed channels unfilled. TopMetal2 is 0%, against
+  25%, since it belongs to the chip (specification, section 9, Power
+  grid). Every other rule passes.
 - Mutants that survive (runs/mutants.rst; in the top's sign-off run of final-16, 4 of 30 and 2 of 20) each
   have a reason why no legal input shows them, but those reasons come from
   reading the RTL, and only one was tried in simulation.
