@@ -172,7 +172,8 @@ check-floorplan-partition:
 	$(PYTHON) scripts/check_floorplan.py --build $(PNR_BUILD) --level vbf_partition
 
 # Whether the build of another checkout (OTHER=ITS_ROOT) wrote the same
-# stage outputs as this one, byte for byte but for the checkout's folder
+# stage outputs as this one, byte for byte but for the checkout's folder,
+# or, for a database, as DEF
 COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v pnr/vbf_partition/final.spef \
   $(foreach stage,floorplan pdn place cts grt route eco patch final,pnr/vbf_partition/$(stage).odb) \
   pnr/vbf_partition/final.gds pnr/vbf_partition/views/vbf_partition.lef \
@@ -183,4 +184,4 @@ COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v pnr/vbf
 .PHONY: compare-builds
 compare-builds:
 	@test -n "$(OTHER)" || { echo "compare-builds: name the other checkout's root as OTHER=" >&2; exit 1; }
-	$(PYTHON) scripts/compare_builds.py $(CURDIR) $(OTHER) $(COMPARE_OUTPUTS)
+	$(PYTHON) scripts/compare_builds.py --def $(CURDIR) $(OTHER) $(COMPARE_OUTPUTS)

@@ -8,13 +8,19 @@ replacing each build's root folder with one token. An OpenROAD database
 records the path of the extraction rules that a stage read, with its length
 in the four bytes ahead of it, so a checkout in another folder writes other
 bytes there and nowhere else. A SPEF's *DATE line and a GDS file's library
-and structure dates hold the time of writing, and are left out too. Fails
-on a missing file and on any other difference, which it locates."""
+and structure dates hold the time of writing, and are left out too. With
+--def, two databases that differ are written out as DEF and compared again,
+since a database also holds record numbers that follow the order of its
+edits. Fails on a missing file and on any other difference, which it
+locates."""
 
 import argparse
+import os
 import re
 import struct
+import subprocess
 import sys
+import tempfile
 
 
 def normalized(path, root):
@@ -63,11 +69,26 @@ def undated(name, data):
     return data
 
 
+def as_def(path, folder):
+    """The database written out as DEF by OpenROAD, whose bytes don't hold
+    the database's own record numbers."""
+    out = os.path.join(folder, os.path.basename(os.path.dirname(path)) + "_" + os.path.basename(path) + ".def")
+    script = os.path.join(folder, "write_def.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {{{path}}}\nwrite_def {{{out}}}\n")
+    result = subprocess.run(["openroad", "-no_init", "-exit", script], capture_output=True, text=True)
+    if result.returncode or not os.path.isfile(out):
+        sys.exit(f"compare_builds: OpenROAD could not write {path} as DEF\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("first", help="root of the first checkout (its build/ holds the outputs)")
     parser.add_argument("second", help="root of the second checkout")
     parser.add_argument("files", nargs="+", help="outputs, relative to each build/ folder")
+    parser.add_argument("--def", dest="as_def", action="store_true",
+                        help="where two databases differ, compare them written out as DEF")
     args = parser.parse_args()
 
     differ = 0
@@ -81,6 +102,15 @@ def main():
         if left == right:
             print(f"same    {name}")
             continue
+        if args.as_def and name.endswith(".odb"):
+            with tempfile.TemporaryDirectory() as folder:
+                defs = []
+                for index, (path, root) in enumerate(zip(paths, (args.first, args.second))):
+                    os.makedirs(os.path.join(folder, str(index)))
+                    defs.append(normalized(as_def(path, os.path.join(folder, str(index))), root))
+            if defs[0] == defs[1]:
+                print(f"same    {name} as DEF (the databases' bytes differ)")
+                continue
         differ += 1
         at = next((index for index, (a, b) in enumerate(zip(left, right)) if a != b), min(len(left), len(right)))
         print(f"DIFFERS {name}: {len(left)} and {len(right)} bytes, first at byte {at}")

@@ -217,7 +217,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, and trim, eco_trim.tcl, between its ECO and patch stages), each redone only when its inputs' content changes |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones), four-state reset simulation in Icarus |
 | `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions, clock insertion delay and skew at port registers |
-| `make compare-builds OTHER=ROOT` | whether the build of the checkout at ROOT wrote the same synthesis netlists, stage databases, views and GDS as this one, byte for byte but for the checkout's folder |
+| `make compare-builds OTHER=ROOT` | whether the build of the checkout at ROOT wrote the same synthesis netlists, stage databases, views and GDS as this one, byte for byte but for the checkout's folder (a database that differs is compared again as DEF) |
 | `make views-rc-probe` | the partition's views written again from its SPEF scaled to the slow and fast corners, compared with the flow's views |
 | `make check-macros`, `make counts`, `make mapping` | macro check, cell counts, memory mapping table |
 
