@@ -70,3 +70,30 @@ Windows of 800 x 800 um under 25% coverage: Metal1 one (23.8%, M1Fil.h),
 Metal2 27 (16.4% to 24.8%, M2Fil.h), Metal3 nine (22.0% to 24.0%,
 M3Fil.h), Metal5 three (24.4% to 24.6%, M5Fil.h). The top's final stage
 fills with the same rules as the partition's, with the same causes.
+
+3 Probes of a denser fill (partition)
+=====================================
+
+The partition's final stage was run again on its patch database (final-10's
+input) in a scratch checkout whose final stage changed only the fill rules
+of Metal1 to Metal5, and the kit's density deck (``density.drc``, as the
+drc check calls it) was run on each GDS. The scratch change is not
+committed. Global density, %, against 35:
+
+=========================================================  ======  ======  ======  ======  ======
+fill rules of Metal1 to Metal5                             Metal1  Metal2  Metal3  Metal4  Metal5
+=========================================================  ======  ======  ======  ======  ======
+the flow's: 2 x 5 um, 1.2 um apart, 1.0 um from metal       33.73   25.67   30.83   33.27   33.20
+A: 2 x 5 and 2 x 2 um, 1.2 um apart, 1.0 um from metal      33.73   26.64   31.35   34.71   34.01
+B: as A, 0.6 um apart                                       33.87   27.33   31.96   37.86   40.93
+C: as B, 0.5 um from metal                                  39.88   30.25   34.14   41.40   45.50
+D: as C, and 1 x 4 um shapes                                39.89   32.00   35.96   44.08   51.70
+=========================================================  ======  ======  ======  ======  ======
+
+The final stage's own timing of each (nominal extraction, which leaves fill
+out) stayed at +0.542 ns setup and +0.123 ns hold. No variant reaches 35%
+on Metal2, whose free area lies mostly in gaps between routed wires. The
+spacings were chosen within the values of the kit's rule decks (fill to
+metal 0.42 um, fill to fill 0.42 um in the deck's extra rules and 0.6 um
+in its rule table), and no variant was run through the drc rules. Closing density needs more than the fill rules: Metal2
+area in the partition, or fill that reaches narrower gaps.
