@@ -173,7 +173,9 @@ known:
   Metal5 hold under 25%: the final stage fills with one shape size (2 x 5
   um), which leaves routed channels unfilled. TopMetal2 is 0%, against
   25%, since it belongs to the chip (specification, section 9, Power
-  grid). Every other rule passes.
+  grid). Every other rule passes. Probes of a denser fill on the
+  partition (runs/density.rst, section 3, not in the flow) lift Metal1
+  and Metal3 to Metal5 over 35%, and Metal2 to 32.0% at most.
 - Mutants that survive (runs/mutants.rst; in the top's sign-off run of final-16, 4 of 30 and 2 of 20) each
   have a reason why no legal input shows them, but those reasons come from
   reading the RTL, and only one was tried in simulation.
