@@ -1,0 +1,68 @@
+=================================================
+Run record: make signoff from a clean checkout
+=================================================
+
+``make signoff`` on a fresh clone of commit ``86d80b5`` (the signed-off
+layouts' flow, with ``make signoff`` running two layout stages side by
+side), in its own folder with an empty build folder, started at 00:42.
+Stage times below are those that the run printed; the layout stages run at
+eight threads, as the flow fixes them, and the two levels' stages and other
+work shared the machine's 15 cores. ``make compare-builds
+OTHER=CLONE_ROOT`` compared each output with the build of this repository
+that made final-10 and final-16, byte for byte but for the checkout's
+folder (which a database records with the extraction rules' path) and the
+time of writing (a SPEF's date line, a GDS file's dates).
+
+1 Layout
+========
+
+======================  ========  ==============================================================
+stage                   time (s)  compared with this repository's build
+======================  ========  ==============================================================
+synthesis, both levels  98        netlists identical
+partition floorplan     3         identical
+partition pdn           2         identical
+partition place         502       identical
+partition cts           111       identical
+partition grt           77        identical
+partition views, grt    33        three Liberty views and LEF identical
+partition route         731       identical
+partition eco           1254      identical
+partition patch         118       identical
+partition final         74        database, GDS, netlist, DEF and SPEF identical (final-10)
+partition views, final  81        three Liberty views and LEF identical
+top floorplan and pdn   5         identical
+top place               1783      identical (place-11)
+top cts                 103       identical (tree-11)
+top grt                 247       identical (grt-12)
+top route               1599      identical (route-12)
+top eco                 3980      database bytes differ, DEF identical (eco-5)
+top eco2                3130      database bytes differ, DEF identical (eco2-4)
+top trim                582       database bytes differ, DEF identical (trim-4)
+top patch               119       database bytes differ, DEF identical
+top final               107       GDS identical, database bytes differ, DEF identical (final-16)
+======================  ========  ==============================================================
+
+The layout ended at 04:13, 3 hours 31 minutes after the start. Every
+output is the same as the one that was signed off, although stage stamps
+had been carried over where a shared script changed without changing a
+stage's output (listed in the README): the rebuild bears out each of those
+carry-overs. The top's databases from the ECO on differ in their bytes
+and not as DEF: a database also holds record numbers that follow the order
+of its edits, which were not examined further. The figures
+that the ECO stages print match their runs' records: eco 2,104 new cells
+(21,277.5 um2) and antenna rounds of 234, 17 and 1 nets; eco2 861 new
+cells (15,716.3 um2), and -0.273 ns setup and +0.064 ns hold read after
+it.
+
+``make compare-builds OTHER=/var/cache/ribes-vbf/clean/ribes`` (all
+outputs above, 29 files) ends with every output the same. The comparison
+was seen to fail on a copy of a database with one bit changed, on a
+missing file, and, as DEF, on two different databases.
+
+2 Sign-off and the project's checks
+===================================
+
+After the layout, the run calls ``signoff run`` on the partition, the top
+and the reference, then the project's checks (floorplan, scan shift, reset,
+flat timing, port clocks). They were running when this record was written.
