@@ -179,17 +179,18 @@ known:
 - Mutants that survive (runs/mutants.rst; in the top's sign-off run of final-16, 4 of 30 and 2 of 20) each
   have a reason why no legal input shows them, but those reasons come from
   reading the RTL, and only one was tried in simulation.
-- `make signoff` has not yet run end to end from a clean checkout. Stage
-  stamps were carried over where a shared script changed in a way that
-  leaves a stage's output as it was: of the partition, the ECO's route
-  bound, the final stage's empty special wires and SRAM cell list, the
-  ECO's procedures moved to eco_procs.tcl, the final stage writing the
-  top before extraction, and the new procedure `extract_apart` in
-  eco_procs.tcl, which the partition's ECO does not call; of the top, the
-  ECO (eco-5) where eco_round.tcl changed only in comments, moved
-  procedures and the branches of later rounds. The partition's patch
-  stage ran again on an earlier commit's script and wrote the same
-  database byte for byte.
+- `make signoff` ran from a clean clone of commit `86d80b5`
+  (runs/clean_build.rst): its layout of both levels took 3 h 31 min and
+  wrote every synthesis netlist, stage database, partition view and GDS
+  the same as those signed off (`make compare-builds`; the top's databases
+  from the ECO on differ in record numbers and are the same as DEF). So
+  the stamps carried over where a shared script changed without changing
+  a stage's output (of the partition: the ECO's route bound, the final
+  stage's empty special wires and SRAM cell list, the ECO's procedures
+  moved to eco_procs.tcl, the final stage writing the top before
+  extraction, `extract_apart`; of the top: the ECO, eco-5) are borne out.
+  The run's sign-off steps had not ended when this README was written
+  (runs/clean_build.rst, section 2).
 - The trim stage (eco_trim.tcl) repeats the ECO round's session set-up
   (10 lines) and its legalization of changed cells alone (6 lines), which
   `duplicates` lists; they were left as they are, since moving them into
