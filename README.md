@@ -31,7 +31,10 @@ on the top's database final-16 ends in SIGNOFF PASS with 30 checks passed (froze
 rows in runs/signoff.csv. The RTL was frozen at commit `3468353`; it has
 changed three times since, each time for a line of a sign-off report
 (below). The project's own checks of flat timing across the hierarchy
-and of the clock spread at port registers still fail (open items).
+and of the clock spread at port registers still fail, and so do the kit's
+metal density rules, which the sign-off configurations leave out (open
+items). `make signoff` from a clean checkout rebuilt both layouts the same
+as those signed off (runs/clean_build.rst).
 
 Figures of the partition marked final-10 come from the layout flow of the
 commit that carries this README (stage reports; its ECO database is
