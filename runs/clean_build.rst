@@ -43,7 +43,7 @@ top patch               119       database bytes differ, DEF identical
 top final               107       GDS identical, database bytes differ, DEF identical (final-16)
 ======================  ========  ==============================================================
 
-The layout ended at 04:13, 3 hours 31 minutes after the start. Every
+The layout ended at 04:10, 3 hours 28 minutes after the start. Every
 output is the same as the one that was signed off, although stage stamps
 had been carried over where a shared script changed without changing a
 stage's output (listed in the README): the rebuild bears out each of those
@@ -65,4 +65,15 @@ missing file, and, as DEF, on two different databases.
 
 After the layout, the run calls ``signoff run`` on the partition, the top
 and the reference, then the project's checks (floorplan, scan shift, reset,
-flat timing, port clocks). They were running when this record was written.
+flat timing, port clocks). Verdict lines from its logs
+(``build/signoff_logs/signoff_LEVEL.log`` of the clone)::
+
+   SIGNOFF PASS vbf_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS vbf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check is not applicable there, since the clone has no lock
+folder beside it. Each run's record check compared its 17 figures with
+runs/signoff.csv and passed, so the figures are those of final-10 and
+final-16 (setup +0.284 ns and +0.190 ns, hold +0.123 ns and +0.063 ns,
+24.145 mW and 155.28 mW). The partition's run took 24 minutes (drc 1,466
+s) and the top's 76 minutes (drc 4,548 s).

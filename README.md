@@ -183,7 +183,7 @@ known:
   have a reason why no legal input shows them, but those reasons come from
   reading the RTL, and only one was tried in simulation.
 - `make signoff` ran from a clean clone of commit `86d80b5`
-  (runs/clean_build.rst): its layout of both levels took 3 h 31 min and
+  (runs/clean_build.rst): its layout of both levels took 3 h 28 min and
   wrote every synthesis netlist, stage database, partition view and GDS
   the same as those signed off (`make compare-builds`; the top's databases
   from the ECO on differ in record numbers and are the same as DEF). So
@@ -192,8 +192,8 @@ known:
   stage's empty special wires and SRAM cell list, the ECO's procedures
   moved to eco_procs.tcl, the final stage writing the top before
   extraction, `extract_apart`; of the top: the ECO, eco-5) are borne out.
-  The run's sign-off steps had not ended when this README was written
-  (runs/clean_build.rst, section 2).
+  Its sign-off runs ended in SIGNOFF PASS on both levels, their record
+  checks matching runs/signoff.csv (runs/clean_build.rst, section 2).
 - The trim stage (eco_trim.tcl) repeats the ECO round's session set-up
   (10 lines) and its legalization of changed cells alone (6 lines), which
   `duplicates` lists; they were left as they are, since moving them into
