@@ -81,6 +81,7 @@ that sign-off run; the partition's from its own.
 | top port registers, clock arrival | within 300 ps of the mean | fails at slow: clk_core 313.6 ps (22 registers outside), clk_ingest 350.0 ps; passes at fast (230.2 ps, 231.8 ps) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-16 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
+| floorplan check of both levels | pass | fails 1 of 41 items: `vbf_top:geometry_table` (table R0 with its middle 2.0 um south of the spine's) | make check-floorplan, on this build and in the clean-checkout run |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
 | CI (`.ci/run` on a clean clone) | about 20 minutes | 35.5 minutes (2,131 s) beside a layout run of the top, 11 of 11 checks pass | `.ci/run` on a clone of `f01bdc1`, empty HOME |
@@ -168,6 +169,13 @@ known:
   round and the trim stage mend what that leaves, and the second round
   adds 541 x8 buffers on placement estimates, more than the misses need.
   The first round was not changed, so that its database stands.
+- `make check-floorplan` fails one of its 41 items on the top,
+  `vbf_top:geometry_table` (found by the clean-checkout run, and the same
+  on this build): the floorplan stage centres the table in the spine and
+  snaps it down to a row, so its middle lies 2.0 um south of the spine's
+  middle (at 1,179.36 um, spine 986.58 to 1,440.18 um), where the check
+  wants an MX table, while the stage places it R0. CI runs the check on
+  the partition alone. Neither the stage nor the check was changed.
 - Metal density fails the kit's rules, which the sign-off configurations
   leave out (runs/density.rst: `signoff run --only drc` with `density =
   true` added, on final-10 and final-16). Global density of Metal1 to
