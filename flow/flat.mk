@@ -67,10 +67,16 @@ endef
 
 # The corners run one after the other, so that a parallel make stays
 # within the thread count.
+# The target fails where either corner's worst slack is negative, or a
+# summary line does not read as one.
 flat-timing:
 	$(call flat_run,slow)
 	$(call flat_run,fast)
 	@cat $(FLAT_BUILD)/slow.summary $(FLAT_BUILD)/fast.summary | tee $(FLAT_BUILD)/summary.txt
+	@awk '{ if ($$3 != "WNS" || $$5 != "ns" || $$4 !~ /^-?[0-9]+[.][0-9]+$$/) { print "flat: unread summary line: " $$0; bad = 1 } \
+	        else if ($$4 + 0 < 0) { print "flat: " $$1 " " $$2 " misses, WNS " $$4 " ns"; bad = 1 } } \
+	      END { if (NR != 2) { print "flat: " NR " summary lines, where there are two"; bad = 1 } exit bad }' \
+	  $(FLAT_BUILD)/summary.txt
 
 flat-timing-slow flat-timing-fast: flat-timing-%:
 	$(call flat_run,$*)

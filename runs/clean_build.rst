@@ -77,3 +77,24 @@ runs/signoff.csv and passed, so the figures are those of final-10 and
 final-16 (setup +0.284 ns and +0.190 ns, hold +0.123 ns and +0.063 ns,
 24.145 mW and 155.28 mW). The partition's run took 24 minutes (drc 1,466
 s) and the top's 76 minutes (drc 4,548 s).
+
+The project's checks that follow, with their step verdicts
+(``build/signoff_logs/*.result``), ended at 06:08:
+
+=================  =======  ===================================================================
+step               verdict  what it read
+=================  =======  ===================================================================
+check_floorplan    fail     40 of 41 items; ``vbf_top:geometry_table`` fails (README, open items)
+scan_sim           pass     every chain of both routed netlists (the top in 260 s)
+reset_sim          pass     no control output unknown after reset; the tied-reset case fails
+flat_timing        pass     -0.232 ns at slow and -0.054 ns at fast, read with the kit's Liberty
+port_clocks        fail     the top's and the partition's port registers at slow, as on final-16
+=================  =======  ===================================================================
+
+The ``flat_timing`` step passed although both corners missed: at commit
+``86d80b5`` the make target failed only where the script could not run.
+Since then it also fails where a corner's worst slack is negative or a
+summary line does not read (seen to fail on final-16 with final-10), and
+it reads the platform's Liberty (runs/signoff_top.rst, section 9). The
+reference's sign-off step (``--only lock,design,bench,gatesim``) ended
+SIGNOFF PARTIAL with gatesim open, as listed in signoff/pending.

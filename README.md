@@ -201,7 +201,11 @@ known:
   moved to eco_procs.tcl, the final stage writing the top before
   extraction, `extract_apart`; of the top: the ECO, eco-5) are borne out.
   Its sign-off runs ended in SIGNOFF PASS on both levels, their record
-  checks matching runs/signoff.csv (runs/clean_build.rst, section 2).
+  checks matching runs/signoff.csv; of the project's checks, scan shift
+  and reset passed, and the floorplan and port-clock checks failed as on
+  this build (runs/clean_build.rst, section 2). Its flat-timing step
+  passed on negative slack, since the make target then failed only when
+  the script could not run; it now fails on a negative worst slack too.
 - The trim stage (eco_trim.tcl) repeats the ECO round's session set-up
   (10 lines) and its legalization of changed cells alone (6 lines), which
   `duplicates` lists; they were left as they are, since moving them into
@@ -230,7 +234,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make synth` | ORFS synthesis of the partition, the top and the sky130 reference |
 | `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, and trim, eco_trim.tcl, between its ECO and patch stages), each redone only when its inputs' content changes |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones), four-state reset simulation in Icarus |
-| `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions, clock insertion delay and skew at port registers |
+| `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions (fails where a corner's worst slack is negative), clock insertion delay and skew at port registers |
 | `make compare-builds OTHER=ROOT` | whether the build of the checkout at ROOT wrote the same synthesis netlists, stage databases, views and GDS as this one, byte for byte but for the checkout's folder (a database that differs is compared again as DEF) |
 | `make views-rc-probe` | the partition's views written again from its SPEF scaled to the slow and fast corners, compared with the flow's views |
 | `make check-macros`, `make counts`, `make mapping` | macro check, cell counts, memory mapping table |
