@@ -147,6 +147,7 @@ mapping: synth
 -include flow/flat.mk
 -include flow/clocks.mk
 -include flow/sim.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Sign-off

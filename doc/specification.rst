@@ -379,6 +379,18 @@ clock           frequency  period    domain
 
 In ``shift`` all three clock ports run at 25 MHz.
 
+Port budgets count from the mean clock arrival over the registers of their
+clock. At the top the partitions' registers share that mean with the top's
+own: for ``clk_core`` and ``clk_ingest`` the mean arrival over each
+partition's registers lies within 150 ps of the mean over the top's own
+registers at the slow and the fast corner, so that the top's constraints and
+the flat design count every budget from the same reference within that
+bound. The top's tree and a partition's tree scale apart between the
+corners (a buffer before a partition's clock pin moves its registers by
+about 125 ps at the slow corner and 40 ps at the fast one on final-16), so one bound
+for both corners is 150 ps. The registers on port paths lie within 300 ps
+of their clock's mean at every corner.
+
 6.2 Crossings
 -------------
 
@@ -429,6 +441,12 @@ top and never mix clock domains. In ``shift`` all three clock ports run at
 25 MHz. In ``test_mode`` each reset synchronizer's output is replaced by its
 raw reset port, which the tester holds inactive during shift, so shifted data
 in the synchronizer flops cannot reset a domain.
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0. Every
+scan flop then loads its functional input, and a scan input reaches only
+scan-data pins that capture nothing, so scan inputs are timed for setup in
+``shift`` alone. Their hold is timed in both modes. A scan output is a
+register output and keeps its functional budget.
 
 Each pair channel's ``clk_core`` branch, with its trace bank's read clock,
 passes a ``vbf_clock_gate``. The gate is forced on by ``scan_en``. Its enable

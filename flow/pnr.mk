@@ -79,25 +79,26 @@ views-partition-top: $(TOP_VIEW_STAGE)-partition
 	@$(call view_stage,$(TOP_VIEW_STAGE),$(TOP_VIEW_DIR),typ)
 	@$(call view_stage,$(TOP_VIEW_STAGE),$(TOP_VIEW_DIR),fast)
 
-# Probe, not part of the flow: the final views written again from the
-# partition's SPEF scaled to the slow and the fast corner (capacitance 1.12
-# and 0.88 times nominal, as sign-off scales its extraction), and compared
-# with the flow's views, which read the nominal SPEF at every corner
-VIEW_RC_DIR := $(PART_DIR)/views-rc
+# The views against sign-off's own parasitics: each corner's view is written
+# again from the layout and SPEF of the partition's last sign-off run, whose
+# names are flat, and compared with
+# the flow's, entry by entry. Fails where an entry differs by more than a
+# picosecond, or where sign-off's parasitics are missing.
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/vbf_partition/parasitics
+VIEW_CHECK_DIR     := $(PART_DIR)/views-check
 
-.PHONY: views-rc-probe
-views-rc-probe: views-partition
-	@mkdir -p $(VIEW_RC_DIR)
-	@set -e; grep -q '^\*C_UNIT 1 PF$$' $(PART_DIR)/final.spef || \
-	  { echo "views-rc-probe: final.spef has no '*C_UNIT 1 PF' line to scale" >&2; exit 1; }; \
-	for pair in slow:1.12 fast:0.88; do \
-	  corner=$${pair%%:*}; factor=$${pair#*:}; \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$factor PF/" $(PART_DIR)/final.spef > $(VIEW_RC_DIR)/final.$$corner.spef; \
-	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_partition abstract views_rc_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final ABSTRACT_DIR=$(VIEW_RC_DIR) \
-	    ABSTRACT_SPEF=$(VIEW_RC_DIR)/final.$$corner.spef; \
-	  $(PYTHON) scripts/compare_views.py $(VIEW_DIR)/vbf_partition_$$corner.lib \
-	    $(VIEW_RC_DIR)/vbf_partition_$$corner.lib | tee $(VIEW_RC_DIR)/$$corner.txt; \
+.PHONY: views-check
+views-check: views-partition
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@set -e; for corner in slow typ fast; do \
+	  spef=$$(ls $(SIGNOFF_PARASITICS)/$${corner}_*.spef 2>/dev/null || true); \
+	  if [ $$(echo "$$spef" | wc -w) -ne 1 ]; then \
+	    echo "views-check: no single $${corner}_*.spef in $(SIGNOFF_PARASITICS)" >&2; exit 1; fi; \
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_partition abstract views_check_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final ABSTRACT_DIR=$(VIEW_CHECK_DIR) ABSTRACT_SPEF=$$spef \
+	    ABSTRACT_ODB=$(SIGNOFF_PARASITICS)/../layout/final.odb; \
+	  $(PYTHON) scripts/compare_views.py --tolerance 0.001 $(VIEW_DIR)/vbf_partition_$$corner.lib \
+	    $(VIEW_CHECK_DIR)/vbf_partition_$$corner.lib | tee $(VIEW_CHECK_DIR)/$$corner.txt; \
 	done
 
 # ============================================================================
@@ -105,14 +106,16 @@ views-rc-probe: views-partition
 # ============================================================================
 
 TOP_VIEWS := $(TOP_VIEW_DIR)/vbf_partition.lef $(TOP_VIEW_DIR)/vbf_partition_slow.lib \
-             $(TOP_VIEW_DIR)/vbf_partition_typ.lib $(TOP_VIEW_DIR)/vbf_partition_fast.lib
+             $(TOP_VIEW_DIR)/vbf_partition_typ.lib $(TOP_VIEW_DIR)/vbf_partition_fast.lib \
+             $(TOP_VIEW_DIR)/vbf_partition_slow.arrival $(TOP_VIEW_DIR)/vbf_partition_fast.arrival
 TOP_ENV   := ABSTRACT_DIR=$(TOP_VIEW_DIR) PARTITION_GDS=$(PART_DIR)/final.gds
 
 # From the ECO on, the top reads the final partition's views, which sign-off
 # reads too: the global-route views' clock arcs run up to 0.12 ns longer, so
 # that hold repaired against them would miss on partition outputs.
 FINAL_VIEWS    := $(VIEW_DIR)/vbf_partition.lef $(VIEW_DIR)/vbf_partition_slow.lib \
-                  $(VIEW_DIR)/vbf_partition_typ.lib $(VIEW_DIR)/vbf_partition_fast.lib
+                  $(VIEW_DIR)/vbf_partition_typ.lib $(VIEW_DIR)/vbf_partition_fast.lib \
+                  $(VIEW_DIR)/vbf_partition_slow.arrival $(VIEW_DIR)/vbf_partition_fast.arrival
 TOP_FINAL_ENV  := ABSTRACT_DIR=$(VIEW_DIR) PARTITION_GDS=$(PART_DIR)/final.gds
 
 floorplan-top: synth-top views-partition-top
@@ -123,7 +126,7 @@ place-top: floorplan-top
 	@$(call pnr_stage,vbf_top,place,$(TOP_DIR)/pdn.odb flow/constraints/vbf_top.func.sdc,$(TOP_ENV))
 
 cts-top: place-top
-	@$(call pnr_stage,vbf_top,cts,$(TOP_DIR)/place.odb flow/constraints/vbf_top.func.sdc,$(TOP_ENV))
+	@$(call pnr_stage,vbf_top,cts,$(TOP_DIR)/place.odb flow/constraints/vbf_top.func.sdc $(TOP_VIEWS) $(PNR_SCRIPTS)/balance.tcl,$(TOP_ENV))
 
 grt-top: cts-top
 	@$(call pnr_stage,vbf_top,grt,$(TOP_DIR)/cts.odb,$(TOP_ENV))
@@ -131,11 +134,10 @@ grt-top: cts-top
 route-top: grt-top
 	@$(call pnr_stage,vbf_top,route,$(TOP_DIR)/grt.odb,$(TOP_ENV))
 
-# Repair on the routed wires, routed afresh (eco_round.tcl), then a second
-# round on the ECO's database (eco2) that repairs on its wires, extracted
-# apart and scaled to each corner as sign-off reads them, and routes only
-# the nets it changes.
-pnr_round = $(call staged,pnr-vbf_top-$(2),$(1) $(PNR_SCRIPTS)/eco_round.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
+# Two rounds of one procedure (eco_round.tcl), each on the wires of the
+# database before it, extracted apart and scaled to each corner as sign-off
+# reads them: the ECO stage on the routed database, eco2 on the ECO's.
+pnr_round = $(call staged,pnr-vbf_top-$(2),$(1) $(PNR_SCRIPTS)/eco_round.tcl $(PNR_SCRIPTS)/eco_procs.tcl $(PNR_SCRIPTS)/balance.tcl \
   flow/constraints/vbf_top.func.sdc flow/constraints/vbf_top.shift.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/$(2).odb,\
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_round $(2) $(TOP_FINAL_ENV) \
   ECO_SOURCE=$(basename $(notdir $(1))) ECO_TARGET=$(2))
@@ -166,6 +168,16 @@ final-top: patch-top final-partition views-partition
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --build $(PNR_BUILD)
+
+# Every shape of each level's GDS inside its outline
+.PHONY: check-outline
+check-outline:
+	@failed=0; \
+	for level in vbf_partition vbf_top; do \
+	  $(PYTHON) scripts/check_outline.py $(PNR_BUILD)/$$level/final.gds $(PNR_BUILD)/$$level/final.def --top $$level \
+	    || failed=1; \
+	done; \
+	exit $$failed
 
 # The partition alone, as CI places it
 check-floorplan-partition:

@@ -168,7 +168,9 @@ def check_outline(check, facts, level):
     check.result(die[0] == 0 and die[1] == 0 and whole(width, site_width) and whole(height, row_height),
                  f"{level}:outline",
                  f"{width:.2f} x {height:.2f} um, {width / site_width:.2f} sites by {height / row_height:.2f} rows")
-    check.result(core == die, f"{level}:core", f"core {core} against die {die}")
+    inset = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    check.result(all(abs(value - limit) < 1e-3 for value, limit in zip(inset, [site_width, row_height] * 2)),
+                 f"{level}:core", f"core {core} against die {die}, one site and one row inside")
     return width, height
 
 

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("flow", help="the view as the flow writes it")
     parser.add_argument("probe", help="the view to compare it with")
     parser.add_argument("--rows", type=int, default=12)
+    parser.add_argument("--tolerance", type=float, help="fail where an entry differs by more (ns)")
     args = parser.parse_args()
 
     flow = tables(args.flow)
@@ -77,7 +78,13 @@ def main():
     print(f"{'pin':<16} {'related':<11} {'type':<16} {'table':<16} {'flow':>8} {'probe':>8} {'diff':>8}")
     for difference, value, other, (pin, related, kind, table) in rows[:args.rows]:
         print(f"{pin:<16} {str(related):<11} {str(kind):<16} {table:<16} {value:8.4f} {other:8.4f} {difference:+8.4f}")
+    if args.tolerance is not None:
+        if abs(rows[0][0]) > args.tolerance:
+            print(f"FAIL: an entry differs by {rows[0][0]:+.4f} ns, more than {args.tolerance} ns")
+            return 1
+        print(f"PASS: every entry within {args.tolerance} ns")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

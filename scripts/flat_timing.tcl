@@ -4,6 +4,7 @@
 # ============================================================================
 
 set corner      $::env(FLAT_CORNER)
+set mode        $::env(FLAT_MODE)
 set parasitics  $::env(FLAT_PARASITICS)
 set report_file $::env(FLAT_REPORT)
 set summary     $::env(FLAT_SUMMARY)
@@ -38,7 +39,7 @@ proc fail {message} {
     puts $::report "\nFAIL  $message"
     close $::report
     set line [open $::summary w]
-    puts $line [format "%-5s  FAIL  %s" $::corner [lindex [split $message "\n"] 0]]
+    puts $line [format "%-5s  %-5s  FAIL  %s" $::corner $::mode [lindex [split $message "\n"] 0]]
     close $line
     error "FLAT: $message"
 }
@@ -64,23 +65,35 @@ proc need {path what} {
     return $path
 }
 
+proc revision {path} {
+    set file [open $path]
+    set header [read $file 4096]
+    close $file
+    if {![regexp {\$Revision:\s*(\S+)\s*\$} $header -> number]} {
+        fail "Liberty $path names no revision"
+    }
+    return $number
+}
+
 # ----------------------------------------------------------------------------
 # Corner views
 # ----------------------------------------------------------------------------
 
 set cell_corner(slow)  slow_1p08V_125C
+set cell_corner(typ)   typ_1p20V_25C
 set cell_corner(fast)  fast_1p32V_m40C
 set sram_corner(slow)  slow_1p08V_125C
+set sram_corner(typ)   typ_1p20V_25C
 set sram_corner(fast)  fast_1p32V_m55C
-set check(slow)        max
-set check(fast)        min
 set check_name(max)    setup
 set check_name(min)    hold
 
 if {![info exists cell_corner($corner)]} {
-    fail "corner $corner is neither slow nor fast"
+    fail "corner $corner is none of slow, typ and fast"
 }
-set path_delay $check($corner)
+if {$mode ni {func shift}} {
+    fail "mode $mode is neither func nor shift"
+}
 
 # The cells' Liberty is the platform's, which the layout flow and sign-off
 # read too. The kit's own copy is a later revision (0.1.4 against 0.1.3) with
@@ -89,13 +102,14 @@ set path_delay $check($corner)
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_dir  $::env(FLAT_CELL_LIB_DIR)
 set libraries [list [need $cell_dir/sg13g2_stdcell_$cell_corner($corner).lib "Liberty"]]
+set cell_revision [revision [lindex $libraries 0]]
 foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     lappend libraries [need $kit/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib "Liberty"]
 }
 
 set top_netlist       [need $::env(FLAT_TOP_NETLIST) "top netlist"]
 set partition_netlist [need $::env(FLAT_PARTITION_NETLIST) "partition netlist"]
-set sdc               [need $::env(FLAT_SDC) "constraint file"]
+set sdc               [need $::env(FLAT_SDC) "$mode constraint file"]
 
 switch $parasitics {
     spef {
@@ -112,7 +126,7 @@ switch $parasitics {
 }
 
 # Report header
-title "Flat timing of vbf_top, $corner corner, $check_name($path_delay)"
+title "Flat timing of vbf_top, $corner corner, $mode mode, setup and hold"
 puts $report [format "%-20s %s" "Top netlist" $top_netlist]
 puts $report [format "%-20s %s" "Partition netlist" $partition_netlist]
 puts $report [format "%-20s %s" "Top SPEF" $top_spef]
@@ -121,6 +135,7 @@ puts $report [format "%-20s %s" "Constraints" $sdc]
 foreach library $libraries {
     puts $report [format "%-20s %s" "Liberty" $library]
 }
+puts $report [format "%-20s %s" "Cell revision" $cell_revision]
 
 foreach library $libraries {
     read_liberty $library
@@ -346,15 +361,20 @@ mark "Check setup"
 # Slack
 # ----------------------------------------------------------------------------
 
-set worst     [sta::worst_slack_cmd $path_delay]
-set total     [sta::total_negative_slack_cmd $path_delay]
-set violating [sta::endpoint_violation_count $path_delay]
+# One session of a corner and mode holds the early and late arrivals both, so
+# setup and hold are read from the same update.
+foreach path_delay {max min} {
+    set worst($path_delay)     [sta::worst_slack_cmd $path_delay]
+    set total($path_delay)     [sta::total_negative_slack_cmd $path_delay]
+    set violating($path_delay) [sta::endpoint_violation_count $path_delay]
+}
 mark "Slack"
 
-title "Slack, $check_name($path_delay)"
-puts $report [format "%-24s %10s ns" "WNS" [ns $worst]]
-puts $report [format "%-24s %10s ns" "TNS" [ns $total]]
-puts $report [format "%-24s %10d" "Violating endpoints" $violating]
+title "Slack"
+puts $report [format "%-24s %10s %10s" "" "Setup" "Hold"]
+puts $report [format "%-24s %10s %10s" "WNS, ns" [ns $worst(max)] [ns $worst(min)]]
+puts $report [format "%-24s %10s %10s" "TNS, ns" [ns $total(max)] [ns $total(min)]]
+puts $report [format "%-24s %10d %10d" "Violating endpoints" $violating(max) $violating(min)]
 puts $report [format "%-24s %10d" "Endpoints" [sta::endpoint_count]]
 
 # ----------------------------------------------------------------------------
@@ -362,9 +382,9 @@ puts $report [format "%-24s %10d" "Endpoints" [sta::endpoint_count]]
 # ----------------------------------------------------------------------------
 
 # Worst slack of the paths through any of the pins
-proc worst_through {pins} {
+proc worst_through {pins path_delay} {
     set slack ""
-    foreach path_end [find_timing_paths -through $pins -path_delay $::path_delay \
+    foreach path_end [find_timing_paths -through $pins -path_delay $path_delay \
                           -group_path_count 1 -endpoint_path_count 1] {
         set value [get_property $path_end slack]
         if {$slack eq "" || $value < $slack} {
@@ -378,34 +398,41 @@ proc worst_through {pins} {
 }
 
 title "Worst slack through partition edges, ns"
-puts $report [format "%-12s %12s %12s" "Partition" "Entering" "Leaving"]
-set edge_worst ""
+puts $report [format "%-12s %12s %12s %12s %12s" "Partition" "Setup in" "Setup out" "Hold in" "Hold out"]
+array set edge_worst {max "" min ""}
 foreach partition $partitions {
-    set entering [worst_through [get_pins $partition/* -filter "direction == input"]]
-    set leaving  [worst_through [get_pins $partition/* -filter "direction == output"]]
-    puts $report [format "%-12s %12s %12s" $partition $entering $leaving]
-    foreach value [list $entering $leaving] {
-        if {$value ne "none" && ($edge_worst eq "" || $value < $edge_worst)} {
-            set edge_worst $value
+    set row {}
+    foreach path_delay {max min} {
+        foreach direction {input output} {
+            set value [worst_through [get_pins $partition/* -filter "direction == $direction"] $path_delay]
+            lappend row $value
+            if {$value ne "none" && ($edge_worst($path_delay) eq "" || $value < $edge_worst($path_delay))} {
+                set edge_worst($path_delay) $value
+            }
         }
     }
+    puts $report [format "%-12s %12s %12s %12s %12s" $partition {*}$row]
 }
 mark "Edge slack"
 
 set paths $::env(FLAT_PATHS)
-title "Worst paths across partition edges, $paths per path group"
 set edges [get_pins [lmap partition $partitions {string cat $partition /*}]]
-puts $report [capture {
-    report_checks -path_delay $path_delay -through $edges -group_path_count $paths \
-        -endpoint_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 3
-}]
+foreach path_delay {max min} {
+    title "Worst $check_name($path_delay) paths across partition edges, $paths per path group"
+    puts $report [capture {
+        report_checks -path_delay $path_delay -through $edges -group_path_count $paths \
+            -endpoint_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 3
+    }]
+}
 mark "Edge paths"
 
-title "Worst endpoints, $paths per path group"
-puts $report [capture {
-    report_checks -path_delay $path_delay -group_path_count $paths -endpoint_path_count 1 \
-        -format end -digits 3
-}]
+foreach path_delay {max min} {
+    title "Worst $check_name($path_delay) endpoints, $paths per path group"
+    puts $report [capture {
+        report_checks -path_delay $path_delay -group_path_count $paths -endpoint_path_count 1 \
+            -format end -digits 3
+    }]
+}
 mark "Endpoints"
 
 # ----------------------------------------------------------------------------
@@ -420,13 +447,16 @@ set elapsed [expr {([clock milliseconds] - $started) / 1000.0}]
 puts $report [format "%-16s %8.1f" "Total" $elapsed]
 close $report
 
-if {$edge_worst eq ""} {
-    set edge_worst "none"
-}
-set line [format "%-5s  %-5s  WNS %8s ns  TNS %10s ns  %6d violating  edge WNS %8s ns  %6.0f s  %s" \
-              $corner $check_name($path_delay) [ns $worst] [ns $total] $violating \
-              $edge_worst $elapsed $parasitics_note]
+# Both lines of a session carry its whole run time.
 set output [open $summary w]
-puts $output $line
+foreach path_delay {max min} {
+    if {$edge_worst($path_delay) eq ""} {
+        set edge_worst($path_delay) "none"
+    }
+    set line [format "%-5s  %-5s  %-5s  WNS %8s ns  TNS %10s ns  %6d violating  edge WNS %8s ns  %6.0f s  %s, cells %s" \
+                  $corner $mode $check_name($path_delay) [ns $worst($path_delay)] [ns $total($path_delay)] \
+                  $violating($path_delay) $edge_worst($path_delay) $elapsed $parasitics_note $cell_revision]
+    puts $output $line
+    puts $line
+}
 close $output
-puts $line

@@ -30,3 +30,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: three trace banks with halos and the free area that
+# gives 52% utilization at global placement (1,797.12 x 986.58 um = 1,773,003 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 1773100

@@ -48,9 +48,9 @@ input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
 # A scan input feeds only scan-data pins, which shift mode times. In
-# functional mode the top's chain hop gets 3.0 ns, and the partition keeps
-# the rest for the delay cells that shift-mode hold needs at each chain's
-# first flop.
+# functional mode scan_en is held at 0 and the constraints time scan inputs
+# for hold alone (specification, section 7); the budget of 3.0 ns stands for
+# the top's chain hop.
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]

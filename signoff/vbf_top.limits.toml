@@ -84,3 +84,10 @@ min = 999
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: two partitions at 52% utilization, the 60 um channel
+# and a 120-row spine for the top's synthesized logic, at 1.6:1
+# (3,882.72 x 2,426.76 um = 9,422,430 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 9422500

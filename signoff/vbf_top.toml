@@ -32,7 +32,8 @@ name = "shift"
 sdc  = ["flow/constraints/vbf_top.shift.sdc"]
 
 # Scan ports in functional mode, which the locked budgets leave out, with
-# the budget of the stream ports
+# the budget of the stream ports. Scan inputs are timed there for hold
+# alone, since scan_en is held at 0 (specification, section 7).
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]

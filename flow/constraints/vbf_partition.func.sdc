@@ -103,6 +103,13 @@ set_input_delay  {*}$ingest_edge -min 0.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$ingest_edge -max 6.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$ingest_edge -min 0.0 [get_ports {scan_out[3]}]
 
+# Functional mode holds scan_en at 0, so every scan flop loads its
+# functional input and a scan input reaches only scan-data pins that no
+# flop captures: scan inputs are not timed for setup in this mode, and
+# shift mode times them. Hold stays, as on every clocked port. The
+# testbench asserts scan_en and test_mode low through every functional run.
+set_false_path -setup -from [get_ports scan_in*]
+
 # ============================================================================
 # Resets
 # ============================================================================

@@ -138,6 +138,13 @@ set_input_delay  {*}$apb_edge    -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_edge    -max 4.5 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_edge    -min 0.0 [get_ports {scan_out[16]}]
 
+# Functional mode holds scan_en at 0, so every scan flop loads its
+# functional input and a scan input reaches only scan-data pins that no
+# flop captures: scan inputs are not timed for setup in this mode, and
+# shift mode times them. Hold stays, as on every clocked port. The
+# testbench asserts scan_en and test_mode low through every functional run.
+set_false_path -setup -from [get_ports scan_in*]
+
 # ============================================================================
 # Resets
 # ============================================================================

@@ -76,6 +76,15 @@ load_constraints
 free_test_ports
 set_propagated_clock [all_clocks]
 
+# Partition clock pins against the top's registers
+if {$level eq "vbf_top"} {
+    source [file dirname [info script]]/balance.tcl
+    set balance [balance_partition_clocks cts_]
+    set channel [open $report_dir/cts.balance.txt w]
+    puts $channel [join $balance "\n"]
+    close $channel
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_stage_timing $report_dir/cts_tree.timing.rpt

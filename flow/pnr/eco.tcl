@@ -65,29 +65,7 @@ repair_design -slew_margin 15 -cap_margin 30
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 100
 
-# Shift mode, with test mode set and the scan ports on their own budgets,
-# has hold paths of its own at the chain ends. Sign-off found the first flop
-# of a chain 0.175 ns short at the slow corner after a repair with 0.05 ns
-# (final-3). A margin of 0.25 ns took 1,656 delay cells, crowded the pin
-# edge, and left 38 shorts after detailed routing, so each scan input gets
-# one delay cell of its own before its first flop instead.
-repair_shift_hold
-
-# The shift constraints add port delays with -add_delay, which the functional
-# constraints read after them would not replace.
-unset_input_delay [all_inputs]
-unset_output_delay [all_outputs]
-load_constraints
-
-# Without -clock, unset_input_delay removes only unclocked delays, and a
-# delay with a reference pin cannot be removed at all, so scan inputs keep
-# the shift budget of 10 ns against every clock here (the top's earlier ECO
-# read -7.458 ns on them at global routing). Sign-off reads the level's own
-# constraints.
-set_max_transition 0.8 [current_design]
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
 detailed_placement
 
 # Every signal wire is routed again from a fresh global route, which takes
@@ -100,53 +78,60 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-# With no cell changed, the routed wires stand as they are.
-set rebuilt 0
-if {$changed > 0} {
-    set rebuilt [route_afresh $report_dir/eco.congestion.rpt]
-}
+set rebuilt [route_afresh $report_dir/eco.congestion.rpt]
 puts "PNR: eco changed $changed cells, rebuilt $rebuilt nets"
 
-if {$changed > 0} {
-    # The fresh global route lengthens some wires: x1 fanout buffers drove
-    # 0.18 to 0.27 pF after it and missed setup by 0.948 ns at sign-off
-    # (final-4). Setup and slew are repaired once more on its wires, and
-    # only the changed nets are routed again before detailed routing.
-    #
-    # That repair sized the chain heads' delay cells and the hold buffers
-    # before them down to x1 buffers, and the first flop of a chain missed
-    # hold by 0.089 ns in the fast corner (final-5), so hold cells and delay
-    # cells are left untouched there.
-    estimate_parasitics -global_routing
-    puts "PNR: eco at global routing: [slack_line]"
-    set kept {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^(hold\d+|scan_in_delay_\d+)$} [lindex [split [$inst getName] /] end]]
-            || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            lappend kept $inst
-        }
+# The fresh global route lengthens some wires: x1 fanout buffers drove
+# 0.18 to 0.27 pF after it and missed setup by 0.948 ns at sign-off
+# (final-4). Setup and slew are repaired once more on its wires, and only
+# the changed nets are routed again before detailed routing.
+#
+# That repair sized the chain heads' delay cells and the hold buffers
+# before them down to x1 buffers, and the first flop of a chain missed
+# hold by 0.089 ns in the fast corner (final-5), so hold cells and delay
+# cells are left untouched there.
+estimate_parasitics -global_routing
+puts "PNR: eco at global routing: [slack_line]"
+set kept {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(hold\d+|scan_in_delay_\d+)$} [lindex [split [$inst getName] /] end]]
+        || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
     }
-    puts "PNR: [llength $kept] hold and delay cells kept out of the repair at global routing"
-
-    global_route -start_incremental
-    repair_design -slew_margin 15 -cap_margin 30
-    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
-
-    # That repair also put wire buffers on SRAM address paths that hold
-    # repair had met, and four address pins then missed hold by up to
-    # 0.078 ns at sign-off (final-6). Each macro input left within 0.1 ns of
-    # hold, with a nanosecond of setup to spare, gets a delay cell before it.
-    puts "PNR: [delay_macro_inputs macro_hold_] delay cells before macro inputs"
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/eco.repair.congestion.rpt
-    foreach inst $kept {
-        $inst setDoNotTouch 0
-    }
-    estimate_parasitics -global_routing
-    puts "PNR: eco after repair at global routing: [slack_line]"
-    detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
+puts "PNR: [llength $kept] hold and delay cells kept out of the repair at global routing"
+
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 30
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 100 -skip_buffer_removal
+
+# That repair also put wire buffers on SRAM address paths that hold repair
+# had met, and four address pins then missed hold by up to 0.078 ns at
+# sign-off (final-6). Each macro input left within 0.1 ns of hold, with a
+# nanosecond of setup to spare, gets a delay cell before it.
+puts "PNR: [delay_macro_inputs macro_hold_] delay cells before macro inputs"
+
+# Shift mode, with test mode set and the scan ports on their own budgets,
+# has hold paths of its own at the chain ends. Sign-off found the first flop
+# of a chain 0.175 ns short at the slow corner after a repair with 0.05 ns
+# (final-3). A margin of 0.25 ns took 1,656 delay cells, crowded the pin
+# edge, and left 38 shorts after detailed routing, so each scan input gets
+# one delay cell of its own before its first flop instead.
+#
+# The shift repair comes last, since a port delay with a reference pin
+# cannot be taken out of the session: every functional repair above reads
+# the functional constraints alone, and this hold repair reads the shift
+# constraints over them, which only adds hold checks.
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+repair_shift_hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/eco.repair.congestion.rpt
+estimate_parasitics -global_routing
+puts "PNR: eco after repair at global routing: [slack_line]"
+detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 
 # Diodes on the nets that still break the antenna rule, then their
 # routes again, as long as the count falls.

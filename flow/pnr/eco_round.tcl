@@ -3,26 +3,21 @@
 # One round of repair on the top's routed database
 # ============================================================================
 #
-# A round reads the routed wires, extracts them, repairs slew, capacitance,
-# fanout, setup and hold with margins, buffers the ports, routes every
-# signal net afresh and repairs the antenna rule in the same session. The
-# flow runs two rounds: the ECO stage on the routed database (ECO_SOURCE
-# route, ECO_TARGET eco) and a second on the ECO's database (ECO_SOURCE
-# eco, ECO_TARGET eco2).
-#
-# The first round repairs on the flow's nominal extraction, adds about
-# 2,100 cells and changes about 5,900 (eco-5), so that its reroute moves
-# most wires; sign-off of its database still found setup, hold, slew and
-# capacitance misses (final-14). The second round reads that database's
-# wires extracted in a session of their own and scaled to each corner as
-# sign-off scales them, which read the same worst setup and hold as
-# sign-off (-0.215 ns, -0.004 ns), and repairs with narrow margins.
+# A round reads the routed wires, extracted in a session of their own and
+# scaled to each corner as sign-off scales them, brings the partitions'
+# clocks to the top's registers, repairs slew, capacitance, fanout, setup
+# and hold with narrow margins, buffers the ports, routes every signal net
+# afresh and repairs the antenna rule in the same session. Every round is
+# the same procedure; the flow runs two, the ECO stage on the routed
+# database (ECO_SOURCE route, ECO_TARGET eco) and a second on the ECO's
+# database (ECO_SOURCE eco, ECO_TARGET eco2), and the trim stage mends what
+# is left. The first round also repairs shift-mode hold, last.
 #
 # Extraction in the session that routes broke the later routing: it orders
 # each net's wires into one path, and a detailed route after it could not
 # read back the wires of 17 nets at port and partition pins (DRT-1010,
 # "unsupported non-orthogonal wire", hold-2), and the final stage's
-# extraction took out the router's RECT patches. A later round therefore
+# extraction took out the router's RECT patches. Each round therefore
 # extracts apart (extract_apart).
 #
 # The detailed router could not read back the routed wires of route-11
@@ -33,6 +28,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_procs.tcl
+source [file dirname [info script]]/balance.tcl
 
 set source $::env(ECO_SOURCE)
 set target $::env(ECO_TARGET)
@@ -59,16 +55,12 @@ proc functional_constraints {} {
 }
 functional_constraints
 
-set later [expr {$source ne "route"}]
-if {$later} {
-    # Liberty's fanout limit, which sign-off holds every net to, and which
-    # the first round's repair left broken on one net (final-14)
-    set_max_fanout 8 [current_design]
-    extract_apart $source $target
-} else {
-    define_process_corner -ext_model_index 0 nominal
-    extract $target
-}
+set first [expr {$source eq "route"}]
+
+# Liberty's fanout limit, which sign-off holds every net to, and which an
+# earlier repair left broken on one net (final-14)
+set_max_fanout 8 [current_design]
+extract_apart $source $target
 puts "PNR: $target before: [slack_line]"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
@@ -80,22 +72,27 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_top_routing_capacity
 
+# The partitions' registers against the top's, on the final views
+set channel [open $report_dir/$target.balance.txt w]
+puts $channel [join [balance_partition_clocks ${target}_] "\n"]
+close $channel
+puts "PNR: $target after clock balance: [slack_line]"
+
 # ============================================================================
 # Repair
 # ============================================================================
 
 set start [clock seconds]
 
-# The first round repairs on nominal wires, before a reroute that moves
-# thousands of cells' wires, so it keeps wide margins (below). A later
-# round reads the routed wires at each corner as sign-off scales them and
-# changes about a thousand cells, so its margins are those of the reroute
-# alone.
-if {$later} {
-    lassign {15 15 0.10 0.05} slew_margin cap_margin setup_margin hold_margin
-} else {
-    lassign {15 30 0.30 0.15} slew_margin cap_margin setup_margin hold_margin
-}
+# Every round reads the routed wires at each corner as sign-off scales
+# them, so its margins are those of the reroute alone. The nets that a
+# repair makes have no parasitics until they are routed, and repair times
+# them with no wire: eco2's third attempt put x1 wire buffers on long port
+# nets that the reroute then loaded with 0.29 to 0.33 pF (2.07 ns of
+# slew). Repair therefore adds no buffer below x4, and the next round reads
+# the new nets routed.
+lassign {15 15 0.10 0.05} slew_margin cap_margin setup_margin hold_margin
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # Sign-off counts a flop's pin as logic, and found 96 ports (ingest_tdata,
 # raw_out_data and others) that met flops with no buffer between. Every
@@ -109,23 +106,14 @@ buffer_far_macro_outputs ${target}_macro_out_
 # see, and sign-off found it at 2.712 ns on the reset synchronizers' bypass
 # gates (limit 2.507, final-13). The case is lifted for this repair alone,
 # which fixes slew and capacitance, and set again before timing repair.
-# Sign-off times the slow corner with 12% more wire capacitance than this
-# nominal extraction, and found slew and capacitance misses that the flow
-# had passed, so each repair keeps a margin.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 
-# After the earlier full reroute and metal fill, sign-off at the slow corner
-# read up to 0.544 ns less setup than this nominal extraction on long port
-# and scan wires (hold-1 and final-13), so setup keeps a margin of 0.30 ns.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 100 -skip_buffer_removal
 puts "PNR: $target after setup repair: [slack_line]"
 
-# Hold-1 repaired with a margin of 0.10 ns, and sign-off at the fast corner
-# read -0.105 ns (apb_pwdata[30], final-13). The margin is 0.15 ns (0.20
-# took 3,052 delay cells in eco-3), and the endpoints that repair leaves
-# under it get a delay cell each.
+# Endpoints that hold repair leaves under its margin get a delay cell each.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 100
 puts "PNR: $target after hold repair: [slack_line]"
 puts "PNR: [mend_hold $hold_margin 1.0 ${target}_mend_] endpoints mended with a delay cell"
@@ -140,20 +128,7 @@ puts "PNR: $target after functional repair: [slack_line]"
 # them and gives each chain's first flop a delay cell of its own (ECO
 # stage of the partition). Its constraints stay in the session, so nothing
 # after it reads timing.
-if {$later} {
-    # The nets that repair made have no parasitics of the SPEF, and repair
-    # times them with no wire at all: eco2's third attempt put x1 wire
-    # buffers on long port nets that the reroute then loaded with 0.29 to
-    # 0.33 pF (2.07 ns of slew, setup -1.844 ns at scan_in[12] into
-    # u_part_se, read on its routed database). Every net is therefore held
-    # to slew, capacitance and fanout once more on placement estimates,
-    # which give the new nets their wires.
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    set_case_analysis 0 [get_ports test_mode]
-    puts "PNR: $target after second design repair: [slack_line]"
-} else {
+if {$first} {
     repair_shift_hold
 }
 puts "PNR: $target repair took [expr {[clock seconds] - $start}] s"
@@ -162,7 +137,7 @@ puts "PNR: $target repair took [expr {[clock seconds] - $start}] s"
 # locked, so that the placement, and with it the global route, stays as
 # the repair read it (hold-2 moved 1,613 untouched cells for 310 new ones).
 set locked {}
-if {$later} {
+if {!$first} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
@@ -181,49 +156,6 @@ foreach inst $locked {
 # ============================================================================
 # Route
 # ============================================================================
-
-# The partitions' layouts reach past their outlines: the supply vias at the
-# edge that faces the spine stand 0.31 um out on Metal5, which the abstract
-# (clipped to the outline) does not show. The top's Metal5 wires beside
-# that edge then broke M5.b and M5.e (13 of each, drc of final-13). A
-# Metal5 obstruction of 0.35 um along each such edge keeps them out: the
-# first round routes every net with it in place, and in the second the
-# detailed router finds any wire too near it as a violation and routes
-# that wire again, and its last count says whether any is left.
-proc keep_partition_edges {layer_name depth} {
-    set block [ord::get_db_block]
-    set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    set kept 0
-    foreach inst [block_insts] {
-        if {[[$inst getMaster] getName] ne "vbf_partition"} {
-            continue
-        }
-        # The pin edge faces the spine: the bottom edge of a north partition
-        # (R0), the top edge of a south one (MX).
-        set box [$inst getBBox]
-        switch -- [$inst getOrient] {
-            R0 {
-                set y0 [expr {[$box yMin] - [dbu $depth]}]
-                set y1 [$box yMin]
-            }
-            MX {
-                set y0 [$box yMax]
-                set y1 [expr {[$box yMax] + [dbu $depth]}]
-            }
-            default {
-                error "PNR: partition [$inst getName] is placed [$inst getOrient], not R0 or MX"
-            }
-        }
-        odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
-        incr kept
-    }
-    return $kept
-}
-if {$later} {
-    puts "PNR: $target keeps the first round's [llength [$block getObstructions]] obstructions"
-} else {
-    puts "PNR: $target Metal5 keep-outs along [keep_partition_edges Metal5 0.35] partition edges"
-}
 
 # Cells that the round added, resized or moved
 set changed 0
@@ -303,7 +235,7 @@ global_connect
 set antenna_nets [check_antennas -report_file $report_dir/$target.antenna.rpt]
 write_stage $target
 set metrics [open $report_dir/$target.txt w]
-if {$later} {
+if {!$first} {
     # Read on the database as written, extracted apart, in the functional
     # constraints that the session still holds (a later round does not
     # read the shift constraints).

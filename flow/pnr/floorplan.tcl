@@ -44,6 +44,14 @@ proc place_block {inst x y orient} {
         [dbu $::macro_halo] [dbu $::macro_halo]
 }
 
+# The core stops one site and one row inside the outline. The cells' wells
+# and rails, and the grid's via stacks on the outer rails, reach up to
+# 0.63 um past a row's edge, and a level's layout must stay inside its
+# outline, since the abstract states it.
+proc core_area {width height} {
+    return [list $::site_width $::row_height [expr {$width - $::site_width}] [expr {$height - $::row_height}]]
+}
+
 proc snap {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
 }
@@ -108,7 +116,7 @@ if {$level eq "vbf_partition"} {
     puts $report [format "%-28s %12.1f um2" "core less banks and halos" $logic_area]
     puts $report [format "%-28s %12.2f %%" "planned utilization" [expr {100.0 * $cell_area / $logic_area}]]
 
-    initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+    initialize_floorplan -die_area "0 0 $width $height" -core_area [core_area $width $height] -site CoreSite
     set_tracks
 
     # ------------------------------------------------------------------------
@@ -185,7 +193,7 @@ if {$level eq "vbf_partition"} {
     puts $report [format "%-28s %12s x %s um (ratio %.4f)" "outline" $width $height [expr {$width / $height}]]
     puts $report [format "%-28s %12.2f um (%d pitches)" "east offset" $east_x [expr {round($east_x / $vertical_pitch)}]]
 
-    initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+    initialize_floorplan -die_area "0 0 $width $height" -core_area [core_area $width $height] -site CoreSite
     set_tracks
 
     # ------------------------------------------------------------------------
@@ -213,7 +221,10 @@ if {$level eq "vbf_partition"} {
     set table [lindex $tables 0]
     set table_master [$table getMaster]
     set table_x [snap [expr {($width - [um [$table_master getWidth]]) / 2.0}] $site_width]
-    set table_y [snap [expr {$part_height + ($spine - [um [$table_master getHeight]]) / 2.0}] $row_height]
+    # R0 puts its pins on the south edge, which must face the spine's
+    # middle, so the table's row is rounded up: rounded to the nearest, its
+    # middle lay 2.0 um south of the spine's, with the pin edge facing away.
+    set table_y [expr {ceil(($part_height + ($spine - [um [$table_master getHeight]]) / 2.0) / $row_height) * $row_height}]
     place_block $table $table_x $table_y R0
     puts $report [format "%-28s %12s at %.2f %.2f" [$table getName] R0 $table_x $table_y]
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

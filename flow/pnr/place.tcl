@@ -287,21 +287,51 @@ proc serpentine {row a b} {
     return [expr {$arow % 2 ? $bx - $ax : $ax - $bx}]
 }
 
+# The flop nearest a port, taken out of a list: {flop rest}. A tail flop
+# is never a synchronizer's first stage, whose output may feed only the
+# second stage.
+proc take_nearest {flops bterm tail} {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set flop [lindex $flops $index]
+        if {$tail && [string match {*stage\[0\]*} [$flop getName]]} {
+            continue
+        }
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    return [list [lindex $flops $best] [lreplace $flops $best $best]]
+}
+
 set chain 0
 set orphans {}
 set chain_report [open $report_dir/scan_chains.txt w]
 foreach {clock share} $plan {
     set flops [lsort -command [list serpentine $row] [dict get $domains $clock]]
+
+    # Each chain's first and last flops are those nearest its scan ports,
+    # so that they sit on the port registers' leaves of the tree: a last
+    # flop left among the legs was clocked up to 504 ps from the port
+    # registers' mean at the slow corner (partition final-10).
+    set ends {}
+    for {set part 0} {$part < $share} {incr part} {
+        lassign [take_nearest $flops [lindex $chain_in [expr {$chain + $part}]] 0] head flops
+        lassign [take_nearest $flops [lindex $chain_out [expr {$chain + $part}]] 1] tail flops
+        lappend ends [list $head $tail]
+    }
+
     set length [expr {int(ceil(double([llength $flops]) / $share))}]
     for {set part 0} {$part < $share} {incr part} {
-        set members [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
-
-        # A chain must not end on a synchronizer's first stage, whose output
-        # may feed only the second stage, so such a flop trades places with
-        # the one before it.
-        if {[llength $members] > 1 && [string match {*stage\[0\]*} [[lindex $members end] getName]]} {
-            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-        }
+        lassign [lindex $ends $part] head tail
+        set members [concat [list $head] [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]] [list $tail]]
         set in_term [lindex $chain_in $chain]
         set out_term [lindex $chain_out $chain]
         set previous [$in_term getNet]

@@ -23,7 +23,17 @@ top's logic, the north channel (kept free of logic) and the east bay.
 
 ## Status
 
-Both levels are signed off at this commit's layout. `signoff run
+Both levels are being laid out again with the flow of this commit, which
+changes every stage from the floorplan on: the cores stop one site and one
+row inside their outlines, chain ends sit by their scan ports, the
+partition's views are written at each corner from that corner's
+parasitics without a driving cell, the top balances the partitions' clocks
+against its own registers, and scan inputs are no longer timed for setup
+in the functional mode (specification, sections 6.1 and 7). Until those
+runs end, every figure below comes from the layouts final-10 and final-16
+of commit `dc68c6f`, signed off as described.
+
+Both levels were signed off at commit `dc68c6f`'s layout. `signoff run
 signoff/vbf_partition.toml --record` on the partition's database final-10
 ends in SIGNOFF PASS with 28 checks passed (run again on this commit's RTL
 with the same figures), and `signoff run signoff/vbf_top.toml --record`
