@@ -1,10 +1,10 @@
 # ============================================================================
 # sim.mk
-# Scan shift and four-state reset simulation targets
+# Scan shift, reset simulation and mutant proof targets
 # ============================================================================
 
 SIM_ROOT    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SIM_BUILD   ?= $(SIM_ROOT)/build/sim
+SIM_BUILD   ?= $(abspath $(BUILD))/sim
 SIM_PYTHON  ?= python3
 
 # Routed netlists, with the chains as the place stage stitched them; the
@@ -41,7 +41,7 @@ define must_fail
 	echo "$(1): fails, as it must"
 endef
 
-.PHONY: scan-sim scan-sim-partition scan-sim-top scan-sim-top-broken reset-sim
+.PHONY: scan-sim scan-sim-partition scan-sim-top scan-sim-top-broken reset-sim mutant-proofs
 
 scan-sim: scan-sim-partition scan-sim-top
 
@@ -50,15 +50,21 @@ scan-sim: scan-sim-partition scan-sim-top
 # ----------------------------------------------------------------------------
 
 # Each level passes, and a partition copy with two scan inputs swapped, which
-# shortens chain 0 by one flop, fails in simulation.
+# shortens chain 0 by one flop, fails in simulation. So does a copy with one
+# scan input of chain 1 tied low, whose flops from there on never toggle and
+# fail the edge count.
 SCAN_SWAP_RUN = $(scan_shift) --level vbf_partition --netlist $(SCAN_PARTITION_NETLIST) \
                 --chains $(SCAN_PARTITION_CHAINS) --break swap \
                 --out $(SIM_BUILD)/scan/vbf_partition_swap
+SCAN_HELD_RUN = $(scan_shift) --level vbf_partition --netlist $(SCAN_PARTITION_NETLIST) \
+                --chains $(SCAN_PARTITION_CHAINS) --break cut --break-chain 1 \
+                --out $(SIM_BUILD)/scan/vbf_partition_held
 
 scan-sim-partition:
 	$(scan_shift) --level vbf_partition --netlist $(SCAN_PARTITION_NETLIST) \
 	  --chains $(SCAN_PARTITION_CHAINS) --out $(SIM_BUILD)/scan/vbf_partition
 	$(call must_fail,scan-sim swapped partition chain,$(SIM_BUILD)/scan/vbf_partition_swap.log,chain 0 of .* bits wrong,$(SCAN_SWAP_RUN))
+	$(call must_fail,scan-sim held partition flop,$(SIM_BUILD)/scan/vbf_partition_held.log,chain 1: flop .* rose 0 times,$(SCAN_HELD_RUN))
 
 scan-sim-top:
 	$(scan_shift) --level vbf_top --netlist $(SCAN_TOP_NETLIST) \
@@ -77,10 +83,25 @@ scan-sim-top-broken:
 # ----------------------------------------------------------------------------
 
 # The synthesized top passes, and a copy with the reset of the flop behind
-# voxel_tvalid tied off fails.
-RESET_TIED_RUN = $(reset_xsim) --tie-reset '$(RESET_TIED_FLOP)' \
-                 --out $(SIM_BUILD)/reset/vbf_top_tied
+# voxel_tvalid tied off fails. So do resets of 3 ns, below the specified
+# 200 ns, which span no clk_core edge: the seed engine's reset is synchronized
+# on assertion and never asserts, and a table access then leaves apb_pready
+# unknown.
+RESET_TIED_RUN  = $(reset_xsim) --tie-reset '$(RESET_TIED_FLOP)' \
+                  --out $(SIM_BUILD)/reset/vbf_top_tied
+RESET_SHORT_RUN = $(reset_xsim) --reset-ns 3 --out $(SIM_BUILD)/reset/vbf_top_short
 
 reset-sim:
 	$(reset_xsim) --out $(SIM_BUILD)/reset/vbf_top
 	$(call must_fail,reset-sim tied reset,$(SIM_BUILD)/reset/vbf_top_tied.log,FAIL: voxel_tvalid unknown,$(RESET_TIED_RUN))
+	$(call must_fail,reset-sim short reset,$(SIM_BUILD)/reset/vbf_top_short.log,FAIL: apb_pready unknown,$(RESET_SHORT_RUN))
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Each surviving mutant with a proof is shown equal to the RTL under legal
+# inputs, and each control case, a mutant that legal inputs do reach or the
+# same mutant with free inputs, must end in a counterexample.
+mutant-proofs:
+	$(SIM_PYTHON) $(SIM_ROOT)/scripts/mutant_proof.py --out $(SIM_BUILD)/proofs

@@ -16,6 +16,8 @@ from scan_shift import SimError, cell_models, compile_sources, run, sram_models 
 
 ROOT          = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 BENCH         = os.path.join(ROOT, "tests", "reset", "reset_tb.v")
+
+# Specified minimum length of every reset, the default length of the bench
 RESET_NS      = 200
 SIM_TIMEOUT_S = 900
 
@@ -123,6 +125,11 @@ def main():
 
     print(f"reset_xsim: resets of {arguments.reset_ns:g} ns, compile {compile_s:.1f} s, simulation {sim_s:.1f} s,"
           f" {done.group(1) if done else 'no'} samples")
+    if arguments.reset_ns < RESET_NS:
+        print(f"reset_xsim: the resets are shorter than the specified minimum of {RESET_NS} ns")
+    for dropped in re.findall(r"^reset_tb: .* APB access to \S+ dropped.*$", text, re.M):
+        print(f"  {dropped[len('reset_tb: '):]}")
+        faults.append(dropped[len("reset_tb: "):])
     print(f"  {'port':<16} {'checked':<20} {'samples':>8} {'unknown':>8}  {'first':<10}  reason")
     for name, (treatment, reason) in PORTS.items():
         unknown, qualified, first = results.get(name, (None, None, None))

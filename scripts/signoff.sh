@@ -28,6 +28,8 @@ check check_outline make check-outline
 check views_check make views-check
 check scan_sim make scan-sim SCAN_PARTITION_NETLIST=build/pnr/vbf_partition/final.v SCAN_TOP_NETLIST=build/pnr/vbf_top/final.v
 check reset_sim make reset-sim
+check mutant_proofs make mutant-proofs
+check macros make check-macros
 check flat_timing make flat-timing
 check port_clocks make port-clocks PORT_LEVELS="vbf_partition vbf_top"
 

@@ -25,7 +25,9 @@ module reset_tb;
 
   reg        apb_psel     = 1'b0;
   reg        apb_penable  = 1'b0;
+  reg        apb_pwrite   = 1'b0;
   reg [11:0] apb_paddr    = 12'd0;
+  reg [31:0] apb_pwdata   = 32'd0;
   reg        raw_in_valid = 1'b0;
 
   // ==========================================================================
@@ -70,9 +72,9 @@ module reset_tb;
     .voxel_tready   (1'b1),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
-    .apb_pwrite     (1'b0),
+    .apb_pwrite     (apb_pwrite),
     .apb_paddr      (apb_paddr),
-    .apb_pwdata     (32'd0),
+    .apb_pwdata     (apb_pwdata),
     .apb_prdata     (apb_prdata),
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
@@ -157,20 +159,38 @@ module reset_tb;
   // Reset sequence
   // ==========================================================================
 
-  task apb_read(input [11:0] address);
+  // An access that has not ended after APB_WAIT cycles is dropped, since a
+  // pready that stays unknown would otherwise hold the bench to its watchdog
+  localparam APB_WAIT = 64;
+
+  integer waited;
+
+  task apb_access(input write, input [11:0] address, input [31:0] data);
     begin
       @(negedge clk_apb);
-      apb_psel  = 1'b1;
-      apb_paddr = address;
+      apb_psel   = 1'b1;
+      apb_pwrite = write;
+      apb_paddr  = address;
+      apb_pwdata = data;
       @(negedge clk_apb);
       apb_penable = 1'b1;
       @(posedge clk_apb);
-      while (apb_pready !== 1'b1)
+      waited = 0;
+      while (apb_pready !== 1'b1 && waited < APB_WAIT) begin
         @(posedge clk_apb);
+        waited = waited + 1;
+      end
+      if (apb_pready !== 1'b1)
+        $display("reset_tb: %0.1f ns APB access to %h dropped, pready %b", $realtime, address, apb_pready);
       @(negedge clk_apb);
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
     end
+  endtask
+
+  task apb_read(input [11:0] address);
+    apb_access(1'b0, address, 32'd0);
   endtask
 
   initial begin
@@ -210,11 +230,16 @@ module reset_tb;
     #1000;
 
     // One raw-capture beat and two APB reads give the qualified buses
-    // samples of their own
+    // samples of their own. A table word written and read back crosses into
+    // clk_core, where the table port and the seed engine take their reset
+    // from a copy of rst_core_n that is synchronized on assertion, so a core
+    // reset that spans no clk_core edge leaves them unknown.
     @(negedge clk_ingest) raw_in_valid = 1'b1;
     @(negedge clk_ingest) raw_in_valid = 1'b0;
     apb_read(12'h000);
     apb_read(12'h008);
+    apb_access(1'b1, 12'h400, 32'h0123_4567);
+    apb_read(12'h400);
     #200;
 
     for (port = 0; port < PORTS; port = port + 1)

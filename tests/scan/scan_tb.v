@@ -102,6 +102,38 @@ module scan_tb;
   integer          chain;
   integer          seed;
   reg              expected;
+  reg [CHAINS-1:0] head_invert;
+
+  // ==========================================================================
+  // Flop edges
+  // ==========================================================================
+
+  // The monitor file of the run folder fills chain_of and watches the Q pin
+  // of every flop of every chain. An edge counts only between known levels,
+  // so the first bit shifted into a flop is no edge.
+  integer          rises [0:`FLOPS-1];
+  integer          falls [0:`FLOPS-1];
+  reg              settled [0:`FLOPS-1];
+  integer          chain_of [0:`FLOPS-1];
+  integer          flop;
+  integer          fewest_rises   [0:CHAINS-1];
+  integer          fewest_falls   [0:CHAINS-1];
+  integer          fewest_rise_at [0:CHAINS-1];
+  integer          fewest_fall_at [0:CHAINS-1];
+
+  task edge_seen;
+    input integer index;
+    input         value;
+    begin
+      if (settled[index] === 1'b0 && value === 1'b1)
+        rises[index] = rises[index] + 1;
+      else if (settled[index] === 1'b1 && value === 1'b0)
+        falls[index] = falls[index] + 1;
+      settled[index] = value;
+    end
+  endtask
+
+`include `MONITORS
 
   // ==========================================================================
   // Clock pulses
@@ -138,6 +170,11 @@ module scan_tb;
   initial begin
     $readmemh(`LENGTHS, length);
     seed = `SEED;
+    head_invert = $random(seed);
+    for (flop = 0; flop < `FLOPS; flop = flop + 1) begin
+      rises[flop] = 0;
+      falls[flop] = 0;
+    end
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       compared[chain]    = 0;
       transitions[chain] = 0;
@@ -167,12 +204,19 @@ module scan_tb;
         end
       end
 
-      // Next input bit of every chain. Each input flips with probability 1/16
-      // a cycle, so the flops toggle an eighth as often as under uniform bits,
-      // which sets the run time of the top. The compared window still holds
-      // about one transition per 16 bits.
+      // Next input bit of every chain. The head alternates runs of 0101 and
+      // 0011, shifted by the chain number and inverted on some chains, and
+      // passes every flop of the longest chain. After it each input flips
+      // with probability 1/16 a cycle, since the toggle rate sets the run time
+      // of the top.
       #1;
-      scan_in = scan_in ^ ($random(seed) & $random(seed) & $random(seed) & $random(seed));
+      if (cycle < `HEAD_BITS) begin
+        for (chain = 0; chain < CHAINS; chain = chain + 1)
+          scan_in[chain] = head_invert[chain] ^
+                           (((cycle / 32) % 2 == 0) ? (cycle + chain) % 2 : ((cycle + chain) / 2) % 2);
+      end else begin
+        scan_in = scan_in ^ ($random(seed) & $random(seed) & $random(seed) & $random(seed));
+      end
       sent[cycle] = scan_in;
 
       if (cycle % 2 == 0) begin
@@ -190,6 +234,28 @@ module scan_tb;
     for (chain = 0; chain < CHAINS; chain = chain + 1)
       $display("scan_tb: chain %0d length %0d compared %0d transitions %0d mismatches %0d first %0d",
                chain, length[chain], compared[chain], transitions[chain], mismatches[chain], first_bad[chain]);
+
+    // Fewest edges of any flop, for each chain
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      fewest_rises[chain]   = -1;
+      fewest_falls[chain]   = -1;
+      fewest_rise_at[chain] = -1;
+      fewest_fall_at[chain] = -1;
+    end
+    for (flop = 0; flop < `FLOPS; flop = flop + 1) begin
+      chain = chain_of[flop];
+      if (fewest_rises[chain] < 0 || rises[flop] < fewest_rises[chain]) begin
+        fewest_rises[chain]   = rises[flop];
+        fewest_rise_at[chain] = flop;
+      end
+      if (fewest_falls[chain] < 0 || falls[flop] < fewest_falls[chain]) begin
+        fewest_falls[chain]   = falls[flop];
+        fewest_fall_at[chain] = flop;
+      end
+    end
+    for (chain = 0; chain < CHAINS; chain = chain + 1)
+      $display("scan_tb: chain %0d fewest rises %0d at %0d fewest falls %0d at %0d",
+               chain, fewest_rises[chain], fewest_rise_at[chain], fewest_falls[chain], fewest_fall_at[chain]);
     $display("scan_tb: done after %0d cycles", `CYCLES);
     $finish;
   end

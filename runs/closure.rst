@@ -1,0 +1,117 @@
+===================================================
+Run record: views, outlines and clocks across levels
+===================================================
+
+The layouts final-10 and final-16 passed sign-off, but the partition's
+views, its outline and the clock reference of the port budgets did not
+hold across the hierarchy. This record gives what was found on those
+layouts, the changes to the flow, and the figures of the layouts built
+with them.
+
+1 Partition views
+=================
+
+Two faults made the views that the top was closed on optimistic.
+
+Corner parasitics. The views were written from the final stage's nominal
+extraction at every corner, while sign-off scales the capacitance of the
+same extraction by 1.12 at the slow corner and 0.88 at the fast corner.
+The flow's nominal SPEF and sign-off's typical SPEF of final-10 hold the
+same 45,762 nets with the same total capacitance (316.388 pF) and the same
+resistances, so the view stage now writes each corner's view from the
+final SPEF with its capacitance unit scaled as sign-off scales it.
+
+Driving cells. The partition's constraints give every input, the clock
+ports included, the driving cell sg13g2_buf_2, which sign-off asks for.
+The view stage followed them with ``set_drive 0``, which OpenSTA does not
+let replace a driving cell, so ``write_timing_model`` counted buf_2
+driving the clock port net into every clock arc. The mean clock arrival
+over the partition's clk_core registers at the slow corner reads 2.594 ns
+with the driving cell (the figure that sign-off of final-10 records as
+``clock_latency_ns``) and 2.087 ns without it; in the flat design of
+final-16 with final-10, where the top's tree drives the pin with 0.39 ns
+of slew, the registers sat 2.19 to 2.22 ns behind the partition's first
+clock buffer. The view stage now reads the constraints with the
+``set_driving_cell`` lines left out.
+
+``make views-check`` writes each corner's view again from the layout and
+SPEF of the partition's last sign-off run and compares it with the
+flow's, entry by entry, failing above 1 ps. On final-10 (a copy of its
+sign-off run), the flow's slow view written from the scaled SPEF matched
+sign-off's to 0.000 ns over 806 tables, and a slow view written from the
+nominal SPEF failed, as it must::
+
+   sum_data[23]     clk_core    rising_edge      cell_rise          4.0767   4.2036  +0.1268
+   FAIL: an entry differs by +0.1268 ns, more than 0.001 ns
+
+Sign-off's SPEF names the flat layout with ``|`` as divider, and read
+against the flow's database 1,001 of its lines named no net (STA-1650,
+clock nets with a slash in their names), so the check reads sign-off's
+own copy of the layout.
+
+2 Outlines
+==========
+
+On final-10's GDS, ``scripts/check_outline.py`` found 17 layers drawn
+outside the outline. The core was the whole die, so cells in the outer
+rows drew their wells and rails past it (NWell 0.39 um, pSD 0.18 um,
+Metal1 0.22 um, Activ 0.15 um), and the grid's stacks from the outer
+Metal1 rails to the TopMetal1 stripes landed across it (TopMetal1 0.63
+um, Metal5 0.31 um, Metal2 and Metal4 0.145 um, with their vias). The
+abstract was clipped to the outline to hide the TopMetal1 part, and the
+top kept Metal5 out of a 0.35 um strip along the spine edges.
+
+The floorplan stage now sets each level's core one site (0.48 um) and one
+row (3.78 um) inside its outline, so the outer rails and their stacks lie
+inside. The abstract is written unclipped, and the view stage fails when
+a pin or obstruction rectangle lies outside the outline; on final-10 it
+failed on 26 rectangles, as it must. ``make check-outline`` runs the
+check on both levels' GDS. The top's Metal5 keep-out is dropped.
+
+3 Clock reference across the hierarchy
+======================================
+
+Port budgets count from the mean clock arrival over a level's registers.
+The top's sign-off reads the partitions as macros and counts from the
+top's own registers, while the flat design counts from all of them. In the
+flat design of final-16 with final-10 at the slow corner, the partitions'
+clk_core registers sat 0.157 to 0.308 ns before the top's own (mean
+3.922 ns) and their clk_ingest registers 0.443 to 0.609 ns before (mean
+3.122 ns).
+
+The tree builder balances a partition's clock pin against the late clock
+tree path that the view states, while the partition's registers are
+clocked at their mean, and the views' clock arcs carried the driving cell
+of section 1. The tree stage of the top now measures, at the slow and
+the fast corner, each partition's mean (its clock pin's arrival plus the
+mean inside that the view folder states at the pin's slew) against the
+top's mean, and puts buf_4 cells before the pin while the worst offset
+over both corners falls; each ECO round does the same on the final views,
+and takes such buffers out of a partition that is late. Tried on final-16
+with views of final-10 written the new way, the offsets went from -0.136
+to -0.622 ns at the slow corner to -0.001 to +0.075 ns, and at the fast
+corner to -0.023 to -0.130 ns, with one or two buffers on clk_core and
+four or five on clk_ingest. A buffer moves a partition by about 125 ps at
+the slow corner and 40 ps at the fast one, so the specification's bound
+(section 6.1) is 150 ps at both corners.
+
+4 Scan inputs in the functional mode
+====================================
+
+Seven of the eight flat setup misses of final-16 were scan inputs reaching
+the scan-data pins of the partitions' first flops in the functional mode.
+The functional mode holds ``scan_en`` at 0, so those pins capture nothing.
+The specification (section 7) now says that scan inputs are timed for
+setup in shift alone, and both functional constraint files carry
+``set_false_path -setup -from [get_ports scan_in*]`` with that reason;
+hold stays. On final-16 with final-10, the flat run then reads one setup
+miss, ``ingest_tready`` (-0.200 ns).
+
+5 Chain ends
+============
+
+The last flops of the partition's chains 0 to 2 sat among the legs,
+340 to 500 ps earlier than the registers at the pin edge, and ``make
+port-clocks`` read 504.3 ps at the slow corner. The place stage now takes
+each chain's first and last flops as the flops of its domain nearest the
+chain's scan input and output pins, and stitches the rest as before.
