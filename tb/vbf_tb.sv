@@ -397,6 +397,12 @@ module vbf_tb;
   logic [31:0] voxel_held_data;
   logic        voxel_held_last;
 
+  // The functional constraints leave scan inputs untimed for setup, which
+  // holds only while scan_en stays low outside shift
+  always @(posedge clk_core or posedge clk_ingest or posedge clk_apb)
+    if (scan_en !== 1'b0)
+      fail("scan_en not low in a functional run");
+
   // A reset that is low from time zero has no falling edge, so a netlist's
   // flops take it only on their first clock edge. Each domain's reset checks
   // start one edge later.
