@@ -26,7 +26,7 @@ pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(call pnr_script,$(2)) $(PNR_COMMO
 
 .PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
         patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top trim-top final-top layout \
-        check-floorplan check-floorplan-partition
+        check-floorplan check-floorplan-ci
 
 layout: final-partition final-top views-partition
 
@@ -58,7 +58,7 @@ patch-partition: eco-partition
 	@$(call pnr_stage,vbf_partition,patch,$(PART_DIR)/eco.odb)
 
 final-partition: patch-partition
-	@$(call pnr_stage,vbf_partition,final,$(PART_DIR)/patch.odb)
+	@$(call pnr_stage,vbf_partition,final,$(PART_DIR)/patch.odb $(PNR_SCRIPTS)/metal_fill.py)
 
 # Each Liberty view is written in a session of its own, since with several
 # corners loaded the fast view gets the slow clock-to-output.
@@ -160,7 +160,7 @@ patch-top: trim-top
 	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/trim.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=trim)
 
 final-top: patch-top final-partition views-partition
-	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds $(FINAL_VIEWS),$(TOP_FINAL_ENV))
+	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds $(FINAL_VIEWS) $(PNR_SCRIPTS)/metal_fill.py,$(TOP_FINAL_ENV))
 
 # ============================================================================
 # Checks
@@ -179,9 +179,10 @@ check-outline:
 	done; \
 	exit $$failed
 
-# The partition alone, as CI places it
-check-floorplan-partition:
-	$(PYTHON) scripts/check_floorplan.py --build $(PNR_BUILD) --level vbf_partition
+# As CI builds them: the partition placed, the top's floorplan and grid
+.PHONY: check-floorplan-ci
+check-floorplan-ci:
+	$(PYTHON) scripts/check_floorplan.py --build $(PNR_BUILD) --level vbf_partition --level vbf_top --top-stage pdn
 
 # Whether the build of another checkout (OTHER=ITS_ROOT) wrote the same
 # stage outputs as this one, byte for byte but for the checkout's folder,

@@ -97,3 +97,144 @@ spacings were chosen within the values of the kit's rule decks (fill to
 metal 0.42 um, fill to fill 0.42 um in the deck's extra rules and 0.6 um
 in its rule table), and no variant was run through the drc rules. Closing density needs more than the fill rules: Metal2
 area in the partition, or fill that reaches narrower gaps.
+
+4 Fill of Metal1 to TopMetal1
+=============================
+
+The final stage fills Metal1 to TopMetal1 of each level with its own fill
+script (``flow/pnr/metal_fill.py``) in place of density_fill. The script
+runs on the streamed GDS and takes the free area of each layer, which is the
+die less other metal, blockages and the fill of blocks, each at its distance.
+It cuts that area into pieces on a grid of cells, so a gap between wires gets
+fill wherever a piece of the minimum width fits, and not only where a whole
+2 x 5 um shape does. Pieces that the kit's deck would measure narrower than
+the minimum width across a corner, or closer than the fill spacing where a
+neck was cut, are dropped. No fill goes into a block's outline on a layer
+that the block obstructs (the SRAMs on Metal1 to Metal4, and the partitions
+in the top on Metal1 to Metal5), as with density_fill. TopMetal2 is not
+filled. The fill is drawn into the level's fill cell (``vbf_partition_DEF_FILL``
+and ``vbf_top_DEF_FILL``) and not into the database, since sign-off allows
+fill in the GDS alone.
+
+The script's rules are given in the following table, in um. The kit's decks
+ask for fill 1 to 5 um wide and 0.42 um from fill and from metal on Metal1
+to Metal5, and for TopMetal1 fill 5 to 10 um wide and 3 um from fill and
+from metal.
+
+=========  ==========  =======  ========  ===========  =========
+layer      cell        to fill  to metal  to die edge  min width
+=========  ==========  =======  ========  ===========  =========
+Metal1     5 x 5       0.6      0.6       1.0          1.0
+Metal2     5 x 5       0.6      0.6       1.0          1.0
+Metal3     5 x 5       0.6      0.6       1.0          1.0
+Metal4     5 x 5       1.2      1.0       1.0          1.0
+Metal5     5 x 5       2.0      1.0       1.0          1.0
+TopMetal1  10 x 5      3.0      4.9       4.9          5.0
+=========  ==========  =======  ========  ===========  =========
+
+Metal1 to Metal3 keep 0.6 um from metal because at the platform's 1.0 um the
+same cutting left the partition's Metal2 at 31.7% and Metal3 at 34.3% (a
+scratch trial on final-10's GDS). Metal4 and Metal5 have free area to spare,
+and wider spacing keeps them near 40%. With 0.6 um between pieces and 1.0 um
+from metal, Metal5 reached 51.9% in the same trial.
+The distance to the die edge keeps a partition's fill clear of the top's
+wires at its pins. TopMetal1 keeps the platform's shape and spacings.
+
+4.1 Partition
+-------------
+
+The final stage was run on final-10's patch database in a scratch build
+(150 s, of which the fill took 73 s), and the drc check with the density
+rules on its layout failed TM2.c alone (1,847 s at ``-j 3``). Every other
+rule of the main, extra and density decks passed. Global density comes from
+the check's density log. Window coverage comes from the kit's density deck
+run on the same GDS with MFil.h raised to 100% in a scratch copy of the
+kit's rule values, so that every 800 x 800 um window is reported with its
+coverage. The before figures are final-10's, from the same deck run on its
+GDS. Density, %:
+
+=========  ======  ======  ======  ======  =======
+\          before          after
+---------  --------------  -----------------------
+layer      global  lowest  global  lowest  highest
+           \       window  \       window  window
+=========  ======  ======  ======  ======  =======
+Metal1     33.73   32.17   40.02   39.61   41.36
+Metal2     25.67   16.36   37.13   33.73   38.42
+Metal3     30.83   21.95   38.53   32.27   41.49
+Metal4     33.27   25.23   41.55   34.46   44.04
+Metal5     33.20   24.44   38.81   30.18   43.17
+TopMetal1  41.39   \       39.82   \       \
+TopMetal2  0.00    \       0.00    \       \
+=========  ======  ======  ======  ======  =======
+
+The kit has no window rule for TopMetal1 and TopMetal2.
+
+4.2 Top
+-------
+
+The top's final stage was run on final-16's patch database with the
+partition's layout of section 4.1 (249 s, of which the fill took 147 s). In
+the drc check with the density rules on its layout, the density deck failed
+TM2.c alone. The check did not finish: the machine ran out of memory, which
+it shared with other jobs, and ended three of the extra deck's runs, so the
+top's other rules were not judged on the new fill. Global density comes from
+the check's density log. The lowest windows come from the kit's
+density deck run on the same GDS with MFil.h raised to 30%, so that every
+window under 30% is reported with its coverage. The before figures are
+final-16's, from section 2. Density, %:
+
+=========  ======  ======  ======  ======
+\          before          after
+---------  --------------  --------------
+layer      global  lowest  global  lowest
+           \       window  \       window
+=========  ======  ======  ======  ======
+Metal1     31.28   23.8    42.01   ≥ 30
+Metal2     25.56   16.4    40.24   ≥ 30
+Metal3     30.43   22.0    40.03   ≥ 30
+Metal4     32.80   ≥ 25    43.04   ≥ 30
+Metal5     32.88   24.4    38.21   ≥ 30
+TopMetal1  47.28   \       40.23   \
+TopMetal2  0.00    \       0.00    \
+=========  ======  ======  ======  ======
+
+4.3 Timing
+----------
+
+The final stage's timing and parasitics did not change with the fill. Its
+timing report and SPEF are the same as final-10's and final-16's but for
+the date: setup +0.542 ns and hold +0.123 ns on the partition, +0.244 ns
+and +0.058 ns on the top (slow and fast corner). The flow's extraction
+reads no fill, neither density_fill's nor the new fill, so the coupling of
+wires to fill is in no timing figure of the flow. The new fill stands
+closer to the wires on Metal1 to Metal3 (0.6 um against 1.0 um) and covers
+more area than the old, and its effect on delay was not estimated.
+
+4.4 Density configuration
+-------------------------
+
+The density runs of a level can use a configuration that includes the
+level's own and adds the density rules. Sign-off reads included files and
+refuses a key that an included file has set, so such a configuration reads
+exactly the level's files. The partition's would hold (proposed as
+``signoff/vbf_partition.density.toml``, not committed)::
+
+   include = "signoff/vbf_partition.toml"
+
+   [decks]
+   density = true
+
+and the top's is alike. ``signoff validate`` accepted both. The runs of
+this section read a scratch layout, so they used scratch copies of the
+level's configuration with the files of the scratch build and the same
+``[decks]`` table.
+
+4.5 Open
+--------
+
+TM2.c (TopMetal2 global density, 0% against 25%) still fails on both levels,
+since TopMetal2 belongs to the chip (specification, section 9, Power grid).
+Every other density rule passes on both levels. The top's rules other than
+density (section 4.2), LVS and the sign-off timing were not run to the end
+on the filled layouts.

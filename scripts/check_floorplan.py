@@ -311,11 +311,13 @@ def check_partition(check, build):
 # Top
 # ----------------------------------------------------------------------------
 
-def check_top(check, build):
+def check_top(check, build, stage):
     level = "vbf_top"
     level_dir = os.path.join(build, level)
-    utilization(check, level_dir, level, judge=False)
-    facts = dump(check, os.path.join(level_dir, "place.odb"), f"{level}:place")
+    placed = stage == "place"
+    if placed:
+        utilization(check, level_dir, level, judge=False)
+    facts = dump(check, os.path.join(level_dir, f"{stage}.odb"), f"{level}:{stage}")
     if facts is None:
         return
     width, height = check_outline(check, facts, level)
@@ -393,14 +395,17 @@ def check_top(check, build):
                  "west and east within the spine, north within the channel mouth, clear of the partition halos"
                  + (f"; misplaced: {', '.join(misplaced[:8])}" if misplaced else ""))
     check_pin_tracks(check, facts, level)
-    check_scan(check, facts, level, TOP_CHAINS)
-    check_reports(check, level_dir, level)
+    if placed:
+        check_scan(check, facts, level, TOP_CHAINS)
+        check_reports(check, level_dir, level)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "pnr"))
     parser.add_argument("--level", action="append", choices=["vbf_partition", "vbf_top"])
+    parser.add_argument("--top-stage", default="place", choices=["pdn", "place"],
+                        help="the top's grid stage holds its floorplan without the placement items")
     args = parser.parse_args()
     levels = args.level or ["vbf_partition", "vbf_top"]
 
@@ -409,7 +414,7 @@ def main():
     if "vbf_partition" in levels:
         check_partition(check, args.build)
     if "vbf_top" in levels:
-        check_top(check, args.build)
+        check_top(check, args.build, args.top_stage)
     print(f"{check.passed} passed, {check.failed} failed")
     return 1 if check.failed else 0
 

@@ -22,11 +22,13 @@ done
 check bench_vbf_sky130 signoff run signoff/vbf_sky130.toml --only lock,design,bench \
   --out build/signoff/ci_bench_vbf_sky130 -j 2 &
 
-# Synthesis, macros and the partition through placement
+# Synthesis, macros, the partition through placement and the top's
+# floorplan on the partition's global-route views
 check synth make -j3 synth NUM_CORES=3
 check macros make check-macros
 check place make place-partition
-check floorplan make check-floorplan-partition
+check floorplan_top make floorplan-top
+check floorplan make check-floorplan-ci
 
 # Early sign-off of every level
 check early_vbf_partition signoff run signoff/vbf_partition.toml \

@@ -1,6 +1,6 @@
 # ============================================================================
 # final.tcl
-# Metal fill, extraction, final timing and GDS
+# Extraction, final timing, GDS and its metal fill
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -12,19 +12,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ============================================================================
-# Metal fill
+# Supply connections
 # ============================================================================
 
-# The platform's rules also fill TopMetal2, which the platform copy removes
-# from the stack, so the stage fills from a copy without it.
-set fill_rules $pnr_dir/fill.json
-exec python3 -c {
-import json, sys
-rules = json.load(open(sys.argv[1]))
-del rules["layers"]["TopMetal2"]
-json.dump(rules, open(sys.argv[2], "w"), indent=1)
-} $platform/fill.json $fill_rules
-density_fill -rules $fill_rules
 global_connect
 
 # An empty special wire goes into the DEF as a bare '+ ROUTED', after which
@@ -129,5 +119,36 @@ exec klayout -zz \
     -rd layer_map=$platform/sg13g2.map \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "PNR: GDS took [expr {[clock seconds] - $start}] s"
+
+# ============================================================================
+# Metal fill
+# ============================================================================
+
+# Fill keeps out of a block's outline on every layer that the block
+# obstructs (the SRAMs on Metal1 to Metal4, a partition in the top on Metal1
+# to Metal5), where the block's own metal and fill stand.
+set fill_blockages $pnr_dir/fill_blockages.txt
+set channel [open $fill_blockages w]
+foreach inst [block_insts] {
+    set layers {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        if {![$obstruction isVia]} {
+            lappend layers [[$obstruction getTechLayer] getName]
+        }
+    }
+    set box [$inst getBBox]
+    foreach layer [lsort -unique $layers] {
+        puts $channel "$layer [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+    }
+}
+close $channel
+
+set start [clock seconds]
+set die [$block getDieArea]
+exec klayout -b -r [file dirname [info script]]/metal_fill.py \
+    -rd gds=$pnr_dir/final.gds \
+    -rd "die=[um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]" \
+    -rd blockages=$fill_blockages >@ stdout 2>@ stderr
+puts "PNR: fill took [expr {[clock seconds] - $start}] s"
 
 save_image -width 2000 $report_dir/final.png

@@ -77,14 +77,15 @@ proc stack_at_edge {prefix side} {
             lappend flops $inst
         }
     }
-    set spine_low [$core yMax]
-    set spine_high [$core yMin]
+    set die [$block getDieArea]
+    set spine_low [$die yMax]
+    set spine_high [$die yMin]
     foreach inst [block_insts] {
         if {[[$inst getMaster] getName] ne "vbf_partition"} {
             continue
         }
         set box [$inst getBBox]
-        if {[$box yMin] == [$core yMin]} {
+        if {[$box yMin] == [$die yMin]} {
             set spine_low [expr {min($spine_low, [$box yMax])}]
         } else {
             set spine_high [expr {max($spine_high, [$box yMin])}]
@@ -99,6 +100,9 @@ proc stack_at_edge {prefix side} {
         if {$side eq "west" && [$box xMin] == [$core xMin] || $side eq "east" && [$box xMax] == [$core xMax]} {
             lappend rows $row
         }
+    }
+    if {![llength $rows]} {
+        error "PNR: no spine row on the $side edge for $prefix"
     }
     set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
     set margin [dbu 20.0]
