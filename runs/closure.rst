@@ -79,21 +79,36 @@ clk_core registers sat 0.157 to 0.308 ns before the top's own (mean
 3.922 ns) and their clk_ingest registers 0.443 to 0.609 ns before (mean
 3.122 ns).
 
-The tree builder balances a partition's clock pin against the late clock
-tree path that the view states, while the partition's registers are
-clocked at their mean, and the views' clock arcs carried the driving cell
-of section 1. The tree stage of the top now measures, at the slow and
-the fast corner, each partition's mean (its clock pin's arrival plus the
-mean inside that the view folder states at the pin's slew) against the
-top's mean, and puts buf_4 cells before the pin while the worst offset
-over both corners falls; each ECO round does the same on the final views,
-and takes such buffers out of a partition that is late. Tried on final-16
-with views of final-10 written the new way, the offsets went from -0.136
-to -0.622 ns at the slow corner to -0.001 to +0.075 ns, and at the fast
-corner to -0.023 to -0.130 ns, with one or two buffers on clk_core and
-four or five on clk_ingest. A buffer moves a partition by about 125 ps at
-the slow corner and 40 ps at the fast one, so the specification's bound
-(section 6.1) is 150 ps at both corners.
+The tree builder balances a partition's clock pin against the clock tree
+path that the view states. With the driving cell gone from the views
+(section 1), tree-13 put the partitions' clk_core registers 0.395 to
+0.678 ns after the top's own at the slow corner and 0.371 to 0.580 ns at
+the fast corner (cts.balance.txt), so the builder reads the early path,
+while the registers are clocked at their mean; clk_ingest came out within
+0.071 ns. The tree stage of the top now measures each partition's offset
+at the slow and the fast corner (its clock pin's arrival plus the mean
+inside that the view folder states at the pin's slew, less the top's
+mean) and moves a late partition's pin up the chain of buffers that
+drives it, with buf_4 cells before the pin while the worst offset falls.
+Its first version (tree-15) took u_part_ne from +0.565 / +0.505 ns to
++0.017 / +0.068 ns, on the clock port's net with two buffers, but left
+u_part_nw at +0.354 / +0.375 ns, u_part_se at +0.285 / +0.319 ns and
+u_part_sw at +0.317 / +0.388 ns: once one partition hangs on the port's
+net, its wire loads the net, and every level above the others' leaf
+buffers stays late. A partition's own clk_core tree spans its outline on
+long wires, so its mean arrival falls only from 2.29 ns to 1.50 ns
+between the slow and the fast corner, while the top's buffer tree scales
+by about 2.2; the path that feeds each pin must have the same make-up. The
+remedy is a trunk of the partitions' own, taken off the clock port ahead
+of the register tree, with each partition's delay set by buffers before
+its pin; it is not yet in the flow, and the specification's bound of 150
+ps is open for clk_core.
+
+Tried on final-16 with views of final-10 written the new way, the earlier
+version of the balance (buffers before the pin only) had taken the
+offsets from -0.136 to -0.622 ns at the slow corner to -0.001 to +0.075
+ns, and at the fast corner to -0.023 to -0.130 ns, with one or two
+buffers on clk_core and four or five on clk_ingest.
 
 4 Scan inputs in the functional mode
 ====================================

@@ -86,6 +86,17 @@ trim-1        vbf_top        trim     +0.095 (before route)  0               +0.
 trim-3        vbf_top        trim     +0.059 (read after)    0               +0.065    0         0           27 cells; fanout with diodes
 trim-4        vbf_top        trim     +0.059 (read after)    0               +0.063    0         0           23 cells, 134 um2, 420 s DR
 final-16      vbf_top        final    +0.244 (nominal)       0               +0.058    -         0           patch and final on trim-4
+place-12      vbf_partition  place    -0.022                 -0.041          -         -         -           core inset, 52.33%
+tree-12       vbf_partition  cts      +0.047                 0               +0.230    -         -           3,075 hold cells, 50,214 um2
+grt-13        vbf_partition  grt      +0.003                 0               +0.011    -         -           -0.733 before repair
+route-13      vbf_partition  route    -                      -               -         -         0           1,223 s; 16 antenna nets
+eco-6         vbf_partition  eco      -0.066 (at grt)        -0.345          +0.060    -         0           1 antenna net left (Metal3 diodes)
+final-17      vbf_partition  final    +0.703 (nominal)       0               +0.105    -         0           sign-off: antenna fails alone
+place-13      vbf_top        place    -                      -               -         -         -           edge flops on no row, stopped
+place-14      vbf_top        place    -0.021                 -0.021          -         -         -           core inset, 29.79%
+tree-13       vbf_top        cts      -0.575                 -2.084          +0.100    -         -           partitions late 0.40-0.68 ns
+tree-15       vbf_top        cts      -0.504                 -1.240          +0.100    -         -           pins moved up; ne balanced
+grt-14        vbf_top        grt      +0.025                 0               -0.149    3         -           route stopped: tree to redo
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and

@@ -79,7 +79,8 @@ set_propagated_clock [all_clocks]
 # Partition clock pins against the top's registers
 if {$level eq "vbf_top"} {
     source [file dirname [info script]]/balance.tcl
-    set balance [balance_partition_clocks cts_]
+    estimate_parasitics -placement
+    set balance [balance_partition_clocks cts_ 1]
     set channel [open $report_dir/cts.balance.txt w]
     puts $channel [join $balance "\n"]
     close $channel

@@ -133,15 +133,68 @@ estimate_parasitics -global_routing
 puts "PNR: eco after repair at global routing: [slack_line]"
 detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 
+# A diode beside each gate that a check report marks, joined to the gate's
+# net, whose wires go so that the net is routed again with the diode.
+# Returns the count.
+proc diodes_at_gates {report} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set channel [open $report r]
+    set pin ""
+    set pins {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    set count 0
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "PNR: no instance for the antenna pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        set diode [odb::dbInst_create $block $master gate_diode_$count]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr count
+    }
+    return $count
+}
+
 # Diodes on the nets that still break the antenna rule, then their
-# routes again, as long as the count falls.
-for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas]
+# routes again. A diode that the router joins on a higher layer leaves the
+# long lower wire at the gate as it was: on bank_data[87] three diodes
+# joined on Metal3 and a 194 um Metal2 wire still gave its delay cell a
+# ratio of 363.94 against 200 (sign-off of the first partition of the
+# closure round), and jumpers did not cut it. Once the count stops
+# falling, each marked gate gets a diode of its own beside it, and its net
+# is routed again.
+set last -1
+for {set round 1} {$round <= 5} {incr round} {
+    set antenna_nets [check_antennas -report_file $report_dir/eco.antenna.$round.rpt]
     puts "PNR: eco antenna round $round: $antenna_nets nets"
     if {$antenna_nets == 0} {
         break
     }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    if {$last >= 0 && $antenna_nets >= $last} {
+        global_route -start_incremental
+        puts "PNR: [diodes_at_gates $report_dir/eco.antenna.$round.rpt] diodes beside gates"
+        detailed_placement
+        global_route -end_incremental -allow_congestion
+    } else {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    }
+    set last $antenna_nets
     detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
 

@@ -72,11 +72,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_top_routing_capacity
 
-# The partitions' registers against the top's, on the final views
+# The partitions' registers against the top's on the final views, as the
+# tree stage balanced them on the global-route views
 set channel [open $report_dir/$target.balance.txt w]
-puts $channel [join [balance_partition_clocks ${target}_] "\n"]
+puts $channel [join [balance_partition_clocks ${target}_ 0] "\n"]
 close $channel
-puts "PNR: $target after clock balance: [slack_line]"
 
 # ============================================================================
 # Repair
