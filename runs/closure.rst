@@ -98,11 +98,17 @@ net, its wire loads the net, and every level above the others' leaf
 buffers stays late. A partition's own clk_core tree spans its outline on
 long wires, so its mean arrival falls only from 2.29 ns to 1.50 ns
 between the slow and the fast corner, while the top's buffer tree scales
-by about 2.2; the path that feeds each pin must have the same make-up. The
-remedy is a trunk of the partitions' own, taken off the clock port ahead
-of the register tree, with each partition's delay set by buffers before
-its pin; it is not yet in the flow, and the specification's bound of 150
-ps is open for clk_core.
+by about 2.2; the path that feeds each pin must have the same make-up.
+A scratch tree stage (tree-16) that hung the partitions on a trunk of
+their own instead (a buf_16 in the middle of the spine, fed where the
+register tree starts, and a buf_16 beside each pin) left them later
+still: +0.231 / +0.275 ns for u_part_ne and u_part_se and +0.529 /
++0.529 ns for u_part_nw on clk_core, while clk_ingest came within 0.074
+ns with one to four buffers; the flow keeps the climb. Since the
+partitions cannot be reached earlier, the lever left is the top's own
+tree: delay at its root moves the top's mean to the partitions', and it
+must be partly wire to scale as the partitions' trees do between the
+corners. The specification's bound of 150 ps is open for clk_core.
 
 Tried on final-16 with views of final-10 written the new way, the earlier
 version of the balance (buffers before the pin only) had taken the
@@ -130,3 +136,50 @@ The last flops of the partition's chains 0 to 2 sat among the legs,
 port-clocks`` read 504.3 ps at the slow corner. The place stage now takes
 each chain's first and last flops as the flops of its domain nearest the
 chain's scan input and output pins, and stitches the rest as before.
+
+6 Partition ECO
+===============
+
+The ECO stage now repairs functional timing with the functional
+constraints alone and reads the shift constraints only for the last
+repair, shift-mode hold with a delay cell before each chain's first flop,
+since a port delay with a reference pin cannot be taken out of a session.
+
+Sign-off of the first partition of this flow (final-17) failed its
+antenna check alone::
+
+   fail nets: 1 nets break an antenna rule: bank_data[87] on Metal2 at
+   hold11520/A (ratio 363.94, at most 200.00)
+
+The ECO's repair had put three diodes on the net, which the router joined
+on Metal3, so the 194 um of Metal2 at the delay cell's input stayed
+unprotected, round after round. Jumpers (``repair_antennas
+-jumper_only``, eco-7) left the net as it was. The stage now puts a diode
+beside each gate that the check still marks once the count stops
+falling, and routes its net again; in eco-8 the count went 43, 1, 1, 0.
+
+7 Results
+=========
+
+The next table compares the partition's sign-off figures.
+
+==========================  ==================  ==================
+figure                      final-10            final-18
+==========================  ==================  ==================
+verdict                     SIGNOFF PASS, 28    SIGNOFF PASS, 29
+setup, slow (ns)            +0.284              +0.462
+hold, worst (ns)            +0.123              +0.073
+power (mW)                  24.15               23.93
+IR drop                     0.102%              0.0715%
+port clocks, slow (ps)      504.3 (fails)       160.2
+outside the outline         17 layers           none
+views against sign-off      not checked         within 1 ps
+utilization at placement    52.00%              52.33%
+==========================  ==================  ==================
+
+The top was laid out with this flow to global routing (place-14, tree-15,
+grt-14: setup +0.025 ns and hold -0.149 ns at global routing, overflow 3)
+and stopped there, since its tree is to be built again (section 3).
+``make check-floorplan`` passes 41 of 41 items on place-12 and place-14;
+the geometry table's row is now rounded up, so that its R0 pin edge faces
+the spine's middle (its middle 1.78 um north of the spine's).

@@ -97,6 +97,10 @@ place-14      vbf_top        place    -0.021                 -0.021          -  
 tree-13       vbf_top        cts      -0.575                 -2.084          +0.100    -         -           partitions late 0.40-0.68 ns
 tree-15       vbf_top        cts      -0.504                 -1.240          +0.100    -         -           pins moved up; ne balanced
 grt-14        vbf_top        grt      +0.025                 0               -0.149    3         -           route stopped: tree to redo
+eco-7         vbf_partition  eco      -                      -               -         -         -           jumpers, 1 net left, stopped
+eco-8         vbf_partition  eco      -0.066 (at grt)        -0.345          +0.060    -         0           diode beside the gate: 0 nets
+final-18      vbf_partition  final    +0.703 (nominal)       0               +0.105    -         0           signed off: +0.462, +0.073
+tree-16       vbf_top        cts      -                      -               -         -         -           scratch: partition trunks, later
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -139,3 +143,13 @@ was overwritten by a restart of the ECO stage, which a change to the
 shared script had made stale and which was stopped at once; its database
 stands, and its figures are the ones recorded in section 12 of
 layout_top.rst.
+
+The rows from place-12 on come from the flow of commits `a33916a` to
+`4ed1545` (runs/closure.rst): place-12 to route-13 and eco-8 to final-18
+from the flow of `4ed1545`, whose changes to shared scripts after
+place-12 and tree-12 touched the top's paths alone (their stamps were
+carried over), eco-6 and final-17 from its ECO before the diodes beside
+gates, and eco-7 from a version with jumpers. Place-13 hung in a loop that
+found no spine row for the top's edge flops once the core was inset, and
+was stopped; tree-14 measured the offsets against stale means and was
+stopped; tree-16 ran on a copy of place-14 and did not go into the flow.

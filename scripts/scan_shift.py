@@ -679,8 +679,12 @@ def break_chain(path, chain, mode, out):
         edits.append((first.spans["SCD"], "1'b0"))
         detail = f"SCD of {first.name} tied low"
     else:
-        edits.append((first.spans["SCD"], text[slice(*second.spans["SCD"])]))
-        edits.append((second.spans["SCD"], text[slice(*first.spans["SCD"])]))
+        # An escaped name ends at white space, which the span leaves out.
+        def connection(flop):
+            value = text[slice(*flop.spans["SCD"])]
+            return value + " " if value.startswith("\\") else value
+        edits.append((first.spans["SCD"], connection(second)))
+        edits.append((second.spans["SCD"], connection(first)))
         detail = f"SCD of {first.name} and {second.name} swapped"
     for (start, end), replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
