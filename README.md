@@ -109,7 +109,7 @@ from that sign-off run; the partition's from its own.
 | mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (sign-off of final-16 and CI of `f01bdc1`; the same on the RTL before the seed engine's change); 27 and 19 in the draw `--seed 2` before that change | CI; `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain, every flop toggled at least 32 times each way | pass | pass on the routed partition and top of `dc68c6f` (fewest edges 69 and 71); final-18: see What is open | make scan-sim-partition, make scan-sim-top |
+| scan shift, every chain, every flop toggled at least 32 times each way | pass | pass on final-18 (fewest edges 69, 38 s) and on the routed top final-16 (fewest 71); a held flop and two swapped flops fail, as they must | make scan-sim-partition, make scan-sim-top |
 | no unknown control output after reset | pass | pass, 1,586 samples; a reset of 3 ns, under the 200 ns minimum, fails as it must (`apb_pready` unknown) | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
