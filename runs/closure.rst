@@ -106,9 +106,20 @@ still: +0.231 / +0.275 ns for u_part_ne and u_part_se and +0.529 /
 +0.529 ns for u_part_nw on clk_core, while clk_ingest came within 0.074
 ns with one to four buffers; the flow keeps the climb. Since the
 partitions cannot be reached earlier, the lever left is the top's own
-tree: delay at its root moves the top's mean to the partitions', and it
-must be partly wire to scale as the partitions' trees do between the
-corners. The specification's bound of 150 ps is open for clk_core.
+tree. A scratch session on tree-16's database put buf_16 cells before the
+root of the top's clk_core register tree: each one moved the top's mean
+by 0.094 ns at the slow corner and 0.042 ns at the fast one, so five of
+them left the partitions at -0.442 to +0.092 ns at the slow corner and
++0.106 to +0.322 ns at the fast one::
+
+   K 0  u_part_ne +0.029/+0.077  u_part_nw +0.563/+0.531  u_part_se +0.279/+0.315  u_part_sw +0.313/+0.385
+   K 5  u_part_ne -0.442/-0.132  u_part_nw +0.092/+0.322  u_part_se -0.192/+0.106  u_part_sw -0.158/+0.176
+
+Buffers in the top cannot close the fast corner while the partition's
+own clk_core tree, on long wires, slows by 1.5 from the fast to the slow
+corner and the top's by 2.2. The next layout of the partition is to give
+its tree shorter wires between buffers, so that both scale alike. The
+specification's bound of 150 ps is open for clk_core.
 
 Tried on final-16 with views of final-10 written the new way, the earlier
 version of the balance (buffers before the pin only) had taken the
