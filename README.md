@@ -146,9 +146,12 @@ known:
   before it; tree-15 brought u_part_ne to +0.017 / +0.068 ns (slow /
   fast) and left the other three 0.285 to 0.388 ns late, against the
   specification's 150 ps (section 6.1). clk_ingest is within 0.071 ns.
-  The remedy, a trunk of the partitions' own taken off the clock port with
-  each partition's delay set by buffers before its pin, is not in the
-  flow yet (runs/closure.rst, section 3). Global routing of that tree
+  A trunk of the partitions' own left them later still, and buffers
+  before the top's register tree move its mean by 0.094 ns at slow but
+  0.042 ns at fast, while the partition's own clk_core tree, on long
+  wires, slows by 1.5 from fast to slow against the top's 2.2; the
+  partition's tree is to be built with shorter wires between buffers so
+  that both scale alike (runs/closure.rst, section 3). Global routing of that tree
   (grt-14) read +0.025 ns of setup, -0.149 ns of hold and an overflow of 3.
   The ECO rounds, now one procedure on extracted wires with no buffer below
   x4, the top's final stage with the new fill, its sign-off, flat timing
