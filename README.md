@@ -187,8 +187,12 @@ known:
   while signoff/pending has rows.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst), which is
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
-- The trim stage (eco_trim.tcl) repeats the ECO round's session set-up
-  and its legalization of changed cells alone, which `duplicates` lists.
+- `duplicates` lists repeats that were left: the trim stage (eco_trim.tcl)
+  repeats the ECO round's session set-up and its legalization of changed
+  cells; balance.tcl's sweep of unloaded buffers repeats the place stage's
+  sweep of scan-output drivers (6 lines), left since the place stage's
+  script is shared with the signed-off partition; scripts/handoff.py
+  repeats the opening text of scripts/memory_mapping.py's table.
 - The sky130 reference synthesizes but misses 76.8 MHz at its slow corner;
   it has no layout, so gate simulation covers its synthesized netlist only.
 
