@@ -46,8 +46,10 @@ runs/signoff.csv. Of the project's checks on final-18, `make views-check`
 ps at the slow corner), `scripts/check_outline.py` and `make
 check-floorplan` (41 of 41 with the top's place-14) pass.
 
-The top is laid out with this commit's flow up to global routing (place-14,
-tree-15, grt-14). Its tree leaves three partitions' clk_core registers
+The top is laid out with this commit's flow up to placement (place-14),
+and to global routing with an earlier state of its tree stage (tree-15,
+grt-14; the stage now also tries delay buffers at each level, with the
+same offsets on a copy of place-14). Its tree leaves three partitions' clk_core registers
 0.29 to 0.39 ns after the top's own, against the specification's 150 ps
 (section 6.1), so it is to be built again before the routed stages, the
 ECO, the final stage and sign-off run (What is open). Until then the top's
