@@ -90,7 +90,9 @@ at the slow and the fast corner (its clock pin's arrival plus the mean
 inside that the view folder states at the pin's slew, less the top's
 mean) and moves a late partition's pin up the chain of buffers that
 drives it, with buf_4 cells before the pin while the worst offset falls.
-Its first version (tree-15) took u_part_ne from +0.565 / +0.505 ns to
+Tree-15 (and tree-16, the stage as it stands, which also tries delay
+buffers at each level, on a copy of place-14, with the same offsets) took
+u_part_ne from +0.565 / +0.505 ns to
 +0.017 / +0.068 ns, on the clock port's net with two buffers, but left
 u_part_nw at +0.354 / +0.375 ns, u_part_se at +0.285 / +0.319 ns and
 u_part_sw at +0.317 / +0.388 ns: once one partition hangs on the port's
@@ -99,7 +101,7 @@ buffers stays late. A partition's own clk_core tree spans its outline on
 long wires, so its mean arrival falls only from 2.29 ns to 1.50 ns
 between the slow and the fast corner, while the top's buffer tree scales
 by about 2.2; the path that feeds each pin must have the same make-up.
-A scratch tree stage (tree-16) that hung the partitions on a trunk of
+A scratch tree stage (tree-17) that hung the partitions on a trunk of
 their own instead (a buf_16 in the middle of the spine, fed where the
 register tree starts, and a buf_16 beside each pin) left them later
 still: +0.231 / +0.275 ns for u_part_ne and u_part_se and +0.529 /

@@ -100,7 +100,8 @@ grt-14        vbf_top        grt      +0.025                 0               -0.
 eco-7         vbf_partition  eco      -                      -               -         -         -           jumpers, 1 net left, stopped
 eco-8         vbf_partition  eco      -0.066 (at grt)        -0.345          +0.060    -         0           diode beside the gate: 0 nets
 final-18      vbf_partition  final    +0.703 (nominal)       0               +0.105    -         0           signed off: +0.462, +0.073
-tree-16       vbf_top        cts      -                      -               -         -         -           scratch: partition trunks, later
+tree-16       vbf_top        cts      -0.504                 -1.240          +0.100    -         -           copy of place-14: as tree-15
+tree-17       vbf_top        cts      -                      -               -         -         -           scratch: partition trunks, later
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -152,4 +153,6 @@ carried over), eco-6 and final-17 from its ECO before the diodes beside
 gates, and eco-7 from a version with jumpers. Place-13 hung in a loop that
 found no spine row for the top's edge flops once the core was inset, and
 was stopped; tree-14 measured the offsets against stale means and was
-stopped; tree-16 ran on a copy of place-14 and did not go into the flow.
+stopped; tree-16 ran the stage as it stands on a copy of place-14, and
+tree-17, on another copy, a version with trunks that did not go into the
+flow.
