@@ -366,7 +366,8 @@ setting of the flat run was changed to pass it.
 Partition views and corner parasitics. The partition's views are written
 from the final stage's SPEF at nominal extraction at every corner, while
 sign-off and the flat run scale the capacitance by 1.12 at the slow corner
-and 0.88 at the fast one. ``make views-rc-probe`` writes the views again
+and 0.88 at the fast one. ``make views-rc-probe`` (since replaced by ``make
+views-check``, runs/closure.rst) writes the views again
 from the scaled SPEF and compares every timing table (scripts/compare_views.py;
 build/pnr/vbf_partition/views-rc/{slow,fast}.txt). Largest differences
 of one table entry, probe less flow, ns::
