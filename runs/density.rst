@@ -238,3 +238,15 @@ since TopMetal2 belongs to the chip (specification, section 9, Power grid).
 Every other density rule passes on both levels. The top's rules other than
 density (section 4.2), LVS and the sign-off timing were not run to the end
 on the filled layouts.
+
+5 Partition final-18
+====================
+
+``signoff run signoff/vbf_partition.density.toml --only drc -j 3`` on
+final-18, the partition laid out with the tiled fill, failed TM2.c alone
+(2,048 s); every other rule of the main, extra and density decks passed,
+window rules included. Global density from the deck's report::
+
+   Metal1     39.91%    Metal4     41.47%    TopMetal1  40.07%
+   Metal2     36.84%    Metal5     37.81%    TopMetal2   0.00%
+   Metal3     37.61%

@@ -94,7 +94,7 @@ from that sign-off run; the partition's from its own.
 | top setup, functional, slow / typical / fast | WNS >= 0 | +0.190 / +2.111 / +3.092 ns (slow: `u_ingest_reset/stage[1]` to the port `ingest_tready`); shift +20.779 ns at slow | sign-off of final-16 |
 | top hold, slow / typical / fast, both modes | WNS >= 0 | +0.360 / +0.190 / +0.063 ns (fast: `u_cross_sum/voxel_valid` to `u_sequencer/dty[1]`) | sign-off of final-16 |
 | top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off of final-16 |
-| metal density, kit's rules (not in the locked configurations) | every rule of Metal1 to TopMetal1 | partition: every density rule passes but TM2.c (TopMetal2, the chip's layer; Metal1 to Metal5 global 37.1% to 41.6%, lowest 800 um window 30.2%); top: density deck fails TM2.c alone on a scratch final stage of final-16 with the new fill, the top's other rules not judged with it | signoff run signoff/vbf_partition.density.toml --only drc on final-18; runs/density.rst, section 4 |
+| metal density, kit's rules (not in the locked configurations) | every rule of Metal1 to TopMetal1 | partition final-18: every rule passes but TM2.c (TopMetal2, the chip's layer); global Metal1 to Metal5 36.8% to 41.5%, TopMetal1 40.1%; top: the density deck fails TM2.c alone on a scratch final stage of final-16 with the new fill, the top's other rules not judged with it | `signoff run signoff/vbf_partition.density.toml --only drc` on final-18 (2,048 s); runs/density.rst, section 4 |
 | top drc, lvs, antenna | clean | drc clean (no marker, 4,230 s; density not judged), lvs 11 of 11, antenna clean (final-15 had passed drc and lvs too) | sign-off of final-16 |
 | top IR drop, power | 2.0% | 0.153% (1.84 mV); 155.28 mW at typical with the four partitions | sign-off of final-16 |
 | flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 10 of 12 lines pass on final-16 with final-10; func setup at slow -0.200 ns (`ingest_tready`), hold at fast -0.020 ns in both modes (7 endpoints, the top's registers behind input ports); the seven scan-input misses are gone with the functional mode's setup exception; kit Liberty 0.1.4: -0.226 ns and -0.054 ns (information) | make flat-timing and make flat-timing-kit-liberty on final-16 with final-10 |
