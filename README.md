@@ -106,7 +106,7 @@ from that sign-off run; the partition's from its own.
 | partition views against sign-off's parasitics | within 1 ps | slow, typical and fast: 806 tables each, largest difference 0.000 ns (a view from the nominal SPEF fails at +0.127 ns) | make views-check on final-18 |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
-| CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass, about 51 minutes beside the partition's sign-off run (synthesis and the partition's placement from nothing, and the top's floorplan) | `.ci/run` on a clone of `4ed1545`, empty HOME |
+| CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in about 40 minutes beside the partition's sign-off run (synthesis and the partition's placement from nothing, and the top's floorplan) | `.ci/run` on a clone of `4ed1545`, empty HOME |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | CI of `f01bdc1`; the top again in its sign-off run of final-16 |
 | mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (sign-off of final-16 and CI of `f01bdc1`; the same on the RTL before the seed engine's change); 27 and 19 in the draw `--seed 2` before that change | CI; `signoff run --only bench,mutants` with the run `distance` (runs/mutants.rst) |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
