@@ -384,12 +384,13 @@ clock. At the top the partitions' registers share that mean with the top's
 own: for ``clk_core`` and ``clk_ingest`` the mean arrival over each
 partition's registers lies within 150 ps of the mean over the top's own
 registers at the slow and the fast corner, so that the top's constraints and
-the flat design count every budget from nearly the same reference. A
-partition's own ``clk_core`` tree spans its outline on long wires, so its
-mean arrival falls less between the slow and the fast corner than that of
-a tree of buffers (2.29 ns to 1.50 ns), and the top reaches each
-partition's clock pin on a path of matching make-up. The registers on port
-paths lie within 300 ps of their clock's mean at every corner.
+the flat design count every budget from nearly the same reference. The
+partition's ``clk_core`` tree takes 2.29 ns at the slow corner and 1.06 ns
+at the fast one from its pin to its registers' mean (input slew 0.4 ns), so
+the top reaches each partition's clock pin through buffers that drive short
+wires, as its own tree does, and a path of equal make-up for the four
+partitions. The registers on port paths lie within 300 ps of their clock's
+mean at every corner.
 
 6.2 Crossings
 -------------

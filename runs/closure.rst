@@ -83,45 +83,55 @@ The tree builder balances a partition's clock pin against the clock tree
 path that the view states. With the driving cell gone from the views
 (section 1), tree-13 put the partitions' clk_core registers 0.395 to
 0.678 ns after the top's own at the slow corner and 0.371 to 0.580 ns at
-the fast corner (cts.balance.txt), so the builder reads the early path,
-while the registers are clocked at their mean; clk_ingest came out within
-0.071 ns. The tree stage of the top now measures each partition's offset
-at the slow and the fast corner (its clock pin's arrival plus the mean
-inside that the view folder states at the pin's slew, less the top's
-mean) and moves a late partition's pin up the chain of buffers that
-drives it, with buf_4 cells before the pin while the worst offset falls.
-Tree-15 (and tree-16, the stage as it stands, which also tries delay
-buffers at each level, on a copy of place-14, with the same offsets) took
-u_part_ne from +0.565 / +0.505 ns to
-+0.017 / +0.068 ns, on the clock port's net with two buffers, but left
-u_part_nw at +0.354 / +0.375 ns, u_part_se at +0.285 / +0.319 ns and
-u_part_sw at +0.317 / +0.388 ns: once one partition hangs on the port's
-net, its wire loads the net, and every level above the others' leaf
-buffers stays late. A partition's own clk_core tree spans its outline on
-long wires, so its mean arrival falls only from 2.29 ns to 1.50 ns
-between the slow and the fast corner, while the top's buffer tree scales
-by about 2.2; the path that feeds each pin must have the same make-up.
-A scratch tree stage (tree-17) that hung the partitions on a trunk of
-their own instead (a buf_16 in the middle of the spine, fed where the
-register tree starts, and a buf_16 beside each pin) left them later
-still: +0.231 / +0.275 ns for u_part_ne and u_part_se and +0.529 /
-+0.529 ns for u_part_nw on clk_core, while clk_ingest came within 0.074
-ns with one to four buffers; the flow keeps the climb. Since the
-partitions cannot be reached earlier, the lever left is the top's own
-tree. A scratch session on tree-16's database put buf_16 cells before the
-root of the top's clk_core register tree: each one moved the top's mean
-by 0.094 ns at the slow corner and 0.042 ns at the fast one, so five of
-them left the partitions at -0.442 to +0.092 ns at the slow corner and
-+0.106 to +0.322 ns at the fast one::
+the fast corner (cts.balance.txt), so the builder reads the early path
+(1.96 ns at the slow corner, against a mean of 2.41 ns), while the
+registers are clocked at their mean; clk_ingest came out within 0.071 ns.
 
-   K 0  u_part_ne +0.029/+0.077  u_part_nw +0.563/+0.531  u_part_se +0.279/+0.315  u_part_sw +0.313/+0.385
-   K 5  u_part_ne -0.442/-0.132  u_part_nw +0.092/+0.322  u_part_se -0.192/+0.106  u_part_sw -0.158/+0.176
+A first balance moved a late partition's pin up the chain of buffers that
+drives it, with buf_4 cells before the pin while the worst offset fell
+(tree-15). It took u_part_ne to +0.017 / +0.068 ns (slow / fast) on the
+clock port's net, but left the other three at +0.285 to +0.388 ns. A
+scratch trunk of its own for the partitions (tree-17) and buf_16 cells
+before the top's register tree (each moved the top's mean by 0.094 ns at
+the slow corner and 0.042 ns at the fast one) could not close both
+corners either. The record of tree-15 blamed the partition's own tree for
+scaling only 1.5 between the corners; that figure compared the slow corner
+with the typical one. The views state 2.29 ns at the slow corner and
+1.06 ns at the fast one (slew 0.4 ns), a ratio of 2.2, as for the top's
+buffers.
 
-Buffers in the top cannot close the fast corner while the partition's
-own clk_core tree, on long wires, slows by 1.5 from the fast to the slow
-corner and the top's by 2.2. The next layout of the partition is to give
-its tree shorter wires between buffers, so that both scale alike. The
-specification's bound of 150 ps is open for clk_core.
+A probe of tree-15 in one-corner sessions (the same figures as with both
+corners loaded) found the cause on the top's side. Each partition's pin
+hung at the end of 600 to 1,000 um of wire from one buf_16 of the register
+tree, with slews of 0.54 to 0.78 ns at the slow corner and 0.52 to 0.75 ns
+at the fast one, and its arrival grew by 1.55 to 1.73 between the corners
+against 1.96 for the top's registers. The next table gives the probe.
+
+=========  ==========================  ===========  =================  ===============
+partition  net that drives the pin     pin slew     pin arrival        offset
+                                       slow / fast  slow / fast (ns)   slow / fast (ns)
+=========  ==========================  ===========  =================  ===============
+u_part_ne  climb buffers on the port   0.26 / 0.11  1.719 / 0.991      +0.029 / +0.077
+u_part_nw  clknet_1_0_1_clk_core       0.65 / 0.62  2.169 / 1.384      +0.563 / +0.531
+u_part_se  clknet_1_1_1_clk_core       0.55 / 0.52  1.905 / 1.178      +0.279 / +0.315
+u_part_sw  clknet_1_0_0_clk_core       0.78 / 0.75  1.895 / 1.226      +0.313 / +0.385
+=========  ==========================  ===========  =================  ===============
+
+The tree stage now feeds each partition's clk_core pin from the highest
+net of the tree (the net of the buffer in the channel below the clock
+port) through a chain of buf_16 repeaters along the spine, spread evenly
+over the path, with the same number on every path (as many as the longest
+needs at 250 um a stage, eight), and puts buf_16 cells before the top's
+register tree while the worst offset over the partitions and the corners
+falls (three). A clock whose partitions lie within the bound as built
+keeps its tree, as clk_ingest does. In the tree stage of this flow
+(tree-18, on place-14) every partition lies within the bound::
+
+   u_part_ne  clk_core   fed  8 repeaters  3 root delays  before slow +0.565 fast +0.505  after slow -0.054 fast -0.028
+   u_part_nw  clk_core   fed  8 repeaters  3 root delays  before slow +0.678 fast +0.580  after slow -0.013 fast +0.001
+   u_part_se  clk_core   fed  8 repeaters  3 root delays  before slow +0.602 fast +0.536  after slow +0.015 fast +0.022
+   u_part_sw  clk_core   fed  8 repeaters  3 root delays  before slow +0.582 fast +0.498  after slow +0.059 fast +0.056
+   clk_ingest as built: -0.052 to +0.021 ns slow, -0.071 to -0.008 ns fast
 
 Tried on final-16 with views of final-10 written the new way, the earlier
 version of the balance (buffers before the pin only) had taken the

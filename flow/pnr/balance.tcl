@@ -167,86 +167,242 @@ proc delay_pin {pin clock tables offsets prefix} {
     return [list $offsets $names]
 }
 
-# The tree builder balances a partition's clock pin against the early clock
-# tree path that the view states, while the partition's registers are
-# clocked at their mean: tree-13 put the partitions' clk_core
-# registers 0.40 to 0.68 ns after the top's own at the slow corner, and the
-# views of final-10, which counted a driving cell into the path, had put
-# them 0.16 to 0.31 ns before in final-16. The flat design and the top's
-# sign-off then count the port budgets from different means. Each
-# partition's offset is measured at the slow and the fast corner, its
-# clock pin's arrival plus the mean inside that the view folder states at
-# the pin's slew, less the top's mean. A late partition's pin is tried on
-# each net up the chain of buffers that drives it, each with the buf_4
-# cells before the pin that lower the worst offset over the corners, and
-# stays where that offset is least; an early one only gets the buffers.
-# With adjust 0 the offsets are only reported. Returns the report lines.
-proc balance_partition_clocks {prefix adjust {corners {slow fast}}} {
-    global balance_count
-    set balance_count 0
-    set lines {}
-    set means [dict create]
+# The spine between the partitions, {low high} in um: the top edge of the
+# southern partitions and the bottom edge of the northern ones
+proc spine_span {} {
+    set die [[ord::get_db_block] getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    set low [$die yMin]
+    set high [$die yMax]
     foreach inst [block_insts] {
         if {[[$inst getMaster] getName] ne "vbf_partition"} {
             continue
         }
-        foreach clock {clk_core clk_ingest} {
+        set box [$inst getBBox]
+        if {[$box yMax] <= $middle} {
+            set low [expr {max($low, [$box yMax])}]
+        } else {
+            set high [expr {min($high, [$box yMin])}]
+        }
+    }
+    return [list [um $low] [um $high]]
+}
+
+# A point moved clear of every macro and partition (their box and 15 um), to
+# the nearer of the box's lower and upper edge
+proc clear_of_blocks {x y} {
+    set margin 15.0
+    foreach inst [block_insts] {
+        set box [$inst getBBox]
+        set x0 [expr {[um [$box xMin]] - $margin}]
+        set x1 [expr {[um [$box xMax]] + $margin}]
+        set y0 [expr {[um [$box yMin]] - $margin}]
+        set y1 [expr {[um [$box yMax]] + $margin}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set y [expr {$y - $y0 < $y1 - $y && $y0 > 0 ? $y0 : $y1}]
+        }
+    }
+    return [list $x $y]
+}
+
+# The point at a distance along a path of corner points {x y x y ...}
+proc point_along {path distance} {
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        if {$x1 eq ""} {
+            break
+        }
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length && $length > 0} {
+            set f [expr {$distance / $length}]
+            return [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lrange $path end-1 end]
+}
+
+# The path of a partition's clock feed, {length x y x y ...} in um: from the
+# net's driver to the spine's middle height if it lies outside, along the
+# spine to the pin's x, and to 30 um from the pin's edge; {} for a net that
+# no cell drives
+proc feed_path {inst clock net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set box [[$driver getInst] getBBox]
+    set x0 [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y0 [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set box [[$inst findITerm $clock] getBBox]
+    set x1 [um [$box xCenter]]
+    set y1 [um [$box yCenter]]
+    lassign [spine_span] low high
+    set middle [expr {min(max($y0, $low + 30.0), $high - 30.0)}]
+    set end [expr {$y1 < ($low + $high) / 2.0 ? $y1 + 30.0 : $y1 - 30.0}]
+    set length [expr {abs($middle - $y0) + abs($x1 - $x0) + abs($end - $middle)}]
+    return [list $length $x0 $y0 $x0 $middle $x1 $middle $x1 $end]
+}
+
+# A partition's clock pin fed from a net of the top's tree by a chain of
+# buf_16 repeaters spread evenly along its feed path. Each stage is then a
+# cell driving a short wire, as in the top's own tree, where one buf_16
+# drove up to 1,000 um to the pin (tree-15: slews of 0.5 to 0.8 ns at both
+# corners, and an arrival that scaled 1.6 between the fast and the slow
+# corner against the top registers' 2.0). Returns the repeaters' names,
+# nearest the net first.
+proc feed_pin {inst clock net count prefix} {
+    global balance_count
+    set path [lassign [feed_path $inst $clock $net] length]
+    set iterm [$inst findITerm $clock]
+
+    # insert_buffer stops with EST-0104 on a pin moved since the last estimate
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set pin [get_pins [$inst getName]/$clock]
+    set names {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set name ${prefix}feed_$balance_count
+        set location [clear_of_blocks {*}[point_along $path [expr {$length * $index / $count}]]]
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_16 -location $location \
+            -buffer_name $name -net_name ${prefix}feed_net_$balance_count
+        incr balance_count
+        set name [pin_driver_cell $pin]
+        if {![string match *feed_* $name]} {
+            error "PNR: [get_full_name $pin] is driven by '$name' after a repeater went in"
+        }
+        lappend names $name
+    }
+    return $names
+}
+
+# The highest net above a pin that a cell drives, below the clock port
+proc tree_source_net {iterm} {
+    set source [$iterm getNet]
+    foreach net [nets_above $iterm] {
+        if {[$net getFirstOutput] ne "NULL"} {
+            set source $net
+        }
+    }
+    return $source
+}
+
+# Worst offset over the corners and the partitions
+proc worst_partition_offset {pins clock tables} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [worst_offset [partition_clock_offsets $pin $clock $tables]])}]
+    }
+    return $worst
+}
+
+# The tree builder balances a partition's clock pin against the early clock
+# tree path that the view states (1.96 ns at the slow corner against a mean
+# of 2.41), while the partition's registers are clocked at their mean, and
+# its last stage drove up to 1,000 um of wire to the pin. Tree-15 left the
+# partitions' clk_core registers 0.40 to 0.68 ns after the top's own at the
+# slow corner and 0.37 to 0.58 ns at the fast one, and no net up the tree
+# put them within the specification's bound at both corners. A clock whose
+# partitions lie outside the bound therefore has each partition's pin fed by
+# repeaters (feed_pin) from the highest net of the tree, as many on each
+# path as the longest needs at 250 um a stage, and buf_16 cells go
+# before the top's register tree there while the worst offset over the
+# partitions and corners falls. An early pin then gets buf_4 cells
+# (delay_pin). Offsets are measured at the slow and the fast corner: a
+# partition's clock pin's arrival plus the mean inside that its view folder
+# states at the pin's slew, less the top's mean. With adjust 0 they are
+# only reported. Returns the report lines.
+proc balance_partition_clocks {prefix adjust {corners {slow fast}}} {
+    global balance_count
+    set balance_count 0
+    set bound 0.150
+    set lines {}
+    set partitions {}
+    foreach inst [block_insts] {
+        if {[[$inst getMaster] getName] eq "vbf_partition"} {
+            lappend partitions $inst
+        }
+    }
+    foreach clock {clk_core clk_ingest} {
+        set tables [dict create]
+        foreach corner $corners {
+            dict set tables $corner [partition_mean_arrival $clock $corner]
+        }
+        set pins {}
+        set first [dict create]
+        foreach inst $partitions {
             set pin [get_pins [$inst getName]/$clock]
-            if {![dict exists $means $clock]} {
-                foreach corner $corners {
-                    dict set means $clock $corner [partition_mean_arrival $clock $corner]
-                }
-            }
-            set tables [dict get $means $clock]
-            set first [partition_clock_offsets $pin $clock $tables]
-            set offsets $first
-            set levels 0
-            set swept 0
-            set added 0
+            lappend pins $pin
+            dict set first [$inst getName] [partition_clock_offsets $pin $clock $tables]
+        }
+        set fed [expr {$adjust && [worst_partition_offset $pins $clock $tables] > $bound}]
+        set chains [dict create]
+        set delays {}
+        set source ""
 
-            if {$adjust} {
-                lassign [delay_pin $pin $clock $tables $offsets $prefix] offsets names
-                set added [llength $names]
+        # Repeaters from the tree's highest net
+        if {$fed} {
+            set source [tree_source_net [[lindex $partitions 0] findITerm $clock]]
+            set longest 0.0
+            foreach inst $partitions {
+                set longest [expr {max($longest, [lindex [feed_path $inst $clock $source] 0])}]
             }
-
-            # Up the tree, each level with its own buffers
-            if {$adjust && [lindex $first 1] > 0} {
+            set count [expr {max(1, int(ceil($longest / 250.0)))}]
+            foreach inst $partitions {
                 set iterm [$inst findITerm $clock]
                 set original [$iterm getNet]
-                set best $original
-                set level 0
-                foreach net [nets_above $iterm] {
-                    incr level
-                    $iterm disconnect
-                    $iterm connect $net
-                    estimate_parasitics -placement
-                    set trial [partition_clock_offsets $pin $clock $tables]
-                    lassign [delay_pin $pin $clock $tables $trial $prefix] trial names
-                    puts [format "PNR: %s %s level %d with %d buffers: %s" [$inst getName] $clock $level \
-                        [llength $names] $trial]
-                    foreach name [lreverse $names] {
-                        remove_one_buffer $name
-                    }
-                    if {[worst_offset $trial] < [worst_offset $offsets]} {
-                        set offsets $trial
-                        set best $net
-                        set levels $level
-                    }
+                dict set chains [$inst getName] [feed_pin $inst $clock $source $count $prefix]
+                if {$original ne $source} {
+                    sweep_unloaded $original
                 }
-                $iterm disconnect
-                $iterm connect $best
-                if {$best ne $original} {
-                    set swept [sweep_unloaded $original]
+            }
+            estimate_parasitics -placement
+
+            # Delay before the top's own tree
+            set heads {}
+            dict for {name chain} $chains {
+                lappend heads [lindex $chain 0]
+            }
+            set roots {}
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $heads} {
+                    lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            set worst [worst_partition_offset $pins $clock $tables]
+            while {[llength $delays] < 16} {
+                set name ${prefix}root_delay_$balance_count
+                insert_buffer -load_pins $roots -buffer_cell sg13g2_buf_16 \
+                    -buffer_name $name -net_name ${prefix}root_delay_net_$balance_count
+                incr balance_count
+                set name [pin_driver_cell [lindex $roots 0]]
+                if {![string match *root_delay_* $name]} {
+                    error "PNR: [get_full_name [lindex $roots 0]] is driven by '$name' after a delay buffer went in"
                 }
                 estimate_parasitics -placement
-                set offsets [partition_clock_offsets $pin $clock $tables]
-                lassign [delay_pin $pin $clock $tables $offsets $prefix] offsets names
-                set added [llength $names]
+                set trial [worst_partition_offset $pins $clock $tables]
+                if {$trial >= $worst} {
+                    remove_one_buffer $name
+                    estimate_parasitics -placement
+                    break
+                }
+                set worst $trial
+                lappend delays $name
             }
+        }
 
-            set line [format "%-10s %-10s %2d levels up %2d buffers swept %2d added  offset before" \
-                [$inst getName] $clock $levels $swept $added]
-            foreach {corner offset} $first {
+        # Early pins
+        foreach inst $partitions pin $pins {
+            set names {}
+            if {$adjust} {
+                lassign [delay_pin $pin $clock $tables [partition_clock_offsets $pin $clock $tables] $prefix] \
+                    offsets names
+            }
+            set chain [expr {[dict exists $chains [$inst getName]] ? [dict get $chains [$inst getName]] : {}}]
+            set line [format "%-10s %-10s %-8s %2d repeaters %2d root delays %2d buffers  offset before" \
+                [$inst getName] $clock [expr {$fed ? "fed" : "as built"}] [llength $chain] [llength $delays] \
+                [llength $names]]
+            foreach {corner offset} [dict get $first [$inst getName]] {
                 append line [format " %s %+.3f" $corner $offset]
             }
             append line "  after"

@@ -65,18 +65,33 @@ puts "PNR: $target before: [slack_line]"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
+# The partitions' registers against the top's on the final views, as the
+# tree stage balanced them on the global-route views
+set channel [open $report_dir/$target.balance.txt w]
+puts $channel [join [balance_partition_clocks ${target}_ 0] "\n"]
+close $channel
+
+# A later round with nothing to repair passes its database on, since each
+# round routes the whole top again (about 40 minutes).
+if {!$first && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [sta::max_fanout_violation_count] == 0} {
+    puts "PNR: $target has nothing to repair, $source passed on unchanged"
+    write_stage $target
+    set metrics [open $report_dir/$target.txt w]
+    puts $metrics [slack_line]
+    puts $metrics "new cells 0, 0.0 um2"
+    puts $metrics "antenna nets [check_antennas -report_file $report_dir/$target.antenna.rpt]"
+    close $metrics
+    exit
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
 set_top_routing_capacity
-
-# The partitions' registers against the top's on the final views, as the
-# tree stage balanced them on the global-route views
-set channel [open $report_dir/$target.balance.txt w]
-puts $channel [join [balance_partition_clocks ${target}_ 0] "\n"]
-close $channel
 
 # ============================================================================
 # Repair
