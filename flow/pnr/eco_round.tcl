@@ -65,10 +65,12 @@ puts "PNR: $target before: [slack_line]"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
-# The partitions' registers against the top's on the final views, as the
-# tree stage balanced them on the global-route views
+# The partitions' registers against the top's on the final views and the
+# extracted wires: the first round trims the tree stage's delays, which it
+# set on the global-route views and placement estimates.
+set ::balance_estimate 0
 set channel [open $report_dir/$target.balance.txt w]
-puts $channel [join [balance_partition_clocks ${target}_ 0] "\n"]
+puts $channel [join [balance_partition_clocks ${target}_ [expr {$first ? 2 : 0}]] "\n"]
 close $channel
 
 # A later round with nothing to repair passes its database on, since each
