@@ -1405,6 +1405,8 @@ module vbf_tb;
     longint      root;
     longint      tau6;
     int          count;
+    logic [31:0] far_sums [$];
+    int          waited;
 
     // Transmit seeds just above 1,024 units with delays inside the trace.
     // Z0 equals the radius of the far elements, which lie opposite the rays,
@@ -1519,6 +1521,66 @@ module vbf_tb;
     require_legal(s, "d6 steps");
     record = new_pass("d6 steps", s, bank_load);
     run_pass(record);
+
+    // Receive leg beyond 4,096 units. Element 11 passes rule 3 at START and
+    // is moved to the far corner of the array while the withheld partials
+    // hold the first issue, so only the second ray's seeds read the new word
+    // (interface specification, section 4). Pair 1's receive distance there
+    // passes 4,096 units, with its delay beyond the trace.
+    set_element(10, 0, 6400);
+    set_element(11, 0, 6400);
+    load_traces();
+    s = new;
+    s.first  = 1'b0;
+    s.cols   = 2;
+    s.rows   = 1;
+    s.depths = 40;
+    s.tx0    = 0;
+    s.dtx    = 512;
+    s.ty0    = 512;
+    s.dty    = 0;
+    s.z0     = 6400;
+    s.dz     = 16;
+    s.random_pairs(0);
+    for (int p = 0; p < PAIRS; p++) begin
+      s.tx_element[p] = 10;
+      s.rx_element[p] = (p == 1) ? 11 : 10;
+      s.offset[p] = -32768;
+    end
+    require_legal(s, "receive leg beyond 4,096 units");
+
+    // Second ray on the far element
+    geometry.ex[11] = -32768;
+    geometry.ey[11] = -32768;
+    geometry.r8[11] = 2 * longint'(32768) * 32768;
+    model.pass_sums(s, bank_load, far_sums);
+    if (model.leg_d2(s, 11, 1, 0, 0) >= (64'sd1 <<< 48) || model.leg_d6(s, 11, 1, 0, 0) >= 4096 * 64 ||
+        model.leg_d6(s, 11, 1, 0, s.depths - 1) < 4096 * 64 ||
+        model.delay4(s, 1, 1, 0, s.depths - 1) - 4096 * 16 > 16 * LAST_INDEX)
+      fatal("receive leg beyond 4,096 units: the settings miss the case");
+    geometry.ex[11] = 0;
+    geometry.ey[11] = 6400;
+    geometry.r8[11] = longint'(6400) * 6400;
+
+    record = new_pass("receive leg beyond 4,096 units", s, bank_load);
+    for (int v = s.depths; v < record.voxels; v++)
+      record.sums[v] = far_sums[v];
+    random_partials(record);
+    program_pass(s);
+    start_now(record, 1'b0);
+
+    waited = 0;
+    while (partial_tready !== 1'b1 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (partial_tready !== 1'b1)
+      fatal("receive leg beyond 4,096 units: first ray not seeded");
+    set_element(11, -32768, -32768);
+    for (int v = 0; v < record.voxels; v++)
+      push_partial(record, v);
+    wait_pass(record);
+    expect_end(3'b001, "receive leg beyond 4,096 units");
   endtask
 
 
