@@ -102,6 +102,14 @@ eco-8         vbf_partition  eco      -0.066 (at grt)        -0.345          +0.
 final-18      vbf_partition  final    +0.703 (nominal)       0               +0.105    -         0           signed off: +0.462, +0.073
 tree-16       vbf_top        cts      -0.504                 -1.240          +0.100    -         -           copy of place-14: as tree-15
 tree-17       vbf_top        cts      -                      -               -         -         -           scratch: partition trunks, later
+tree-18       vbf_top        cts      -0.119                 -0.168          +0.100    -         -           pins fed; 333 hold cells
+grt-15        vbf_top        grt      -0.414                 -0.752          -0.076    5         -           -0.664 before repair
+route-14      vbf_top        route    -                      -               -         5         0           1,723 s; 232 antenna nets
+eco-9         vbf_top        eco      -0.114 (before route)  -0.147          +0.052    -         0           1,623 cells, 32,966 um2
+eco2-5        vbf_top        eco2     +0.251 (read fresh)    0               -0.010    -         0           172 cells, 3,975 um2
+tree-19       vbf_top        cts      -0.130                 -0.189          +0.100    -         -           scratch: leaves moved, all fed
+grt-16        vbf_top        grt      -0.101                 -0.101          -0.115    -         -           scratch
+eco-10        vbf_top        eco      -0.014 (before route)  -0.014          +0.052    -         -           scratch: delays trimmed
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -156,3 +164,11 @@ was stopped; tree-14 measured the offsets against stale means and was
 stopped; tree-16 ran the stage as it stands on a copy of place-14, and
 tree-17, on another copy, a version with trunks that did not go into the
 flow.
+
+Tree-18 to eco-9 come from the flow of commit `12ec4ac`, and eco2-5 on from
+the flow of this commit, whose scripts for those stages do the same. The
+ECO stage of eco-9 wrote its database and then stopped in its report,
+since its script had been edited while it ran; eco2-5 and the later stages
+ran outside make, with the stage script of each. Tree-19 to eco-10 ran the
+tree stage of commit `decf176` on a copy of place-14, in a scratch build
+folder (runs/closure.rst, section 3).

@@ -140,15 +140,6 @@ proc sweep_unloaded {net} {
     return $swept
 }
 
-# Placement estimates in the tree stage; on routed wires the ECO keeps the
-# extracted ones, and new nets are timed without wire until routed.
-set ::balance_estimate 1
-proc refresh_parasitics {} {
-    if {$::balance_estimate} {
-        estimate_parasitics -placement
-    }
-}
-
 # Buffers before a pin while the worst offset over the corners falls:
 # {offsets names}, from the offsets at the start
 proc delay_pin {pin clock tables offsets prefix} {
@@ -156,24 +147,18 @@ proc delay_pin {pin clock tables offsets prefix} {
     set names {}
     while {[llength $names] < 16 && [lindex $offsets 1] < 0} {
         set name ${prefix}balance_$balance_count
-        set driver [[ord::get_db_block] findInst [pin_driver_cell $pin]]
-        set location {}
-        if {$driver ne "NULL"} {
-            set box [$driver getBBox]
-            set location [list -location [list [um [$box xMin]] [um [$box yMin]]]]
-        }
-        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 {*}$location \
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
             -buffer_name $name -net_name ${prefix}balance_net_$balance_count
         incr balance_count
         set name [pin_driver_cell $pin]
         if {![string match *balance_* $name]} {
             error "PNR: [get_full_name $pin] is driven by '$name' after a balance buffer went in"
         }
-        refresh_parasitics
+        estimate_parasitics -placement
         set trial [partition_clock_offsets $pin $clock $tables]
         if {[worst_offset $trial] >= [worst_offset $offsets]} {
             remove_one_buffer $name
-            refresh_parasitics
+            estimate_parasitics -placement
             break
         }
         set offsets $trial
@@ -311,165 +296,26 @@ proc worst_partition_offset {pins clock tables} {
     return $worst
 }
 
-# The loads of a clock's highest net that head the top's own tree: all but
-# the partitions' feeds
-proc register_roots {source} {
-    set roots {}
-    foreach iterm [$source getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && ![string match *feed_* [$inst getName]]
-            && ![[$inst getMaster] isBlock]} {
-            lappend roots [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $roots
-}
-
-# The buf_16 cells that delay the top's own tree, nearest the source first
-proc root_delays {source} {
-    set found {}
-    set net $source
-    while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match *root_delay_* [[$iterm getInst] getName]]} {
-                set next [$iterm getInst]
-            }
-        }
-        if {$next eq ""} {
-            break
-        }
-        lappend found [$next getName]
-        set net [[$next findITerm X] getNet]
-    }
-    return $found
-}
-
-# The pins that the last of those cells drives, or the top's own roots on
-# the highest net
-proc tree_roots {source} {
-    set delays [root_delays $source]
-    if {[llength $delays] == 0} {
-        return [register_roots $source]
-    }
-    set roots {}
-    foreach iterm [[[[[ord::get_db_block] findInst [lindex $delays end]] findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $roots
-}
-
-# buf_16 cells before the top's own tree, added while the worst offset over
-# the partitions and corners falls. Returns the count.
-proc delay_register_tree {source pins clock tables prefix} {
-    global balance_count
-    set worst [worst_partition_offset $pins $clock $tables]
-    set added 0
-    while {$added < 16} {
-        set roots [register_roots $source]
-        set box [[[ord::get_db_block] findInst [get_name [get_cells -of_objects [lindex $roots 0]]]] getBBox]
-        set name ${prefix}root_delay_$balance_count
-        insert_buffer -load_pins $roots -buffer_cell sg13g2_buf_16 -location [list [um [$box xMin]] [um [$box yMin]]] \
-            -buffer_name $name -net_name ${prefix}root_delay_net_$balance_count
-        incr balance_count
-        set name [pin_driver_cell [lindex $roots 0]]
-        if {![string match *root_delay_* $name]} {
-            error "PNR: [get_full_name [lindex $roots 0]] is driven by '$name' after a delay buffer went in"
-        }
-        refresh_parasitics
-        set trial [worst_partition_offset $pins $clock $tables]
-        if {$trial >= $worst} {
-            remove_one_buffer $name
-            refresh_parasitics
-            break
-        }
-        set worst $trial
-        incr added
-    }
-    return $added
-}
-
-# On routed wires an edited net loses its extracted parasitics, and a trial
-# that removed one delay before the top's tree read the partitions 0.3 ns
-# later at the slow corner for a delay of 0.1 ns. The ECO therefore
-# measures the offsets and the delay of the last buf_16 before the top's
-# tree once, takes out or adds the count of such cells that the offsets
-# call for, next to the roots, and predicts the offsets after it: {count
-# {pin offsets ...}}.
-proc trim_register_tree {source pins clock tables prefix} {
-    global balance_count
-    set delays [root_delays $source]
-    set offsets [dict create]
-    foreach pin $pins {
-        dict set offsets $pin [partition_clock_offsets $pin $clock $tables]
-    }
-    if {[llength $delays] == 0} {
-        return [list 0 $offsets]
-    }
-    set last [lindex $delays end]
-    set shift [dict create]
-    foreach corner [dict keys [dict get $offsets [lindex $pins 0]]] {
-        dict set shift $corner [expr {[clock_pin_arrival [get_pins $last/X] $corner]
-            - [clock_pin_arrival [get_pins $last/A] $corner]}]
-    }
-    set best 0
-    set best_worst ""
-    for {set count [expr {-[llength $delays]}]} {$count <= 8} {incr count} {
-        set worst 0.0
-        dict for {pin list} $offsets {
-            foreach {corner offset} $list {
-                set worst [expr {max($worst, abs($offset - $count * [dict get $shift $corner]))}]
-            }
-        }
-        if {$best_worst eq "" || $worst < $best_worst - 0.001} {
-            set best $count
-            set best_worst $worst
-        }
-    }
-    foreach name [lrange [lreverse $delays] 0 [expr {-$best - 1}]] {
-        remove_one_buffer $name
-    }
-    for {set index 0} {$index < $best} {incr index} {
-        set roots [tree_roots $source]
-        set box [[[ord::get_db_block] findInst [get_name [get_cells -of_objects [lindex $roots 0]]]] getBBox]
-        insert_buffer -load_pins $roots -buffer_cell sg13g2_buf_16 -location [list [um [$box xMin]] [um [$box yMin]]] \
-            -buffer_name ${prefix}root_delay_$balance_count -net_name ${prefix}root_delay_net_$balance_count
-        incr balance_count
-    }
-    set predicted [dict create]
-    dict for {pin list} $offsets {
-        set after {}
-        foreach {corner offset} $list {
-            lappend after $corner [expr {$offset - $best * [dict get $shift $corner]}]
-        }
-        dict set predicted $pin $after
-    }
-    return [list $best $predicted]
-}
-
 # The tree builder balances a partition's clock pin against the early clock
 # tree path that the view states (1.96 ns at the slow corner against a mean
 # of 2.41), while the partition's registers are clocked at their mean, and
 # its last stage drove up to 1,000 um of wire to the pin. Tree-15 left the
 # partitions' clk_core registers 0.40 to 0.68 ns after the top's own at the
 # slow corner and 0.37 to 0.58 ns at the fast one, and no net up the tree
-# put them within the specification's bound at both corners. In the tree
-# stage (adjust 1) each partition's clock pin is therefore fed by repeaters
-# (feed_pin) from the highest net of its tree, as many on each path as the
-# longest needs at 250 um a stage, and buf_16 cells go before the top's
-# register tree there while the worst offset over the partitions and
-# corners falls. An early pin then gets buf_4 cells (delay_pin). On routed
-# wires (adjust 2, the ECO's first round) the count of those buf_16 cells is
-# trimmed (trim_register_tree): tree-18's offsets moved by up to 0.2 ns
-# between placement estimates and extracted wires. Offsets are measured at the slow and the fast corner: a
+# put them within the specification's bound at both corners. A clock whose
+# partitions lie outside the bound therefore has each partition's pin fed by
+# repeaters (feed_pin) from the highest net of the tree, as many on each
+# path as the longest needs at 250 um a stage, and buf_16 cells go
+# before the top's register tree there while the worst offset over the
+# partitions and corners falls. An early pin then gets buf_4 cells
+# (delay_pin). Offsets are measured at the slow and the fast corner: a
 # partition's clock pin's arrival plus the mean inside that its view folder
 # states at the pin's slew, less the top's mean. With adjust 0 they are
 # only reported. Returns the report lines.
 proc balance_partition_clocks {prefix adjust {corners {slow fast}}} {
     global balance_count
     set balance_count 0
+    set bound 0.150
     set lines {}
     set partitions {}
     foreach inst [block_insts] {
@@ -489,12 +335,14 @@ proc balance_partition_clocks {prefix adjust {corners {slow fast}}} {
             lappend pins $pin
             dict set first [$inst getName] [partition_clock_offsets $pin $clock $tables]
         }
+        set fed [expr {$adjust && [worst_partition_offset $pins $clock $tables] > $bound}]
         set chains [dict create]
-        set delays 0
-        set source [tree_source_net [[lindex $partitions 0] findITerm $clock]]
+        set delays {}
+        set source ""
 
         # Repeaters from the tree's highest net
-        if {$adjust == 1} {
+        if {$fed} {
+            set source [tree_source_net [[lindex $partitions 0] findITerm $clock]]
             set longest 0.0
             foreach inst $partitions {
                 set longest [expr {max($longest, [lindex [feed_path $inst $clock $source] 0])}]
@@ -508,190 +356,62 @@ proc balance_partition_clocks {prefix adjust {corners {slow fast}}} {
                     sweep_unloaded $original
                 }
             }
-            refresh_parasitics
-        }
+            estimate_parasitics -placement
 
-        # Delay before the top's own tree
-        set predicted ""
-        if {$adjust == 1} {
-            set delays [delay_register_tree $source $pins $clock $tables $prefix]
-        } elseif {$adjust == 2} {
-            lassign [trim_register_tree $source $pins $clock $tables $prefix] delays predicted
+            # Delay before the top's own tree
+            set heads {}
+            dict for {name chain} $chains {
+                lappend heads [lindex $chain 0]
+            }
+            set roots {}
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $heads} {
+                    lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            set worst [worst_partition_offset $pins $clock $tables]
+            while {[llength $delays] < 16} {
+                set name ${prefix}root_delay_$balance_count
+                insert_buffer -load_pins $roots -buffer_cell sg13g2_buf_16 \
+                    -buffer_name $name -net_name ${prefix}root_delay_net_$balance_count
+                incr balance_count
+                set name [pin_driver_cell [lindex $roots 0]]
+                if {![string match *root_delay_* $name]} {
+                    error "PNR: [get_full_name [lindex $roots 0]] is driven by '$name' after a delay buffer went in"
+                }
+                estimate_parasitics -placement
+                set trial [worst_partition_offset $pins $clock $tables]
+                if {$trial >= $worst} {
+                    remove_one_buffer $name
+                    estimate_parasitics -placement
+                    break
+                }
+                set worst $trial
+                lappend delays $name
+            }
         }
 
         # Early pins
         foreach inst $partitions pin $pins {
             set names {}
-            if {$adjust == 1} {
+            if {$adjust} {
                 lassign [delay_pin $pin $clock $tables [partition_clock_offsets $pin $clock $tables] $prefix] \
                     offsets names
             }
             set chain [expr {[dict exists $chains [$inst getName]] ? [dict get $chains [$inst getName]] : {}}]
-            set line [format "%-10s %-10s %2d repeaters %+2d root delays %2d buffers  offset before" \
-                [$inst getName] $clock [llength $chain] $delays [llength $names]]
+            set line [format "%-10s %-10s %-8s %2d repeaters %2d root delays %2d buffers  offset before" \
+                [$inst getName] $clock [expr {$fed ? "fed" : "as built"}] [llength $chain] [llength $delays] \
+                [llength $names]]
             foreach {corner offset} [dict get $first [$inst getName]] {
                 append line [format " %s %+.3f" $corner $offset]
             }
-            if {$predicted ne ""} {
-                append line "  predicted"
-                set after [dict get $predicted $pin]
-            } else {
-                append line "  after"
-                set after [partition_clock_offsets $pin $clock $tables]
-            }
-            foreach {corner offset} $after {
+            append line "  after"
+            foreach {corner offset} [partition_clock_offsets $pin $clock $tables] {
                 append line [format " %s %+.3f" $corner $offset]
             }
             lappend lines $line
             puts "PNR: $line"
         }
     }
-    return $lines
-}
-
-# Leaf buffers of the register trees, whose nets drive registers and the
-# tree builder's dummy loads alone: {name {root arrival registers parent}},
-# with the arrival at one of its registers' clock pins at the slow corner,
-# root the net that heads its chain of buffers (a clock port's net) and
-# parent the name of the net on its input
-proc leaf_buffers {} {
-    set leaves [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm X] getNet]
-        set input [$inst findITerm A]
-        if {$net eq "NULL" || [$input getNet] eq "NULL"} {
-            continue
-        }
-        set registers {}
-        set others 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isClocked] && ![[[$iterm getInst] getMaster] isBlock]} {
-                lappend registers $iterm
-            } elseif {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
-                incr others
-            }
-        }
-        if {[llength $registers] == 0 || $others > 0} {
-            continue
-        }
-        set root [lindex [concat [list [$input getNet]] [nets_above $input]] end]
-        dict set leaves [$inst getName] [list [$root getName] [leaf_arrival $inst] \
-            [llength $registers] [[$input getNet] getName]]
-    }
-    return $leaves
-}
-
-# A leaf buffer's arrival at its first register's clock pin, slow corner
-proc leaf_arrival {inst} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isClocked]} {
-            return [clock_pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
-        }
-    }
-    error "PNR: leaf buffer [$inst getName] drives no register"
-}
-
-# The tree builder hung six clk_ingest leaf buffers in the spine's west on
-# a branch from its east, behind 700 um of wire and a repair buffer
-# (tree-18: 0.48 to 0.54 ns after the clock's mean at the slow corner, the
-# ingest data registers among them). A leaf buffer more than 150 ps from
-# its clock's mean is tried on the six nearest of the nets that drive the
-# leaves within 75 ps of it and have fewer than eight loads, and stays on
-# the one that brings it nearest the mean. Returns the report lines.
-proc regraft_leaves {} {
-    set bound 0.150
-    set lines {}
-    set leaves [leaf_buffers]
-    set block [ord::get_db_block]
-    set roots [dict create]
-    dict for {name leaf} $leaves {
-        dict lappend roots [lindex $leaf 0] $name
-    }
-    set left {}
-    dict for {root names} $roots {
-        set total 0.0
-        set count 0
-        foreach name $names {
-            lassign [dict get $leaves $name] - arrival registers
-            set total [expr {$total + $arrival * $registers}]
-            incr count $registers
-        }
-        set mean [expr {$total / $count}]
-        set parents {}
-        foreach name $names {
-            lassign [dict get $leaves $name] - arrival - parent
-            if {abs($arrival - $mean) <= $bound / 2 && $parent ni $parents} {
-                lappend parents $parent
-            }
-        }
-        foreach name $names {
-            lassign [dict get $leaves $name] - arrival registers parent
-            set off [expr {$arrival - $mean}]
-            if {abs($off) <= $bound} {
-                continue
-            }
-            set inst [$block findInst $name]
-            set input [$inst findITerm A]
-            set box [$inst getBBox]
-            set candidates {}
-            foreach net_name $parents {
-                set net [$block findNet $net_name]
-                if {$net eq "NULL" || $net_name eq $parent} {
-                    continue
-                }
-                set loads 0
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        incr loads
-                    }
-                }
-                set driver [$net getFirstOutput]
-                if {$loads >= 8 || $driver eq "NULL"} {
-                    continue
-                }
-                set other [[$driver getInst] getBBox]
-                lappend candidates [list [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}] $net]
-            }
-            set original [$input getNet]
-            set best $original
-            set best_off $off
-            foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
-                set net [lindex $candidate 1]
-                $input disconnect
-                $input connect $net
-                estimate_parasitics -placement
-                set trial [expr {[leaf_arrival $inst] - $mean}]
-                if {abs($trial) < abs($best_off)} {
-                    set best $net
-                    set best_off $trial
-                }
-            }
-            $input disconnect
-            $input connect $best
-            estimate_parasitics -placement
-            if {$best ne $original && $parent ni $left} {
-                lappend left $parent
-            }
-            set line [format "%-36s %-10s %d registers  from %-34s to %-34s off %+.3f -> %+.3f ns" \
-                $name $root $registers $parent [$best getName] $off $best_off]
-            lappend lines $line
-            puts "PNR: $line"
-        }
-    }
-
-    # Buffers left with no load
-    set swept 0
-    foreach net_name $left {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL"} {
-            incr swept [sweep_unloaded $net]
-        }
-    }
-    lappend lines "$swept buffers swept"
-    puts "PNR: $swept buffers swept"
-    estimate_parasitics -placement
     return $lines
 }

@@ -76,13 +76,10 @@ load_constraints
 free_test_ports
 set_propagated_clock [all_clocks]
 
-# Stray leaves, then partition clock pins against the top's registers
+# Partition clock pins against the top's registers
 if {$level eq "vbf_top"} {
     source [file dirname [info script]]/balance.tcl
     estimate_parasitics -placement
-    set channel [open $report_dir/cts.regraft.txt w]
-    puts $channel [join [regraft_leaves] "\n"]
-    close $channel
     set balance [balance_partition_clocks cts_ 1]
     set channel [open $report_dir/cts.balance.txt w]
     puts $channel [join $balance "\n"]

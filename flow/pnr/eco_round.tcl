@@ -65,17 +65,18 @@ puts "PNR: $target before: [slack_line]"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
-# The partitions' registers against the top's on the final views and the
-# extracted wires: the first round trims the tree stage's delays, which it
-# set on the global-route views and placement estimates.
-set ::balance_estimate 0
+# The partitions' registers against the top's on the final views, as the
+# tree stage balanced them on the global-route views
 set channel [open $report_dir/$target.balance.txt w]
-puts $channel [join [balance_partition_clocks ${target}_ [expr {$first ? 2 : 0}]] "\n"]
+puts $channel [join [balance_partition_clocks ${target}_ 0] "\n"]
 close $channel
 
 # A later round with nothing to repair passes its database on, since each
-# round routes the whole top again (about 40 minutes).
-if {!$first && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+# round routes the whole top again (about an hour with its antenna rounds).
+# A hold miss of up to 0.03 ns is left to the trim stage, which mends such
+# endpoints with a delay cell each on the routed wires (eco2-5: -0.010 ns
+# on one endpoint).
+if {!$first && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= -0.03
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && [sta::max_fanout_violation_count] == 0} {
     puts "PNR: $target has nothing to repair, $source passed on unchanged"
