@@ -123,6 +123,16 @@ scheme = "qualified"
 from   = ["u_sequencer.pass_rejected"]
 reason = "pass outcome, set before the pass acknowledge and read on its synchronized edge"
 
+# The functional constraints leave scan inputs untimed for setup
+# (specification, section 7), so they count as asynchronous inputs where
+# they meet the partitions' pins.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_part_ne.scan_in", "u_part_nw.scan_in", "u_part_se.scan_in", "u_part_sw.scan_in"]
+modes  = ["func"]
+reason = "scan_en is held at 0 in the functional mode, so a scan input reaches only the deselected scan-data pins of each partition's first scan flops; the bench fails any functional run in which scan_en is not low at a clock edge"
+
 # ============================================================================
 # Inserted test logic
 # ============================================================================
