@@ -39,7 +39,7 @@ R7    A beat after the last group overwrites a bank, and an       serious   Leve
 R8    An APB reset clears crossing data that the core still       serious   Crossing data in flops without reset, and ``rst_apb_n``     bench ``reset_apb`` (reset in each clk_apb cycle
       samples, so a table write lands as zero at word 0.                    clears only the request and the software registers.         of a table write and of a START)
 R9    Scan shift through a reset synchronizer resets its whole    serious   ``test_mode`` selects the raw reset port in place of each   ``make scan-sim`` (every chain of the routed partition,
-      domain, so every pattern fails.                                       synchronizer's output.                                      final-10, and the routed top, final-16, both flops of
+      domain, so every pattern fails.                                       synchronizer's output.                                      final-18, and the routed top, final-19, both flops of
                                                                                                                                         every reset synchronizer on a chain)
 R10   A core reset after DONE loses the completion, and a table   minor     Sticky DONE in clk_apb drives ``irq``, a CORE_RESET status  bench ``reset_core``
       read during a core reset holds ``apb_pready`` low.                    bit, and table accesses in a core reset end with
@@ -48,8 +48,8 @@ R11   The latency test fails on correct RTL, and the pipeline     serious   15-c
       was one cycle short.                                                  ``partial_tready`` low until the first seeds are loaded,
                                                                             and the run starves partials in mid-pass.
 R12   SRAM input hold is worst at the slow corner, so delay       serious   Hold repaired at both corners, about two delay cells a      the tree and ECO stages with both corners loaded;
-      cells sized at the fast corner fall short.                            pin, counted in the utilization.                            partition sign-off of final-10 meets hold at every
-                                                                                                                                        corner in both modes (+0.123 ns at fast), with a
+      cells sized at the fast corner fall short.                            pin, counted in the utilization.                            partition sign-off of final-18 meets hold at every
+                                                                                                                                        corner in both modes (+0.073 ns at fast), with a
                                                                                                                                         delay cell at each SRAM input left near hold by
                                                                                                                                         the ECO's repair at global routing
 R13   The planned outline does not give 52% with 10 um halos.     minor     Outline derived from banks, halos, band and column          ``make check-floorplan`` at global placement

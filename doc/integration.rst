@@ -13,18 +13,22 @@ the supply stripes lie on TopMetal1. TopMetal2 belongs to the chip, which
 brings the supply to the block's stripes on that layer and may route over the
 block on it alone.
 
-The figures below come from the layouts that were signed off before the
-current closure work: the top's final-16, which holds the partition's
-final-10 four times. The block is being laid out again, so every figure
-stands in a table that names its layout, and the tables are replaced once the
-new layout is signed off. The next table lists the two sign-off runs.
+The layouts of record are the partition's final-18 and the top's final-19,
+which holds final-18 four times. Most tables below were measured on the
+layouts signed off before them (the top's final-16 with the partition's
+final-10), and each table names its layout, so a figure of final-16 or
+final-10 stands until it is measured again. The next table lists the
+sign-off runs.
 
-=============  ========  =====================================================  ========================
-level          layout    run                                                    result
-=============  ========  =====================================================  ========================
-vbf_partition  final-10  ``signoff run signoff/vbf_partition.toml --record``    SIGNOFF PASS, 28 checks
-vbf_top        final-16  ``signoff run signoff/vbf_top.toml --record``          SIGNOFF PASS, 30 checks
-=============  ========  =====================================================  ========================
+=============  ========  =======================================================  ==========================
+level          layout    run                                                      result
+=============  ========  =======================================================  ==========================
+vbf_partition  final-18  ``signoff run signoff/vbf_partition.toml --record``      SIGNOFF PASS, 29 checks
+vbf_partition  final-18  ``signoff run signoff/vbf_partition.toml --release``     SIGNOFF PASS, 30 checks
+vbf_top        final-19  ``signoff run signoff/vbf_top.toml --record``            SIGNOFF FAIL, slack alone
+vbf_partition  final-10  ``signoff run signoff/vbf_partition.toml --record``      SIGNOFF PASS, 28 checks
+vbf_top        final-16  ``signoff run signoff/vbf_top.toml --record``            SIGNOFF PASS, 30 checks
+=============  ========  =======================================================  ==========================
 
 2 Outline and placement
 =======================
@@ -72,6 +76,9 @@ Metal5 obstruction              0.35 um along each partition edge that faces the
                                 spine (y = 986.58 to 986.93 and 1,439.83 to         partitions' supply vias, which stand 0.31 um
                                 1,440.18 um)                                        past the partition outline
 ==============================  ==================================================  ================================================
+
+Final-19 has no Metal5 obstruction: the partitions' cores stop one row
+inside their outlines, so their supply vias no longer stand past them.
 
 2.3 Layout past the outline
 ---------------------------

@@ -133,6 +133,53 @@ keeps its tree, as clk_ingest does. In the tree stage of this flow
    u_part_sw  clk_core   fed  8 repeaters  3 root delays  before slow +0.582 fast +0.498  after slow +0.059 fast +0.056
    clk_ingest as built: -0.052 to +0.021 ns slow, -0.071 to -0.008 ns fast
 
+On the routed wires of route-18, extracted and scaled to the corners, the
+first ECO round of that flow read the partitions' clk_core registers 0.136
+to 0.207 ns before the top's own at the slow corner and 0.033 to 0.064 ns
+at the fast one, and clk_ingest from -0.079 to +0.178 ns: placement
+estimates and the global-route views (whose mean inside is 0.07 ns longer
+at the slow corner than the final views') had set the delays. The top's
+own clock trees also had stray leaves: the tree builder hung six
+clk_ingest leaf buffers in the spine's west on a branch from its east,
+behind 700 um of wire and a repair buffer, 0.48 to 0.54 ns after the
+clock's mean (among them the ingest data registers, which ``make
+port-clocks`` found 564.0 ps from the mean on tree-18), and nine clk_core
+leaves lay 0.15 to 0.16 ns late.
+
+The tree stage now moves each leaf buffer that lies more than 150 ps from
+its clock's mean to the nearest net that drives leaves within 75 ps of it
+and has a free load (Liberty's fanout limit of 8), and feeds every
+partition clock pin by repeaters, clk_ingest too. The ECO's first round
+trims the count of buf_16 cells before the top's register tree on the
+extracted wires. An edited net loses its extracted parasitics (a trial that
+took one delay out read the partitions 0.3 ns later at the slow corner for
+a cell of 0.1 ns), so the round measures the offsets and the delay of the
+last such cell once and predicts the result; on route-18 it predicted
+-0.063 to +0.008 ns at the slow corner and -0.012 to +0.019 ns at the fast
+one for clk_core, with one cell fewer.
+
+A scratch layout (tree-19 to eco-10, on a copy of place-14, from the flow
+of commit ``decf176`` in a worktree) ran that version. Tree-19 moved nine
+clk_core leaves (0.15 to 0.16 ns late) to within 0.03 ns and four of the six
+stray clk_ingest leaves to within 0.14 ns; the other two found no net with a
+free load and stayed 0.52 and 0.54 ns late, and three early ones (-0.20 to
+-0.30 ns) found no nearer net. Fed by nine repeaters, the partitions'
+clk_ingest registers came early, and the one to five buf_4 cells that the
+stage then put before each pin, which scale by about 2.2 between the
+corners, left them at +0.002 to +0.108 ns at the slow corner and -0.147 to
+-0.281 ns at the fast one. On its extracted wires (eco-10) clk_core
+read -0.255 to -0.174 ns at the slow corner, and the trim, taking out two
+delays, predicted -0.001 to +0.080 ns; clk_ingest read +0.243 to +0.423 ns
+at the slow corner and +0.046 to +0.086 ns at the fast one, and had no delay
+to trim. Read again on the rerouted wires of eco-10 (the second round's
+first reading, after which the scratch run was stopped), clk_core sat at
+-0.082 to -0.013 ns at the slow corner and -0.004 to +0.027 ns at the fast
+one, within the bound, and clk_ingest at +0.147 to +0.309 ns and -0.009 to
++0.021 ns. That version therefore closes clk_core but not clk_ingest, whose
+top registers hang on wire-heavy branches, and it was taken out of the flow
+again: the layout of record (final-19, section 7) comes from the flow of
+commit ``12ec4ac``.
+
 Tried on final-16 with views of final-10 written the new way, the earlier
 version of the balance (buffers before the pin only) had taken the
 offsets from -0.136 to -0.622 ns at the slow corner to -0.001 to +0.075
@@ -200,9 +247,49 @@ views against sign-off      not checked         within 1 ps
 utilization at placement    52.00%              52.33%
 ==========================  ==================  ==================
 
-The top was laid out with this flow to global routing (place-14, tree-15,
-grt-14: setup +0.025 ns and hold -0.149 ns at global routing, overflow 3)
-and stopped there, since its tree is to be built again (section 3).
+On the RTL and bench of commit ``d6fa3c9``, whose run ``distance`` catches
+survivor 27, ``signoff run signoff/vbf_partition.toml --release`` on
+final-18 ends in SIGNOFF PASS with 30 checks passed: the record check finds
+all 17 figures within 2% of runs/signoff.csv, and the mutants reach 30 of 30
+and 18 of 20 (survivors 93 and 101, both control). The run lists no
+``[[rebuilt]]`` view yet.
+
+The top was laid out again on place-14 with the partition's final-18 views:
+tree-18 to eco-9 from the flow of commit ``12ec4ac``, eco2-5, trim-5 and
+final-19 from the scripts of this commit, which do the same for those
+stages (runs/runs.rst). The next table compares the top's figures with
+those of final-16, the top signed off before on the partition's final-10.
+
+==================================  ======================  ======================
+figure                              final-16                final-19
+==================================  ======================  ======================
+sign-off verdict                    SIGNOFF PASS, 30        FAIL: slack; 29 pass
+setup, func, slow (ns)              +0.190                  -0.014
+hold, worst (ns)                    +0.063                  +0.035
+flat timing, lines passing          10 of 12                12 of 12
+port clocks, slow (ps)              313.6, 350.0 (fail)     154.8, 385.9 (fail)
+port clocks, fast (ps)              230.2, 231.8            108.0, 249.2
+outside the outline                 17 layers               none
+scan shift, fewest edges            71                      71
+==================================  ======================  ======================
+
+Port clocks give clk_core and clk_ingest (``make port-clocks STAGE=final
+PORT_LEVELS=vbf_top``). At the slow corner 26 clk_ingest port registers
+lie outside 300 ps, the farthest 385.9 ps from the mean: the ingest data
+registers that hang on the stray west branch of section 3.
+``scripts/check_outline.py`` passes on both levels' GDS, and ``make
+scan-sim-top`` passes on final-19 (490.7 s, fewest edges 71 each way).
+
+``signoff run signoff/vbf_top.toml --record -j 10`` on final-19 ends in
+SIGNOFF FAIL with 29 checks passed (drc in 4,280 s, lvs 11 of 11) and slack
+failed alone: setup -0.0135 ns at the slow corner in the functional mode,
+``partial_tvalid`` to ``u_partial_fifo/store[4][30]``, 2 of 12,346
+endpoints. The ECO's buffer on that port is an x2 cell driving 196 fF, and
+the flow, which counts the port's budget from its own reference register,
+read +0.029 ns there (trim-5); flat timing passes the path. The run wrote
+its 15 figures to runs/signoff.csv. Its first attempt stopped at crossings
+(16 scan-input crossings unlisted), which the configuration now lists.
+
 ``make check-floorplan`` passes 41 of 41 items on place-12 and place-14;
 the geometry table's row is now rounded up, so that its R0 pin edge faces
 the spine's middle (its middle 1.78 um north of the spine's).

@@ -106,7 +106,8 @@ tree-18       vbf_top        cts      -0.119                 -0.168          +0.
 grt-15        vbf_top        grt      -0.414                 -0.752          -0.076    5         -           -0.664 before repair
 route-14      vbf_top        route    -                      -               -         5         0           1,723 s; 232 antenna nets
 eco-9         vbf_top        eco      -0.114 (before route)  -0.147          +0.052    -         0           1,623 cells, 32,966 um2
-eco2-5        vbf_top        eco2     +0.251 (read fresh)    0               -0.010    -         0           172 cells, 3,975 um2
+eco2-5        vbf_top        eco2     +0.007 (read after)    0               +0.025    -         0           172 cells, 3,975 um2
+trim-5        vbf_top        trim     +0.029 (read after)    0               +0.035    -         0           18 cells, 285 um2, 797 s DR
 tree-19       vbf_top        cts      -0.130                 -0.189          +0.100    -         -           scratch: leaves moved, all fed
 grt-16        vbf_top        grt      -0.101                 -0.101          -0.115    -         -           scratch
 eco-10        vbf_top        eco      -0.014 (before route)  -0.014          +0.052    -         -           scratch: delays trimmed
