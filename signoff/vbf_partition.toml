@@ -98,3 +98,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains, which the RTL only declares as ports"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The package's Liberty views are the flow's own, copied by make handoff.
+[[rebuilt]]
+committed = "handoff/vbf_partition/vbf_partition_*.lib"
+built     = "build/pnr/vbf_partition/views/vbf_partition_*.lib"
+
+# Abstract and constraints, as make handoff writes them from this build
+[[rebuilt]]
+committed = "handoff/vbf_partition/vbf_partition.lef"
+built     = "build/handoff/package/vbf_partition/vbf_partition.lef"
+
+[[rebuilt]]
+committed = "handoff/vbf_partition/vbf_partition.*.sdc"
+built     = "build/handoff/package/vbf_partition/vbf_partition.*.sdc"
