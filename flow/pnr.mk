@@ -25,7 +25,7 @@ pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(call pnr_script,$(2)) $(PNR_COMMO
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
 .PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
-        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top trim-top final-top layout \
+        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top clocks-top trim-top final-top layout \
         check-floorplan check-floorplan-ci
 
 layout: final-partition final-top views-partition
@@ -148,13 +148,22 @@ eco-top: route-top views-partition
 eco2-top: eco-top
 	@$(call pnr_round,$(TOP_DIR)/eco.odb,eco2)
 
+# The clock trees trimmed on the second round's extracted wires: stray
+# leaves moved, buf_16 cells before the register trees and the partitions'
+# clock pins (eco_clocks.tcl, clock_trim.tcl)
+clocks-top: eco2-top
+	@$(call staged,pnr-vbf_top-clocks,$(TOP_DIR)/eco2.odb $(PNR_SCRIPTS)/eco_clocks.tcl $(PNR_SCRIPTS)/clock_trim.tcl \
+	  $(PNR_SCRIPTS)/eco_reroute.tcl $(PNR_SCRIPTS)/eco_procs.tcl $(PNR_SCRIPTS)/balance.tcl \
+	  flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/clocks.odb,\
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_clocks clocks $(TOP_FINAL_ENV) ECO_SOURCE=eco2 ECO_TARGET=clocks)
+
 # The last violations, mended by resizing, drivers' buffers and delay cells
-# on the second round's database, which keeps its wires but on the nets of
+# on the clock trim's database, which keeps its wires but on the nets of
 # changed cells (eco_trim.tcl)
-trim-top: eco2-top
-	@$(call staged,pnr-vbf_top-trim,$(TOP_DIR)/eco2.odb $(PNR_SCRIPTS)/eco_trim.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
-	  flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/trim.odb,\
-	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_trim trim $(TOP_FINAL_ENV) ECO_SOURCE=eco2 ECO_TARGET=trim)
+trim-top: clocks-top
+	@$(call staged,pnr-vbf_top-trim,$(TOP_DIR)/clocks.odb $(PNR_SCRIPTS)/eco_trim.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
+	  $(PNR_SCRIPTS)/eco_reroute.tcl flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/trim.odb,\
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_trim trim $(TOP_FINAL_ENV) ECO_SOURCE=clocks ECO_TARGET=trim)
 
 patch-top: trim-top
 	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/trim.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=trim)

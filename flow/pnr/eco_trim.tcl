@@ -3,9 +3,11 @@
 # The last violations of the top, mended on its routed database
 # ============================================================================
 #
-# Reads the second ECO round's database (eco2), its wires extracted in a
-# session of their own and scaled to each corner as sign-off scales them,
-# and mends what is left by changes that need no new wire estimate:
+# Reads the clock trim's database (clocks, after the second ECO round),
+# its wires extracted in a session of their own and scaled to each corner
+# as sign-off scales them, and mends what is left, the paths whose clocks
+# the clock trim moved among them, by changes that need no new wire
+# estimate:
 #
 # - each driver of a pin over its slew or capacitance limit is resized to
 #   the x8 buffer if it is a smaller buffer, and otherwise gets an x8
@@ -23,12 +25,13 @@
 # macros (u_seed_engine/u_table_port/_422_ at 0.281 pF, 4.18 ns of slew).
 #
 # Only the nets on changed cells lose their wires and are routed again
-# (incremental global and detailed routing); the session extracts nothing
-# before routing, since extraction orders the wires into paths that the
-# detailed router could not read back (DRT-1010, hold-2).
+# (incremental global and detailed routing, eco_reroute.tcl); the session
+# extracts nothing before routing, since extraction orders the wires into
+# paths that the detailed router could not read back (DRT-1010, hold-2).
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_procs.tcl
+source [file dirname [info script]]/eco_reroute.tcl
 
 set source $::env(ECO_SOURCE)
 set target $::env(ECO_TARGET)
@@ -117,10 +120,7 @@ proc driver_of {pin_name} {
     return $drivers
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_snapshot]
 remove_fillers
 set_top_routing_capacity
 global_route -start_incremental
@@ -198,8 +198,14 @@ foreach pin [dict get $violators fanout] {
 }
 puts "PNR: $target fanout: $split drivers split"
 
-# Setup by sizing and pin swaps alone
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 100 \
+# Setup by sizing and pin swaps alone. The margin covers the budget
+# reference: this session holds two corners, and the constraints' reference
+# register (the one nearest the clock's mean arrival) then differs from the
+# one that sign-off picks with one corner loaded. On final-19 sign-off
+# counted partial_tvalid's budget from a register clocked 0.042 ns later
+# than this stage's, and read -0.014 ns where the stage read +0.029 ns;
+# rerouting the changed nets took another 0.030 ns (trim-5).
+repair_timing -setup -setup_margin 0.12 -repair_tns 100 -max_utilization 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 puts "PNR: $target after setup repair: [slack_line]"
 puts "PNR: [mend_hold 0.03 0.3 ${target}_mend_] hold endpoints mended with a delay cell"
@@ -211,66 +217,7 @@ puts "PNR: $target repair took [expr {[clock seconds] - $start}] s"
 # Route
 # ============================================================================
 
-# Only new and resized cells are legalized; the others stay as routed.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again; the others keep theirs.
-set changed 0
-set added 0
-set area 0.0
-set cleared 0
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    set new [expr {![dict exists $before [$inst getName]]}]
-    if {$new} {
-        incr added
-        set master [$inst getMaster]
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-    if {$new || [dict get $before [$inst getName]] ne $now} {
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-    }
-}
-puts "PNR: $target changed $changed cells, $added of them new ([format %.1f $area] um2), cleared $cleared nets"
-global_route -end_incremental -allow_congestion -verbose
-set start [clock seconds]
-detailed_route -output_drc $report_dir/$target.drc.rpt -droute_end_iter 24 -verbose 1
-puts "PNR: $target detailed routing took [expr {[clock seconds] - $start}] s"
-
-for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas -report_file $report_dir/$target.antenna.$round.rpt]
-    puts "PNR: $target antenna round $round: $antenna_nets nets"
-    if {$antenna_nets == 0} {
-        break
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
-    detailed_route -output_drc $report_dir/$target.drc.rpt -droute_end_iter 24 -verbose 1
-}
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-set antenna_nets [check_antennas -report_file $report_dir/$target.antenna.rpt]
-write_stage $target
+lassign [reroute_changed $before $target] added area antenna_nets
 
 # ============================================================================
 # Report
