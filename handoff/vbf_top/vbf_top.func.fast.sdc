@@ -77,43 +77,43 @@ set_load 0.015 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # Reference registers at the fast corner (arrival, ns)
-#   clk_core    u_seed_engine/depth_room_q[0]$_DFF_P_/CLK  early 1.6315  late 1.8033  mean of all 1.7174
-#   clk_ingest  u_raw_east/out_data[60]$_DFF_P_/CLK  early 1.1845  late 1.3092  mean of all 1.2448
-#   clk_apb     u_apb_regs/tx0[11]$_DFFE_PN0P_/CLK  early 0.6968  late 0.7702  mean of all 0.7335
+#   clk_core    u_seed_engine/depth_room_q[2]$_DFF_P_/CLK  early 1.5784  late 1.7446  mean of all 1.6615
+#   clk_ingest  u_raw_west/out_data[90]$_DFF_P_/CLK  early 1.3054  late 1.4428  mean of all 1.3742
+#   clk_apb     u_apb_regs/offset[13]$_DFFE_PN0P_/CLK  early 0.6968  late 0.7701  mean of all 0.7334
 
 # Ingest stream, west edge
 set ingest_inputs [get_ports {ingest_tdata* ingest_tvalid ingest_tlast}]
-set_input_delay  -clock clk_ingest -max 5.8092 $ingest_inputs
-set_input_delay  -clock clk_ingest -min 1.1845 $ingest_inputs
-set_output_delay -clock clk_ingest -max 3.1908 [get_ports ingest_tready]
-set_output_delay -clock clk_ingest -min -1.1845 [get_ports ingest_tready]
+set_input_delay  -clock clk_ingest -max 5.9428 $ingest_inputs
+set_input_delay  -clock clk_ingest -min 1.3054 $ingest_inputs
+set_output_delay -clock clk_ingest -max 3.0572 [get_ports ingest_tready]
+set_output_delay -clock clk_ingest -min -1.3054 [get_ports ingest_tready]
 
 # Raw-capture bus, west in and east out
-set_input_delay  -clock clk_ingest -max 6.8092 [get_ports raw_in_*]
-set_input_delay  -clock clk_ingest -min 1.1845 [get_ports raw_in_*]
-set_output_delay -clock clk_ingest -max 4.1908 [get_ports raw_out_*]
-set_output_delay -clock clk_ingest -min -1.1845 [get_ports raw_out_*]
+set_input_delay  -clock clk_ingest -max 6.9428 [get_ports raw_in_*]
+set_input_delay  -clock clk_ingest -min 1.3054 [get_ports raw_in_*]
+set_output_delay -clock clk_ingest -max 4.0572 [get_ports raw_out_*]
+set_output_delay -clock clk_ingest -min -1.3054 [get_ports raw_out_*]
 
 # Partial voxel stream, east edge
 set partial_inputs [get_ports {partial_tdata* partial_tvalid partial_tlast}]
-set_input_delay  -clock clk_core -max 5.8033 $partial_inputs
-set_input_delay  -clock clk_core -min 1.6315 $partial_inputs
-set_output_delay -clock clk_core -max 2.6967 [get_ports partial_tready]
-set_output_delay -clock clk_core -min -1.6315 [get_ports partial_tready]
+set_input_delay  -clock clk_core -max 5.7446 $partial_inputs
+set_input_delay  -clock clk_core -min 1.5784 $partial_inputs
+set_output_delay -clock clk_core -max 2.7554 [get_ports partial_tready]
+set_output_delay -clock clk_core -min -1.5784 [get_ports partial_tready]
 
 # Voxel stream, east edge
 set voxel_outputs [get_ports {voxel_tdata* voxel_tvalid voxel_tlast}]
-set_input_delay  -clock clk_core -max 5.8033 [get_ports voxel_tready]
-set_input_delay  -clock clk_core -min 1.6315 [get_ports voxel_tready]
-set_output_delay -clock clk_core -max 2.6967 $voxel_outputs
-set_output_delay -clock clk_core -min -1.6315 $voxel_outputs
+set_input_delay  -clock clk_core -max 5.7446 [get_ports voxel_tready]
+set_input_delay  -clock clk_core -min 1.5784 [get_ports voxel_tready]
+set_output_delay -clock clk_core -max 2.7554 $voxel_outputs
+set_output_delay -clock clk_core -min -1.5784 $voxel_outputs
 
 # APB and interrupt, north edge
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 9.7702 $apb_inputs
+set_input_delay  -clock clk_apb -max 9.7701 $apb_inputs
 set_input_delay  -clock clk_apb -min 0.6968 $apb_inputs
-set_output_delay -clock clk_apb -max 8.2298 $apb_outputs
+set_output_delay -clock clk_apb -max 8.2299 $apb_outputs
 set_output_delay -clock clk_apb -min -0.6968 $apb_outputs
 
 # Test ports, each chain on its own clock. Chains 4p to 4p+2 of partition p
@@ -133,17 +133,17 @@ foreach chain {3 7 11 15 19} {
   lappend ingest_scan_out "scan_out\[$chain\]"
 }
 set core_test [get_ports [concat $core_scan_in scan_en test_mode]]
-set_input_delay  -clock clk_core   -max 6.3033 $core_test
-set_input_delay  -clock clk_core   -min 1.6315 $core_test
-set_output_delay -clock clk_core   -max 2.6967 [get_ports $core_scan_out]
-set_output_delay -clock clk_core   -min -1.6315 [get_ports $core_scan_out]
-set_input_delay  -clock clk_ingest -max 5.8092 [get_ports $ingest_scan_in]
-set_input_delay  -clock clk_ingest -min 1.1845 [get_ports $ingest_scan_in]
-set_output_delay -clock clk_ingest -max 3.1908 [get_ports $ingest_scan_out]
-set_output_delay -clock clk_ingest -min -1.1845 [get_ports $ingest_scan_out]
-set_input_delay  -clock clk_apb    -max 5.2702 [get_ports {scan_in[16]}]
+set_input_delay  -clock clk_core   -max 6.2446 $core_test
+set_input_delay  -clock clk_core   -min 1.5784 $core_test
+set_output_delay -clock clk_core   -max 2.7554 [get_ports $core_scan_out]
+set_output_delay -clock clk_core   -min -1.5784 [get_ports $core_scan_out]
+set_input_delay  -clock clk_ingest -max 5.9428 [get_ports $ingest_scan_in]
+set_input_delay  -clock clk_ingest -min 1.3054 [get_ports $ingest_scan_in]
+set_output_delay -clock clk_ingest -max 3.0572 [get_ports $ingest_scan_out]
+set_output_delay -clock clk_ingest -min -1.3054 [get_ports $ingest_scan_out]
+set_input_delay  -clock clk_apb    -max 5.2701 [get_ports {scan_in[16]}]
 set_input_delay  -clock clk_apb    -min 0.6968 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_apb    -max 3.7298 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_apb    -max 3.7299 [get_ports {scan_out[16]}]
 set_output_delay -clock clk_apb    -min -0.6968 [get_ports {scan_out[16]}]
 
 # Functional mode holds scan_en at 0, so every scan flop loads its
