@@ -39,7 +39,7 @@ R7    A beat after the last group overwrites a bank, and an       serious   Leve
 R8    An APB reset clears crossing data that the core still       serious   Crossing data in flops without reset, and ``rst_apb_n``     bench ``reset_apb`` (reset in each clk_apb cycle
       samples, so a table write lands as zero at word 0.                    clears only the request and the software registers.         of a table write and of a START)
 R9    Scan shift through a reset synchronizer resets its whole    serious   ``test_mode`` selects the raw reset port in place of each   ``make scan-sim`` (every chain of the routed partition,
-      domain, so every pattern fails.                                       synchronizer's output.                                      final-18, and the routed top, final-19, both flops of
+      domain, so every pattern fails.                                       synchronizer's output.                                      final-18, and the routed top, final-21, both flops of
                                                                                                                                         every reset synchronizer on a chain)
 R10   A core reset after DONE loses the completion, and a table   minor     Sticky DONE in clk_apb drives ``irq``, a CORE_RESET status  bench ``reset_core``
       read during a core reset holds ``apb_pready`` low.                    bit, and table accesses in a core reset end with

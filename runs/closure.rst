@@ -293,3 +293,75 @@ its 15 figures to runs/signoff.csv. Its first attempt stopped at crossings
 ``make check-floorplan`` passes 41 of 41 items on place-12 and place-14;
 the geometry table's row is now rounded up, so that its R0 pin edge faces
 the spine's middle (its middle 1.78 um north of the spine's).
+
+8 Clock trim on routed wires
+============================
+
+Two faults of final-19 were mended on its routed database, after the
+second ECO round (eco2-5), so that the stages before it stand.
+
+The trim stage counted the budget of ``partial_tvalid`` from another
+register than sign-off did. The constraints take the register nearest the
+clock's mean arrival at every corner loaded, and the trim's session loads
+the slow and the fast corner where sign-off loads one. On final-19
+sign-off's reference (``u_voxel_fifo/store[3][3]``) was clocked 0.042 ns
+later than the flow's, and the path read -0.0135 ns at sign-off against
++0.029 ns in the flow. The trim now repairs setup to a margin of 0.12 ns.
+Its sizing took the path's x1 fanout buffers up, and trim-6 (on eco2-5,
+margin alone) read +0.176 ns after rerouting. The sign-off run of final-20
+passed its timing checks and was stopped once the clock trim below was in.
+
+The clock-trim stage (``eco_clocks.tcl`` with ``clock_trim.tcl``) reads
+eco2 with its wires extracted and scaled to the corners, measures every
+figure once, edits the trees and routes the changed nets again. An edited
+net loses its extracted parasitics, so the result is predicted from the
+measured arrivals and the median delay of a buf_16 stage that drives one
+load (0.112 ns at the slow corner and 0.046 ns at the fast one), and read
+again on the stage's rerouted wires.
+
+Six clk_ingest leaf buffers that lay 0.35 to 0.39 ns after the clock's
+mean at the slow corner (the stray west branch of section 3, which clocks
+the ingest data registers) moved to the nets of the west tree that drive
+leaves near the mean and have free loads, and the five buffers that
+then drove nothing were removed. clk_core's stray leaves (0.20 to 0.59
+ns late at the slow corner) clock no port register and stay. Clocks-3
+moved 26 of them to the nearest nets with free loads, and they came out
+0.31 to 0.56 ns late, together with those nets' own leaves, since each of
+those nets then drove up to four more leaves over long wires.
+
+The counts of buf_16 cells before each clock's register tree and before
+each partition pin were then chosen for the lowest worst offset over the
+partitions and both corners. For clk_core one of the tree stage's three
+delays before the register tree was taken out, and u_part_ne and
+u_part_nw got one buf_16 before the pin. For clk_ingest three buf_16
+cells went before the register tree and three before the pins of
+u_part_nw and u_part_sw. Clocks-5 added 11 cells (499.0 um2) and removed
+six. The next table gives the partitions' offsets against the top's own
+registers, in ns (slow / fast), as eco2-5's extracted wires gave them, as
+predicted, and as clocks-5's rerouted wires read them
+(``reports/clocks.clocks.txt`` and ``clocks.balance.txt``).
+
+==========  ==========  ===============  ===============  ===============
+partition   clock       eco2-5           predicted        clocks-5
+==========  ==========  ===============  ===============  ===============
+u_part_ne   clk_core    -0.177 / -0.053  +0.046 / +0.036  +0.026 / +0.040
+u_part_nw   clk_core    -0.149 / -0.038  +0.052 / +0.039  +0.033 / +0.044
+u_part_se   clk_core    -0.163 / -0.042  -0.046 / +0.000  -0.048 / +0.009
+u_part_sw   clk_core    -0.120 / -0.028  -0.018 / +0.008  -0.013 / +0.020
+u_part_ne   clk_ingest  +0.146 / +0.071  -0.058 / +0.025  -0.071 / +0.001
+u_part_nw   clk_ingest  -0.139 / -0.098  +0.032 / +0.007  -0.111 / -0.083
+u_part_se   clk_ingest  +0.164 / +0.084  -0.032 / +0.043  -0.045 / +0.019
+u_part_sw   clk_ingest  -0.157 / -0.112  +0.014 / -0.007  -0.121 / -0.091
+==========  ==========  ===============  ===============  ===============
+
+Every offset lies within the specification's 150 ps at both corners. The
+pins of u_part_nw and u_part_sw came out 0.13 to 0.14 ns earlier at the
+slow corner than predicted for their three buf_16 cells in a row, and
+they are the closest to the bound (29 ps left). Clocks-5 read setup +0.019
+ns and hold +0.025 ns after rerouting, and the trim that follows (trim-7)
+read +0.188 ns and +0.038 ns.
+
+``make port-clocks STAGE=final PORT_LEVELS=vbf_top`` passes on final-21:
+clk_core 154.5 ps and clk_ingest 157.2 ps from the port registers' mean at
+the slow corner (final-19: 385.9 ps), and 107.9 ps and 70.3 ps at the fast
+one. ``make check-outline`` passes on final-21's GDS.

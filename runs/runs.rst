@@ -111,6 +111,15 @@ trim-5        vbf_top        trim     +0.029 (read after)    0               +0.
 tree-19       vbf_top        cts      -0.130                 -0.189          +0.100    -         -           scratch: leaves moved, all fed
 grt-16        vbf_top        grt      -0.101                 -0.101          -0.115    -         -           scratch
 eco-10        vbf_top        eco      -0.014 (before route)  -0.014          +0.052    -         -           scratch: delays trimmed
+trim-6        vbf_top        trim     +0.176 (read after)    0               +0.040    -         0           margin 0.12: 18 cells, 285 um2
+final-20      vbf_top        final    +0.386 (nominal)       0               +0.029    -         0           sign-off stopped, slack passed
+clocks-1      vbf_top        clocks   -                      -               -         -         -           stopped: GRT-0703, removal
+clocks-2      vbf_top        clocks   -                      -               -         -         -           stopped: listed net swept
+clocks-3      vbf_top        clocks   +0.027 (read after)    0               -0.202    -         -           26 clk_core leaves moved: late
+clocks-4      vbf_top        clocks   -                      -               -         -         -           reach rule, stopped
+clocks-5      vbf_top        clocks   +0.019 (read after)    0               +0.025    -         0           11 cells, 499 um2, in bound
+trim-7        vbf_top        trim     +0.188 (read after)    0               +0.038    -         0           18 cells, 285 um2, 764 s DR
+final-21      vbf_top        final    +0.397 (nominal)       0               +0.029    -         0           layout of record
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -173,3 +182,15 @@ since its script had been edited while it ran; eco2-5 and the later stages
 ran outside make, with the stage script of each. Tree-19 to eco-10 ran the
 tree stage of commit `decf176` on a copy of place-14, in a scratch build
 folder (runs/closure.rst, section 3).
+
+Trim-6 and final-20 come from the trim stage with its setup margin raised
+to 0.12 ns on eco2-5, and were overtaken by the clock trim before their
+sign-off run had ended (its timing checks had passed). Clocks-1 to
+clocks-5 ran the clock-trim stage in a scratch build folder on a copy of
+eco2-5, from a worktree of the flow as it was being written: clocks-1 and
+clocks-2 stopped in the stage's edits, clocks-3 moved 26 clk_core leaves
+that then came out late and was not used, and clocks-4, with a rule on the
+leaves' reach, was stopped (runs/closure.rst, section 8). Clocks-5, trim-7,
+the patch and final-21 ran there with the scripts of commit `c291794`
+(the trim stage's header comment was reworded after it ran), and their
+databases and stamps were carried into the build.

@@ -142,3 +142,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains, which the RTL only declares as ports"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Abstract, timing models, constraints and scan chains, as make handoff
+# writes them from this build
+[[rebuilt]]
+committed = "handoff/vbf_top/vbf_top.lef"
+built     = "build/handoff/package/vbf_top/vbf_top.lef"
+
+[[rebuilt]]
+committed = "handoff/vbf_top/vbf_top_*.lib"
+built     = "build/handoff/package/vbf_top/vbf_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/vbf_top/vbf_top.*.sdc"
+built     = "build/handoff/package/vbf_top/vbf_top.*.sdc"
+
+[[rebuilt]]
+committed = "handoff/vbf_top/vbf_top.scan.json"
+built     = "build/handoff/package/vbf_top/vbf_top.scan.json"
+
+# The mapping table, and the manifest, whose hashes tie the committed views
+# to the GDS, netlists and SPEF of the build
+[[rebuilt]]
+committed = "handoff/memory_mapping.rst"
+built     = "build/handoff/package/memory_mapping.rst"
+
+[[rebuilt]]
+committed = "handoff/manifest.tsv"
+built     = "build/handoff/package/manifest.tsv"
