@@ -389,8 +389,10 @@ partition's ``clk_core`` tree takes 2.29 ns at the slow corner and 1.06 ns
 at the fast one from its pin to its registers' mean (input slew 0.4 ns), so
 the top reaches each partition's clock pin through buffers that drive short
 wires, as its own tree does, and a path of equal make-up for the four
-partitions. The registers on port paths lie within 300 ps of their clock's
-mean at every corner.
+partitions. The offsets are set again on the routed wires, by buf_16 cells
+before the top's register trees and before single partition pins. The
+registers on port paths lie within 300 ps of their clock's mean at every
+corner.
 
 6.2 Crossings
 -------------

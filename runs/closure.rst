@@ -256,22 +256,26 @@ and 18 of 20 (survivors 93 and 101, both control). The run lists no
 
 The top was laid out again on place-14 with the partition's final-18 views:
 tree-18 to eco-9 from the flow of commit ``12ec4ac``, eco2-5, trim-5 and
-final-19 from the scripts of this commit, which do the same for those
-stages (runs/runs.rst). The next table compares the top's figures with
-those of final-16, the top signed off before on the partition's final-10.
+final-19 from the scripts of commit ``97adc7e`` (runs/runs.rst), and
+final-21 from the same eco2-5 through the clock trim and trim of section 8.
+The next table compares the top's figures with those of final-16, the top
+signed off before on the partition's final-10. Offsets of the partitions
+against the top's registers are those of the stage that read them last
+(eco2-5 for final-19, clocks-5 for final-21).
 
-==================================  ======================  ======================
-figure                              final-16                final-19
-==================================  ======================  ======================
-sign-off verdict                    SIGNOFF PASS, 30        FAIL: slack; 29 pass
-setup, func, slow (ns)              +0.190                  -0.014
-hold, worst (ns)                    +0.063                  +0.035
-flat timing, lines passing          10 of 12                12 of 12
-port clocks, slow (ps)              313.6, 350.0 (fail)     154.8, 385.9 (fail)
-port clocks, fast (ps)              230.2, 231.8            108.0, 249.2
-outside the outline                 17 layers               none
-scan shift, fewest edges            71                      71
-==================================  ======================  ======================
+==================================  ======================  ======================  ======================
+figure                              final-16                final-19                final-21
+==================================  ======================  ======================  ======================
+sign-off verdict                    SIGNOFF PASS, 30        FAIL: slack; 29 pass    SIGNOFF PASS, 30
+setup, func, slow (ns)              +0.190                  -0.014                  +0.146
+hold, worst (ns)                    +0.063                  +0.035                  +0.038
+flat timing, lines passing          10 of 12                12 of 12                12 of 12
+port clocks, slow (ps)              313.6, 350.0 (fail)     154.8, 385.9 (fail)     154.5, 157.2
+port clocks, fast (ps)              230.2, 231.8            108.0, 249.2            107.9, 70.3
+partitions to top, slow (ns)        not measured            -0.177 to +0.164        -0.121 to +0.033
+outside the outline                 17 layers               none                    none
+scan shift, fewest edges            71                      71                      71
+==================================  ======================  ======================  ======================
 
 Port clocks give clk_core and clk_ingest (``make port-clocks STAGE=final
 PORT_LEVELS=vbf_top``). At the slow corner 26 clk_ingest port registers
@@ -365,3 +369,15 @@ read +0.188 ns and +0.038 ns.
 clk_core 154.5 ps and clk_ingest 157.2 ps from the port registers' mean at
 the slow corner (final-19: 385.9 ps), and 107.9 ps and 70.3 ps at the fast
 one. ``make check-outline`` passes on final-21's GDS.
+
+``signoff run signoff/vbf_top.toml --record -j 10`` on final-21 ends in
+SIGNOFF PASS with 30 checks (drc in 4,157 s, lvs 11 of 11): functional
+setup +0.146 / +2.221 / +3.342 ns and hold +0.260 / +0.117 / +0.038 ns at
+the slow, typical and fast corners, IR drop 0.125% and 154.58 mW. The
+mutants are the same as on final-19 (26 of 30, 18 of 20). ``make
+flat-timing`` on final-21 with final-18 passes 12 of 12 lines (functional
+setup +0.164 / +2.206 / +3.324 ns, hold +0.229 / +0.117 / +0.038 ns), and
+the top's own registers sit within 0.017 ns of all clk_core registers and
+0.031 to 0.065 ns of all clk_ingest registers at every corner (final-19:
+0.137 ns and -0.077 ns at the slow corner). ``make scan-sim-top`` passes on
+final-21 (403 s, fewest edges 71 each way).

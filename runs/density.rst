@@ -250,3 +250,21 @@ window rules included. Global density from the deck's report::
    Metal1     39.91%    Metal4     41.47%    TopMetal1  40.07%
    Metal2     36.84%    Metal5     37.81%    TopMetal2   0.00%
    Metal3     37.61%
+
+6 Top final-21
+==============
+
+``signoff run signoff/vbf_top.density.toml --only drc -j 4`` on final-21,
+the top laid out with the tiled fill around four copies of final-18,
+failed TM2.c alone (3,941 s, beside the top's sign-off run). Every other
+rule of the main, extra and density decks passed, window rules included.
+Global density of the whole outline from the deck's report::
+
+   Activ      36.38%    Metal3     39.91%    TopMetal1  40.56%
+   GatPoly    21.37%    Metal4     42.98%    TopMetal2   0.00%
+   Metal1     41.94%    Metal5     37.03%
+   Metal2     40.05%
+
+With the top's sign-off of final-21 (drc, lvs and timing on the filled
+layout, section 8 of runs/closure.rst), the open item of section 4.5 is
+closed but for TM2.c, which the chip meets.
