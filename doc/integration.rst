@@ -13,22 +13,29 @@ the supply stripes lie on TopMetal1. TopMetal2 belongs to the chip, which
 brings the supply to the block's stripes on that layer and may route over the
 block on it alone.
 
-The layouts of record are the partition's final-18 and the top's final-19,
-which holds final-18 four times. Most tables below were measured on the
-layouts signed off before them (the top's final-16 with the partition's
-final-10), and each table names its layout, so a figure of final-16 or
-final-10 stands until it is measured again. The next table lists the
-sign-off runs.
+The layouts of record are the partition's final-18 and the top's final-21,
+which holds final-18 four times. Every table below names the layout it was
+read on and the run that made its figures. The next table lists the
+sign-off runs of these layouts.
 
-=============  ========  =======================================================  ==========================
-level          layout    run                                                      result
-=============  ========  =======================================================  ==========================
-vbf_partition  final-18  ``signoff run signoff/vbf_partition.toml --record``      SIGNOFF PASS, 29 checks
-vbf_partition  final-18  ``signoff run signoff/vbf_partition.toml --release``     SIGNOFF PASS, 30 checks
-vbf_top        final-19  ``signoff run signoff/vbf_top.toml --record``            SIGNOFF FAIL, slack alone
-vbf_partition  final-10  ``signoff run signoff/vbf_partition.toml --record``      SIGNOFF PASS, 28 checks
-vbf_top        final-16  ``signoff run signoff/vbf_top.toml --record``            SIGNOFF PASS, 30 checks
-=============  ========  =======================================================  ==========================
+=============  ========  ====================================================  ===========================
+level          layout    run                                                   result
+=============  ========  ====================================================  ===========================
+vbf_partition  final-18  ``signoff run signoff/vbf_partition.toml --record``   SIGNOFF PASS, 29 checks
+vbf_partition  final-18  ``signoff run signoff/vbf_partition.toml --release``  SIGNOFF PASS, 31 checks
+vbf_top        final-21  ``signoff run signoff/vbf_top.toml --record``         SIGNOFF PASS, 30 checks
+vbf_top        final-21  ``signoff run signoff/vbf_top.toml --release``        SIGNOFF PASS, 32 checks
+=============  ========  ====================================================  ===========================
+
+The partition's release run compared its ten hand-off views with those
+built again from the layout (10 of 10 equal), found all 17 recorded figures
+within 2% of the record, and caught 30 of 30 mutants and 18 of 20 control
+mutants. The top's record run wrote its 15 figures to the record. Its
+release run passed the record check (17 of 17 items), found its 13
+hand-off files equal to those built again, and caught 26 of 30 mutants and
+18 of 20 control mutants. The top's worst setup slack is +0.146 ns at the slow
+corner (``voxel_tready`` into the voxel FIFO), and its worst hold slack
++0.038 ns at the fast corner.
 
 2 Outline and placement
 =======================
@@ -40,7 +47,7 @@ The outline is 3,882.72 x 2,426.76 um (9,422,430 um2, ratio 1.6000), with
 its origin at the lower left corner. The partitions sit 2 x 2 about a
 west-east spine from y = 986.58 to 1,440.18 um, the west and east partitions
 60 um apart, and a bay of 228.48 um closes the east end (specification,
-section 8.2). The next table gives the placed blocks of final-16, read from
+section 8.2). The next table gives the placed blocks of final-21, read from
 its database, each by its lower left corner.
 
 ==============================================  ===========  ====================  ===================
@@ -50,12 +57,13 @@ instance                                        orientation  lower left (um)    
 ``u_part_ne``                                   R0           1,857.12, 1,440.18    1,797.12 x 986.58
 ``u_part_sw``                                   MX           0.00, 0.00            1,797.12 x 986.58
 ``u_part_se``                                   MX           1,857.12, 0.00        1,797.12 x 986.58
-``u_seed_engine/u_table_port/u_table/u_macro``  R0           1,548.96, 1,179.36    784.48 x 64.36
+``u_seed_engine/u_table_port/u_table/u_macro``  R0           1,548.96, 1,183.14    784.48 x 64.36
 ==============================================  ===========  ====================  ===================
 
 The north partitions are placed R0 and the south ones MX, so that every
 partition's pin edge faces the spine. The last instance is the geometry table
-(``RM_IHPSG13_1P_64x64_c2_bm_bist``) in the middle of the spine.
+(``RM_IHPSG13_1P_64x64_c2_bm_bist``) in the middle of the spine, placed R0
+with its middle 1.94 um north of the spine's.
 
 2.2 Halos and keep-outs
 -----------------------
@@ -63,54 +71,31 @@ partition's pin edge faces the spine. The last instance is the geometry table
 The chip must place no cell and route no wire inside the outline on any
 layer below TopMetal2, since TopMetal1 carries the block's stripes and fill
 and the lower layers its cells and wires. Inside the block, the keep-outs of
-the next table apply (final-16).
+the next table apply (final-21, read from its database).
 
-==============================  ==================================================  ================================================
-keep-out                        extent                                              purpose
-==============================  ==================================================  ================================================
-halo, placement                 10 um on every side of each partition and of the    no standard cell against a block edge
-                                geometry table
-soft placement blockage         x = 1,797.12 to 1,857.12 um, over the north and     keeps global placement out of the channels;
-                                south channels                                      repair may still place buffers there
-Metal5 obstruction              0.35 um along each partition edge that faces the    keeps the top's Metal5 wires clear of the
-                                spine (y = 986.58 to 986.93 and 1,439.83 to         partitions' supply vias, which stand 0.31 um
-                                1,440.18 um)                                        past the partition outline
-==============================  ==================================================  ================================================
+==========================  ==================================================  ================================================
+keep-out                    extent                                              purpose
+==========================  ==================================================  ================================================
+halo, placement             10 um on every side of each partition and of the    no standard cell against a block edge
+                            geometry table
+soft placement blockage     x = 1,797.12 to 1,857.12 um, over the north and     keeps global placement out of the channels,
+                            south channels                                      while repair may still place buffers there
+==========================  ==================================================  ================================================
 
-Final-19 has no Metal5 obstruction: the partitions' cores stop one row
-inside their outlines, so their supply vias no longer stand past them.
+The top holds no routing obstruction of its own.
 
-2.3 Layout past the outline
----------------------------
+2.3 Layout at the outline
+-------------------------
 
-The layout of final-16 reaches past its outline. At the north and south edges
-the partitions' supply via stacks and the wells and rails of cells in the
-outermost rows stand out, and at the west and east edges the wells of cells
-in the outermost sites. The chip's own shapes must keep the kit's spacing
-from these. The next table gives the largest overhang of each layer, measured
-with KLayout on the GDS of final-16 (the bounding box is -0.24, -0.63 to
-3,882.96, 2,427.39 um).
-
-===================================  ===========  ===========  ===========  ===========
-layer                                north (um)   south (um)   west (um)    east (um)
-===================================  ===========  ===========  ===========  ===========
-TopMetal1                            0.63         0.63         -            -
-TopVia1                              0.21         0.21         -            -
-Metal5                               0.31         0.31         -            -
-Metal4, Metal2                       0.145        0.145        -            -
-Metal3                               0.10         0.10         -            -
-Metal1                               0.22         0.22         -            -
-Via1 to Via4                         0.095        0.095        -            -
-NWell                                0.39         0.39         0.24         0.24
-pSD                                  0.18         0.18         0.24         0.16
-Activ                                0.15         0.15         -            -
-Cont                                 0.08         0.08         -            -
-===================================  ===========  ===========  ===========  ===========
-
-The TopMetal1 overhang also comes from the top's own VSS stripes in the
-channel and the bay. The floorplan stage now stops the rows of both levels
-one site and one row inside the outline, and the table is measured again on
-the next layout.
+Every shape of both levels lies inside its outline. ``make check-outline``
+read the GDS of final-18 and final-21 and found each drawn extent equal to
+the outline (0, 0 to 1,797.12, 986.58 um for the partition and 0, 0 to
+3,882.72, 2,426.76 um for the top). The floorplan stage of each level
+starts its rows one site (0.48 um) and one row (3.78 um) inside the outline,
+so that the cells' wells and rails and the supply via stacks on the outer
+rails stay inside it. The signal pins (section 3) and the full-height
+TopMetal1 stripes (section 6.1) reach the outline, and the metal fill stays
+back from it by the distances of section 7.
 
 3 Pins
 ======
@@ -125,49 +110,49 @@ pins are Metal3 rectangles 0.72 um deep and 0.20 um wide on a 0.42 um
 pitch. North pins are Metal2 and Metal4 rectangles 0.20 um wide and 0.72 um
 deep on a 0.48 um pitch.
 
-The next table summarizes the 525 signal pins of final-16, read from its
-database. Positions are pin centres, y on the west and east edges and x on
-the north edge. The supply pins are given in section 6.1.
+The next table summarizes the 525 signal pins of final-21, read from its
+DEF. Positions are pin centres, y on the west and east edges and x on the
+north edge. The supply pins are given in section 6.1.
 
 ===================================  =====  =====  =======  ======================
 ports                                count  edge   layer    position (um)
 ===================================  =====  =====  =======  ======================
-``ingest_tdata[63:0]``               64     west   Metal3   996.66 to 1,426.32
-``ingest_tvalid``                    1      west   Metal3   1,404.06
-``ingest_tlast``                     1      west   Metal3   1,417.50
-``ingest_tready``                    1      west   Metal3   1,403.64
-``raw_in_data[127:0]``               128    west   Metal3   1,011.78 to 1,426.74
-``raw_in_valid``                     1      west   Metal3   1,052.52
-``clk_ingest``                       1      west   Metal3   1,415.82
-``rst_ingest_n``                     1      west   Metal3   1,416.66
-``scan_in[19:0]``                    20     west   Metal3   1,016.40 to 1,430.10
-``scan_en``                          1      west   Metal3   1,414.56
-``test_mode``                        1      west   Metal3   1,417.92
-``raw_out_data[127:0]``              128    east   Metal3   997.50 to 1,429.68
-``raw_out_valid``                    1      east   Metal3   1,018.92
-``partial_tdata[31:0]``              32     east   Metal3   1,194.06 to 1,267.56
-``partial_tvalid``                   1      east   Metal3   1,225.56
-``partial_tlast``                    1      east   Metal3   1,003.38
-``partial_tready``                   1      east   Metal3   1,220.10
-``voxel_tdata[31:0]``                32     east   Metal3   1,269.66 to 1,344.42
-``voxel_tvalid``                     1      east   Metal3   1,277.64
-``voxel_tlast``                      1      east   Metal3   1,280.58
-``voxel_tready``                     1      east   Metal3   1,275.96
-``scan_out[19:0]``                   20     east   Metal3   996.66 to 1,430.10
-``apb_paddr[11:0]``                  12     north  Metal2   1,808.16 to 1,840.32
+``ingest_tdata[63:0]``               64     west   Metal3   1,001.70 to 1,426.74
+``ingest_tvalid``                    1      west   Metal3   1,197.00
+``ingest_tlast``                     1      west   Metal3   1,409.52
+``ingest_tready``                    1      west   Metal3   1,196.16
+``raw_in_data[127:0]``               128    west   Metal3   1,000.02 to 1,426.32
+``raw_in_valid``                     1      west   Metal3   1,053.36
+``clk_ingest``                       1      west   Metal3   1,408.68
+``rst_ingest_n``                     1      west   Metal3   1,407.42
+``scan_in[19:0]``                    20     west   Metal3   996.66 to 1,430.10
+``scan_en``                          1      west   Metal3   1,409.10
+``test_mode``                        1      west   Metal3   1,412.04
+``raw_out_data[127:0]``              128    east   Metal3   996.66 to 1,429.68
+``raw_out_valid``                    1      east   Metal3   1,018.08
+``partial_tdata[31:0]``              32     east   Metal3   1,165.08 to 1,258.32
+``partial_tvalid``                   1      east   Metal3   1,187.76
+``partial_tlast``                    1      east   Metal3   1,004.22
+``partial_tready``                   1      east   Metal3   1,186.08
+``voxel_tdata[31:0]``                32     east   Metal3   1,280.16 to 1,351.56
+``voxel_tvalid``                     1      east   Metal3   1,280.58
+``voxel_tlast``                      1      east   Metal3   1,283.52
+``voxel_tready``                     1      east   Metal3   1,279.32
+``scan_out[19:0]``                   20     east   Metal3   997.08 to 1,430.10
+``apb_paddr[11:0]``                  12     north  Metal2   1,807.68 to 1,841.76
 ``apb_pwdata[31:0]``                 18     north  Metal2   1,807.20 to 1,847.04
-                                     14     north  Metal4   1,833.12 to 1,847.04
-``apb_prdata[31:0]``                 32     north  Metal2   1,808.64 to 1,842.72
-``apb_psel``                         1      north  Metal2   1,817.76
-``apb_penable``                      1      north  Metal2   1,815.36
-``apb_pwrite``                       1      north  Metal4   1,845.60
-``apb_pready``                       1      north  Metal2   1,826.40
-``apb_pslverr``                      1      north  Metal2   1,817.28
-``irq``                              1      north  Metal4   1,840.32
-``clk_core``                         1      north  Metal4   1,838.40
-``clk_apb``                          1      north  Metal4   1,839.36
+                                     14     north  Metal4   1,807.20 to 1,847.04
+``apb_prdata[31:0]``                 32     north  Metal2   1,808.64 to 1,844.16
+``apb_psel``                         1      north  Metal2   1,821.12
+``apb_penable``                      1      north  Metal2   1,808.16
+``apb_pwrite``                       1      north  Metal4   1,841.76
+``apb_pready``                       1      north  Metal2   1,817.28
+``apb_pslverr``                      1      north  Metal2   1,814.40
+``irq``                              1      north  Metal4   1,846.56
+``clk_core``                         1      north  Metal4   1,839.36
+``clk_apb``                          1      north  Metal4   1,839.84
 ``rst_core_n``                       1      north  Metal4   1,838.88
-``rst_apb_n``                        1      north  Metal4   1,846.08
+``rst_apb_n``                        1      north  Metal4   1,822.08
 ===================================  =====  =====  =======  ======================
 
 4 Clocks
@@ -178,44 +163,52 @@ ports                                count  edge   layer    position (um)
 
 Each clock port feeds its own tree in the top and, for ``clk_core`` and
 ``clk_ingest``, the clock pins of the four partitions, behind which each
-partition has its own tree. The next table gives the mean clock arrival over
-the top's own registers, counted from the clock port, which is the reference
-of the port budgets (section 4.2), and the farthest port register from that
-mean, both from the sign-off of final-16 (SPEF scaled to each corner).
+partition has its own tree. The next table gives the mean clock arrival
+over the top's own registers, counted from the clock port, which is the
+reference of the port budgets (section 4.2), and the farthest port register
+from that mean. Both come from the sign-off of final-21, which scales the
+SPEF to each corner.
 
-==============  ================  ================  ================  ==========================
-clock           slow (ns)         typical (ns)      fast (ns)         farthest port register,
-                                                                      slow / typical / fast (ps)
-==============  ================  ================  ================  ==========================
-``clk_core``    3.923             2.490             1.708             227 / 176 / 141
-``clk_ingest``  3.122             2.045             1.436             365 / 269 / 208
-``clk_apb``     1.727             1.070             0.700             56 / 38 / 27
-==============  ================  ================  ================  ==========================
+==============  =========  ============  =========  ==========================
+clock           slow (ns)  typical (ns)  fast (ns)  farthest port register,
+                                                    slow / typical / fast (ps)
+==============  =========  ============  =========  ==========================
+``clk_core``    3.857      2.434         1.662      180 / 120 / 86
+``clk_ingest``  3.042      1.970         1.374      156 / 101 / 69
+``clk_apb``     1.815      1.123         0.733      44 / 34 / 29
+==============  =========  ============  =========  ==========================
+
+The farthest port registers are ``u_partial_fifo/store[19][30]``
+(``clk_core``) and ``u_raw_east/out_data[94]`` (``clk_ingest``), both
+early, at every corner. The specification (section 6.1) holds the port
+registers within 300 ps of their clock's mean, and every clock passes at
+every corner in both modes (sign-off's clocks check, 22 of 22 items).
 
 The port registers are the registers on paths from input ports and to output
 ports. The next table gives their arrival from ``make port-clocks
-STAGE=final PORT_LEVELS=vbf_top`` on final-16, which reads the flow's nominal
-extraction and so times the slow corner earlier and the fast corner later
-than sign-off (``clk_core`` over all the top's registers: 3.814 against
-3.923 ns at slow, 1.759 against 1.708 ns at fast). The target reports the
-slow and fast corners only. The specification (section 6.1) holds the port
-registers within 300 ps of their clock's mean.
+STAGE=final PORT_LEVELS=vbf_top`` on final-21, which reads the flow's
+nominal extraction and so times the slow corner earlier and the fast corner
+later than sign-off. The target reports the slow and fast corners only.
 
 ==============  ======  =========  =========  =========  =========  ===========
 clock           corner  registers  min (ps)   mean (ps)  max (ps)   off (ps)
 ==============  ======  =========  =========  =========  =========  ===========
-``clk_core``    slow    2,149      3,667.4    3,706.8    4,020.4    313.6
-``clk_ingest``  slow    342        2,688.2    2,972.5    3,322.6    350.0
-``clk_apb``     slow    1,401      1,622.8    1,647.8    1,698.8    51.0
-``clk_core``    fast    2,149      1,657.7    1,683.4    1,913.5    230.2
-``clk_ingest``  fast    342        1,339.4    1,500.4    1,732.2    231.8
-``clk_apb``     fast    1,401      714.6      733.3      763.5      30.2
+``clk_core``    slow    2,149      3,576.2    3,709.7    3,864.2    154.5
+``clk_ingest``  slow    342        2,783.4    2,940.6    3,028.3    157.2
+``clk_apb``     slow    1,401      1,702.5    1,731.7    1,772.7    41.0
+``clk_core``    fast    2,149      1,618.8    1,682.2    1,790.1    107.9
+``clk_ingest``  fast    342        1,358.8    1,429.1    1,483.7    70.3
+``clk_apb``     fast    1,401      747.4      770.3      801.3      31.0
 ==============  ======  =========  =========  =========  =========  ===========
 
 Off is the largest distance of a port register from the port registers' own
-mean. At the slow corner 22 registers of ``clk_core`` and 24 of
-``clk_ingest`` lie outside 300 ps, the farthest being the partial FIFO's and
-ingest's input registers (section 10).
+mean. The specification (section 6.1) holds it within 300 ps, and every
+clock passes at both corners. The farthest registers are the voxel FIFO's
+(``clk_core``, behind ``voxel_tready``) and the east raw-capture registers
+(``clk_ingest``, ``u_raw_east/out_data[94]``, 157.2 ps early at the slow
+corner). The same run puts the port registers' mean 39.9 ps (slow) and
+26.4 ps (fast) before the mean over all the top's ``clk_core`` registers,
+and within 2.2 ps of it for the other clocks.
 
 4.2 Port budgets
 ----------------
@@ -231,21 +224,22 @@ port, and an output budget the time that the chip needs before the next such
 edge. The chip's registers that drive or capture the block's ports must be
 clocked with the insertion delay of section 4.1, or the chip's constraints
 must carry the difference. The next table names the reference registers of
-final-16, which the sign-off run chose at each corner.
+final-21, which the sign-off run chose at each corner, with their arrival
+(``reference`` lines of the run's timing reports, the same in both modes).
 
-==============  =======  ===========================================================
-clock           corner   reference register (clock pin)
-==============  =======  ===========================================================
-``clk_core``    slow     ``u_seed_engine/u_multiplier/low_q[29]``
-``clk_core``    typical  ``u_seed_engine/tx_mag_q[7]``
-``clk_core``    fast     ``u_seed_engine/mul_a_q[13]``
-``clk_ingest``  slow     ``u_ingest_reset/stage[0]``
-``clk_ingest``  typical  ``u_raw_east/out_data[12]``
-``clk_ingest``  fast     ``u_raw_east/out_data[12]``
-``clk_apb``     slow     ``u_apb_regs/snap_offset[13]``
-``clk_apb``     typical  ``u_apb_regs/apb_prdata[28]``
-``clk_apb``     fast     ``u_apb_regs/offset[46]``
-==============  =======  ===========================================================
+==============  =======  ============================================  ============
+clock           corner   reference register (clock pin)                arrival (ns)
+==============  =======  ============================================  ============
+``clk_core``    slow     ``u_voxel_fifo/store[2][3]``                  3.857
+``clk_core``    typical  ``u_seed_engine/u_multiplier/product[40]``    2.434
+``clk_core``    fast     ``u_seed_engine/depth_room_q[2]``             1.661
+``clk_ingest``  slow     ``u_raw_west/out_data[34]``                   3.042
+``clk_ingest``  typical  ``u_raw_west/out_data[123]``                  1.970
+``clk_ingest``  fast     ``u_raw_west/out_data[90]``                   1.374
+``clk_apb``     slow     ``u_apb_regs/snap_weight[62]``                1.815
+``clk_apb``     typical  ``u_apb_regs/rx_element[28]``                 1.123
+``clk_apb``     fast     ``u_apb_regs/offset[13]``                     0.733
+==============  =======  ============================================  ============
 
 Every port, the clock ports included, is timed with the drive and load of the
 interface specification (section 1).
@@ -253,43 +247,64 @@ interface specification (section 1).
 4.3 Top and partition registers
 -------------------------------
 
-The top's constraints and the flat design must count every budget from the
-same reference. The specification (section 6.1) therefore holds the mean
-arrival over each partition's registers within 150 ps of the mean over the
-top's own registers, for ``clk_core`` and ``clk_ingest`` at the slow and the
-fast corner. Figures for that bound will come from the layout being closed
-now.
+The top's constraints and the flat design must count every budget from
+nearly the same reference. The specification (section 6.1) therefore holds
+the mean arrival over each partition's registers within 150 ps of the mean
+over the top's own registers, for ``clk_core`` and ``clk_ingest`` at the
+slow and the fast corner. The layout flow's clock trim stage (clocks-5)
+measured the offsets on its rerouted wires, extracted and scaled to each
+corner, and the next table gives them. A positive offset means that the
+partition's registers are clocked after the top's own.
 
-**Figures of final-16, made before the bound was set.** The next table gives
-the flat timing of final-16 with final-10 (``make flat-timing``, platform
-Liberty; Run record: sign-off of the top, section 9). It compares the top's
-own registers with the whole block's, the partitions included, and does not
-list each partition's mean.
+=============  ===========  ===========  ============  ============
+instance       clk_core     clk_core     clk_ingest    clk_ingest
+               slow (ns)    fast (ns)    slow (ns)     fast (ns)
+=============  ===========  ===========  ============  ============
+``u_part_nw``  +0.033       +0.044       -0.111        -0.083
+``u_part_ne``  +0.026       +0.040       -0.071        +0.001
+``u_part_sw``  -0.013       +0.020       -0.121        -0.091
+``u_part_se``  -0.048       +0.009       -0.045        +0.019
+=============  ===========  ===========  ============  ============
 
-==============  ======  ================  ===============  ================  ===============  ==========
-clock           corner  whole block,      whole block,     top's own,        top's own,       top less
-                        registers         mean (ns)        registers         mean (ns)        whole (ns)
-==============  ======  ================  ===============  ================  ===============  ==========
-``clk_core``    slow    15,877            3.748            4,009             3.922            0.174
-``clk_ingest``  slow    1,055             2.774            355               3.122            0.349
-``clk_core``    fast    15,877            1.665            4,009             1.708            0.043
-``clk_ingest``  fast    1,055             1.267            355               1.436            0.170
-==============  ======  ================  ===============  ================  ===============  ==========
+Every partition lies within the bound, the nearest to it being
+``u_part_sw`` on ``clk_ingest`` at the slow corner (121 ps early).
+
+The flat timing of final-21 with final-18 (``make flat-timing`` on
+sign-off's netlists and parasitics, platform Liberty) reads the whole block
+at once and counts the budgets from the mean over all its registers, the
+partitions' included. The next table compares that mean with the mean over
+the top's own registers.
+
+==============  ========  =========  =========  =========  =========  ==========
+clock           corner    whole      whole      top's own  top's own  top less
+                          block,     block,     registers  mean (ns)  whole (ns)
+                          registers  mean (ns)
+==============  ========  =========  =========  =========  =========  ==========
+``clk_core``    slow      15,877     3.840      4,009      3.856      +0.017
+``clk_ingest``  slow      1,055      2.976      355        3.042      +0.065
+``clk_core``    typical   15,877     2.448      4,009      2.434      -0.014
+``clk_ingest``  typical   1,055      1.930      355        1.970      +0.040
+``clk_core``    fast      15,877     1.678      4,009      1.661      -0.017
+``clk_ingest``  fast      1,055      1.344      355        1.374      +0.031
+==============  ========  =========  =========  =========  =========  ==========
 
 ``clk_apb`` reaches the top's registers alone, so both means are the same.
+The top's own means equal sign-off's to 1 ps. The flat run passes setup and
+hold at every corner in both modes (12 of 12 lines). In the functional mode
+its worst setup slack is +0.164 / +2.206 / +3.324 ns and its worst hold
+slack +0.229 / +0.117 / +0.038 ns at the slow, typical and fast corners.
+
 The partitions' clock pins are reached as the next table shows (``make
-port-clocks`` on final-16, nominal extraction). The east partitions' pins
-are reached 130 to 140 ps later than the west ones at the slow corner and
-100 to 110 ps later at the fast corner.
+port-clocks`` on final-21, nominal extraction).
 
 =============  ==========  ==========  ==========  ==========
 instance       clk_core    clk_core    clk_ingest  clk_ingest
                slow (ns)   fast (ns)   slow (ns)   fast (ns)
 =============  ==========  ==========  ==========  ==========
-``u_part_nw``  1.319       0.642       1.392       0.698
-``u_part_ne``  1.447       0.753       1.532       0.801
-``u_part_sw``  1.313       0.636       1.389       0.695
-``u_part_se``  1.441       0.748       1.531       0.800
+``u_part_nw``  1.645       0.742       1.995       0.934
+``u_part_ne``  1.639       0.738       1.925       0.980
+``u_part_sw``  1.594       0.720       1.986       0.926
+``u_part_se``  1.560       0.706       1.943       0.995
 =============  ==========  ==========  ==========  ==========
 
 4.4 Asynchronous clocks
@@ -298,7 +313,7 @@ instance       clk_core    clk_core    clk_ingest  clk_ingest
 ``clk_core``, ``clk_ingest`` and ``clk_apb`` are mutually asynchronous and
 may come from unrelated sources, in the functional mode and in ``shift``
 alike. Each clock is a group of its own. The constraints declare no clock
-groups: every path between two clocks is bounded by ``set_max_delay
+groups. Every path between two clocks is bounded by ``set_max_delay
 -ignore_clock_latency`` to one period of the receiving clock and has no hold
 check, so that held data settles before the synchronized strobe uses it. A
 chip analysis that reads the block flat must keep these bounds and must not
@@ -323,15 +338,15 @@ synchronizer on its domain's clock, at each level that uses it, so the chip
 may release it with no timing relation to the clocks. The clocks must run
 while a reset is asserted, and the resets may be asserted in any order and
 together. The next table lists the synchronizers of each reset and the bound
-within which assertion must reach them, which sign-off of final-16 met.
+within which assertion must reach them, which sign-off of final-21 met.
 
 ================  ==============  ====================================================  ==========  =======
 port              domain          synchronizers                                         assertion   minimum
                                                                                         (ns)        (ns)
 ================  ==============  ====================================================  ==========  =======
-``rst_core_n``    ``clk_core``    ``u_core_reset`` in the top and in each partition;    9.766       200
-                                  ``u_seed_reset``, synchronized on assertion too;
-                                  ``u_apb_regs/core_reset_flag`` on ``clk_apb``
+``rst_core_n``    ``clk_core``    ``u_core_reset`` in the top and in each partition,    9.766       200
+                                  ``u_seed_reset``, synchronized on assertion too,
+                                  and ``u_apb_regs/core_reset_flag`` on ``clk_apb``
 ``rst_ingest_n``  ``clk_ingest``  ``u_ingest_reset`` in the top and in each partition   10.0        200
 ``rst_apb_n``     ``clk_apb``     ``u_apb_reset``                                       20.0        200
 ================  ==============  ====================================================  ==========  =======
@@ -350,25 +365,31 @@ reset ports drive their domains directly (section 8).
 ------------------
 
 The block's supply is ``VDD`` and ``VSS`` on vertical TopMetal1 stripes,
-2.2 um wide, in pairs with VDD 6.2 um east of VSS (4.0 um apart) at a pitch
-of 75.6 um. The partitions' stripes are their supply pins, and the top draws
-its own stripes over them at the same positions from the south edge to the
-north edge, adds one pair down the channel, and continues the east column's
-pitch over the bay. Metal1 carries the cell rails, and Metal5 the SRAMs'
-grid. The next table gives the stripe centres of final-16, read from its
-database (x, um). All stripes run the full height of the outline.
+2.2 um wide, in pairs 6.2 um apart between centres (4.0 um between edges)
+at a pitch of 75.6 um. Metal1 carries the cell rails, and Metal5 the SRAMs'
+grid. The partitions' stripes are their supply pins, with VDD east of VSS.
+The top draws a stripe on each of them from the south edge to the north
+edge, adds one pair down the channel with VDD on the west, and draws its
+own grid over the spine and the bay. That grid lies one site (0.48 um) east
+of the partitions' stripes, so each spine stripe overlaps the full-height
+stripe beside it by 1.72 um. The next table gives the stripe centres of
+final-21, read from its DEF (x, um).
 
-=====================================  ======================  ======================  =====
-column                                 VSS centres             VDD centres             pairs
-=====================================  ======================  ======================  =====
-west (``u_part_nw``, ``u_part_sw``)    13.60 to 1,752.40       19.80 to 1,758.60       24
-channel                                1,830.22                1,824.02                1
-east (``u_part_ne``, ``u_part_se``)    1,870.72 to 3,609.52    1,876.92 to 3,615.72    24
-east bay                               3,685.12 to 3,836.32    3,691.32 to 3,842.52    3
-=====================================  ======================  ======================  =====
+=====================================  ======================  ======================  =====  ========================
+stripes                                VSS centres             VDD centres             pairs  y (um)
+=====================================  ======================  ======================  =====  ========================
+over ``u_part_nw`` and ``u_part_sw``   14.08 to 1,752.88       20.28 to 1,759.08       24     0 to 2,426.76
+spine, west                            14.56 to 1,753.36       20.76 to 1,759.56       24     989.86 to 1,436.90
+channel                                1,830.70                1,824.50                1      0 to 2,426.76
+over ``u_part_ne`` and ``u_part_se``   1,871.20 to 3,610.00    1,877.40 to 3,616.20    24     0 to 2,426.76
+spine, east                            1,871.68 to 3,610.48    1,877.88 to 3,616.68    24     989.86 to 1,436.90
+east bay                               3,686.08 to 3,837.28    3,692.28 to 3,843.48    3      0 to 2,426.76
+=====================================  ======================  ======================  =====  ========================
 
-The top's supply pins are the stripes' segments over the spine (y = 989.86
-to 1,436.90 um) and the channel and bay stripes over their whole length.
+The top's supply pins are the spine stripes and the channel and bay
+stripes, 60 shapes on each net. The stripes over the partitions are not
+pins, but they join the pins through the overlap and the partitions' own
+stripes.
 
 6.2 TopMetal2 straps
 --------------------
@@ -376,7 +397,7 @@ to 1,436.90 um) and the channel and bay stripes over their whole length.
 The chip's TopMetal2 straps are expected to cross the stripes and connect to
 them with TopVia2 at every crossing. The sign-off IR analyses hold each rail
 at its TopMetal1 pins: the partition's along its stripes, and the top's along
-the spine segments and the channel and bay stripes. The figures of section
+the spine stripes and the channel and bay stripes. The figures of section
 6.3 therefore hold where straps cross every stripe over the spine and over
 both rows of partitions. The drop in the chip's grid down to the stripes is
 not part of them.
@@ -391,42 +412,61 @@ is taken at the typical corner on the bench run ``workload``.
 =============  ========  ======  ===================  ===================  ==========
 level          layout    share   VDD drop             VSS drop             power (mW)
 =============  ========  ======  ===================  ===================  ==========
-vbf_partition  final-10  2.0%    0.070% (0.844 mV)    0.102% (1.22 mV)     24.15
-vbf_top        final-16  1.0%    0.138% (1.65 mV)     0.153% (1.84 mV)     155.28
+vbf_partition  final-18  2.0%    0.072% (0.858 mV)    0.062% (0.741 mV)    23.93
+vbf_top        final-21  1.0%    0.093% (1.12 mV)     0.125% (1.50 mV)     154.58
 =============  ========  ======  ===================  ===================  ==========
 
-The top's 155.28 mW includes the four partitions and the geometry table
-(96.64 mW together) and 26.04 mW of clock power.
+The partition's figures come from its release run and the top's from its
+sign-off run. The top's 154.58 mW includes the four partitions and the
+geometry table (95.79 mW together, each partition counted with the 23.93 mW
+of its own run) and 26.67 mW of clock power.
 
 7 Density and fill
 ==================
 
-The final stage of each level fills Metal1 to Metal5 with shapes of 2 x 5 um,
-1.2 um apart and 1.0 um from other metal, and TopMetal1 with shapes of
-10 x 5 um, 3.0 um apart and 4.9 um from other metal, all on the fill datatype
-(22). TopMetal2 gets no fill. The sign-off configurations leave the kit's
-density rules out, and the next table gives the global densities from ``signoff
-run --only drc`` with the density rules added (Run record: metal density of
-the layouts).
+The final stage of each level fills Metal1 to TopMetal1 on the fill
+datatype (22) of the GDS alone. It cuts the free area of each layer into
+pieces on a grid of cells, so that a gap between wires gets fill wherever a
+piece of the minimum width fits. No fill goes into a block's outline on a
+layer that the block obstructs, and TopMetal2 gets no fill. The next table
+gives the fill rules, in um.
+
+=========  ==========  =======  ========  ===========  =========
+layer      cell        to fill  to metal  to outline   min width
+=========  ==========  =======  ========  ===========  =========
+Metal1     5 x 5       0.6      0.6       1.0          1.0
+Metal2     5 x 5       0.6      0.6       1.0          1.0
+Metal3     5 x 5       0.6      0.6       1.0          1.0
+Metal4     5 x 5       1.2      1.0       1.0          1.0
+Metal5     5 x 5       2.0      1.0       1.0          1.0
+TopMetal1  10 x 5      3.0      4.9       4.9          5.0
+=========  ==========  =======  ========  ===========  =========
+
+The sign-off configurations leave the kit's density rules out. The next
+table gives the global densities from the density configurations
+(``signoff run signoff/LEVEL.density.toml --only drc``), which add them.
 
 =========  =======================  ===================  ===========
-layer      vbf_partition, final-10  vbf_top, final-16    kit (%)
+layer      vbf_partition, final-18  vbf_top, final-21    kit (%)
 =========  =======================  ===================  ===========
-Activ      37.82%                   36.45%               35 to 55
-GatPoly    20.09%                   21.47%               15 or more
-Metal1     33.73%                   31.28%               35 to 60
-Metal2     25.67%                   25.56%               35 to 60
-Metal3     30.83%                   30.43%               35 to 60
-Metal4     33.27%                   32.80%               35 to 60
-Metal5     33.20%                   32.88%               35 to 60
-TopMetal1  41.39%                   47.28%               25 to 70
+Activ      37.72%                   36.38%               35 to 55
+GatPoly    19.96%                   21.37%               15 or more
+Metal1     39.91%                   41.94%               35 to 60
+Metal2     36.84%                   40.05%               35 to 60
+Metal3     37.61%                   39.91%               35 to 60
+Metal4     41.47%                   42.98%               35 to 60
+Metal5     37.81%                   37.03%               35 to 60
+TopMetal1  40.07%                   40.56%               25 to 70
 TopMetal2  0.00%                    0.00%                25 to 70
 =========  =======================  ===================  ===========
 
-Metal1 to Metal5 miss the kit's 35%, and on final-16 some 800 um windows of
-Metal1 (one), Metal2 (27), Metal3 (nine) and Metal5 (three) hold less than
-25% (section 10). TopMetal2 is the chip's, and the chip must meet its rules
-over the whole die, the block's area included. The next table gives them.
+The top's figures cover the whole outline, the four partitions included.
+On both levels the drc check with the density rules failed TM2.c alone
+(2,048 s on the partition, 3,941 s on the top), and every other rule of the
+main, extra and density decks passed, the rules on 800 x 800 um windows
+included. The top's check leaves the partitions' insides to the partition's
+own run. TopMetal2 is the chip's, and the chip must meet its rules over the
+whole die, the block's area included. The next table gives them.
 
 =======  ===================================================================
 rule     requirement
@@ -444,7 +484,8 @@ global density until the chip's straps and fill cover them.
 
 Scan is full and inserted by the layout flow. Every chain stays inside one
 level and one clock domain. The next table lists the 20 chains, from the
-flow's scan report of each level (final-10 and final-16).
+scan description of the hand-off package, as ``make scan-sim-top`` traced
+them through the netlists of final-21 and final-18.
 
 =======================  ==============  ==============  =====================
 chains                   level           clock           flops per chain
@@ -474,9 +515,9 @@ synchronizer, ``u_seed_reset`` included, with its raw reset port, which the
 tester holds inactive during shift, so that shifted data in the synchronizer
 flops cannot reset a domain. In the functional mode both are held at 0.
 
-``make scan-sim-top`` shifts through every chain of final-16 and passes
-(209 s), and ``make scan-sim-partition`` passes on final-10. Capture was not
-simulated.
+``make scan-sim-top`` shifts through every chain of final-21 and passes
+(402.9 s, every flop toggled at least 71 times each way), and ``make
+scan-sim-partition`` passes on final-18 (38 s). Capture was not simulated.
 
 9 Kit and libraries
 ===================
@@ -503,66 +544,44 @@ revision and differs from the kit's only in the notation of one
 
 The kit's own cell Liberty is a later revision, 0.1.4 (4 November 2025),
 whose input pins carry capacitance ranges. The block was not closed against
-it. The flat timing of final-16 with final-10 on revision 0.1.4 read -0.232 ns
-of setup at the slow corner (50 endpoints) and -0.054 ns of hold at the fast
-corner (38 endpoints), and paths between registers missed as well (Run
-record: sign-off of the top, sections 8 and 9).
+it. ``make flat-timing-kit-liberty`` on final-21 with final-18 reads
+-0.109 ns of setup at the slow corner in the functional mode, on one
+endpoint (``u_seed_engine/u_multiplier/low_q[26]``), and every other line
+passes, hold at the fast corner with +0.016 ns.
 
 10 Open items
 =============
 
-The next table lists what is open on the signed-off layouts (README, What is
-open), with the figure and its reason.
+The next table lists what is open on the layouts of record, with the figure
+and its reason.
 
-=================================  =========================================  ===============================================
-item                               figure                                     reason
-=================================  =========================================  ===============================================
-flat timing, platform Liberty      setup -0.200 ns at slow (8 endpoints),     all port paths: seven scan inputs through the
-                                   hold -0.020 ns at fast (7 endpoints);      partitions' scan-input pins and
-                                   final-16 with final-10                     ``ingest_tready``; hold at the top's input
-                                                                              registers. The flat run counts budgets from
-                                                                              the whole block's mean, which the top's own
-                                                                              registers follow by 0.174 ns (``clk_core``)
-                                                                              and 0.349 ns (``clk_ingest``) at slow
-flat timing, kit Liberty 0.1.4     -0.232 ns and -0.054 ns; register paths    the later revision's input capacitance
-                                   -0.109 ns (seed multiplier) and            ranges; the block is closed against 0.1.3
-                                   -0.042 ns (a partition's leg); final-16
-                                   with final-10
-partition views                    outputs timed up to 0.164 ns early at      views written from nominal extraction, kept
-                                   slow and 0.068 ns late at fast             so that the top's ECO and later stages stand;
-                                   (``sum_data[23]``); final-10               the flat run has +0.951 ns of setup leaving
-                                                                              and +0.391 ns of hold across partition edges
-top port registers                 313.6 ps (``clk_core``) and 350.0 ps       partial FIFO and ingest input registers
-                                   (``clk_ingest``) from the mean at slow,    clocked late; cause not examined. Sign-off's
-                                   bar 300 ps; final-16                       clocks check, with its own bar, passes
-partition port registers           504.3 ps (``clk_core``) at slow; final-10  the last flops of chains 0 to 2 sit among the
-                                                                              legs, on leaves 340 to 500 ps early, and the
-                                                                              tree has no target for them
-partition abstract                 layout up to 0.63 um past the outline      the abstract is clipped to the outline; the top
-                                   (TopMetal1; 0.31 um Metal5, 0.145 um       keeps Metal5 clear of the spine edges only
-                                   Metal2 and Metal4); final-10; at the       (section 2.2)
-                                   top's outline, section 2.3
-partition ECO scan budget          shift budget of 10 ns on scan inputs in    such delays cannot be removed in one session;
-                                   the functional repair                      the partition's sign-off passes
-top ECO rounds                     first round times new nets with no wire;   the first round was kept so that its database
-                                   second adds 541 x8 buffers                 stands
-floorplan check                    1 of 41 items fails: the table's middle    the stage places the table R0 on a row snapped
-                                   2.0 um south of the spine's; final-16      down; the check wants MX
-metal density                      Metal1 to Metal5 25.6% to 33.7% against    one fill shape size (2 x 5 um) leaves routed
-                                   35%; TopMetal2 0%; final-10, final-16      channels unfilled; TopMetal2 is the chip's
-surviving mutants                  4 of 30 and 2 of 20; sign-off of final-16  reasons read from the RTL, one tried in
-                                                                              simulation
-clean-checkout flat step           passed on negative slack                   the target failed only when the script could
-                                                                              not run; it now fails on negative slack
-trim stage                         repeats 10 lines of session set-up and     moving them would change scripts of
-                                   6 of legalization                          signed-off stages
-cell counts                        33,967 a partition against 17,000;         legs that keep all 24 fraction bits of d^2;
-                                   30,831 in the top against 13,000           the seed engine, the flop FIFOs and the APB
-                                                                              snapshot. The spine grew from 83 to 120 rows
-                                                                              and the outline by 13%
-scan shift patterns                longest chains see 12 to 18 transitions    inputs flip with a probability of 1/16 a cycle
-reset simulation                   a reset shorter than 200 ns is not         every control output comes from a flop with an
-                                   detected                                   asynchronous reset
-sky130 reference                   misses 76.8 MHz at its slow corner; no     kept as a synthesized reference, so gate
-                                   layout                                     simulation covers its synthesized netlist
-=================================  =========================================  ===============================================
+=================================  ==========================================  ===============================================
+item                               figure                                      reason
+=================================  ==========================================  ===============================================
+release 1.0                        not made                                    ``signoff run --release`` passes on both
+                                                                               levels, but ``make signoff`` from a clean
+                                                                               checkout with ``make compare-builds`` has not
+                                                                               run on these layouts.
+clock reference of the partitions  within 150 ps on the clock trim's wires     No check of the project holds each partition to
+                                   (clocks-5), 29 ps to spare (``u_part_sw``,  the bound on the final layout. The flat run
+                                   ``clk_ingest``, slow)                       gives the means over all partitions together.
+stray ``clk_core`` leaf buffers    0.20 to 0.59 ns after the clock's mean at   They clock no port register, and moving them
+                                   the slow corner (eco2-5)                    onto the nearest nets with free loads made them
+                                                                               later (clocks-3). The tree stage is where they
+                                                                               can be mended (Run record: views, outlines and
+                                                                               clocks across levels, section 8).
+surviving mutants                  partition 93 and 101, top 22, 29 and 93,    Reasons from reading the RTL, not proved. The
+                                   and 25 of the draw with ``--seed 2``. The   top's survivors 3, 15 and 99 are proved equal
+                                   sign-off of final-21 caught 26 of 30 and    under legal inputs (Run record: mutant draws,
+                                   18 of 20.                                   sections 2 and 3).
+TopMetal2 density                  0% against 25% (TM2.c), both levels         TopMetal2 belongs to the chip (section 7).
+cell counts                        33,967 a partition against 17,000, and      Legs that keep all 24 fraction bits of d^2, the
+                                   30,831 in the top against 13,000            seed engine, the flop FIFOs and the APB
+                                                                               snapshot. The spine grew from 83 to 120 rows
+                                                                               and the outline by 13%.
+flat timing, kit Liberty 0.1.4     setup -0.109 ns at the slow corner, one     Recorded as information. The block is closed
+                                   endpoint (final-21 with final-18,           and signed off against 0.1.3, the Liberty that
+                                   section 9)                                  sign-off reads.
+sky130 reference                   misses 76.8 MHz at its slow corner, and     Kept as a synthesized reference, so gate
+                                   has no layout                               simulation covers its synthesized netlist.
+=================================  ==========================================  ===============================================

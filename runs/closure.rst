@@ -296,7 +296,7 @@ its 15 figures to runs/signoff.csv. Its first attempt stopped at crossings
 
 ``make check-floorplan`` passes 41 of 41 items on place-12 and place-14;
 the geometry table's row is now rounded up, so that its R0 pin edge faces
-the spine's middle (its middle 1.78 um north of the spine's).
+the spine's middle (its middle 1.94 um north of the spine's).
 
 8 Clock trim on routed wires
 ============================

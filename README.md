@@ -18,35 +18,39 @@ band, legs in the column and the pins on the south edge.
 
 ![Routed top](runs/vbf_top_final.png)
 
-The routed top (final-19, the picture that the final stage writes, scaled
+The routed top (final-21, the picture that the final stage writes, scaled
 to 1,000 pixels): the four partitions, the spine between them with the
 top's logic, the north channel (kept free of logic) and the east bay.
 
 ## Status
 
-Release 1.0 is not made. The partition is signed off at this commit's
-layout (final-18) and passes `signoff run --release` on this commit's RTL
-and bench. The top is laid out again on the partition's final-18 views
-(final-19), and is not signed off: its sign-off run fails setup by 0.014 ns
-at the slow corner on two endpoints behind the port `partial_tvalid` (What
-is open), while every other check that has ended passes (29 checks, drc and lvs included) and
-flat timing across the hierarchy passes at every corner in both modes.
+Release 1.0 is not made, since the rebuild from a clean checkout has not
+run (What is open). Both levels are signed off at this commit's layouts,
+the partition at final-18 and the top at final-21, and both pass
+`signoff run --release` with their hand-off views named under
+`[[rebuilt]]` (runs/signoff_release.rst). Flat timing across the hierarchy
+passes at every corner in both modes, the registers of every port lie
+within 300 ps of their clock's mean, and the partitions' registers lie
+within 150 ps of the top's own at the slow and the fast corner
+(specification, section 6.1).
 
-The top of record, final-19, comes from the flow of commit `12ec4ac` (tree
+The top of record, final-21, comes from the flow of commit `12ec4ac` (tree
 stage tree-18, grt-15, route-14, the ECO's first round eco-9) and of this
-commit, whose scripts equal those for the later stages (eco2-5, trim-5,
-final-19). Its tree feeds each partition's clk_core pin through eight
-buf_16 repeaters along the spine, as many on every path, with buf_16 cells
-before the top's own register tree (runs/closure.rst, section 3): the last
-stage of the earlier trees drove 600 to 1,000 um of wire to each pin, so
-that the partitions' arrival scaled less between the corners than the
-top's. On the extracted wires of eco2-5 the partitions' clk_core registers
-sit 0.120 to 0.177 ns before the top's own at the slow corner and 0.028
-to 0.053 ns at the fast one, and clk_ingest's -0.157 to +0.164 ns, against
-the specification's 150 ps (section 6.1). A later version of the tree stage
-(commit `decf176`: stray leaf buffers moved, clk_ingest fed too, the delays
-trimmed on extracted wires) closed clk_core on a scratch layout but not
-clk_ingest, and was taken out of the flow again (What is open).
+commit, whose scripts do the same for eco2-5 and run the later stages:
+the clock trim (clocks-5), the trim of the last violations (trim-7), the
+patch and the final stage. The tree stage feeds each partition's clk_core
+pin through eight buf_16 repeaters along the spine, and puts buf_16 cells
+before the top's own register tree (runs/closure.rst, section 3). The clock
+trim reads the routed database of the second ECO round with its wires
+extracted, moves clk_ingest's stray leaf buffers onto the west tree, and
+sets the count of buf_16 cells before the register trees and before single
+partition pins from the measured offsets (runs/closure.rst, section 8). On
+its rerouted wires the partitions sit -0.121 to +0.033 ns from the top's
+own registers at the slow corner and -0.091 to +0.044 ns at the fast one,
+against -0.177 to +0.164 ns on eco2-5. The trim repairs setup to a margin
+of 0.12 ns, since its session with two corners picks another budget
+reference register than sign-off does with one (0.042 ns apart on final-19,
+where sign-off read -0.014 ns behind `partial_tvalid`).
 
 The partition's flow keeps every shape inside its outline, ends each scan
 chain on the flops nearest its scan ports, writes the partition's views
@@ -57,16 +61,20 @@ shift hold, fills metal in tiles layer by layer, and leaves scan inputs
 untimed for setup in the functional mode (specification, section 7).
 
 Figures of the partition marked final-18 come from its layout flow (stage
-reports), its `--record` run, and its `--release` run on the RTL and bench
-of commit `d6fa3c9` (the bench then caught survivor 27). Figures of the top
-marked final-19 come from the stage logs of tree-18 to final-19 and from
-its sign-off run (`signoff run signoff/vbf_top.toml --record -j 10`), `make flat-timing`, `make port-clocks`, `make scan-sim-top`, `make check-outline` and `make handoff` on final-19. The RTL was frozen at commit `3468353`; it has changed three
+reports), its `--record` run, and its `--release` runs on the RTL and bench
+of commit `d6fa3c9` (the bench then caught survivor 27) and of commit
+`96d9253` (with `[[rebuilt]]`). Figures of the top marked final-21 come
+from the stage logs of tree-18 to final-21 and from its sign-off run
+(`signoff run signoff/vbf_top.toml --record -j 10`), `make flat-timing`,
+`make port-clocks`, `make scan-sim-top`, `make check-outline`, `make
+handoff` and the density configuration on final-21, at commit `c291794`
+and after it. The RTL was frozen at commit `3468353`; it has changed three
 times since, each time for a line of a sign-off report (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | partition sign-off (`signoff run signoff/vbf_partition.toml --record`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off of final-18 |
-| partition release (`signoff run signoff/vbf_partition.toml --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (record: 17 of 17 figures within 2%); no `[[rebuilt]]` view listed yet | release run of final-18 on the RTL and bench of `d6fa3c9` |
+| partition release (`signoff run signoff/vbf_partition.toml --release`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass (record: 17 of 17 figures within 2%; rebuilt: 10 of 10 views equal to the build) | release run of final-18 at commit `96d9253` |
 | partition setup, functional, slow / typical / fast | WNS >= 0 | +0.462 / +2.095 / +2.669 ns; shift +24.709 ns at slow | sign-off of final-18 |
 | partition hold, slow / typical / fast | WNS >= 0 | functional +0.334 / +0.198 / +0.108 ns, shift +0.299 / +0.145 / +0.073 ns | sign-off of final-18 |
 | partition slew and capacitance | Liberty limits | pass (19 of 19 items) | sign-off of final-18 |
@@ -74,7 +82,7 @@ times since, each time for a line of a sign-off report (below).
 | partition LVS, equivalence, antennas, crossings, clocks, rtl, gate simulation, grid | pass | pass (antenna: one net of eco-6 mended by a diode beside its gate in eco-8) | sign-off of final-18 |
 | partition IR drop | 2.0% | 0.0715% (0.858 mV) | sign-off of final-18 |
 | partition power | | 23.93 mW at typical, workload run | sign-off of final-18 |
-| partition mutants, all and control | 85% and 70% | 30 of 30, 18 of 20 (survivors 93 and 101); 29 of 30 in the run of record, before the run `distance` caught 27 | release run of final-18; sign-off of final-18 |
+| partition mutants, all and control | 85% and 70% | 30 of 30, 18 of 20 (survivors 93 and 101); 29 of 30 in the run of record, before the run `distance` caught 27 | release runs of final-18; sign-off of final-18 |
 | partition setup and hold, nominal extraction | WNS >= 0 | +0.703 ns, +0.105 ns | final-18 stage report |
 | partition port registers, clock arrival | within 300 ps of the mean | clk_core 160.2 ps at slow, 71.5 ps at fast; clk_ingest 25.8 ps | make port-clocks PORT_LEVELS=vbf_partition on final-18 |
 | partition minimum-area pieces after routing | 0 | 46,155 found, all patched | final-18 reports/patch.txt |
@@ -83,31 +91,34 @@ times since, each time for a line of a sign-off report (below).
 | top setup after placement, after the tree, at global routing | WNS >= 0 | -0.021, -0.119, -0.414 ns | place-14, tree-18, grt-15 |
 | top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (333 hold cells, 5,438 um2), -0.076 ns | tree-18, grt-15 |
 | top global routing | no overflow | 5 on the first route (Metal3 3, Metal5 2), left to the detailed router | grt-15 |
-| top detailed routing | clean | 0 violations (route-14, 1,723 s, 232 antenna nets; eco-9, 1,869 s, antenna rounds 156, 11 and 0 nets; eco2-5, 2,249 s) | route-14, eco-9, eco2-5 |
-| top setup and hold on routed wires, flow's extraction scaled to the corners | WNS >= 0 | eco-9 read: -2.207 ns, -0.076 ns; after its repair (before rerouting): -0.114 ns, +0.052 ns; eco2-5 read: +0.251 ns, -0.010 ns; trim-5 read after: +0.029 ns, +0.035 ns | stage logs of eco, eco2 and trim |
-| top ECO's cells | | eco-9: 1,623 new (32,966 um2: 811 x8, 420 x4, 107 x16 and 240 port buffers (x2), 45 delay cells), 300 antenna diodes; eco2-5: 172 new (3,975 um2: 131 x8, 9 x4, 8 x16, 24 delay cells); trim-5: 18 new (285 um2: 2 x8 drivers' buffers, 13 x4 fanout buffers, 3 delay cells), 3 buffers resized to x8 | eco-9, eco2-5, trim-5 |
-| top sign-off (`signoff run signoff/vbf_top.toml --record`) | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, slack fails (setup -0.014 ns); its 15 figures were written to runs/signoff.csv | sign-off of final-19 |
-| top setup, functional, slow / typical / fast | WNS >= 0 | -0.014 / +2.196 / +3.335 ns (slow: `partial_tvalid` to `u_partial_fifo/store[4][30]`, 2 of 12,346 endpoints); shift +22.160 ns at slow | sign-off of final-19 |
-| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.257 / +0.114 / +0.035 ns | sign-off of final-19 |
-| top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off of final-19 |
-| metal density, kit's rules (not in the locked configurations) | every rule of Metal1 to TopMetal1 | partition final-18: every rule passes but TM2.c (TopMetal2, the chip's layer); global Metal1 to Metal5 36.8% to 41.5%, TopMetal1 40.1%; top: the density deck fails TM2.c alone on a scratch final stage of final-16 with the new fill, the top's other rules not judged with it | `signoff run signoff/vbf_partition.density.toml --only drc` on final-18 (2,048 s); runs/density.rst, section 4 |
-| top drc, lvs, antenna | clean | drc clean (no marker, 4,280 s; density not judged), lvs 11 of 11, antenna clean | sign-off of final-19 |
-| top IR drop, power | 2.0% | 0.13% (1.50 mV on VSS, 1.12 mV on VDD); 154.54 mW at typical with the four partitions | sign-off of final-19 |
-| flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 12 of 12 lines pass on final-19 with final-18: func setup +0.131 / +2.266 / +3.333 ns, func hold +0.141 / +0.090 / +0.035 ns, shift setup +22.160 ns at slow, shift hold as func (final-16 with final-10: 10 of 12, -0.200 ns and -0.020 ns); kit Liberty 0.1.4 (information): func setup -0.120 ns at slow (6 endpoints), hold -0.018 ns at fast in both modes (4 endpoints), the other lines pass | make flat-timing and make flat-timing-kit-liberty on final-19 with final-18 (sign-off's netlists and parasitics) |
-| top port registers, clock arrival | within 300 ps of the mean | fails at slow: clk_core 154.8 ps, clk_ingest 385.9 ps (26 registers outside, the ingest data registers); passes at fast (108.0 ps, 249.2 ps) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-19 |
+| top detailed routing | clean | 0 violations (route-14, 1,723 s, 232 antenna nets; eco-9, 1,869 s, antenna rounds 156, 11 and 0 nets; eco2-5, 2,249 s; clocks-5, 402 s, antenna rounds 0; trim-7, 764 s) | route-14, eco-9, eco2-5, clocks-5, trim-7 |
+| top setup and hold on routed wires, flow's extraction scaled to the corners | WNS >= 0 | eco-9 read: -2.207 ns, -0.076 ns; after its repair (before rerouting): -0.114 ns, +0.052 ns; eco2-5 read: +0.251 ns, -0.010 ns; clocks-5 read after: +0.019 ns, +0.025 ns; trim-7 read after: +0.188 ns, +0.038 ns | stage logs of eco, eco2, clocks and trim |
+| top ECO's cells | | eco-9: 1,623 new (32,966 um2: 811 x8, 420 x4, 107 x16 and 240 port buffers (x2), 45 delay cells), 300 antenna diodes; eco2-5: 172 new (3,975 um2: 131 x8, 9 x4, 8 x16, 24 delay cells); clocks-5: 11 buf_16 new (499 um2), one tree-stage delay and five unloaded clk_ingest buffers removed, six leaves moved; trim-7: 18 new (285 um2: 2 x8 drivers' buffers, 13 x4 fanout buffers, 3 delay cells), 3 buffers resized to x8, further cells sized for setup | eco-9, eco2-5, clocks-5, trim-7 |
+| top sign-off (`signoff run signoff/vbf_top.toml --record`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass; figures in runs/signoff.csv (final-19 had failed setup by 0.014 ns) | sign-off of final-21 |
+| top release (`signoff run signoff/vbf_top.toml --release`) | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass (record: 17 of 17 figures within 2%; rebuilt: 13 of 13 views equal to the build); runs/signoff_release.rst | release run of final-21 |
+| top setup, functional, slow / typical / fast | WNS >= 0 | +0.146 / +2.221 / +3.342 ns; shift +22.160 ns at slow | sign-off of final-21 |
+| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.260 / +0.117 / +0.038 ns | sign-off of final-21 |
+| top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off of final-21 |
+| metal density, kit's rules (not in the locked configurations) | every rule of Metal1 to TopMetal1 | partition final-18: every rule passes but TM2.c (TopMetal2, the chip's layer); global Metal1 to Metal5 36.8% to 41.5%, TopMetal1 40.1%; top final-21: every rule passes but TM2.c; global Metal1 to Metal5 37.0% to 43.0%, TopMetal1 40.6% | `signoff run signoff/LEVEL.density.toml --only drc` on final-18 (2,048 s) and final-21 (3,941 s); runs/density.rst, sections 5 and 6 |
+| top drc, lvs, antenna | clean | drc clean (no marker, 4,157 s; density not judged), lvs 11 of 11, antenna clean | sign-off of final-21 |
+| top IR drop, power | 2.0% | 0.125% (1.50 mV); 154.58 mW at typical with the four partitions | sign-off of final-21 |
+| flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 12 of 12 lines pass on final-21 with final-18: func setup +0.164 / +2.206 / +3.324 ns, func hold +0.229 / +0.117 / +0.038 ns, shift setup +22.101 ns at slow, shift hold as func (final-19: 12 of 12; final-16 with final-10: 10 of 12); kit Liberty 0.1.4 (information): func setup -0.109 ns at slow on one endpoint (`u_seed_engine/u_multiplier/low_q[26]`), hold +0.016 ns at fast; the other lines pass (final-19: -0.120 ns, 6 endpoints, and -0.018 ns) | make flat-timing and make flat-timing-kit-liberty on final-21 with final-18 (sign-off's netlists and parasitics) |
+| top's own registers against all registers of the clock, mean arrival (flat) | | clk_core +0.017 / -0.014 / -0.017 ns, clk_ingest +0.065 / +0.040 / +0.031 ns (final-19: +0.137 and -0.077 ns at slow) | make flat-timing on final-21 |
+| partitions' registers against the top's own, mean arrival | within 150 ps, slow and fast | clk_core -0.048 to +0.033 ns slow, +0.009 to +0.044 ns fast; clk_ingest -0.121 to -0.045 ns slow, -0.091 to +0.019 ns fast (eco2-5: -0.177 to +0.164 ns) | clocks-5, on its rerouted, extracted wires |
+| top port registers, clock arrival | within 300 ps of the mean | pass: clk_core 154.5 ps, clk_ingest 157.2 ps at slow, 107.9 ps and 70.3 ps at fast (final-19: clk_ingest 385.9 ps at slow) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-21 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
-| floorplan check of both levels | pass | 41 of 41 items (the table R0 with its middle 1.78 um north of the spine's) | make check-floorplan on place-12 and place-14 |
-| layouts inside their outlines | every shape | partition final-18 and top final-19: every shape inside (final-10 and final-16: 17 layers past it, up to 0.63 um on TopMetal1) | make check-outline on final-18 and final-19 |
+| floorplan check of both levels | pass | 41 of 41 items (the table R0 with its middle 1.94 um north of the spine's) | make check-floorplan on place-12 and place-14 |
+| layouts inside their outlines | every shape | partition final-18 and top final-21: every shape inside (final-10 and final-16: 17 layers past it, up to 0.63 um on TopMetal1) | make check-outline on final-18 and final-21 |
 | partition views against sign-off's parasitics | within 1 ps | slow, typical and fast: 806 tables each, largest difference 0.000 ns (a view from the nominal SPEF fails at +0.127 ns) | make views-check on final-18 |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
 | CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in about 40 minutes beside the partition's sign-off run (synthesis and the partition's placement from nothing, and the top's floorplan) | `.ci/run` on a clone of `4ed1545`, empty HOME |
-| coverage, lines and branches | 90% | 100% and 100%, both levels | sign-off of final-19; release run of final-18 |
-| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (survivors 3, 15, 22, 29; control 93, 99), the same as on final-16; 3 and 15 are proved equal (make mutant-proofs) | sign-off of final-19 |
+| coverage, lines and branches | 90% | 100% and 100%, both levels | sign-off of final-21; release runs of final-18 |
+| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (survivors 3, 15, 22, 29; control 93, 99), the same as on final-16 and final-19; 3 and 15 are proved equal (make mutant-proofs) | sign-off of final-21 |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain, every flop toggled at least 32 times each way | pass | pass on final-18 (fewest edges 69, 38 s) and on the routed top final-19 (fewest 71, 491 s); a held flop and two swapped flops fail, as they must | make scan-sim-partition, make scan-sim-top |
+| scan shift, every chain, every flop toggled at least 32 times each way | pass | pass on final-18 (fewest edges 69, 38 s) and on the routed top final-21 (fewest 71, 403 s); a held flop and two swapped flops fail, as they must | make scan-sim-partition, make scan-sim-top |
 | no unknown control output after reset | pass | pass, 1,586 samples; a reset of 3 ns, under the 200 ns minimum, fails as it must (`apb_pready` unknown) | make reset-sim |
 | sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
 
@@ -135,49 +146,42 @@ RTL changes since the freeze, each for a line of a sign-off report:
 The project's own checks that still fail, and the weaknesses that are
 known:
 
-- Release 1.0 is not made: `signoff run --release` passes on the partition
-  but has not run on the top, whose record was written in this commit's
-  sign-off run and must stand before a release compares with it; the hand-off
-  views are not yet named under `[[rebuilt]]` in either configuration, and
-  `make signoff` from a clean checkout with `make compare-builds` has not
-  run on this layout.
-- Clock reference across the hierarchy (specification, section 6.1, 150
-  ps): on the extracted wires of eco2-5 the partitions' clk_core registers
-  sit 0.120 to 0.177 ns before the top's own at the slow corner (0.028 to
-  0.053 ns at the fast one), and clk_ingest's -0.157 to +0.164 ns (slow),
-  so clk_core misses the bound by up to 27 ps and clk_ingest by up to 14
-  ps. The tree stage set the delays on placement estimates and the
-  global-route views, which read up to 0.2 ns apart from the extracted wires
-  and the final views. The version of commit `decf176` trimmed them on the
-  extracted wires and closed clk_core on a scratch layout (-0.082 to
-  -0.013 ns at slow on the rerouted wires of eco-10), but left clk_ingest
-  0.147 to 0.309 ns late at slow, since the top's own clk_ingest registers
-  hang on wire-heavy branches (runs/closure.rst, section 3).
-- The top's sign-off of final-19 misses setup by 0.014 ns at the slow
-  corner in the functional mode on 2 of 12,346 endpoints (`partial_tvalid`
-  into `u_partial_fifo/store[4][30]`): the ECO's buffer on that port is an
-  x2 cell driving 196 fF, and the flow counts the port's budget from its own
-  reference register, where it read +0.029 ns (trim-5). Flat timing passes
-  the same path. The mend, a trim of the port buffers on sign-off's port
-  budgets and a new sign-off run, has not run.
-- The top's port registers on clk_ingest lie up to 385.9 ps from the mean
-  at the slow corner (26 registers, bar 300 ps; make port-clocks on
-  final-19), behind the stray west branch of its tree.
-- Metal density of the top: the density configuration has not run on
-  final-19. TopMetal2 fails TM2.c on both levels since it belongs to the
-  chip (specification, section 9).
+- Release 1.0 is not made, although both levels pass `signoff run
+  --release`: `make signoff` from a clean
+  checkout with `make compare-builds` has not run on these layouts (it
+  takes most of a day). The release notes (doc/release_notes.rst) describe
+  the candidate package of final-21 and final-18.
+- The clock reference of the partitions is read on the clock trim's own
+  rerouted wires (clocks-5) and on the flat run's means per clock; no check
+  of the project's holds each partition to the 150 ps bound on the final
+  layout. The pins of u_part_nw and u_part_sw for clk_ingest came out
+  0.13 to 0.14 ns earlier than the trim predicted, 29 ps inside the bound
+  at the slow corner.
+- clk_core's stray leaf buffers (0.20 to 0.59 ns after the clock's mean at
+  the slow corner on eco2-5) stay where the tree stage hung them: they
+  clock no port register, and moving them onto the nearest nets with free
+  loads made them later (clocks-3, runs/closure.rst, section 8). The tree
+  stage is where they can be mended.
+- TopMetal2 fails the kit's density rule TM2.c on both levels, since it
+  belongs to the chip (specification, section 9); every other density
+  rule passes on final-18 and final-21.
 - Mutants: six survivors stay open (partition 93 and 101; top 22, 29 and
   93; `--seed 2` 25), with reasons from reading and what a proof of each
   needs; survivor 27 of the partition is caught by a table write during a
   pass of the run `distance`, which the interface allows, and seven are
   proved equal under legal inputs (make mutant-proofs, runs/mutants.rst).
-- The integration notes (doc/integration.rst) still give most figures of
-  final-16 and final-10; each table names its layout.
+- The top's own TopMetal1 stripes over the spine and the bay lie one site
+  (0.48 um) east of the partitions' stripes, so each overlaps the
+  full-height stripe beside it by 1.72 um (final-21's DEF). lvs and IR
+  drop pass; the grid stage probably counts its offset from the core, which
+  now starts one site inside the outline, and the offset was left.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst), which is
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
-- `duplicates` lists repeats that were left: the trim stage (eco_trim.tcl)
-  repeats the ECO round's session set-up and its legalization of changed
-  cells; balance.tcl's sweep of unloaded buffers repeats the place stage's
+- `duplicates` lists repeats that were left: the clock trim
+  (eco_clocks.tcl) and the trim stage (eco_trim.tcl) repeat the ECO
+  round's session set-up, and their shared rerouting (eco_reroute.tcl)
+  repeats the ECO round's legalization of changed cells, since a change to
+  the ECO round's script would run the routed top's stages again; balance.tcl's sweep of unloaded buffers repeats the place stage's
   sweep of scan-output drivers (6 lines), left since the place stage's
   script is shared with the signed-off partition; scripts/handoff.py
   repeats the opening text of scripts/memory_mapping.py's table; the proof
@@ -199,7 +203,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on both IHP levels and the bench on the reference, synthesis, macro check, partition placement, the top's floorplan, floorplan check of both levels and `signoff run --early` on every level |
 | `make signoff` | both levels to GDS, the sign-off command on every level, and the project's own checks below; it takes hours |
 | `make synth` | ORFS synthesis of the partition, the top and the sky130 reference |
-| `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, and trim, eco_trim.tcl, between its ECO and patch stages), each redone only when its inputs' content changes |
+| `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, clocks, eco_clocks.tcl, and trim, eco_trim.tcl, between its ECO and patch stages), each redone only when its inputs' content changes |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones), four-state reset simulation in Icarus |
 | `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions at three corners, both modes, setup and hold (fails where a worst slack is negative; `make flat-timing-kit-liberty` repeats it with the kit's later cell Liberty as information), clock insertion delay and skew at port registers |
 | `make compare-builds OTHER=ROOT` | whether the build of the checkout at ROOT wrote the same synthesis netlists, stage databases, views and GDS as this one, byte for byte but for the checkout's folder (a database that differs is compared again as DEF) |
@@ -208,6 +212,6 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make check-macros`, `make counts`, `make mapping` | macro check, cell counts, memory mapping table |
 
 The specification is in doc/ (specification, interface, design review,
-memory mapping), with the integration notes for the console chip, most of
-whose tables still give final-16 and final-10. runs/ holds the table of runs and a record of each run that
+memory mapping), with the integration notes for the console chip and the
+release notes. runs/ holds the table of runs and a record of each run that
 decided something.
