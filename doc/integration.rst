@@ -251,23 +251,23 @@ The top's constraints and the flat design must count every budget from
 nearly the same reference. The specification (section 6.1) therefore holds
 the mean arrival over each partition's registers within 150 ps of the mean
 over the top's own registers, for ``clk_core`` and ``clk_ingest`` at the
-slow and the fast corner. The layout flow's clock trim stage (clocks-5)
-measured the offsets on its rerouted wires, extracted and scaled to each
-corner, and the next table gives them. A positive offset means that the
-partition's registers are clocked after the top's own.
+slow and the fast corner. The layout flow sets the offsets in its clock
+trim stage, and ``make clock-reference`` reads them on final-21, its SPEF
+scaled to each corner as sign-off scales it. The next table gives them. A positive offset means that the partition's registers
+are clocked after the top's own.
 
 =============  ===========  ===========  ============  ============
 instance       clk_core     clk_core     clk_ingest    clk_ingest
                slow (ns)    fast (ns)    slow (ns)     fast (ns)
 =============  ===========  ===========  ============  ============
-``u_part_nw``  +0.033       +0.044       -0.111        -0.083
-``u_part_ne``  +0.026       +0.040       -0.071        +0.001
-``u_part_sw``  -0.013       +0.020       -0.121        -0.091
-``u_part_se``  -0.048       +0.009       -0.045        +0.019
+``u_part_nw``  +0.034       +0.044       -0.121        -0.089
+``u_part_ne``  +0.027       +0.041       -0.083        -0.006
+``u_part_sw``  -0.012       +0.020       -0.132        -0.098
+``u_part_se``  -0.050       +0.008       -0.057        +0.012
 =============  ===========  ===========  ============  ============
 
 Every partition lies within the bound, the nearest to it being
-``u_part_sw`` on ``clk_ingest`` at the slow corner (121 ps early).
+``u_part_sw`` on ``clk_ingest`` at the slow corner (132 ps early).
 
 The flat timing of final-21 with final-18 (``make flat-timing`` on
 sign-off's netlists and parasitics, platform Liberty) reads the whole block
@@ -562,9 +562,8 @@ release 1.0                        not made                                    `
                                                                                levels, but ``make signoff`` from a clean
                                                                                checkout with ``make compare-builds`` has not
                                                                                run on these layouts.
-clock reference of the partitions  within 150 ps on the clock trim's wires     No check of the project holds each partition to
-                                   (clocks-5), 29 ps to spare (``u_part_sw``,  the bound on the final layout. The flat run
-                                   ``clk_ingest``, slow)                       gives the means over all partitions together.
+clock reference of the partitions  within 150 ps on final-21, 18 ps to spare   Three buf_16 cells before the pin came out
+                                   (``u_part_sw``, ``clk_ingest``, slow)       0.13 ns earlier than the clock trim predicted.
 stray ``clk_core`` leaf buffers    0.20 to 0.59 ns after the clock's mean at   They clock no port register, and moving them
                                    the slow corner (eco2-5)                    onto the nearest nets with free loads made them
                                                                                later (clocks-3). The tree stage is where they

@@ -140,3 +140,50 @@ $(addprefix port-case-,$(PORT_CASE_NAMES)): port-case-%: $(PORT_CASES)/one_net.s
 	  tail -n 5 $$report >&2; exit 1; \
 	fi; \
 	printf 'port-clocks: case %s fails, as it must. %s\n' $* "$$(grep -m1 "^FAIL .*$(port_expect_$*)" $$report)"
+
+# ----------------------------------------------------------------------------
+# Partition registers against the top's own
+# ----------------------------------------------------------------------------
+
+# The mean arrival over each partition's registers (its clock pin plus the
+# mean inside that its views state) against the mean over the top's own
+# registers, clk_core and clk_ingest, on the final layout at the slow and
+# the fast corner (specification, section 6.1).
+REF_BUILD   ?= $(PORT_ROOT)/build/clock_reference
+REF_BAR_PS  ?= 150
+REF_CASES   := $(REF_BUILD)/cases
+
+# $(1) output folder, $(2) overrides of the inputs
+ref_env = PNR_LEVEL=vbf_top PNR_DIR=$(1) PNR_THREADS=$(PORT_THREADS) \
+          PLATFORM_DIR=$(PORT_ROOT)/build/platform/ihp-sg13g2 \
+          SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+          SDC_FUNC=$(PORT_ROOT)/flow/constraints/vbf_top.func.sdc \
+          ABSTRACT_DIR=$(PORT_VIEWS) QT_QPA_PLATFORM=offscreen \
+          REF_DB=$(PORT_PNR)/vbf_top/final.odb REF_SPEF=$(PORT_PNR)/vbf_top/final.spef \
+          REF_BAR_PS=$(REF_BAR_PS) REF_REPORT=$(1)/offsets.rpt REF_SUMMARY=$(1)/summary.txt $(2)
+
+# Passes only on a summary that says so
+ref_run = mkdir -p $(1) && rm -f $(1)/summary.txt $(1)/offsets.rpt && \
+          { env $(call ref_env,$(1),$(2)) $(OPENROAD) -no_init -exit $(PORT_ROOT)/scripts/clock_reference.tcl \
+            > $(1)/log 2>&1; grep -q '^vbf_top  *PASS' $(1)/summary.txt 2>/dev/null; }
+
+.PHONY: clock-reference clock-reference-cases
+
+clock-reference:
+	@if $(call ref_run,$(REF_BUILD)); then verdict=0; else verdict=1; fi; \
+	cat $(REF_BUILD)/offsets.rpt 2>/dev/null; \
+	cat $(REF_BUILD)/summary.txt 2>/dev/null || { tail -n 5 $(REF_BUILD)/log; echo "clock-reference: no summary"; }; \
+	exit $$verdict
+
+# A bar of 10 ps and a missing SPEF must each fail for their own reason
+clock-reference-cases:
+	@set -f; for case in "tight_bar REF_BAR_PS=10 worst offset" "missing_spef REF_SPEF=$(REF_CASES)/absent.spef SPEF .* is missing"; do \
+	  set -- $$case; name=$$1; setting=$$2; shift 2; expect="$$*"; \
+	  if $(call ref_run,$(REF_CASES)/$$name,$$setting); then \
+	    echo "clock-reference: case $$name passed, where it must fail" >&2; exit 1; \
+	  fi; \
+	  if ! grep -q "FAIL .*$$expect" $(REF_CASES)/$$name/summary.txt 2>/dev/null; then \
+	    echo "clock-reference: case $$name failed, but not with '$$expect'" >&2; tail -n 5 $(REF_CASES)/$$name/log >&2; exit 1; \
+	  fi; \
+	  echo "clock-reference: case $$name fails, as it must. $$(cat $(REF_CASES)/$$name/summary.txt)"; \
+	done

@@ -381,3 +381,14 @@ the top's own registers sit within 0.017 ns of all clk_core registers and
 0.031 to 0.065 ns of all clk_ingest registers at every corner (final-19:
 0.137 ns and -0.077 ns at the slow corner). ``make scan-sim-top`` passes on
 final-21 (403 s, fewest edges 71 each way).
+
+``make clock-reference`` (``scripts/clock_reference.tcl``: the flow's
+balance measure on the final database, its SPEF scaled to the corners as
+sign-off scales it) passes on final-21 and reads the partitions at
+-0.050 to +0.034 ns (clk_core) and -0.132 to -0.057 ns (clk_ingest) from
+the top's own registers at the slow corner, and +0.008 to +0.044 ns and
+-0.098 to +0.012 ns at the fast one, the worst 131.9 ps from the mean
+(u_part_sw, clk_ingest, slow). The trim's sizing and delay cells moved
+them by up to 12 ps from clocks-5's reading. With a bar of 10 ps, and with
+the SPEF missing, the check fails, as it must (``make
+clock-reference-cases``).

@@ -17,6 +17,11 @@ source scripts/steps.sh
 # the partition is routed in detail.
 check layout make -j 2 layout views-partition
 
+# The hand-off package, whose text views each level's [[rebuilt]] entries
+# compare with the committed ones. Its copies go to the build, so that the
+# committed views stay as they are for that comparison.
+check handoff make handoff HANDOFF_DIR=build/handoff_views
+
 # The partition first, since the top's levels check reads its verdict
 check signoff_vbf_partition signoff run signoff/vbf_partition.toml
 check signoff_vbf_top signoff run signoff/vbf_top.toml
@@ -32,6 +37,7 @@ check mutant_proofs make mutant-proofs
 check macros make check-macros
 check flat_timing make flat-timing
 check port_clocks make port-clocks PORT_LEVELS="vbf_partition vbf_top"
+check clock_reference make clock-reference
 
 # Summary
 summary signoff 5

@@ -104,7 +104,7 @@ times since, each time for a line of a sign-off report (below).
 | top IR drop, power | 2.0% | 0.125% (1.50 mV); 154.58 mW at typical with the four partitions | sign-off of final-21 |
 | flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 12 of 12 lines pass on final-21 with final-18: func setup +0.164 / +2.206 / +3.324 ns, func hold +0.229 / +0.117 / +0.038 ns, shift setup +22.101 ns at slow, shift hold as func (final-19: 12 of 12; final-16 with final-10: 10 of 12); kit Liberty 0.1.4 (information): func setup -0.109 ns at slow on one endpoint (`u_seed_engine/u_multiplier/low_q[26]`), hold +0.016 ns at fast; the other lines pass (final-19: -0.120 ns, 6 endpoints, and -0.018 ns) | make flat-timing and make flat-timing-kit-liberty on final-21 with final-18 (sign-off's netlists and parasitics) |
 | top's own registers against all registers of the clock, mean arrival (flat) | | clk_core +0.017 / -0.014 / -0.017 ns, clk_ingest +0.065 / +0.040 / +0.031 ns (final-19: +0.137 and -0.077 ns at slow) | make flat-timing on final-21 |
-| partitions' registers against the top's own, mean arrival | within 150 ps, slow and fast | clk_core -0.048 to +0.033 ns slow, +0.009 to +0.044 ns fast; clk_ingest -0.121 to -0.045 ns slow, -0.091 to +0.019 ns fast (eco2-5: -0.177 to +0.164 ns) | clocks-5, on its rerouted, extracted wires |
+| partitions' registers against the top's own, mean arrival | within 150 ps, slow and fast | final-21: clk_core -0.050 to +0.034 ns slow, +0.008 to +0.044 ns fast; clk_ingest -0.132 to -0.057 ns slow, -0.098 to +0.012 ns fast (clocks-5: -0.121 to +0.033 ns slow; eco2-5: -0.177 to +0.164 ns) | make clock-reference on final-21 (its final SPEF scaled to the corners; a bar of 10 ps and a missing SPEF fail, as they must, make clock-reference-cases); clocks-5 stage report |
 | top port registers, clock arrival | within 300 ps of the mean | pass: clk_core 154.5 ps, clk_ingest 157.2 ps at slow, 107.9 ps and 70.3 ps at fast (final-19: clk_ingest 385.9 ps at slow) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-21 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
@@ -151,12 +151,10 @@ known:
   checkout with `make compare-builds` has not run on these layouts (it
   takes most of a day). The release notes (doc/release_notes.rst) describe
   the candidate package of final-21 and final-18.
-- The clock reference of the partitions is read on the clock trim's own
-  rerouted wires (clocks-5) and on the flat run's means per clock; no check
-  of the project's holds each partition to the 150 ps bound on the final
-  layout. The pins of u_part_nw and u_part_sw for clk_ingest came out
-  0.13 to 0.14 ns earlier than the trim predicted, 29 ps inside the bound
-  at the slow corner.
+- The partitions' clock reference has 18 ps left at the slow corner
+  (u_part_sw, clk_ingest, make clock-reference on final-21): the pins of
+  u_part_nw and u_part_sw for clk_ingest came out 0.13 to 0.14 ns earlier
+  than the clock trim predicted for their three buf_16 cells.
 - clk_core's stray leaf buffers (0.20 to 0.59 ns after the clock's mean at
   the slow corner on eco2-5) stay where the tree stage hung them: they
   clock no port register, and moving them onto the nearest nets with free
@@ -205,7 +203,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make synth` | ORFS synthesis of the partition, the top and the sky130 reference |
 | `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, clocks, eco_clocks.tcl, and trim, eco_trim.tcl, between its ECO and patch stages), each redone only when its inputs' content changes |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones), four-state reset simulation in Icarus |
-| `make flat-timing`, `make port-clocks` | flat timing of the top with its partitions at three corners, both modes, setup and hold (fails where a worst slack is negative; `make flat-timing-kit-liberty` repeats it with the kit's later cell Liberty as information), clock insertion delay and skew at port registers |
+| `make flat-timing`, `make port-clocks`, `make clock-reference` | flat timing of the top with its partitions at three corners, both modes, setup and hold (fails where a worst slack is negative; `make flat-timing-kit-liberty` repeats it with the kit's later cell Liberty as information), clock insertion delay and skew at port registers, each partition's registers against the top's own (fails beyond 150 ps) |
 | `make compare-builds OTHER=ROOT` | whether the build of the checkout at ROOT wrote the same synthesis netlists, stage databases, views and GDS as this one, byte for byte but for the checkout's folder (a database that differs is compared again as DEF) |
 | `make views-check`, `make check-outline` | the partition's views written again from the layout and parasitics of its last sign-off run and compared with the flow's (fails above 1 ps); every shape of each level's GDS inside its outline |
 | `make handoff`, `make mutant-proofs` | the hand-off package and its manifest from the signed-off build (handoff/README.rst); equivalence proofs of surviving mutants under legal inputs |
