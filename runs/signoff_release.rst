@@ -8,6 +8,11 @@ below are copied from the runs' console output and from the top's
 ``timing/func/CORNER/sta.tsv`` (``build/signoff/vbf_top``, which holds the
 release run of final-21; its timing equals the record run's).
 
+``make handoff HANDOFF_DIR=build/handoff_views``, as ``make signoff`` now
+runs it, wrote the package of final-21 with final-18 again after the
+release runs (340 s), and its text views and manifest equal the committed
+ones byte for byte.
+
 1 Top, record run
 =================
 
