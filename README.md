@@ -113,7 +113,7 @@ times since, each time for a line of a sign-off report (below).
 | partition views against sign-off's parasitics | within 1 ps | slow, typical and fast: 806 tables each, largest difference 0.000 ns (a view from the nominal SPEF fails at +0.127 ns) | make views-check on final-18 |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
-| CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in about 40 minutes beside the partition's sign-off run (synthesis and the partition's placement from nothing, and the top's floorplan) | `.ci/run` on a clone of `4ed1545`, empty HOME |
+| CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in 2,291 s beside the top's release run and flat timing (synthesis and the partition's placement from nothing, and the top's floorplan) | `.ci/run` on a clone of `925bf34`, empty HOME |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | sign-off of final-21; release runs of final-18 |
 | mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (survivors 3, 15, 22, 29; control 93, 99), the same as on final-16 and final-19; 3 and 15 are proved equal (make mutant-proofs) | sign-off of final-21 |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
