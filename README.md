@@ -66,8 +66,8 @@ of commit `d6fa3c9` (the bench then caught survivor 27) and of commit
 `96d9253` (with `[[rebuilt]]`). Figures of the top marked final-21 come
 from the stage logs of tree-18 to final-21 and from its sign-off run
 (`signoff run signoff/vbf_top.toml --record -j 10`), `make flat-timing`,
-`make port-clocks`, `make scan-sim-top`, `make check-outline`, `make
-handoff` and the density configuration on final-21, at commit `c291794`
+`make port-clocks`, `make clock-reference`, `make scan-sim-top`, `make
+check-outline`, `make handoff` and the density configuration on final-21, at commit `c291794`
 and after it. The RTL was frozen at commit `3468353`; it has changed three
 times since, each time for a line of a sign-off report (below).
 
@@ -147,10 +147,10 @@ The project's own checks that still fail, and the weaknesses that are
 known:
 
 - Release 1.0 is not made, although both levels pass `signoff run
-  --release`: `make signoff` from a clean
-  checkout with `make compare-builds` has not run on these layouts (it
-  takes most of a day). The release notes (doc/release_notes.rst) describe
-  the candidate package of final-21 and final-18.
+  --release`: `make signoff` from a clean checkout with `make
+  compare-builds` has not run on these layouts (it takes most of a day).
+  The release notes (doc/release_notes.rst) describe the candidate package
+  of final-21 and final-18.
 - The partitions' clock reference has 18 ps left at the slow corner
   (u_part_sw, clk_ingest, make clock-reference on final-21): the pins of
   u_part_nw and u_part_sw for clk_ingest came out 0.13 to 0.14 ns earlier
@@ -179,8 +179,9 @@ known:
   (eco_clocks.tcl) and the trim stage (eco_trim.tcl) repeat the ECO
   round's session set-up, and their shared rerouting (eco_reroute.tcl)
   repeats the ECO round's legalization of changed cells, since a change to
-  the ECO round's script would run the routed top's stages again; balance.tcl's sweep of unloaded buffers repeats the place stage's
-  sweep of scan-output drivers (6 lines), left since the place stage's
+  the ECO round's script would run the routed top's stages again;
+  balance.tcl's sweep of unloaded buffers repeats the place stage's sweep
+  of scan-output drivers (6 lines), left since the place stage's
   script is shared with the signed-off partition; scripts/handoff.py
   repeats the opening text of scripts/memory_mapping.py's table; the proof
   models in tests/proofs repeat the port lists of the macros and of the
