@@ -113,7 +113,7 @@ times since, each time for a line of a sign-off report (below).
 | partition views against sign-off's parasitics | within 1 ps | slow, typical and fast: 806 tables each, largest difference 0.000 ns (a view from the nominal SPEF fails at +0.127 ns) | make views-check on final-18 |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
-| CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in 2,291 s beside the top's release run and flat timing (synthesis and the partition's placement from nothing, and the top's floorplan) | `.ci/run` on a clone of `925bf34`, empty HOME |
+| CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in 2,466 s with the machine otherwise idle, twice the aim (synthesis and the partition's placement from nothing, and the top's floorplan); 2,291 s on `925bf34` beside other runs | `.ci/run` on a clone of `8d417db`, empty HOME |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | sign-off of final-21; release runs of final-18 |
 | mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (survivors 3, 15, 22, 29; control 93, 99), the same as on final-16 and final-19; 3 and 15 are proved equal (make mutant-proofs) | sign-off of final-21 |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
@@ -173,6 +173,9 @@ known:
   full-height stripe beside it by 1.72 um (final-21's DEF). lvs and IR
   drop pass; the grid stage probably counts its offset from the core, which
   now starts one site inside the outline, and the offset was left.
+- CI takes 41 minutes (2,466 s on `8d417db`), twice its aim of about 20,
+  within its limit of 180: synthesis, the macro check, the partition's
+  placement and the top's floorplan run one after another (build/ci logs).
 - The cell counts are twice the plan (runs/synthesis_sizing.rst), which is
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
 - `duplicates` lists repeats that were left: the clock trim
