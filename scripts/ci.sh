@@ -13,12 +13,13 @@ mkdir -p "$log"
 source scripts/steps.sh
 
 # Function on the sources, each level in the background. The IHP levels
-# add coverage and mutants, and the reference runs its bench alone.
+# add coverage and mutants, and the reference runs its bench alone. The
+# top's mutants take longest, so the top gets the most jobs.
 check model python3 -m pytest -q tests/test_model.py
-for level in vbf_top vbf_partition; do
-  check "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
-    --out "build/signoff/ci_function_$level" -j 2 &
-done
+check function_vbf_top signoff run signoff/vbf_top.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_function_vbf_top -j 5 &
+check function_vbf_partition signoff run signoff/vbf_partition.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_function_vbf_partition -j 3 &
 check bench_vbf_sky130 signoff run signoff/vbf_sky130.toml --only lock,design,bench \
   --out build/signoff/ci_bench_vbf_sky130 -j 2 &
 

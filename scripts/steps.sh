@@ -7,11 +7,13 @@
 check() {
   local name=$1
   shift
+  local start=$SECONDS
   if "$@" >"$log/$name.log" 2>&1; then
     echo pass >"$log/$name.result"
   else
     echo fail >"$log/$name.result"
   fi
+  echo "$((SECONDS - start))" >"$log/$name.seconds"
 }
 
 # Every step's verdict with the tail of each failed log; fails if one failed
@@ -22,12 +24,14 @@ summary() {
   for result in "$log"/*.result; do
     local name
     name=$(basename "$result" .result)
+    local seconds
+    seconds=$(cat "$log/$name.seconds")
     if [ "$(cat "$result")" = pass ]; then
       passed=$((passed + 1))
-      echo "PASS $name"
+      echo "PASS $name ($seconds s)"
     else
       failed=$((failed + 1))
-      echo "FAIL $name"
+      echo "FAIL $name ($seconds s)"
       tail -n "$2" "$log/$name.log" | sed 's/^/     /'
     fi
   done
