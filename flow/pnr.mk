@@ -25,7 +25,7 @@ pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(call pnr_script,$(2)) $(PNR_COMMO
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
 .PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
-        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top clocks-top trim-top final-top layout \
+        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top clocks-top trim-top diodes-top nets-top final-top layout \
         check-floorplan check-floorplan-ci
 
 layout: final-partition final-top views-partition
@@ -165,8 +165,24 @@ trim-top: clocks-top
 	  $(PNR_SCRIPTS)/eco_reroute.tcl flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/trim.odb,\
 	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_trim trim $(TOP_FINAL_ENV) ECO_SOURCE=clocks ECO_TARGET=trim)
 
-patch-top: trim-top
-	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/trim.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=trim)
+# Antenna diodes beside the partitions' inputs on the trimmed database,
+# whose nets alone are routed again (eco_diodes.tcl)
+diodes-top: trim-top
+	@$(call staged,pnr-vbf_top-diodes,$(TOP_DIR)/trim.odb $(PNR_SCRIPTS)/eco_diodes.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
+	  $(PNR_SCRIPTS)/eco_reroute.tcl $(PNR_SCRIPTS)/reroute_procs.tcl flow/constraints/vbf_top.func.sdc \
+	  $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/diodes.odb,\
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_diodes diodes $(TOP_FINAL_ENV) ECO_SOURCE=trim ECO_TARGET=diodes)
+
+# Nets that the diode stage left in violation, routed again in a session of
+# their own (eco_nets.tcl)
+nets-top: diodes-top
+	@$(call staged,pnr-vbf_top-nets,$(TOP_DIR)/diodes.odb $(TOP_DIR)/reports/diodes.drc.rpt $(PNR_SCRIPTS)/eco_nets.tcl \
+	  $(PNR_SCRIPTS)/eco_procs.tcl $(PNR_SCRIPTS)/eco_reroute.tcl $(PNR_SCRIPTS)/reroute_procs.tcl \
+	  flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/nets.odb,\
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_nets nets $(TOP_FINAL_ENV) ECO_SOURCE=diodes ECO_TARGET=nets)
+
+patch-top: nets-top
+	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/nets.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=nets)
 
 final-top: patch-top final-partition views-partition
 	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds $(FINAL_VIEWS) $(PNR_SCRIPTS)/metal_fill.py,$(TOP_FINAL_ENV))
@@ -188,6 +204,33 @@ check-outline:
 	done; \
 	exit $$failed
 
+# The kit's antenna deck without driver or diode credit beyond each layer,
+# on each level's final GDS (the top's holds the partitions), which
+# sign-off's antenna check does not see (scripts/antenna_strict.py). The
+# cases hold a gate on a Metal1 plate of 100 um2, which must fail, and of
+# 9 um2, which must pass.
+ANTENNA_LEVELS  ?= vbf_partition vbf_top
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict antenna-strict-cases
+antenna-strict:
+	@failed=0; \
+	for level in $(ANTENNA_LEVELS); do \
+	  $(PYTHON) scripts/antenna_strict.py --gds $(PNR_BUILD)/$$level/final.gds --top $$level \
+	    --out $(BUILD)/antenna --threads $(ANTENNA_THREADS) || failed=1; \
+	done; \
+	exit $$failed
+
+antenna-strict-cases:
+	@mkdir -p $(BUILD)/antenna/cases
+	$(PYTHON_EXE) scripts/antenna_cases.py $(BUILD)/antenna/cases/plate_100.gds $(BUILD)/antenna/cases/plate_9.gds
+	@if $(PYTHON) scripts/antenna_strict.py --gds $(BUILD)/antenna/cases/plate_100.gds --top antenna_case \
+	    --out $(BUILD)/antenna/cases/plate_100 --threads 1; then \
+	  echo "antenna-strict-cases: the plate of 100 um2 passed" >&2; exit 1; \
+	fi
+	$(PYTHON) scripts/antenna_strict.py --gds $(BUILD)/antenna/cases/plate_9.gds --top antenna_case \
+	  --out $(BUILD)/antenna/cases/plate_9 --threads 1
+	@echo "antenna-strict-cases: the plate of 100 um2 fails and the plate of 9 um2 passes"
+
 # As CI builds them: the partition placed, the top's floorplan and grid
 .PHONY: check-floorplan-ci
 check-floorplan-ci:
@@ -200,7 +243,7 @@ COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v pnr/vbf
   $(foreach stage,floorplan pdn place cts grt route eco patch final,pnr/vbf_partition/$(stage).odb) \
   pnr/vbf_partition/final.gds pnr/vbf_partition/views/vbf_partition.lef \
   $(foreach corner,slow typ fast,pnr/vbf_partition/views/vbf_partition_$(corner).lib) \
-  $(foreach stage,floorplan pdn place cts grt route eco eco2 trim patch final,pnr/vbf_top/$(stage).odb) \
+  $(foreach stage,floorplan pdn place cts grt route eco eco2 clocks trim diodes nets patch final,pnr/vbf_top/$(stage).odb) \
   pnr/vbf_top/final.gds
 
 .PHONY: compare-builds

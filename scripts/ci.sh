@@ -30,6 +30,7 @@ check macros make check-macros
 check place make place-partition
 check floorplan_top make floorplan-top
 check floorplan make check-floorplan-ci
+check antenna_cases make antenna-strict-cases
 
 # Early sign-off of every level
 check early_vbf_partition signoff run signoff/vbf_partition.toml \

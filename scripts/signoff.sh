@@ -30,6 +30,7 @@ check signoff_vbf_sky130 signoff run signoff/vbf_sky130.toml --only lock,design,
 # Checks the command does not make
 check check_floorplan make check-floorplan
 check check_outline make check-outline
+check antenna_strict make antenna-strict
 check views_check make views-check
 check scan_sim make scan-sim SCAN_PARTITION_NETLIST=build/pnr/vbf_partition/final.v SCAN_TOP_NETLIST=build/pnr/vbf_top/final.v
 check reset_sim make reset-sim
