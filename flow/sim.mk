@@ -103,5 +103,6 @@ reset-sim:
 # Each surviving mutant with a proof is shown equal to the RTL under legal
 # inputs, and each control case, a mutant that legal inputs do reach or the
 # same mutant with free inputs, must end in a counterexample.
+PROOF_JOBS ?= 4
 mutant-proofs:
-	$(SIM_PYTHON) $(SIM_ROOT)/scripts/mutant_proof.py --out $(SIM_BUILD)/proofs
+	$(SIM_PYTHON) $(SIM_ROOT)/scripts/mutant_proof.py --out $(SIM_BUILD)/proofs --jobs $(PROOF_JOBS)
