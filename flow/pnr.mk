@@ -25,7 +25,7 @@ pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(call pnr_script,$(2)) $(PNR_COMMO
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
 .PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
-        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top clocks-top trim-top diodes-top nets-top final-top layout \
+        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top clocks-top trim-top diodes-top nets-top trim2-top final-top layout \
         check-floorplan check-floorplan-ci
 
 layout: final-partition final-top views-partition
@@ -181,8 +181,15 @@ nets-top: diodes-top
 	  flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/nets.odb,\
 	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_nets nets $(TOP_FINAL_ENV) ECO_SOURCE=diodes ECO_TARGET=nets)
 
-patch-top: nets-top
-	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/nets.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=nets)
+# The trim again, for the table SRAM's input nets that the diode stage's
+# barriers sent round the macro, over their slew limit (final-22, 58 pins)
+trim2-top: nets-top
+	@$(call staged,pnr-vbf_top-trim2,$(TOP_DIR)/nets.odb $(PNR_SCRIPTS)/eco_trim.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
+	  $(PNR_SCRIPTS)/eco_reroute.tcl flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/trim2.odb,\
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_trim trim2 $(TOP_FINAL_ENV) ECO_SOURCE=nets ECO_TARGET=trim2)
+
+patch-top: trim2-top
+	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/trim2.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=trim2)
 
 final-top: patch-top final-partition views-partition
 	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds $(FINAL_VIEWS) $(PNR_SCRIPTS)/metal_fill.py,$(TOP_FINAL_ENV))
@@ -243,7 +250,7 @@ COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v pnr/vbf
   $(foreach stage,floorplan pdn place cts grt route eco patch final,pnr/vbf_partition/$(stage).odb) \
   pnr/vbf_partition/final.gds pnr/vbf_partition/views/vbf_partition.lef \
   $(foreach corner,slow typ fast,pnr/vbf_partition/views/vbf_partition_$(corner).lib) \
-  $(foreach stage,floorplan pdn place cts grt route eco eco2 clocks trim diodes nets patch final,pnr/vbf_top/$(stage).odb) \
+  $(foreach stage,floorplan pdn place cts grt route eco eco2 clocks trim diodes nets trim2 patch final,pnr/vbf_top/$(stage).odb) \
   pnr/vbf_top/final.gds
 
 .PHONY: compare-builds

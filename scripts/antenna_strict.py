@@ -81,17 +81,19 @@ def main():
 
     kit_deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech",
                             "drc", "rule_decks", "antenna.drc")
-    os.makedirs(arguments.out, exist_ok=True)
-    deck = os.path.join(arguments.out, "strict.drc")
-    report = os.path.join(arguments.out, f"{arguments.top}.lyrdb")
-    log = os.path.join(arguments.out, f"{arguments.top}.log")
+    # The deck takes a relative report path from the GDS's folder
+    out = os.path.abspath(arguments.out)
+    os.makedirs(out, exist_ok=True)
+    deck = os.path.join(out, "strict.drc")
+    report = os.path.join(out, f"{arguments.top}.lyrdb")
+    log = os.path.join(out, f"{arguments.top}.log")
     write_deck(kit_deck, deck)
     if not os.path.exists(arguments.gds):
         sys.exit(f"antenna: {arguments.gds} is missing")
     if os.path.exists(report):
         os.remove(report)
 
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={arguments.gds}",
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(arguments.gds)}",
                "-rd", f"topcell={arguments.top}", "-rd", f"report={report}",
                "-rd", f"threads={arguments.threads}"]
     with open(log, "w", encoding="utf-8") as handle:
