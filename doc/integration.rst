@@ -13,10 +13,19 @@ the supply stripes lie on TopMetal1. TopMetal2 belongs to the chip, which
 brings the supply to the block's stripes on that layer and may route over the
 block on it alone.
 
-The layouts of record are the partition's final-18 and the top's final-21,
-which holds final-18 four times. Every table below names the layout it was
-read on and the run that made its figures. The next table lists the
-sign-off runs of these layouts.
+The figures below are those of the partition's final-18 and the top's
+final-21, which holds final-18 four times. Every table names the layout it
+was read on and the run that made its figures. Final-21 is no longer the
+top's layout of record: the kit's antenna deck, with its credit for
+diffusion that only a higher metal joins taken away, finds 24 gates over
+the ratio of 220 behind the partitions' inputs in it, which sign-off's
+antenna check does not see. The top's layout of record is final-23, which
+adds an antenna diode on the top's side of each partition input pin and
+mends the nets that their routing moved (Run record: views, outlines and
+clocks across levels, section 9). Its pins, outline and partitions are
+those of final-21. These notes have not yet been written again from
+final-23, whose figures the README gives. The next table lists the
+sign-off runs of final-18 and final-21.
 
 =============  ========  ====================================================  ===========================
 level          layout    run                                                   result
@@ -569,10 +578,14 @@ stray ``clk_core`` leaf buffers    0.20 to 0.59 ns after the clock's mean at   T
                                                                                later (clocks-3). The tree stage is where they
                                                                                can be mended (Run record: views, outlines and
                                                                                clocks across levels, section 8).
-surviving mutants                  partition 93 and 101, top 22, 29 and 93,    Reasons from reading the RTL, not proved. The
-                                   and 25 of the draw with ``--seed 2``. The   top's survivors 3, 15 and 99 are proved equal
-                                   sign-off of final-21 caught 26 of 30 and    under legal inputs (Run record: mutant draws,
-                                   18 of 20.                                   sections 2 and 3).
+surviving mutants                  partition 93. The sign-off of final-21      The leg is proved to differ only where the pair
+                                   caught 26 of 30 and 18 of 20.               is out of range, which was read from the RTL.
+                                                                               Eleven other survivors are proved equal under
+                                                                               legal inputs (Run record: mutant draws,
+                                                                               sections 2 and 3).
+antenna, strict deck               final-21: 24 gates at ratios of 224 to 825  Sign-off's antenna check credits diffusion that
+                                   behind the partitions' inputs               only a higher metal joins. Final-23 adds diodes
+                                                                               on the top's side of each partition input.
 TopMetal2 density                  0% against 25% (TM2.c), both levels         TopMetal2 belongs to the chip (section 7).
 cell counts                        33,967 a partition against 17,000, and      Legs that keep all 24 fraction bits of d^2, the
                                    30,831 in the top against 13,000            seed engine, the flop FIFOs and the APB

@@ -392,3 +392,72 @@ the top's own registers at the slow corner, and +0.008 to +0.044 ns and
 them by up to 12 ps from clocks-5's reading. With a bar of 10 ps, and with
 the SPEF missing, the check fails, as it must (``make
 clock-reference-cases``).
+
+9 Antenna diodes at the partitions' inputs
+==========================================
+
+Sign-off's antenna check and the kit's antenna deck credit a gate with
+every contacted diffusion of its net, the driver's and a diode's too, even
+where only a higher metal joins them. While a lower layer is etched, such
+a gate has no discharge path. ``make antenna-strict``
+(``scripts/antenna_strict.py``) runs the kit's deck with that credit taken
+away, so that each layer is judged with the diffusion that the layers up to
+it join, and fails on a ratio above 220 (the deck's limit is 200). It
+fails on a one-gate layout with a Metal1 plate of 100 um2 and passes one
+of 9 um2 (``make antenna-strict-cases``).
+
+On final-18 alone it passes. On final-21 it found 24 gates (48 gate
+shapes) over the limit, at ratios of 224 to 825, all inside the partitions'
+copies and all behind their input pins: 23 input delay cells of the seed
+bus (``u_seed_receiver/hold*``, ``sg13g2_dlygate4sd3_1``) and the port
+buffer of ``rst_ingest_n`` (3,441 s at three threads). The partition
+gives each input a diode, but its legalization moved the diodes up to
+110 um from their pins, and the partition's router joined them through
+Metal4 and Metal5 (``seed_data[53]``: ``edge_diode_63``). At the top, the
+wire that ends on the pin then adds its Metal2 to Metal4 area to the gate's
+before the diode joins. ``rst_core_n``, ``rst_ingest_n`` and ``test_mode``
+have no partition diode at all.
+
+A new stage after the trim (``eco_diodes.tcl``, diodes) puts an
+``sg13g2_antennanp`` on the top's side of each partition input pin, one row
+beyond the partition's halo, 973 in all (5,296.2 um2), the two clock pins
+of each partition left bare so that the clock trim's balance stands. Only
+new cells are legalized, and the 774 nets on them are routed again
+(``reroute_changed``, as the clock trim and the trim do). After
+legalization 213 diodes lie farther than 30 um from their pin, the
+farthest 58.8 um (diodes-1).
+
+Diodes-1 ended its detailed routing with 18 shorts on one net that the
+router had ripped up and routed again over the table SRAM on Metal4,
+between the macro's supply pins (``u_seed_engine/u_table_port/u_table/
+net20191``, into ``A_DIN[26]``). No wire of final-21 crosses an SRAM below
+Metal5, so the stage now bars Metal2 to Metal4 over each SRAM, one micron
+inside its edges, while it routes (``reroute_procs.tcl``), and removes the
+barriers before it writes. With the barriers (diodes-3 and diodes-4) the
+router still kept that net on its old guide over the macro, with 16 and
+then 32 shorts: a second incremental route in the same session, started
+by a diode beside the net's driver, did not clear them. A stage of its own
+(``eco_nets.tcl``, nets) reads the database in a new session, whose global
+router takes its usage from the routed wires, adds a diode beside the
+driver of each net that the router's report names and routes those nets
+again under the barriers. Nets-1 routed net20191 in 755 s and ended with no
+violation. Diodes-2 held the first form of that repair, which destroyed the net's
+wires alone, and was stopped once a test of it on diodes-1 showed that its
+incremental route took up no net.
+
+The stages read setup +0.188 ns and hold +0.038 ns before (trim-7) and
++0.181 ns and +0.033 ns after (nets-1, the nominal extraction scaled to
+the corners), and final-22 reads +0.391 ns and +0.023 ns at nominal.
+
+Sign-off of final-22 failed its electrical check, which was stopped there:
+58 input pins of the table SRAM (``A_DIN`` and ``A_BM``) were over their
+slew limit at the slow corner, up to 1.198 ns against 0.595 ns
+(``A_DIN[18]``). The check of final-21's DEF that found no wire over an
+SRAM below Metal5 looked at the ends of each segment only. Wires that
+crossed the macro whole lay under the barriers, and the router moved them
+round it. The trim stage (``eco_trim.tcl``) then ran again on nets-1
+(trim2-1): it read the same 57 pins over their limit, resized 8 drivers to
+x8 and added 6 x8 buffers and 6 fanout buffers (12 new cells, 228.6 um2),
+and routed the 19 changed nets again without barriers in 918 s, with no
+violation. Trim2-1 reads setup +0.182 ns and hold +0.033 ns, and its
+report holds no slew or capacitance violator.

@@ -78,7 +78,7 @@ eco-5         vbf_top        eco      +0.100 (read fresh)    0               -0.
 hold-2        vbf_top        hold     +0.305 (before route)  0               +0.150    -         -           DRT-1010 on 17 wires, stopped
 final-14      vbf_top        final    +0.100                 0               -0.015    -         0           patch and final on eco-5
 final-15      vbf_top        final    +0.100                 0               -0.015    -         0           written before extraction
-eco2-1        vbf_top        eco2     +0.106 (before route)  0               +0.054    -         3,297 (6th) kept wires rerouted, stopped
+eco2-1        vbf_top        eco2     +0.106 (before route)  0               +0.054    -         3,297       kept wires rerouted, 6th pass, stopped
 eco2-2        vbf_top        eco2     +0.106 (before route)  0               +0.054    12,687    -           kept guides, stopped
 eco2-3        vbf_top        eco2     -1.844 (routed, read)  -               +0.032    3         0           x1 buffers on SPEF, stopped
 eco2-4        vbf_top        eco2     -0.273 (read after)    -0.937          +0.064    3         0           861 cells, 15,716 um2
@@ -119,7 +119,15 @@ clocks-3      vbf_top        clocks   +0.027 (read after)    0               -0.
 clocks-4      vbf_top        clocks   -                      -               -         -         -           reach rule, stopped
 clocks-5      vbf_top        clocks   +0.019 (read after)    0               +0.025    -         0           11 cells, 499 um2, in bound
 trim-7        vbf_top        trim     +0.188 (read after)    0               +0.038    -         0           18 cells, 285 um2, 764 s DR
-final-21      vbf_top        final    +0.397 (nominal)       0               +0.029    -         0           layout of record
+final-21      vbf_top        final    +0.397 (nominal)       0               +0.029    -         0           strict antenna: 24 gates
+diodes-1      vbf_top        diodes   +0.180 (read after)    0               +0.033    -         18 shorts   973 diodes, 5,296 um2
+diodes-2      vbf_top        diodes   -                      -               -         -         -           stopped: repair took no net
+diodes-3      vbf_top        diodes   -                      -               -         -         16 shorts   barriers; stopped
+diodes-4      vbf_top        diodes   -                      -               -         -         32 shorts   one net, left to nets-1
+nets-1        vbf_top        nets     +0.181 (read after)    0               +0.033    -         0           net20191, 755 s DR
+final-22      vbf_top        final    +0.391 (nominal)       0               +0.023    -         0           sign-off: 58 SRAM pins' slew
+trim2-1       vbf_top        trim2    +0.182 (read after)    0               +0.033    -         0           12 cells, 229 um2, 918 s DR
+final-23      vbf_top        final    +0.392 (nominal)       0               +0.024    -         0           layout of record
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -194,3 +202,12 @@ leaves' reach, was stopped (runs/closure.rst, section 8). Clocks-5, trim-7,
 the patch and final-21 ran there with the scripts of commit `c291794`
 (the trim stage's header comment was reworded after it ran), and their
 databases and stamps were carried into the build.
+
+Diodes-1 to diodes-4, nets-1, final-22, trim2-1 and final-23 ran in the
+build with make
+(runs/closure.rst, section 9). Diodes-1 to diodes-3 ran earlier forms of
+the diode stage. Diodes-4 ran the stage as it stands, before its barriers
+and report reading moved into reroute_procs.tcl and before its last
+check became a report line, a check that then stopped it with an error
+once it had written its database. Its stamp was written for the stage as
+it stands, and its log ends in that error.
