@@ -229,7 +229,7 @@ antenna-strict:
 
 antenna-strict-cases:
 	@mkdir -p $(BUILD)/antenna/cases
-	$(PYTHON_EXE) scripts/antenna_cases.py $(BUILD)/antenna/cases/plate_100.gds $(BUILD)/antenna/cases/plate_9.gds
+	$(PYTHON) scripts/antenna_cases.py $(BUILD)/antenna/cases/plate_100.gds $(BUILD)/antenna/cases/plate_9.gds
 	@if $(PYTHON) scripts/antenna_strict.py --gds $(BUILD)/antenna/cases/plate_100.gds --top antenna_case \
 	    --out $(BUILD)/antenna/cases/plate_100 --threads 1; then \
 	  echo "antenna-strict-cases: the plate of 100 um2 passed" >&2; exit 1; \

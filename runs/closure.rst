@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run record: views, outlines and clocks across levels
-===================================================
+====================================================
 
 The layouts final-10 and final-16 passed sign-off, but the partition's
 views, its outline and the clock reference of the port budgets did not
