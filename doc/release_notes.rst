@@ -6,11 +6,15 @@ Ribes-VBF volume beamformer: release notes
 ========
 
 The package below is the candidate for release 1.0. It is built from the
-top's layout final-21 with four copies of the partition's layout final-18.
-Both levels pass ``signoff run --release``, with their hand-off views
-named under ``[[rebuilt]]``. Release 1.0 is made once ``make signoff`` from
-a clean checkout has rebuilt both levels and ``make compare-builds``
-finds them equal to this build. That run has not been made.
+top's layout final-23 with four copies of the partition's layout final-18.
+Final-23 adds antenna diodes beside the partitions' inputs to final-21,
+whose gates behind those inputs broke the kit's antenna ratio once the
+credit for diffusion that only a higher metal joins was taken away. The
+partition passes ``signoff run --release`` with its hand-off views named
+under ``[[rebuilt]]``, and the top passed it at final-21. Release 1.0 is
+made once the top's release run passes on final-23 and ``make signoff``
+from a clean checkout has rebuilt both levels and ``make compare-builds``
+finds them equal to this build. Neither run has been made on final-23.
 
 2 Sign-off
 ==========
@@ -24,6 +28,7 @@ vbf_partition  final-18  ``signoff run --record``                     SIGNOFF PA
 vbf_partition  final-18  ``signoff run --release``                    SIGNOFF PASS, 31 checks
 vbf_top        final-21  ``signoff run --record``                     SIGNOFF PASS, 30 checks
 vbf_top        final-21  ``signoff run --release``                    SIGNOFF PASS, 32 checks
+vbf_top        final-23  ``signoff run --record``                     SIGNOFF PASS, 31 checks
 =============  ========  =========================================  ==========================
 
 The kit's density rules, which the locked configurations leave out, pass
@@ -42,16 +47,21 @@ checksums from the manifest.
 ===============================  ================================================================
 file                             SHA-256
 ===============================  ================================================================
-vbf_top/vbf_top.gds              8e597928daa26f7bb625c14e9119fe5976a135e03718b4ab8a57d2ce71ccbb08
+vbf_top/vbf_top.gds              d9ae41a8374513ad156c7989cd8965d31853823764f703860f436aed32fefcf6
 vbf_partition/vbf_partition.gds  6b3ce6a67212b561ba0dbea3fcd500bfa0f6ead43ff528ded47cfcad864d9b7b
 ===============================  ================================================================
 
 4 Open items
 ============
 
-- The rebuild from a clean checkout and its comparison (section 1).
-- Mutant survivors without a catching test or proof: partition 93 and 101,
-  top 22, 29 and 93, and 25 of the draw with seed 2. Sign-off's bars
-  of 85% and 70% are met on both levels.
+- The top's release run on final-23, and the rebuild from a clean
+  checkout and its comparison (section 1). A clean checkout of the flow
+  before the diode stages rebuilt the partition and the top up to its
+  trim stage equal to this build.
+- Survivor 93 of the partition's draw, proved at the leg with its last
+  step, that the pair is then out of range, read from the RTL. Sign-off's
+  bars of 85% and 70% are met on both levels.
+- The integration notes give final-21's figures and are not yet written
+  again from final-23.
 - The sky130 reference synthesizes but misses 76.8 MHz at its slow corner,
   and has no layout.

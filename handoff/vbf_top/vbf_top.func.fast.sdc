@@ -77,44 +77,44 @@ set_load 0.015 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # Reference registers at the fast corner (arrival, ns)
-#   clk_core    u_seed_engine/depth_room_q[2]$_DFF_P_/CLK  early 1.5784  late 1.7446  mean of all 1.6615
-#   clk_ingest  u_raw_west/out_data[90]$_DFF_P_/CLK  early 1.3054  late 1.4428  mean of all 1.3742
-#   clk_apb     u_apb_regs/offset[13]$_DFFE_PN0P_/CLK  early 0.6968  late 0.7701  mean of all 0.7334
+#   clk_core    u_seed_engine/f0_base_q[11]$_DFFE_PP_/CLK  early 1.5829  late 1.7496  mean of all 1.6663
+#   clk_ingest  u_ingest/wr_sample[156]$_DFF_P_/CLK  early 1.3058  late 1.4432  mean of all 1.3749
+#   clk_apb     u_apb_regs/rx_element[38]$_DFFE_PN0P_/CLK  early 0.6975  late 0.7709  mean of all 0.7342
 
 # Ingest stream, west edge
 set ingest_inputs [get_ports {ingest_tdata* ingest_tvalid ingest_tlast}]
-set_input_delay  -clock clk_ingest -max 5.9428 $ingest_inputs
-set_input_delay  -clock clk_ingest -min 1.3054 $ingest_inputs
-set_output_delay -clock clk_ingest -max 3.0572 [get_ports ingest_tready]
-set_output_delay -clock clk_ingest -min -1.3054 [get_ports ingest_tready]
+set_input_delay  -clock clk_ingest -max 5.9432 $ingest_inputs
+set_input_delay  -clock clk_ingest -min 1.3058 $ingest_inputs
+set_output_delay -clock clk_ingest -max 3.0568 [get_ports ingest_tready]
+set_output_delay -clock clk_ingest -min -1.3058 [get_ports ingest_tready]
 
 # Raw-capture bus, west in and east out
-set_input_delay  -clock clk_ingest -max 6.9428 [get_ports raw_in_*]
-set_input_delay  -clock clk_ingest -min 1.3054 [get_ports raw_in_*]
-set_output_delay -clock clk_ingest -max 4.0572 [get_ports raw_out_*]
-set_output_delay -clock clk_ingest -min -1.3054 [get_ports raw_out_*]
+set_input_delay  -clock clk_ingest -max 6.9432 [get_ports raw_in_*]
+set_input_delay  -clock clk_ingest -min 1.3058 [get_ports raw_in_*]
+set_output_delay -clock clk_ingest -max 4.0568 [get_ports raw_out_*]
+set_output_delay -clock clk_ingest -min -1.3058 [get_ports raw_out_*]
 
 # Partial voxel stream, east edge
 set partial_inputs [get_ports {partial_tdata* partial_tvalid partial_tlast}]
-set_input_delay  -clock clk_core -max 5.7446 $partial_inputs
-set_input_delay  -clock clk_core -min 1.5784 $partial_inputs
-set_output_delay -clock clk_core -max 2.7554 [get_ports partial_tready]
-set_output_delay -clock clk_core -min -1.5784 [get_ports partial_tready]
+set_input_delay  -clock clk_core -max 5.7496 $partial_inputs
+set_input_delay  -clock clk_core -min 1.5829 $partial_inputs
+set_output_delay -clock clk_core -max 2.7504 [get_ports partial_tready]
+set_output_delay -clock clk_core -min -1.5829 [get_ports partial_tready]
 
 # Voxel stream, east edge
 set voxel_outputs [get_ports {voxel_tdata* voxel_tvalid voxel_tlast}]
-set_input_delay  -clock clk_core -max 5.7446 [get_ports voxel_tready]
-set_input_delay  -clock clk_core -min 1.5784 [get_ports voxel_tready]
-set_output_delay -clock clk_core -max 2.7554 $voxel_outputs
-set_output_delay -clock clk_core -min -1.5784 $voxel_outputs
+set_input_delay  -clock clk_core -max 5.7496 [get_ports voxel_tready]
+set_input_delay  -clock clk_core -min 1.5829 [get_ports voxel_tready]
+set_output_delay -clock clk_core -max 2.7504 $voxel_outputs
+set_output_delay -clock clk_core -min -1.5829 $voxel_outputs
 
 # APB and interrupt, north edge
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 9.7701 $apb_inputs
-set_input_delay  -clock clk_apb -min 0.6968 $apb_inputs
-set_output_delay -clock clk_apb -max 8.2299 $apb_outputs
-set_output_delay -clock clk_apb -min -0.6968 $apb_outputs
+set_input_delay  -clock clk_apb -max 9.7709 $apb_inputs
+set_input_delay  -clock clk_apb -min 0.6975 $apb_inputs
+set_output_delay -clock clk_apb -max 8.2291 $apb_outputs
+set_output_delay -clock clk_apb -min -0.6975 $apb_outputs
 
 # Test ports, each chain on its own clock. Chains 4p to 4p+2 of partition p
 # and chains 17 and 18 of the top hold clk_core flops, chains 4p+3 and 19
@@ -133,18 +133,18 @@ foreach chain {3 7 11 15 19} {
   lappend ingest_scan_out "scan_out\[$chain\]"
 }
 set core_test [get_ports [concat $core_scan_in scan_en test_mode]]
-set_input_delay  -clock clk_core   -max 6.2446 $core_test
-set_input_delay  -clock clk_core   -min 1.5784 $core_test
-set_output_delay -clock clk_core   -max 2.7554 [get_ports $core_scan_out]
-set_output_delay -clock clk_core   -min -1.5784 [get_ports $core_scan_out]
-set_input_delay  -clock clk_ingest -max 5.9428 [get_ports $ingest_scan_in]
-set_input_delay  -clock clk_ingest -min 1.3054 [get_ports $ingest_scan_in]
-set_output_delay -clock clk_ingest -max 3.0572 [get_ports $ingest_scan_out]
-set_output_delay -clock clk_ingest -min -1.3054 [get_ports $ingest_scan_out]
-set_input_delay  -clock clk_apb    -max 5.2701 [get_ports {scan_in[16]}]
-set_input_delay  -clock clk_apb    -min 0.6968 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_apb    -max 3.7299 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_apb    -min -0.6968 [get_ports {scan_out[16]}]
+set_input_delay  -clock clk_core   -max 6.2496 $core_test
+set_input_delay  -clock clk_core   -min 1.5829 $core_test
+set_output_delay -clock clk_core   -max 2.7504 [get_ports $core_scan_out]
+set_output_delay -clock clk_core   -min -1.5829 [get_ports $core_scan_out]
+set_input_delay  -clock clk_ingest -max 5.9432 [get_ports $ingest_scan_in]
+set_input_delay  -clock clk_ingest -min 1.3058 [get_ports $ingest_scan_in]
+set_output_delay -clock clk_ingest -max 3.0568 [get_ports $ingest_scan_out]
+set_output_delay -clock clk_ingest -min -1.3058 [get_ports $ingest_scan_out]
+set_input_delay  -clock clk_apb    -max 5.2709 [get_ports {scan_in[16]}]
+set_input_delay  -clock clk_apb    -min 0.6975 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_apb    -max 3.7291 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_apb    -min -0.6975 [get_ports {scan_out[16]}]
 
 # Functional mode holds scan_en at 0, so every scan flop loads its
 # functional input and a scan input reaches only scan-data pins that no

@@ -77,44 +77,44 @@ set_load 0.015 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # Reference registers at the slow corner (arrival, ns)
-#   clk_core    u_voxel_fifo/store[2][3]$_DFFE_PP_/CLK  early 3.6641  late 4.0498  mean of all 3.8570
-#   clk_ingest  u_raw_west/out_data[34]$_DFF_P_/CLK  early 2.8896  late 3.1938  mean of all 3.0415
-#   clk_apb     u_apb_regs/snap_weight[62]$_DFFE_PP_/CLK  early 1.7245  late 1.9060  mean of all 1.8153
+#   clk_core    u_voxel_fifo/head_data[13]$_DFFE_PP_/CLK  early 3.6753  late 4.0621  mean of all 3.8691
+#   clk_ingest  u_raw_west/out_data[0]$_DFF_P_/CLK  early 2.8907  late 3.1950  mean of all 3.0431
+#   clk_apb     u_apb_regs/snap_offset[10]$_DFFE_PP_/CLK  early 1.7266  late 1.9083  mean of all 1.8175
 
 # Ingest stream, west edge
 set ingest_inputs [get_ports {ingest_tdata* ingest_tvalid ingest_tlast}]
-set_input_delay  -clock clk_ingest -max 7.6938 $ingest_inputs
-set_input_delay  -clock clk_ingest -min 2.8896 $ingest_inputs
-set_output_delay -clock clk_ingest -max 1.3062 [get_ports ingest_tready]
-set_output_delay -clock clk_ingest -min -2.8896 [get_ports ingest_tready]
+set_input_delay  -clock clk_ingest -max 7.6950 $ingest_inputs
+set_input_delay  -clock clk_ingest -min 2.8907 $ingest_inputs
+set_output_delay -clock clk_ingest -max 1.3050 [get_ports ingest_tready]
+set_output_delay -clock clk_ingest -min -2.8907 [get_ports ingest_tready]
 
 # Raw-capture bus, west in and east out
-set_input_delay  -clock clk_ingest -max 8.6938 [get_ports raw_in_*]
-set_input_delay  -clock clk_ingest -min 2.8896 [get_ports raw_in_*]
-set_output_delay -clock clk_ingest -max 2.3062 [get_ports raw_out_*]
-set_output_delay -clock clk_ingest -min -2.8896 [get_ports raw_out_*]
+set_input_delay  -clock clk_ingest -max 8.6950 [get_ports raw_in_*]
+set_input_delay  -clock clk_ingest -min 2.8907 [get_ports raw_in_*]
+set_output_delay -clock clk_ingest -max 2.3050 [get_ports raw_out_*]
+set_output_delay -clock clk_ingest -min -2.8907 [get_ports raw_out_*]
 
 # Partial voxel stream, east edge
 set partial_inputs [get_ports {partial_tdata* partial_tvalid partial_tlast}]
-set_input_delay  -clock clk_core -max 8.0498 $partial_inputs
-set_input_delay  -clock clk_core -min 3.6641 $partial_inputs
-set_output_delay -clock clk_core -max 0.4502 [get_ports partial_tready]
-set_output_delay -clock clk_core -min -3.6641 [get_ports partial_tready]
+set_input_delay  -clock clk_core -max 8.0621 $partial_inputs
+set_input_delay  -clock clk_core -min 3.6753 $partial_inputs
+set_output_delay -clock clk_core -max 0.4379 [get_ports partial_tready]
+set_output_delay -clock clk_core -min -3.6753 [get_ports partial_tready]
 
 # Voxel stream, east edge
 set voxel_outputs [get_ports {voxel_tdata* voxel_tvalid voxel_tlast}]
-set_input_delay  -clock clk_core -max 8.0498 [get_ports voxel_tready]
-set_input_delay  -clock clk_core -min 3.6641 [get_ports voxel_tready]
-set_output_delay -clock clk_core -max 0.4502 $voxel_outputs
-set_output_delay -clock clk_core -min -3.6641 $voxel_outputs
+set_input_delay  -clock clk_core -max 8.0621 [get_ports voxel_tready]
+set_input_delay  -clock clk_core -min 3.6753 [get_ports voxel_tready]
+set_output_delay -clock clk_core -max 0.4379 $voxel_outputs
+set_output_delay -clock clk_core -min -3.6753 $voxel_outputs
 
 # APB and interrupt, north edge
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 10.9060 $apb_inputs
-set_input_delay  -clock clk_apb -min 1.7245 $apb_inputs
-set_output_delay -clock clk_apb -max 7.0940 $apb_outputs
-set_output_delay -clock clk_apb -min -1.7245 $apb_outputs
+set_input_delay  -clock clk_apb -max 10.9083 $apb_inputs
+set_input_delay  -clock clk_apb -min 1.7266 $apb_inputs
+set_output_delay -clock clk_apb -max 7.0917 $apb_outputs
+set_output_delay -clock clk_apb -min -1.7266 $apb_outputs
 
 # Test ports, each chain on its own clock. Chains 4p to 4p+2 of partition p
 # and chains 17 and 18 of the top hold clk_core flops, chains 4p+3 and 19
@@ -133,18 +133,18 @@ foreach chain {3 7 11 15 19} {
   lappend ingest_scan_out "scan_out\[$chain\]"
 }
 set core_test [get_ports [concat $core_scan_in scan_en test_mode]]
-set_input_delay  -clock clk_core   -max 8.5498 $core_test
-set_input_delay  -clock clk_core   -min 3.6641 $core_test
-set_output_delay -clock clk_core   -max 0.4502 [get_ports $core_scan_out]
-set_output_delay -clock clk_core   -min -3.6641 [get_ports $core_scan_out]
-set_input_delay  -clock clk_ingest -max 7.6938 [get_ports $ingest_scan_in]
-set_input_delay  -clock clk_ingest -min 2.8896 [get_ports $ingest_scan_in]
-set_output_delay -clock clk_ingest -max 1.3062 [get_ports $ingest_scan_out]
-set_output_delay -clock clk_ingest -min -2.8896 [get_ports $ingest_scan_out]
-set_input_delay  -clock clk_apb    -max 6.4060 [get_ports {scan_in[16]}]
-set_input_delay  -clock clk_apb    -min 1.7245 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_apb    -max 2.5940 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_apb    -min -1.7245 [get_ports {scan_out[16]}]
+set_input_delay  -clock clk_core   -max 8.5621 $core_test
+set_input_delay  -clock clk_core   -min 3.6753 $core_test
+set_output_delay -clock clk_core   -max 0.4379 [get_ports $core_scan_out]
+set_output_delay -clock clk_core   -min -3.6753 [get_ports $core_scan_out]
+set_input_delay  -clock clk_ingest -max 7.6950 [get_ports $ingest_scan_in]
+set_input_delay  -clock clk_ingest -min 2.8907 [get_ports $ingest_scan_in]
+set_output_delay -clock clk_ingest -max 1.3050 [get_ports $ingest_scan_out]
+set_output_delay -clock clk_ingest -min -2.8907 [get_ports $ingest_scan_out]
+set_input_delay  -clock clk_apb    -max 6.4083 [get_ports {scan_in[16]}]
+set_input_delay  -clock clk_apb    -min 1.7266 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_apb    -max 2.5917 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_apb    -min -1.7266 [get_ports {scan_out[16]}]
 
 # Functional mode holds scan_en at 0, so every scan flop loads its
 # functional input and a scan input reaches only scan-data pins that no

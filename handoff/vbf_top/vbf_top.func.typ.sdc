@@ -77,44 +77,44 @@ set_load 0.015 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # Reference registers at the typ corner (arrival, ns)
-#   clk_core    u_seed_engine/u_multiplier/product[40]$_DFF_P_/CLK  early 2.3125  late 2.5559  mean of all 2.4342
-#   clk_ingest  u_raw_west/out_data[123]$_DFF_P_/CLK  early 1.8714  late 2.0683  mean of all 1.9698
-#   clk_apb     u_apb_regs/rx_element[28]$_DFFE_PN0P_/CLK  early 1.0671  late 1.1794  mean of all 1.1232
+#   clk_core    u_seed_engine/u_multiplier/product[40]$_DFF_P_/CLK  early 2.3193  late 2.5635  mean of all 2.4414
+#   clk_ingest  u_raw_west/out_data[0]$_DFF_P_/CLK  early 1.8721  late 2.0692  mean of all 1.9710
+#   clk_apb     u_apb_regs/tx0[2]$_DFFE_PN0P_/CLK  early 1.0683  late 1.1807  mean of all 1.1245
 
 # Ingest stream, west edge
 set ingest_inputs [get_ports {ingest_tdata* ingest_tvalid ingest_tlast}]
-set_input_delay  -clock clk_ingest -max 6.5683 $ingest_inputs
-set_input_delay  -clock clk_ingest -min 1.8714 $ingest_inputs
-set_output_delay -clock clk_ingest -max 2.4317 [get_ports ingest_tready]
-set_output_delay -clock clk_ingest -min -1.8714 [get_ports ingest_tready]
+set_input_delay  -clock clk_ingest -max 6.5692 $ingest_inputs
+set_input_delay  -clock clk_ingest -min 1.8721 $ingest_inputs
+set_output_delay -clock clk_ingest -max 2.4308 [get_ports ingest_tready]
+set_output_delay -clock clk_ingest -min -1.8721 [get_ports ingest_tready]
 
 # Raw-capture bus, west in and east out
-set_input_delay  -clock clk_ingest -max 7.5683 [get_ports raw_in_*]
-set_input_delay  -clock clk_ingest -min 1.8714 [get_ports raw_in_*]
-set_output_delay -clock clk_ingest -max 3.4317 [get_ports raw_out_*]
-set_output_delay -clock clk_ingest -min -1.8714 [get_ports raw_out_*]
+set_input_delay  -clock clk_ingest -max 7.5692 [get_ports raw_in_*]
+set_input_delay  -clock clk_ingest -min 1.8721 [get_ports raw_in_*]
+set_output_delay -clock clk_ingest -max 3.4308 [get_ports raw_out_*]
+set_output_delay -clock clk_ingest -min -1.8721 [get_ports raw_out_*]
 
 # Partial voxel stream, east edge
 set partial_inputs [get_ports {partial_tdata* partial_tvalid partial_tlast}]
-set_input_delay  -clock clk_core -max 6.5559 $partial_inputs
-set_input_delay  -clock clk_core -min 2.3125 $partial_inputs
-set_output_delay -clock clk_core -max 1.9441 [get_ports partial_tready]
-set_output_delay -clock clk_core -min -2.3125 [get_ports partial_tready]
+set_input_delay  -clock clk_core -max 6.5635 $partial_inputs
+set_input_delay  -clock clk_core -min 2.3193 $partial_inputs
+set_output_delay -clock clk_core -max 1.9365 [get_ports partial_tready]
+set_output_delay -clock clk_core -min -2.3193 [get_ports partial_tready]
 
 # Voxel stream, east edge
 set voxel_outputs [get_ports {voxel_tdata* voxel_tvalid voxel_tlast}]
-set_input_delay  -clock clk_core -max 6.5559 [get_ports voxel_tready]
-set_input_delay  -clock clk_core -min 2.3125 [get_ports voxel_tready]
-set_output_delay -clock clk_core -max 1.9441 $voxel_outputs
-set_output_delay -clock clk_core -min -2.3125 $voxel_outputs
+set_input_delay  -clock clk_core -max 6.5635 [get_ports voxel_tready]
+set_input_delay  -clock clk_core -min 2.3193 [get_ports voxel_tready]
+set_output_delay -clock clk_core -max 1.9365 $voxel_outputs
+set_output_delay -clock clk_core -min -2.3193 $voxel_outputs
 
 # APB and interrupt, north edge
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 10.1794 $apb_inputs
-set_input_delay  -clock clk_apb -min 1.0671 $apb_inputs
-set_output_delay -clock clk_apb -max 7.8206 $apb_outputs
-set_output_delay -clock clk_apb -min -1.0671 $apb_outputs
+set_input_delay  -clock clk_apb -max 10.1807 $apb_inputs
+set_input_delay  -clock clk_apb -min 1.0683 $apb_inputs
+set_output_delay -clock clk_apb -max 7.8193 $apb_outputs
+set_output_delay -clock clk_apb -min -1.0683 $apb_outputs
 
 # Test ports, each chain on its own clock. Chains 4p to 4p+2 of partition p
 # and chains 17 and 18 of the top hold clk_core flops, chains 4p+3 and 19
@@ -133,18 +133,18 @@ foreach chain {3 7 11 15 19} {
   lappend ingest_scan_out "scan_out\[$chain\]"
 }
 set core_test [get_ports [concat $core_scan_in scan_en test_mode]]
-set_input_delay  -clock clk_core   -max 7.0559 $core_test
-set_input_delay  -clock clk_core   -min 2.3125 $core_test
-set_output_delay -clock clk_core   -max 1.9441 [get_ports $core_scan_out]
-set_output_delay -clock clk_core   -min -2.3125 [get_ports $core_scan_out]
-set_input_delay  -clock clk_ingest -max 6.5683 [get_ports $ingest_scan_in]
-set_input_delay  -clock clk_ingest -min 1.8714 [get_ports $ingest_scan_in]
-set_output_delay -clock clk_ingest -max 2.4317 [get_ports $ingest_scan_out]
-set_output_delay -clock clk_ingest -min -1.8714 [get_ports $ingest_scan_out]
-set_input_delay  -clock clk_apb    -max 5.6794 [get_ports {scan_in[16]}]
-set_input_delay  -clock clk_apb    -min 1.0671 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_apb    -max 3.3206 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_apb    -min -1.0671 [get_ports {scan_out[16]}]
+set_input_delay  -clock clk_core   -max 7.0635 $core_test
+set_input_delay  -clock clk_core   -min 2.3193 $core_test
+set_output_delay -clock clk_core   -max 1.9365 [get_ports $core_scan_out]
+set_output_delay -clock clk_core   -min -2.3193 [get_ports $core_scan_out]
+set_input_delay  -clock clk_ingest -max 6.5692 [get_ports $ingest_scan_in]
+set_input_delay  -clock clk_ingest -min 1.8721 [get_ports $ingest_scan_in]
+set_output_delay -clock clk_ingest -max 2.4308 [get_ports $ingest_scan_out]
+set_output_delay -clock clk_ingest -min -1.8721 [get_ports $ingest_scan_out]
+set_input_delay  -clock clk_apb    -max 5.6807 [get_ports {scan_in[16]}]
+set_input_delay  -clock clk_apb    -min 1.0683 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_apb    -max 3.3193 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_apb    -min -1.0683 [get_ports {scan_out[16]}]
 
 # Functional mode holds scan_en at 0, so every scan flop loads its
 # functional input and a scan input reaches only scan-data pins that no

@@ -53,50 +53,50 @@ set_load 0.015 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # Reference registers at the fast corner (arrival, ns)
-#   clk_core    u_seed_engine/depth_room_q[2]$_DFF_P_/CLK  early 1.5784  late 1.7446  mean of all 1.6615
-#   clk_ingest  u_raw_west/out_data[90]$_DFF_P_/CLK  early 1.3054  late 1.4428  mean of all 1.3742
-#   clk_apb     u_apb_regs/offset[13]$_DFFE_PN0P_/CLK  early 0.6968  late 0.7701  mean of all 0.7334
+#   clk_core    u_seed_engine/f0_base_q[11]$_DFFE_PP_/CLK  early 1.5829  late 1.7496  mean of all 1.6663
+#   clk_ingest  u_ingest/wr_sample[156]$_DFF_P_/CLK  early 1.3058  late 1.4432  mean of all 1.3749
+#   clk_apb     u_apb_regs/rx_element[38]$_DFFE_PN0P_/CLK  early 0.6975  late 0.7709  mean of all 0.7342
 
 # Ingest stream and raw-capture bus, clk_ingest
 set ingest_inputs  [get_ports {ingest_tdata* ingest_tvalid ingest_tlast raw_in_*}]
 set ingest_outputs [get_ports {ingest_tready raw_out_*}]
-set_input_delay  -clock clk_ingest -max 11.4428 $ingest_inputs
-set_input_delay  -clock clk_ingest -min 1.3054 $ingest_inputs
-set_output_delay -clock clk_ingest -max 8.5572 $ingest_outputs
-set_output_delay -clock clk_ingest -min -1.3054 $ingest_outputs
+set_input_delay  -clock clk_ingest -max 11.4432 $ingest_inputs
+set_input_delay  -clock clk_ingest -min 1.3058 $ingest_inputs
+set_output_delay -clock clk_ingest -max 8.5568 $ingest_outputs
+set_output_delay -clock clk_ingest -min -1.3058 $ingest_outputs
 
 # Voxel streams, clk_core
 set core_inputs  [get_ports {partial_tdata* partial_tvalid partial_tlast voxel_tready scan_en test_mode}]
 set core_outputs [get_ports {partial_tready voxel_tdata* voxel_tvalid voxel_tlast}]
-set_input_delay  -clock clk_core -max 11.7446 $core_inputs
-set_input_delay  -clock clk_core -min 1.5784 $core_inputs
-set_output_delay -clock clk_core -max 8.2554 $core_outputs
-set_output_delay -clock clk_core -min -1.5784 $core_outputs
+set_input_delay  -clock clk_core -max 11.7496 $core_inputs
+set_input_delay  -clock clk_core -min 1.5829 $core_inputs
+set_output_delay -clock clk_core -max 8.2504 $core_outputs
+set_output_delay -clock clk_core -min -1.5829 $core_outputs
 
 # APB and interrupt, clk_apb
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 10.7701 $apb_inputs
-set_input_delay  -clock clk_apb -min 0.6968 $apb_inputs
-set_output_delay -clock clk_apb -max 9.2299 $apb_outputs
-set_output_delay -clock clk_apb -min -0.6968 $apb_outputs
+set_input_delay  -clock clk_apb -max 10.7709 $apb_inputs
+set_input_delay  -clock clk_apb -min 0.6975 $apb_inputs
+set_output_delay -clock clk_apb -max 9.2291 $apb_outputs
+set_output_delay -clock clk_apb -min -0.6975 $apb_outputs
 
 # Scan chains, one domain a chain, so each port is timed against every clock
 # clk_core
-set_input_delay  -clock clk_core -add_delay -max 11.7446 [get_ports scan_in*]
-set_input_delay  -clock clk_core -add_delay -min 1.5784 [get_ports scan_in*]
-set_output_delay -clock clk_core -add_delay -max 8.2554 [get_ports scan_out*]
-set_output_delay -clock clk_core -add_delay -min -1.5784 [get_ports scan_out*]
+set_input_delay  -clock clk_core -add_delay -max 11.7496 [get_ports scan_in*]
+set_input_delay  -clock clk_core -add_delay -min 1.5829 [get_ports scan_in*]
+set_output_delay -clock clk_core -add_delay -max 8.2504 [get_ports scan_out*]
+set_output_delay -clock clk_core -add_delay -min -1.5829 [get_ports scan_out*]
 # clk_ingest
-set_input_delay  -clock clk_ingest -add_delay -max 11.4428 [get_ports scan_in*]
-set_input_delay  -clock clk_ingest -add_delay -min 1.3054 [get_ports scan_in*]
-set_output_delay -clock clk_ingest -add_delay -max 8.5572 [get_ports scan_out*]
-set_output_delay -clock clk_ingest -add_delay -min -1.3054 [get_ports scan_out*]
+set_input_delay  -clock clk_ingest -add_delay -max 11.4432 [get_ports scan_in*]
+set_input_delay  -clock clk_ingest -add_delay -min 1.3058 [get_ports scan_in*]
+set_output_delay -clock clk_ingest -add_delay -max 8.5568 [get_ports scan_out*]
+set_output_delay -clock clk_ingest -add_delay -min -1.3058 [get_ports scan_out*]
 # clk_apb
-set_input_delay  -clock clk_apb -add_delay -max 10.7701 [get_ports scan_in*]
-set_input_delay  -clock clk_apb -add_delay -min 0.6968 [get_ports scan_in*]
-set_output_delay -clock clk_apb -add_delay -max 9.2299 [get_ports scan_out*]
-set_output_delay -clock clk_apb -add_delay -min -0.6968 [get_ports scan_out*]
+set_input_delay  -clock clk_apb -add_delay -max 10.7709 [get_ports scan_in*]
+set_input_delay  -clock clk_apb -add_delay -min 0.6975 [get_ports scan_in*]
+set_output_delay -clock clk_apb -add_delay -max 9.2291 [get_ports scan_out*]
+set_output_delay -clock clk_apb -add_delay -min -0.6975 [get_ports scan_out*]
 
 # ============================================================================
 # Resets

@@ -53,50 +53,50 @@ set_load 0.015 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # Reference registers at the slow corner (arrival, ns)
-#   clk_core    u_voxel_fifo/store[2][3]$_DFFE_PP_/CLK  early 3.6641  late 4.0498  mean of all 3.8570
-#   clk_ingest  u_raw_west/out_data[34]$_DFF_P_/CLK  early 2.8896  late 3.1938  mean of all 3.0415
-#   clk_apb     u_apb_regs/snap_weight[62]$_DFFE_PP_/CLK  early 1.7245  late 1.9060  mean of all 1.8153
+#   clk_core    u_voxel_fifo/head_data[13]$_DFFE_PP_/CLK  early 3.6753  late 4.0621  mean of all 3.8691
+#   clk_ingest  u_raw_west/out_data[0]$_DFF_P_/CLK  early 2.8907  late 3.1950  mean of all 3.0431
+#   clk_apb     u_apb_regs/snap_offset[10]$_DFFE_PP_/CLK  early 1.7266  late 1.9083  mean of all 1.8175
 
 # Ingest stream and raw-capture bus, clk_ingest
 set ingest_inputs  [get_ports {ingest_tdata* ingest_tvalid ingest_tlast raw_in_*}]
 set ingest_outputs [get_ports {ingest_tready raw_out_*}]
-set_input_delay  -clock clk_ingest -max 13.1938 $ingest_inputs
-set_input_delay  -clock clk_ingest -min 2.8896 $ingest_inputs
-set_output_delay -clock clk_ingest -max 6.8062 $ingest_outputs
-set_output_delay -clock clk_ingest -min -2.8896 $ingest_outputs
+set_input_delay  -clock clk_ingest -max 13.1950 $ingest_inputs
+set_input_delay  -clock clk_ingest -min 2.8907 $ingest_inputs
+set_output_delay -clock clk_ingest -max 6.8050 $ingest_outputs
+set_output_delay -clock clk_ingest -min -2.8907 $ingest_outputs
 
 # Voxel streams, clk_core
 set core_inputs  [get_ports {partial_tdata* partial_tvalid partial_tlast voxel_tready scan_en test_mode}]
 set core_outputs [get_ports {partial_tready voxel_tdata* voxel_tvalid voxel_tlast}]
-set_input_delay  -clock clk_core -max 14.0498 $core_inputs
-set_input_delay  -clock clk_core -min 3.6641 $core_inputs
-set_output_delay -clock clk_core -max 5.9502 $core_outputs
-set_output_delay -clock clk_core -min -3.6641 $core_outputs
+set_input_delay  -clock clk_core -max 14.0621 $core_inputs
+set_input_delay  -clock clk_core -min 3.6753 $core_inputs
+set_output_delay -clock clk_core -max 5.9379 $core_outputs
+set_output_delay -clock clk_core -min -3.6753 $core_outputs
 
 # APB and interrupt, clk_apb
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 11.9060 $apb_inputs
-set_input_delay  -clock clk_apb -min 1.7245 $apb_inputs
-set_output_delay -clock clk_apb -max 8.0940 $apb_outputs
-set_output_delay -clock clk_apb -min -1.7245 $apb_outputs
+set_input_delay  -clock clk_apb -max 11.9083 $apb_inputs
+set_input_delay  -clock clk_apb -min 1.7266 $apb_inputs
+set_output_delay -clock clk_apb -max 8.0917 $apb_outputs
+set_output_delay -clock clk_apb -min -1.7266 $apb_outputs
 
 # Scan chains, one domain a chain, so each port is timed against every clock
 # clk_core
-set_input_delay  -clock clk_core -add_delay -max 14.0498 [get_ports scan_in*]
-set_input_delay  -clock clk_core -add_delay -min 3.6641 [get_ports scan_in*]
-set_output_delay -clock clk_core -add_delay -max 5.9502 [get_ports scan_out*]
-set_output_delay -clock clk_core -add_delay -min -3.6641 [get_ports scan_out*]
+set_input_delay  -clock clk_core -add_delay -max 14.0621 [get_ports scan_in*]
+set_input_delay  -clock clk_core -add_delay -min 3.6753 [get_ports scan_in*]
+set_output_delay -clock clk_core -add_delay -max 5.9379 [get_ports scan_out*]
+set_output_delay -clock clk_core -add_delay -min -3.6753 [get_ports scan_out*]
 # clk_ingest
-set_input_delay  -clock clk_ingest -add_delay -max 13.1938 [get_ports scan_in*]
-set_input_delay  -clock clk_ingest -add_delay -min 2.8896 [get_ports scan_in*]
-set_output_delay -clock clk_ingest -add_delay -max 6.8062 [get_ports scan_out*]
-set_output_delay -clock clk_ingest -add_delay -min -2.8896 [get_ports scan_out*]
+set_input_delay  -clock clk_ingest -add_delay -max 13.1950 [get_ports scan_in*]
+set_input_delay  -clock clk_ingest -add_delay -min 2.8907 [get_ports scan_in*]
+set_output_delay -clock clk_ingest -add_delay -max 6.8050 [get_ports scan_out*]
+set_output_delay -clock clk_ingest -add_delay -min -2.8907 [get_ports scan_out*]
 # clk_apb
-set_input_delay  -clock clk_apb -add_delay -max 11.9060 [get_ports scan_in*]
-set_input_delay  -clock clk_apb -add_delay -min 1.7245 [get_ports scan_in*]
-set_output_delay -clock clk_apb -add_delay -max 8.0940 [get_ports scan_out*]
-set_output_delay -clock clk_apb -add_delay -min -1.7245 [get_ports scan_out*]
+set_input_delay  -clock clk_apb -add_delay -max 11.9083 [get_ports scan_in*]
+set_input_delay  -clock clk_apb -add_delay -min 1.7266 [get_ports scan_in*]
+set_output_delay -clock clk_apb -add_delay -max 8.0917 [get_ports scan_out*]
+set_output_delay -clock clk_apb -add_delay -min -1.7266 [get_ports scan_out*]
 
 # ============================================================================
 # Resets

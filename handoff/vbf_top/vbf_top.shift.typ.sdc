@@ -53,50 +53,50 @@ set_load 0.015 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # Reference registers at the typ corner (arrival, ns)
-#   clk_core    u_seed_engine/u_multiplier/product[40]$_DFF_P_/CLK  early 2.3125  late 2.5559  mean of all 2.4342
-#   clk_ingest  u_raw_west/out_data[123]$_DFF_P_/CLK  early 1.8714  late 2.0683  mean of all 1.9698
-#   clk_apb     u_apb_regs/rx_element[28]$_DFFE_PN0P_/CLK  early 1.0671  late 1.1794  mean of all 1.1232
+#   clk_core    u_seed_engine/u_multiplier/product[40]$_DFF_P_/CLK  early 2.3193  late 2.5635  mean of all 2.4414
+#   clk_ingest  u_raw_west/out_data[0]$_DFF_P_/CLK  early 1.8721  late 2.0692  mean of all 1.9710
+#   clk_apb     u_apb_regs/tx0[2]$_DFFE_PN0P_/CLK  early 1.0683  late 1.1807  mean of all 1.1245
 
 # Ingest stream and raw-capture bus, clk_ingest
 set ingest_inputs  [get_ports {ingest_tdata* ingest_tvalid ingest_tlast raw_in_*}]
 set ingest_outputs [get_ports {ingest_tready raw_out_*}]
-set_input_delay  -clock clk_ingest -max 12.0683 $ingest_inputs
-set_input_delay  -clock clk_ingest -min 1.8714 $ingest_inputs
-set_output_delay -clock clk_ingest -max 7.9317 $ingest_outputs
-set_output_delay -clock clk_ingest -min -1.8714 $ingest_outputs
+set_input_delay  -clock clk_ingest -max 12.0692 $ingest_inputs
+set_input_delay  -clock clk_ingest -min 1.8721 $ingest_inputs
+set_output_delay -clock clk_ingest -max 7.9308 $ingest_outputs
+set_output_delay -clock clk_ingest -min -1.8721 $ingest_outputs
 
 # Voxel streams, clk_core
 set core_inputs  [get_ports {partial_tdata* partial_tvalid partial_tlast voxel_tready scan_en test_mode}]
 set core_outputs [get_ports {partial_tready voxel_tdata* voxel_tvalid voxel_tlast}]
-set_input_delay  -clock clk_core -max 12.5559 $core_inputs
-set_input_delay  -clock clk_core -min 2.3125 $core_inputs
-set_output_delay -clock clk_core -max 7.4441 $core_outputs
-set_output_delay -clock clk_core -min -2.3125 $core_outputs
+set_input_delay  -clock clk_core -max 12.5635 $core_inputs
+set_input_delay  -clock clk_core -min 2.3193 $core_inputs
+set_output_delay -clock clk_core -max 7.4365 $core_outputs
+set_output_delay -clock clk_core -min -2.3193 $core_outputs
 
 # APB and interrupt, clk_apb
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 11.1794 $apb_inputs
-set_input_delay  -clock clk_apb -min 1.0671 $apb_inputs
-set_output_delay -clock clk_apb -max 8.8206 $apb_outputs
-set_output_delay -clock clk_apb -min -1.0671 $apb_outputs
+set_input_delay  -clock clk_apb -max 11.1807 $apb_inputs
+set_input_delay  -clock clk_apb -min 1.0683 $apb_inputs
+set_output_delay -clock clk_apb -max 8.8193 $apb_outputs
+set_output_delay -clock clk_apb -min -1.0683 $apb_outputs
 
 # Scan chains, one domain a chain, so each port is timed against every clock
 # clk_core
-set_input_delay  -clock clk_core -add_delay -max 12.5559 [get_ports scan_in*]
-set_input_delay  -clock clk_core -add_delay -min 2.3125 [get_ports scan_in*]
-set_output_delay -clock clk_core -add_delay -max 7.4441 [get_ports scan_out*]
-set_output_delay -clock clk_core -add_delay -min -2.3125 [get_ports scan_out*]
+set_input_delay  -clock clk_core -add_delay -max 12.5635 [get_ports scan_in*]
+set_input_delay  -clock clk_core -add_delay -min 2.3193 [get_ports scan_in*]
+set_output_delay -clock clk_core -add_delay -max 7.4365 [get_ports scan_out*]
+set_output_delay -clock clk_core -add_delay -min -2.3193 [get_ports scan_out*]
 # clk_ingest
-set_input_delay  -clock clk_ingest -add_delay -max 12.0683 [get_ports scan_in*]
-set_input_delay  -clock clk_ingest -add_delay -min 1.8714 [get_ports scan_in*]
-set_output_delay -clock clk_ingest -add_delay -max 7.9317 [get_ports scan_out*]
-set_output_delay -clock clk_ingest -add_delay -min -1.8714 [get_ports scan_out*]
+set_input_delay  -clock clk_ingest -add_delay -max 12.0692 [get_ports scan_in*]
+set_input_delay  -clock clk_ingest -add_delay -min 1.8721 [get_ports scan_in*]
+set_output_delay -clock clk_ingest -add_delay -max 7.9308 [get_ports scan_out*]
+set_output_delay -clock clk_ingest -add_delay -min -1.8721 [get_ports scan_out*]
 # clk_apb
-set_input_delay  -clock clk_apb -add_delay -max 11.1794 [get_ports scan_in*]
-set_input_delay  -clock clk_apb -add_delay -min 1.0671 [get_ports scan_in*]
-set_output_delay -clock clk_apb -add_delay -max 8.8206 [get_ports scan_out*]
-set_output_delay -clock clk_apb -add_delay -min -1.0671 [get_ports scan_out*]
+set_input_delay  -clock clk_apb -add_delay -max 11.1807 [get_ports scan_in*]
+set_input_delay  -clock clk_apb -add_delay -min 1.0683 [get_ports scan_in*]
+set_output_delay -clock clk_apb -add_delay -max 8.8193 [get_ports scan_out*]
+set_output_delay -clock clk_apb -add_delay -min -1.0683 [get_ports scan_out*]
 
 # ============================================================================
 # Resets
