@@ -216,8 +216,11 @@ known:
   now starts one site inside the outline, and the offset was left.
 - CI took 41 minutes on `8d417db` (2,466 s), twice its aim of about 20,
   within its limit of 180. The top's function run, whose mutants took
-  longest at two jobs, now has five and the partition's three; CI has not
-  run on a clean clone since, so its time at this commit is not known.
+  longest at two jobs, now has five and the partition's three. A run of
+  `.ci/run` on a clean clone of `9e52cd8` (empty HOME) passed the top's and
+  the partition's function runs in 883 s and 1,030 s and synthesis in
+  1,054 s beside them, and was cut off by the machine's stop before the
+  placement, so CI's time at this commit is not known.
 - The cell counts are twice the plan (runs/synthesis_sizing.rst), which is
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
 - `duplicates` lists repeats that were left: the clock trim
