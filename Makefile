@@ -66,6 +66,7 @@ SKY130_IN     := flow/synth/common.mk flow/synth/vbf_sky130 \
 results       = $(abspath $(BUILD))/synth/$(1)/results/$(2)/$(1)/base
 PARTITION_V   := $(BUILD)/synth/vbf_partition/netlist.v
 TOP_V         := $(BUILD)/synth/vbf_top/netlist.v
+TOP_BASE_V    := $(BUILD)/synth/vbf_top_base/netlist.v
 SKY130_V      := $(BUILD)/synth/vbf_sky130/netlist.v
 
 # ============================================================================
@@ -81,7 +82,7 @@ platform:
 # Synthesis
 # ============================================================================
 
-.PHONY: synth synth-partition synth-top synth-sky130
+.PHONY: synth synth-partition synth-top synth-top-base synth-sky130
 synth: synth-partition synth-top synth-sky130
 
 synth-partition: platform
@@ -97,6 +98,20 @@ synth-top: platform
 	  rm -rf $(BUILD)/synth/vbf_top && \
 	  $(ORFS) DESIGN_CONFIG=flow/synth/vbf_top/config.mk $(call results,vbf_top,ihp-sg13g2)/1_2_yosys.v && \
 	  ln -sfn results/ihp-sg13g2/vbf_top/base/1_2_yosys.v $(TOP_V))
+
+# The top's layout base: the same synthesis on a copy of the RTL with
+# eco/pass_result.patch taken out, since the mend stage makes that change on
+# the routed database (flow/synth/vbf_top_base/config.mk). The patch must
+# come out exactly, or the stage fails.
+synth-top-base: platform
+	@$(call staged,synth-top-base,$(TOP_IN) flow/synth/vbf_top_base eco/pass_result.patch,$(TOP_BASE_V),\
+	  rm -rf $(BUILD)/synth/vbf_top_base && mkdir -p $(BUILD)/synth/vbf_top_base/rtl && \
+	  cp rtl/top/vbf_sequencer.sv $(BUILD)/synth/vbf_top_base/rtl/ && \
+	  patch -R --fuzz=0 --no-backup-if-mismatch $(BUILD)/synth/vbf_top_base/rtl/vbf_sequencer.sv \
+	    eco/pass_result.patch && \
+	  $(ORFS) DESIGN_CONFIG=flow/synth/vbf_top_base/config.mk \
+	    $(abspath $(BUILD))/synth/vbf_top_base/results/ihp-sg13g2/vbf_top_base/base/1_2_yosys.v && \
+	  ln -sfn results/ihp-sg13g2/vbf_top_base/base/1_2_yosys.v $(TOP_BASE_V))
 
 synth-sky130:
 	@$(call staged,synth-sky130,$(SKY130_IN),$(SKY130_V),\

@@ -25,7 +25,7 @@ pnr_stage = $(call staged,pnr-$(1)-$(2),$(3) $(call pnr_script,$(2)) $(PNR_COMMO
   PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh $(1) $(2) $(2) $(4))
 
 .PHONY: floorplan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition \
-        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top clocks-top trim-top diodes-top nets-top trim2-top final-top layout \
+        patch-partition patch-top views-partition views-partition-top floorplan-top place-top cts-top grt-top route-top eco-top eco2-top clocks-top trim-top diodes-top nets-top trim2-top mend-top final-top layout \
         check-floorplan check-floorplan-ci
 
 layout: final-partition final-top views-partition
@@ -118,8 +118,8 @@ FINAL_VIEWS    := $(VIEW_DIR)/vbf_partition.lef $(VIEW_DIR)/vbf_partition_slow.l
                   $(VIEW_DIR)/vbf_partition_slow.arrival $(VIEW_DIR)/vbf_partition_fast.arrival
 TOP_FINAL_ENV  := ABSTRACT_DIR=$(VIEW_DIR) PARTITION_GDS=$(PART_DIR)/final.gds
 
-floorplan-top: synth-top views-partition-top
-	@$(call pnr_stage,vbf_top,floorplan,$(TOP_V) $(TOP_VIEWS),$(TOP_ENV))
+floorplan-top: synth-top-base views-partition-top
+	@$(call pnr_stage,vbf_top,floorplan,$(TOP_BASE_V) $(TOP_VIEWS),$(TOP_ENV) NETLIST=$(abspath $(TOP_BASE_V)))
 	@$(call pnr_stage,vbf_top,pdn,$(TOP_DIR)/floorplan.odb,$(TOP_ENV))
 
 place-top: floorplan-top
@@ -188,8 +188,16 @@ trim2-top: nets-top
 	  $(PNR_SCRIPTS)/eco_reroute.tcl flow/constraints/vbf_top.func.sdc $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/trim2.odb,\
 	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_trim trim2 $(TOP_FINAL_ENV) ECO_SOURCE=nets ECO_TARGET=trim2)
 
-patch-top: trim2-top
-	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/trim2.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=trim2)
+# The pass-result change of eco/pass_result.patch, made on the routed
+# database, and diodes where the strict antenna check needs them (eco_mend.tcl)
+mend-top: trim2-top
+	@$(call staged,pnr-vbf_top-mend,$(TOP_DIR)/trim2.odb $(PNR_SCRIPTS)/eco_mend.tcl $(PNR_SCRIPTS)/eco_procs.tcl \
+	  $(PNR_SCRIPTS)/eco_reroute.tcl $(PNR_SCRIPTS)/reroute_procs.tcl flow/constraints/vbf_top.func.sdc \
+	  $(FINAL_VIEWS) $(PNR_COMMON),$(TOP_DIR)/mend.odb,\
+	  PNR_BUILD=$(PNR_BUILD) $(PNR_SCRIPTS)/run_stage.sh vbf_top eco_mend mend $(TOP_FINAL_ENV) ECO_SOURCE=trim2 ECO_TARGET=mend)
+
+patch-top: mend-top
+	@$(call pnr_stage,vbf_top,patch,$(TOP_DIR)/mend.odb,$(TOP_FINAL_ENV) PATCH_SOURCE=mend)
 
 final-top: patch-top final-partition views-partition
 	@$(call pnr_stage,vbf_top,final,$(TOP_DIR)/patch.odb $(PART_DIR)/final.gds $(FINAL_VIEWS) $(PNR_SCRIPTS)/metal_fill.py,$(TOP_FINAL_ENV))
@@ -213,11 +221,12 @@ check-outline:
 
 # The kit's antenna deck without driver or diode credit beyond each layer,
 # on each level's final GDS (the top's holds the partitions), which
-# sign-off's antenna check does not see (scripts/antenna_strict.py). The
-# cases hold a gate on a Metal1 plate of 100 um2, which must fail, and of
-# 9 um2, which must pass.
+# sign-off's antenna check does not see (scripts/antenna_strict.py). Each
+# case holds a 0.13 um2 gate on a Metal1 plate: ratios of 770 and 210 must
+# fail against the kit's 200, and 190 and 70 must pass.
 ANTENNA_LEVELS  ?= vbf_partition vbf_top
 ANTENNA_THREADS ?= 4
+ANTENNA_CASES   := $(BUILD)/antenna/cases
 .PHONY: antenna-strict antenna-strict-cases
 antenna-strict:
 	@failed=0; \
@@ -228,15 +237,20 @@ antenna-strict:
 	exit $$failed
 
 antenna-strict-cases:
-	@mkdir -p $(BUILD)/antenna/cases
-	$(PYTHON) scripts/antenna_cases.py $(BUILD)/antenna/cases/plate_100.gds $(BUILD)/antenna/cases/plate_9.gds
-	@if $(PYTHON) scripts/antenna_strict.py --gds $(BUILD)/antenna/cases/plate_100.gds --top antenna_case \
-	    --out $(BUILD)/antenna/cases/plate_100 --threads 1; then \
-	  echo "antenna-strict-cases: the plate of 100 um2 passed" >&2; exit 1; \
-	fi
-	$(PYTHON) scripts/antenna_strict.py --gds $(BUILD)/antenna/cases/plate_9.gds --top antenna_case \
-	  --out $(BUILD)/antenna/cases/plate_9 --threads 1
-	@echo "antenna-strict-cases: the plate of 100 um2 fails and the plate of 9 um2 passes"
+	@mkdir -p $(ANTENNA_CASES)
+	$(PYTHON) scripts/antenna_cases.py $(ANTENNA_CASES)/ratio_770.gds:10.0 $(ANTENNA_CASES)/ratio_210.gds:5.22 \
+	  $(ANTENNA_CASES)/ratio_190.gds:4.96 $(ANTENNA_CASES)/ratio_70.gds:3.0
+	@for ratio in 770 210; do \
+	  if $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_CASES)/ratio_$$ratio.gds --top antenna_case \
+	      --out $(ANTENNA_CASES)/ratio_$$ratio --threads 1; then \
+	    echo "antenna-strict-cases: the gate at a ratio of $$ratio passed" >&2; exit 1; \
+	  fi; \
+	done
+	@for ratio in 190 70; do \
+	  $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_CASES)/ratio_$$ratio.gds --top antenna_case \
+	    --out $(ANTENNA_CASES)/ratio_$$ratio --threads 1 || exit 1; \
+	done
+	@echo "antenna-strict-cases: the gates at ratios of 770 and 210 fail and those at 190 and 70 pass"
 
 # As CI builds them: the partition placed, the top's floorplan and grid
 .PHONY: check-floorplan-ci
@@ -246,11 +260,11 @@ check-floorplan-ci:
 # Whether the build of another checkout (OTHER=ITS_ROOT) wrote the same
 # stage outputs as this one, byte for byte but for the checkout's folder,
 # or, for a database, as DEF
-COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v pnr/vbf_partition/final.spef \
+COMPARE_OUTPUTS := synth/vbf_partition/netlist.v synth/vbf_top/netlist.v synth/vbf_top_base/netlist.v pnr/vbf_partition/final.spef \
   $(foreach stage,floorplan pdn place cts grt route eco patch final,pnr/vbf_partition/$(stage).odb) \
   pnr/vbf_partition/final.gds pnr/vbf_partition/views/vbf_partition.lef \
   $(foreach corner,slow typ fast,pnr/vbf_partition/views/vbf_partition_$(corner).lib) \
-  $(foreach stage,floorplan pdn place cts grt route eco eco2 clocks trim diodes nets trim2 patch final,pnr/vbf_top/$(stage).odb) \
+  $(foreach stage,floorplan pdn place cts grt route eco eco2 clocks trim diodes nets trim2 mend patch final,pnr/vbf_top/$(stage).odb) \
   pnr/vbf_top/final.gds
 
 .PHONY: compare-builds

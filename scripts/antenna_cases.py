@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # antenna_cases.py
-# Two one-gate layouts for the strict antenna check
+# One-gate layouts for the strict antenna check
 # ============================================================================
 
 import struct
@@ -59,6 +59,11 @@ def write_case(path, plate_um):
         handle.write(data)
 
 
+# Each argument is PATH:SIDE, the plate's side in um. The gate is 0.13 um2
+# and the contact's pad adds 0.09 um2 to the plate.
 if __name__ == "__main__":
-    write_case(sys.argv[1], 10.0)
-    write_case(sys.argv[2], 3.0)
+    if len(sys.argv) < 2:
+        sys.exit("usage: antenna_cases.py PATH:SIDE ...")
+    for argument in sys.argv[1:]:
+        path, side = argument.rsplit(":", 1)
+        write_case(path, float(side))

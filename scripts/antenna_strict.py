@@ -9,16 +9,15 @@
 # reads the same result. The copy made here evaluates each layer with the
 # diffusion that the layers up to it join, so a gate whose protection
 # arrives on a higher metal is judged unprotected while the lower layers
-# are etched. Ratios up to 220 stand against the deck's 200.
+# are etched. The limit is the kit's own cumulative ratio (Ant_b).
 
 import argparse
+import json
 import os
 import re
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
-
-LIMIT = 220.0
 
 # Each edit of the kit's deck, with the count of places it must change
 EDITS = [
@@ -71,6 +70,21 @@ def read_markers(report):
     return markers
 
 
+# The kit's antenna rule values (Ant_a to Ant_g), read from the file that
+# the deck reads them from, by rule name (Ant.b)
+def kit_limits(deck_dir):
+    rules = os.path.join(deck_dir, "sg13g2_tech_default.json")
+    try:
+        with open(rules, encoding="utf-8") as handle:
+            values = json.load(handle)["drc_rules"]
+        limits = {f"Ant.{name[4:]}": float(value) for name, value in values.items() if name.startswith("Ant_")}
+    except (OSError, KeyError, TypeError, ValueError, AttributeError) as error:
+        sys.exit(f"antenna: antenna rules of {rules} not read ({error})")
+    if "Ant.b" not in limits:
+        sys.exit(f"antenna: no Ant_b ratio in {rules}")
+    return limits
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -81,6 +95,7 @@ def main():
 
     kit_deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech",
                             "drc", "rule_decks", "antenna.drc")
+    limits = kit_limits(os.path.dirname(kit_deck))
     # The deck takes a relative report path from the GDS's folder
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
@@ -101,21 +116,29 @@ def main():
     if result.returncode != 0 or not os.path.exists(report):
         sys.exit(f"antenna: klayout ended with {result.returncode} (log {log})")
 
-    # A gate appears once for each layer from the one that breaks the rule
+    # A gate appears once for each layer from the one that breaks a rule.
+    # Each marker is held to its own rule's value, and a marker of a rule
+    # without a ratio (Ant.g, the diode's least area) or of no known rule
+    # fails outright.
     markers = read_markers(report)
     gates = {}
     for rule, x, y, ratio in markers:
+        name = re.search(r"Ant\.[a-g]", rule)
+        limit = limits.get(name.group(0)) if name and name.group(0) != "Ant.g" else None
+        broken = limit is None or ratio > limit
         key = (round(x, 3), round(y, 3))
-        if key not in gates or ratio > gates[key][1]:
-            gates[key] = (rule, ratio)
-    over = sorted(((ratio, rule, key) for key, (rule, ratio) in gates.items() if ratio > LIMIT), reverse=True)
+        if key not in gates or (broken, ratio) > (gates[key][0], gates[key][1]):
+            gates[key] = (broken, ratio, limit, rule)
+    over = sorted(((ratio, limit, rule, key) for key, (broken, ratio, limit, rule) in gates.items() if broken),
+                  key=lambda item: -item[0])
     print(f"antenna: {arguments.top}: {len(markers)} markers on {len(gates)} gate shapes, "
-          f"{len(over)} over {LIMIT:.0f}")
-    for ratio, rule, (x, y) in over[:40]:
-        print(f"antenna:   {rule:18s} ({x:10.3f}, {y:10.3f})  ratio {ratio:8.1f}")
-    for key, (rule, ratio) in sorted(gates.items()):
-        if ratio <= LIMIT:
-            print(f"antenna:   {rule:18s} ({key[0]:10.3f}, {key[1]:10.3f})  ratio {ratio:8.1f}, stands")
+          f"{len(over)} over the kit's values (Ant.b {limits['Ant.b']:g})")
+    for ratio, limit, rule, (x, y) in over[:40]:
+        against = f"{limit:g}" if limit is not None else "any"
+        print(f"antenna:   {rule:18s} ({x:10.3f}, {y:10.3f})  ratio {ratio:8.1f} against {against}")
+    for (x, y), (broken, ratio, limit, rule) in sorted(gates.items()):
+        if not broken:
+            print(f"antenna:   {rule:18s} ({x:10.3f}, {y:10.3f})  ratio {ratio:8.1f}, within {limit:g}")
     if over:
         sys.exit(1)
 

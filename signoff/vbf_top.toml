@@ -121,7 +121,7 @@ reason = "table read word, held from the core's acknowledge until the next reque
 [[crossing]]
 scheme = "qualified"
 from   = ["u_sequencer.pass_rejected"]
-reason = "pass outcome, set before the pass acknowledge and read on its synchronized edge"
+reason = "pass outcome, a flop without reset that the core sets only as it raises the pass acknowledge and that a core reset leaves unchanged (specification, section 6.2); clk_apb reads it two edges after the synchronized acknowledge falls"
 
 # The functional constraints leave scan inputs untimed for setup
 # (specification, section 7), so they count as asynchronous inputs where

@@ -38,10 +38,9 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# The functional constraints, with the scan enable free. The scan inputs
-# keep their functional budget and their setup is repaired: left out, as
-# the earlier ECO did, they missed by 0.659 ns at sign-off (scan_in[5] into
-# u_part_ne, final-13).
+# The functional constraints, with the scan enable free. They leave the
+# scan inputs untimed for setup, which shift mode times, so only the
+# inputs' hold is repaired here.
 proc functional_constraints {} {
     load_constraints
     set_propagated_clock [all_clocks]

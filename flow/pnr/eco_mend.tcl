@@ -1,0 +1,102 @@
+# ============================================================================
+# eco_mend.tcl
+# Pass-result change of eco/pass_result.patch on the routed top
+# ============================================================================
+#
+# The layout is built from the RTL without the patch, whose one change to
+# the netlist is that the pass-result flop (u_sequencer, pass_rejected)
+# loses its asynchronous reset. Its reset pin is tied high by a cell of its
+# own, and only the tie's net and the reset net that loses the pin are
+# routed again. Sign-off's equivalence check compares the result with the
+# synthesis of the patched RTL.
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_procs.tcl
+source [file dirname [info script]]/eco_reroute.tcl
+source [file dirname [info script]]/reroute_procs.tcl
+
+set source $::env(ECO_SOURCE)
+set target $::env(ECO_TARGET)
+read_stage $source
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+load_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+extract_apart $source $target
+puts "PNR: $target before: [slack_line]"
+
+set barriers [sram_barriers]
+set before [cell_snapshot]
+remove_fillers
+set_top_routing_capacity
+global_route -start_incremental
+
+# ============================================================================
+# Pass-result flop
+# ============================================================================
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match {u_sequencer?pass_rejected$*} [$inst getName]]} {
+        lappend flops $inst
+    }
+}
+if {[llength $flops] != 1} {
+    error "PNR: [llength $flops] pass-result flops found, expected one"
+}
+set flop [lindex $flops 0]
+set reset_pin [$flop findITerm RESET_B]
+if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
+    error "PNR: [$flop getName] ([[$flop getMaster] getName]) has no connected RESET_B"
+}
+set reset_net [$reset_pin getNet]
+set reset_name [$reset_net getName]
+if {[llength [$reset_net getITerms]] < 3} {
+    error "PNR: reset net $reset_name of [$flop getName] has under two loads"
+}
+
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${target}_pass_result_tie]
+$tie setLocation {*}[$flop getLocation]
+$tie setPlacementStatus PLACED
+set tie_net [odb::dbNet_create $block ${target}_pass_result_high]
+$reset_pin disconnect
+$reset_pin connect $tie_net
+[$tie findITerm L_HI] connect $tie_net
+global_connect
+puts "PNR: $target [$flop getName]: RESET_B moved from $reset_name to [$tie getName]"
+
+# ============================================================================
+# Route
+# ============================================================================
+
+lassign [reroute_changed $before $target [list $reset_name]] added area antenna_nets
+set violating [violating_nets $report_dir/$target.drc.rpt]
+foreach barrier $barriers {
+    odb::dbObstruction_destroy $barrier
+}
+write_stage $target
+if {[llength $violating] > 0} {
+    error "PNR: $target left routing violations on $violating ($report_dir/$target.drc.rpt)"
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+# Read on the database as written, extracted apart
+extract_apart $target ${target}_after
+puts "PNR: $target after: [slack_line]"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set metrics [open $report_dir/$target.txt w]
+puts $metrics [slack_line]
+puts $metrics "new cells $added, [format %.1f $area] um2"
+puts $metrics "antenna nets $antenna_nets"
+close $metrics
