@@ -25,12 +25,12 @@ R1    A gated idle channel keeps a stale product, and the         serious   Unga
 R2    With PAIR_CHANNELS = 3 the fixed counts of the plan (four   serious   Every count and map is an expression of the parameter, and  synthesis of both values
       pairs a partition, 32 legs, 16 banks) no longer hold.                 pair p is in partition p div PAIR_CHANNELS.                 (runs/synthesis_sizing.rst); bench at the chosen
                                                                                                                                         value 3; the partition RTL elaborates at 4
-R3    The seed engine needs about 150 cycles a ray, not 60, so    minor     Seed time stated as about 150 cycles, with full throughput  bench ``workload`` (256 depths) and ``settings``
-      short rays stall.                                                     from about 150 depths a ray.                                (short rays)
+R3    The seed engine needs about 150 cycles a ray, not 60, so    minor     Seed time stated as 119 cycles a ray at three pair          bench ``workload`` (256 depths) and ``settings``
+      short rays stall.                                                     channels, with full throughput from 119 depths a ray.       (short rays)
 R4    Flooring each leg to 1/16 and adding gives up to 2/16 of    minor     Six fraction bits a leg, added, then rounded to 1/16. The   model test of the delay bound; bench voxels
       error and a bias of -1/16.                                            bound is (-3/64, 1/32] sample, see section 4.               against its own model
-R5    The volume time of about 4.7 M cycles leaves out the bank   minor     About 4.75 M cycles, derived in the specification (section  model test of the volume arithmetic
-      reload.                                                               2.2).
+R5    The volume time of about 4.7 M cycles leaves out the bank   minor     About 6.52 M cycles for eleven passes, derived in the       model test of the volume arithmetic
+      reload.                                                               specification (section 2.2).
 R6    Word 1,023 would need a second write on the last beat.      minor     Valid index 0 to 1,022, and word 1,023 is never written or  bench ``settings`` (delays on 1,022, 1,023 and
                                                                             read.                                                       below zero)
 R7    A beat after the last group overwrites a bank, and an       serious   Levels ``loaded`` and ``busy`` own the banks, and ingest    bench ``queue`` (beats after the last group),

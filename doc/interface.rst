@@ -62,8 +62,9 @@ section 2.3). A beat is transferred in a cycle with ``ingest_tvalid`` and
 
 ``raw_out_data`` and ``raw_out_valid`` repeat ``raw_in_data`` and
 ``raw_in_valid`` two ``clk_ingest`` cycles later. The bus has no
-backpressure. ``raw_out_valid`` is low during ``rst_ingest_n`` and for the two
-cycles after it. The data flops have no reset.
+backpressure. ``raw_in_valid`` is sampled from the third ``clk_ingest`` edge
+after ``rst_ingest_n`` is released, and ``raw_out_valid`` is low during the
+reset and until the fourth edge after it. The data flops have no reset.
 
 2.3 Partial voxels
 ------------------
@@ -92,8 +93,10 @@ The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``.
 Register accesses end in their first access cycle. Table accesses cross into
 ``clk_core`` and hold ``apb_pready`` low until they are done. An access to an
 address that is not listed, or a refused write, ends with ``apb_pslverr``
-high, reads zero and changes nothing. ``apb_pready`` is low while
-``rst_apb_n`` is asserted.
+high, reads zero and changes nothing. A write to ID or to the read-only bits
+of STATUS changes nothing and ends without ``apb_pslverr``. CONTROL reads
+zero. ``apb_pready`` is low while ``rst_apb_n`` is asserted and until the
+third clk_apb edge after its release.
 
 3.2 Register map
 ----------------
@@ -131,17 +134,17 @@ marks a pass that adds no partial voxels.
 The next table lists the STATUS bits. Sticky bits are cleared by writing 1.
 ``irq`` is high while any sticky bit and its enable are both set.
 
-=====  ==========  ======  ====================================================================
+=====  ==========  ======  =======================================================================================================
 bit    name        access  set when
-=====  ==========  ======  ====================================================================
+=====  ==========  ======  =======================================================================================================
 0      DONE        W1C     a pass ends, once its last voxel has been transferred
 1      ABORTED     W1C     ``rst_core_n`` is asserted while a pass is outstanding
 2      REJECTED    W1C     a pass breaks a settings rule (specification section 3.7)
 8      PENDING     RO      a START waits to begin (requested or queued)
 9      RUNNING     RO      a pass has begun and has not ended
 10     BUSY        RO      the core holds the trace banks (synchronized ``busy``)
-11     CORE_RESET  RO      the core is in reset, or was within the last two clk_apb cycles
-=====  ==========  ======  ====================================================================
+11     CORE_RESET  RO      from the second clk_apb edge after ``rst_core_n`` is asserted until the third edge after its release
+=====  ==========  ======  =======================================================================================================
 
 A pass is outstanding from its START until DONE, REJECTED or ABORTED. Each
 START that is accepted ends in exactly one of these three.
@@ -176,7 +179,7 @@ that its address names. An APB access and a seed read never share a cycle:
 the seed read goes first, and the APB access is served within four core
 cycles of its request. A write during a pass is allowed, and seeds computed
 after it use the new word. While CORE_RESET is set, a table access ends at
-once with ``apb_pslverr``.
+once with ``apb_pslverr`` and reads zero.
 
 5 Resets
 ========
@@ -202,15 +205,17 @@ reset             effect
                   reset and for 8 core cycles after it, so a complete load is consumed and a
                   load in progress waits and then goes on. The APB side sets CORE_RESET,
                   sets ABORTED if a pass is outstanding, and withdraws a waiting START. A
-                  table access during the reset ends with ``apb_pslverr``. The geometry
-                  table keeps its contents.
+                  table access in flight when the reset is asserted either completes or
+                  ends with ``apb_pslverr``, and a write that ends with ``apb_pslverr`` may
+                  have changed the word. The geometry table keeps its contents.
 ``rst_ingest_n``  Returns ingest to the start of a load. A load that is incomplete, or
                   complete but not consumed, is discarded. ``ingest_tready`` is low until the
                   reset has been released and ``busy`` is seen low. ``raw_out_valid`` is low.
                   A running pass is not affected.
 ``rst_apb_n``     Clears every register and sticky bit, and ``irq``. ``apb_pready`` is low
                   during the reset. A START that has not begun is withdrawn. A pass that has
-                  begun runs to its end, and its end is not reported. A table access in
+                  begun runs to its end with BUSY set and RUNNING clear, and its end is not
+                  reported. A table access in
                   flight may or may not complete, and a completed write carries the requested
                   value. The next request waits until the core has dropped its acknowledge.
 ================  =============================================================================

@@ -6,11 +6,11 @@ Ribes-VBF volume beamformer: specification
 ========
 
 Ribes-VBF is the volume beamformer of an intracardiac echo console. It stores
-the traces of 16 transmit-receive pairs and sums them, delayed and weighted,
-into a cone of rays at one voxel per core cycle. A pass covers up to 64 x 64
-rays of up to 256 depths (48 x 48 by 256 in the console's volume). Each pass
-adds its sum to the partial voxel of the previous pass, so a 128-pair volume
-takes eight passes.
+the traces of 12 transmit-receive pairs (4 x ``PAIR_CHANNELS``) and sums them,
+delayed and weighted, into a cone of rays at one voxel per core cycle. A pass
+covers up to 64 x 64 rays of up to 256 depths (48 x 48 by 256 in the console's
+volume). Each pass adds its sum to the partial voxel of the previous pass, so
+a 128-pair volume takes eleven passes.
 
 The design has two hardened levels. The partition ``vbf_partition`` holds
 ``PAIR_CHANNELS`` pair channels with their trace banks and is placed four
@@ -72,9 +72,9 @@ pass.
 ---------------
 
 A full pass of 48 x 48 rays by 256 depths is 589,824 voxel cycles. The bank
-reload takes 4,096 beats at 100 MHz, about 4,200 core cycles, and the first
-ray's seeds about 150 cycles, so a pass takes about 594,200 core cycles and an
-eight-pass volume about 4.75 M core cycles (46.4 ms).
+reload takes 3,072 beats at 100 MHz, about 3,150 core cycles, and the first
+ray's seeds 119 cycles, so a pass takes about 593,100 core cycles and an
+eleven-pass volume about 6.52 M core cycles (63.7 ms).
 
 2.3 Bank ownership
 ------------------
@@ -226,8 +226,10 @@ voxel, modulo 2^32:
 
 The recursion is exact only while the distance grows by at most 4 units a
 step and no distance falls along a ray. The sequencer checks the rules below
-at START, before any voxel is issued, and rejects a pass that breaks one: the
-pass then ends at once with REJECTED, issues no voxel and keeps the load.
+when the pass would begin (interface specification, section 3.4), before any
+voxel is issued, and rejects a pass that breaks one. Such a pass issues no
+voxel and keeps the load. A START that breaks a rule is PENDING until its load
+is complete, shows RUNNING for a few cycles, and then ends with REJECTED.
 
 ======  ==============================================================  ==========================================
 rule    check                                                           reason
@@ -283,10 +285,12 @@ else. Both FIFOs hold 32 entries of flops.
 Without backpressure, a voxel is in the output register 15 cycles after issue,
 and the budget from issue to output is 20 cycles. A partial voxel accepted
 into an empty partial FIFO is issued 2 cycles later, so the latency from
-partial acceptance to the voxel on the port is 17 cycles.
+partial acceptance to the voxel on the port is 17 cycles, counted from the
+cycle in which the partial is transferred to the first cycle in which the
+voxel is valid on the port.
 
-The seed engine needs about 150 cycles a ray, so rays of at least about 150
-depths keep the issue rate at one voxel per cycle. A shorter ray stalls issue
+The seed engine needs 119 cycles a ray, so rays of at least 119 depths keep
+the issue rate at one voxel per cycle. A shorter ray stalls issue
 until its seeds are ready, with correct voxels.
 
 4.3 Seeding
@@ -409,11 +413,11 @@ from         to           signal                      scheme
 clk_apb      clk_core     start request               two-flop synchronizer, four-phase with the pass acknowledge
 clk_apb      clk_core     settings snapshot           flops without reset, held while the start request is high
 clk_core     clk_apb      pass acknowledge            two-flop synchronizer
-clk_core     clk_apb      pass result (rejected)      flop held from the pass start until the next start
+clk_core     clk_apb      pass result (rejected)      flop without reset, held from the pass start until the next start
 clk_apb      clk_core     table request               two-flop synchronizer, four-phase
 clk_apb      clk_core     table address, data, write  flops without reset, held until the acknowledge falls
 clk_core     clk_apb      table acknowledge           two-flop synchronizer
-clk_core     clk_apb      table read data             flops held while the acknowledge is high
+clk_core     clk_apb      table read data             flops without reset, held while the acknowledge is high
 clk_core     clk_apb      busy                        two-flop synchronizer (status only)
 rst_core_n   clk_apb      core in reset               asynchronous set, then two ordinary flops
 clk_ingest   clk_core     loaded                      two-flop synchronizer

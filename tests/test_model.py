@@ -498,12 +498,16 @@ def test_volume_time():
     voxels = vbf.voxel_count(settings)
     assert voxels == 589_824
 
-    reload_cycles = 4096 / 100e6 * 102.4e6
-    assert abs(reload_cycles - 4_200) < 10
+    # Three pair channels a partition: 12 pairs a pass, three groups a load
+    pairs = 4 * 3
+    reload_cycles = 1024 * pairs // 4 / 100e6 * 102.4e6
+    assert abs(reload_cycles - 3_150) < 10
 
-    pass_cycles = voxels + reload_cycles + 150
-    assert abs(pass_cycles - 594_200) < 100
+    pass_cycles = voxels + reload_cycles + 119
+    assert abs(pass_cycles - 593_100) < 100
 
-    volume_cycles = 8 * pass_cycles
-    assert abs(volume_cycles - 4.75e6) < 0.01e6
-    assert abs(volume_cycles / 102.4e6 * 1e3 - 46.4) < 0.05
+    passes = -(-128 // pairs)
+    assert passes == 11
+    volume_cycles = passes * pass_cycles
+    assert abs(volume_cycles - 6.52e6) < 0.01e6
+    assert abs(volume_cycles / 102.4e6 * 1e3 - 63.7) < 0.05

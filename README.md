@@ -122,7 +122,7 @@ configuration was not run on final-23. The RTL was frozen at commit
 | metal density, kit's rules (not in the locked configurations) | every rule of Metal1 to TopMetal1 | partition final-18: every rule passes but TM2.c (TopMetal2, the chip's layer); global Metal1 to Metal5 36.8% to 41.5%, TopMetal1 40.1%; top final-21: every rule passes but TM2.c; global Metal1 to Metal5 37.0% to 43.0%, TopMetal1 40.6% | `signoff run signoff/LEVEL.density.toml --only drc` on final-18 (2,048 s) and final-21 (3,941 s); runs/density.rst, sections 5 and 6 |
 | top drc, lvs, antenna | clean | drc clean (no marker, 7,262 s beside other runs; density not judged), lvs 11 of 11, antenna clean | sign-off of final-23 |
 | antenna, kit's deck without credit for diffusion that only a higher metal joins (project's check) | ratio 220 (deck 200) | final-21: 24 gates over, 224 to 825, behind the partitions' inputs (3,441 s); final-23: no gate over 220, one gate at 206.9 (u_part_sw's input delay cell of seed_data[53], 583.4 on final-21), 4,118 s; partition final-18: no marker (1,245 s) | make antenna-strict on final-21, final-23 and final-18 |
-| top IR drop, power | 2.0% | 0.126% (1.51 mV, VSS), VDD 0.093% (1.12 mV); 154.61 mW at typical with the four partitions | sign-off of final-23 |
+| top IR drop, power | 1.0% | 0.126% (1.51 mV, VSS), VDD 0.093% (1.12 mV); 154.61 mW at typical with the four partitions | sign-off of final-23 |
 | flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 12 of 12 lines pass on final-23 with final-18: func setup +0.170 / +2.210 / +3.326 ns, func hold +0.222 / +0.110 / +0.033 ns, shift setup +21.527 ns at slow, shift hold as func (final-21: 12 of 12, func setup +0.164 ns and hold +0.038 ns at their worst; final-16 with final-10: 10 of 12); kit Liberty 0.1.4 (information, final-21): func setup -0.109 ns at slow on one endpoint (`u_seed_engine/u_multiplier/low_q[26]`), hold +0.016 ns at fast; not run on final-23 | make flat-timing on final-23 and final-21, make flat-timing-kit-liberty on final-21, with final-18 (sign-off's netlists and parasitics) |
 | top's own registers against all registers of the clock, mean arrival (flat) | | final-23: clk_core +0.024 / -0.010 / -0.014 ns, clk_ingest +0.062 / +0.037 / +0.028 ns (final-21: +0.017 and +0.065 ns at slow; final-19: +0.137 and -0.077 ns at slow) | make flat-timing on final-23 |
 | partitions' registers against the top's own, mean arrival | within 150 ps, slow and fast | final-23: clk_core -0.061 to +0.025 ns slow, +0.004 to +0.041 ns fast; clk_ingest -0.136 to -0.041 ns slow, -0.100 to +0.021 ns fast, worst 136.3 ps (u_part_sw, clk_ingest, slow); final-21: worst 131.9 ps (clocks-5: -0.121 to +0.033 ns slow; eco2-5: -0.177 to +0.164 ns) | make clock-reference on final-23 and final-21 (its final SPEF scaled to the corners; a bar of 10 ps and a missing SPEF fail, as they must, make clock-reference-cases); clocks-5 stage report |
