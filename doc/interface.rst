@@ -147,7 +147,9 @@ bit    name        access  set when
 =====  ==========  ======  =======================================================================================================
 
 A pass is outstanding from its START until DONE, REJECTED or ABORTED. Each
-START that is accepted ends in exactly one of these three.
+START that is accepted ends in exactly one of these three. DONE is set at
+most 7 clk_apb cycles after the last voxel's transfer, REJECTED at most 12
+after the check ends, and ABORTED at most 4 after ``rst_core_n`` is asserted.
 
 3.4 Starting a pass
 -------------------
@@ -156,8 +158,10 @@ A write of 1 to START copies the settings registers (PASS_SHAPE to
 PAIR_GAIN) into a snapshot and requests a pass. The pass begins when the core
 sees the request, a complete load and no pass running. At that cycle the core
 copies the snapshot and acknowledges the request. Settings written after the
-START therefore affect only later passes. The next table gives the outcome of
-a START in each state.
+START therefore affect only later passes. A START that finds its load
+complete sets RUNNING at most 64 core cycles after it is written, and its
+first voxel leaves at most 193 core cycles after it. The next table gives the
+outcome of a START in each state.
 
 ==========================================  ===================================================
 state when START is written                 outcome
