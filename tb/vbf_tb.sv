@@ -212,6 +212,27 @@ module vbf_tb;
     repeat (count) @(posedge clk_ingest);
   endtask
 
+  // Clock phase
+  longint core_rise_ps = 0;
+
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0 + 0.5);
+  endfunction
+
+  always @(posedge clk_core)
+    core_rise_ps = now_ps();
+
+  // Distance of clk_core from the given phase, taken round the cycle so that
+  // a rising edge at this very time counts as phase zero either way
+  function automatic longint core_phase_error(longint phase_ps);
+    longint period_ps = 2 * core_half_ps;
+    longint error_ps;
+    error_ps = ((now_ps() - core_rise_ps - phase_ps) % period_ps + period_ps) % period_ps;
+    return (error_ps > core_half_ps) ? period_ps - error_ps : error_ps;
+  endfunction
+
   // ==========================================================================
   // Reset windows
   // ==========================================================================
@@ -1753,6 +1774,145 @@ module vbf_tb;
   // Core reset alone
   // ==========================================================================
 
+  // START written at a clk_apb falling edge that lies a quarter core cycle,
+  // within 50 ps, after a clk_core rising edge. Every START at this phase
+  // meets the same synchronizer outcomes, so its pass ends at the same
+  // clk_apb edge.
+  task automatic start_at_phase(output longint start_ps);
+    logic [31:0] data;
+    bit          error;
+    int          waited = 0;
+    do begin
+      @(negedge clk_apb);
+      waited++;
+    end while (core_phase_error(core_half_ps / 2) > 50 && waited < 5000);
+    if (waited >= 5000)
+      fatal("no clk_apb edge at the START phase");
+    start_ps = now_ps();
+    apb_transfer(1'b1, ADDR_CONTROL, 32'h1, data, error, 1'b0);
+    if (apb_aborted || error)
+      fatal("START for the rejected pass refused");
+  endtask
+
+  // Core reset swept over the end of a rejected START
+  task automatic rejected_end_resets();
+    PassSettings settings;
+    logic [31:0] status;
+    longint      start_ps;
+    longint      end_ps;
+    longint      step_ps;
+    longint      first_ps;
+    longint      reset_ps;
+    int          points;
+    int          voxels;
+    int          waited;
+    int          aborted  = 0;
+    int          rejected = 0;
+    int          done     = 0;
+    int          invalid  = 0;
+    string       outcome;
+    string       what;
+
+    note("core reset swept over the end of a rejected start");
+    settings = standard_settings(1, 1, 4, 1'b1);
+    settings.tx0 = 600;
+    if (settings.broken_rules(geometry) != 1)
+      fatal($sformatf("rejected START sweep: settings break rules %b", settings.broken_rules(geometry)));
+    program_pass(settings);
+
+    // Pass end with no reset
+    ensure_load();
+    voxels = voxels_transferred;
+    start_at_phase(start_ps);
+    waited = 0;
+    while (irq !== 1'b1 && waited < 2000) begin
+      @(negedge clk_apb);
+      waited++;
+    end
+    if (irq !== 1'b1)
+      fatal("rejected START sweep: no irq for the pass without a reset");
+
+    // REJECTED is set at the clk_apb edge that acts on the falling
+    // acknowledge. irq follows one cycle later and is read half a cycle
+    // after that.
+    end_ps = now_ps() - start_ps - 3 * APB_HALF_PS;
+    note($sformatf("rejected START ends %0.1f ns after its setup phase", end_ps / 1000.0));
+    expect_end(3'b100, "rejected START with no reset", 10);
+    expect_idle_status("rejected START with no reset");
+    if (voxels_transferred != voxels)
+      fail("rejected START with no reset: voxels transferred");
+
+    // CORE_RESET reaches the APB side through an asynchronous flag and two
+    // clk_apb flops, so a core reset asserted in the last two clk_apb cycles
+    // before the end is not yet seen when the end is acted on, and the pass
+    // result must keep its value through the reset. The sweep covers those
+    // two cycles and one more on each side.
+    step_ps  = core_half_ps / 2;
+    first_ps = end_ps - 6 * APB_HALF_PS;
+    points   = int'(8 * APB_HALF_PS / step_ps) + 1;
+
+    for (int point = 0; point < points; point++) begin
+      reset_ps = first_ps + point * step_ps;
+      what = $sformatf("core reset %0.2f ns from the end of a rejected START",
+                       (reset_ps - end_ps) / 1000.0);
+      ensure_load();
+      start_at_phase(start_ps);
+      if (now_ps() > start_ps + reset_ps)
+        fatal($sformatf("%s: START still in progress", what));
+      #((start_ps + reset_ps - now_ps()) * 1ps);
+      pulse_resets(1'b1, 1'b0, 1'b0, 200.0);
+
+      // Wait out CORE_RESET
+      waited = 0;
+      do begin
+        read_status(status);
+        waited++;
+      end while (status[STATUS_CORE_RESET] && waited < 20);
+      if (status[STATUS_CORE_RESET])
+        fatal($sformatf("%s: CORE_RESET still set", what));
+
+      case (status[2:0])
+        3'b010: begin
+          outcome = "ABORTED";
+          aborted++;
+        end
+        3'b100: begin
+          outcome = "REJECTED";
+          rejected++;
+        end
+        3'b001: begin
+          outcome = "DONE";
+          done++;
+        end
+        default: begin
+          outcome = $sformatf("sticky bits %b", status[2:0]);
+          invalid++;
+        end
+      endcase
+      note($sformatf("%s: %s", what, outcome));
+      if (point == 0 && status[2:0] !== 3'b010)
+        fail($sformatf("%s: not ABORTED, so the sweep starts too late", what));
+      if (point == points - 1 && status[2:0] !== 3'b100)
+        fail($sformatf("%s: not REJECTED, so the sweep ends too early", what));
+      if (status[STATUS_PENDING] || status[STATUS_RUNNING])
+        fail($sformatf("%s: STATUS %h shows a pass pending or running", what, status));
+      if (voxels_transferred != voxels)
+        fail($sformatf("%s: voxels transferred for a rejected pass", what));
+
+      // Known state for the next point
+      if (status[2:0] != 0)
+        apb_write(ADDR_STATUS, {29'd0, status[2:0]});
+      apb_check(ADDR_STATUS, 32'h0, $sformatf("%s: STATUS once cleared", what));
+    end
+
+    note($sformatf("rejected START sweep: %0d points %0.3f ns apart, %0d ABORTED, %0d REJECTED",
+                   points, step_ps / 1000.0, aborted, rejected));
+    if (done != 0 || invalid != 0)
+      fail($sformatf("rejected START sweep: %0d of %0d points in DONE, %0d in no sticky bit or two",
+                     done, points, invalid));
+    check_pass("after the rejected START sweep");
+  endtask
+
   task automatic test_reset_core();
     PassRecord   running;
     PassRecord   queued;
@@ -1864,6 +2024,8 @@ module vbf_tb;
     if (next.transferred != 0)
       fail("voxels transferred from an aborted pass");
     check_pass("after the FIFO was cleared");
+
+    rejected_end_resets();
   endtask
 
   // ==========================================================================
