@@ -6,9 +6,9 @@
 # The layout is built from the RTL without the patch, whose one change to
 # the netlist is that the pass-result flop (u_sequencer, pass_rejected)
 # loses its asynchronous reset. Its reset pin is tied high by a cell of its
-# own, and only the tie's net and the reset net that loses the pin are
-# routed again. Sign-off's equivalence check compares the result with the
-# synthesis of the patched RTL.
+# own. Sign-off's equivalence check compares the result with the synthesis
+# of the patched RTL. Only the nets on the new cells and the reset net that
+# loses the pin are routed again.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_procs.tcl
@@ -72,6 +72,40 @@ global_connect
 puts "PNR: $target [$flop getName]: RESET_B moved from $reset_name to [$tie getName]"
 
 # ============================================================================
+# Buffered partition input
+# ============================================================================
+
+# make antenna-strict read a ratio of 206.9 against the kit's 200 on
+# u_part_sw's input delay cell of seed_data[53] (final-23): the top's diode
+# beside that pin joins it only through a metal above the one that carries
+# the pin, and the seed bus's net joins all four partitions. The pin gets a
+# buffer of its own one row beyond the halo, whose drain joins it over a
+# short wire, and the bus no longer reaches it.
+set pin_buffers {}
+foreach name {u_part_sw/seed_data[53]} {
+    lassign [split $name /] inst_name pin_name
+    set partition [$block findInst $inst_name]
+    set iterm [$partition findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "PNR: $name has no pin shape"
+    }
+    set box [$partition getBBox]
+    set reach [expr {[[$partition getHalo] xMin] + [dbu $row_height]}]
+    set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $reach - [dbu 2.0]}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $reach}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $reach - [dbu $row_height]}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $reach}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
+    set buffer ${target}_pin_buffer_[llength $pin_buffers]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_2 -location [list [um $bx] [um $by]] \
+        -buffer_name $buffer -net_name ${target}_pin_net_[llength $pin_buffers]
+    lappend pin_buffers $buffer
+}
+puts "PNR: $target [llength $pin_buffers] partition pins buffered"
+
+# ============================================================================
 # Route
 # ============================================================================
 
@@ -98,5 +132,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set metrics [open $report_dir/$target.txt w]
 puts $metrics [slack_line]
 puts $metrics "new cells $added, [format %.1f $area] um2"
+puts $metrics "partition pins buffered [llength $pin_buffers]"
 puts $metrics "antenna nets $antenna_nets"
 close $metrics
