@@ -79,7 +79,7 @@ set_propagated_clock [all_clocks]
 # Reference registers at the slow corner (arrival, ns)
 #   clk_core    u_voxel_fifo/head_data[13]$_DFFE_PP_/CLK  early 3.6753  late 4.0621  mean of all 3.8691
 #   clk_ingest  u_raw_west/out_data[0]$_DFF_P_/CLK  early 2.8907  late 3.1950  mean of all 3.0431
-#   clk_apb     u_apb_regs/snap_offset[10]$_DFFE_PP_/CLK  early 1.7266  late 1.9083  mean of all 1.8175
+#   clk_apb     u_apb_regs/tx0[2]$_DFFE_PN0P_/CLK  early 1.7266  late 1.9083  mean of all 1.8175
 
 # Ingest stream, west edge
 set ingest_inputs [get_ports {ingest_tdata* ingest_tvalid ingest_tlast}]

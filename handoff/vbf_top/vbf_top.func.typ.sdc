@@ -79,7 +79,7 @@ set_propagated_clock [all_clocks]
 # Reference registers at the typ corner (arrival, ns)
 #   clk_core    u_seed_engine/u_multiplier/product[40]$_DFF_P_/CLK  early 2.3193  late 2.5635  mean of all 2.4414
 #   clk_ingest  u_raw_west/out_data[0]$_DFF_P_/CLK  early 1.8721  late 2.0692  mean of all 1.9710
-#   clk_apb     u_apb_regs/tx0[2]$_DFFE_PN0P_/CLK  early 1.0683  late 1.1807  mean of all 1.1245
+#   clk_apb     u_apb_regs/tx0[2]$_DFFE_PN0P_/CLK  early 1.0683  late 1.1808  mean of all 1.1245
 
 # Ingest stream, west edge
 set ingest_inputs [get_ports {ingest_tdata* ingest_tvalid ingest_tlast}]
@@ -111,9 +111,9 @@ set_output_delay -clock clk_core -min -2.3193 $voxel_outputs
 # APB and interrupt, north edge
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 10.1807 $apb_inputs
+set_input_delay  -clock clk_apb -max 10.1808 $apb_inputs
 set_input_delay  -clock clk_apb -min 1.0683 $apb_inputs
-set_output_delay -clock clk_apb -max 7.8193 $apb_outputs
+set_output_delay -clock clk_apb -max 7.8192 $apb_outputs
 set_output_delay -clock clk_apb -min -1.0683 $apb_outputs
 
 # Test ports, each chain on its own clock. Chains 4p to 4p+2 of partition p
@@ -141,9 +141,9 @@ set_input_delay  -clock clk_ingest -max 6.5692 [get_ports $ingest_scan_in]
 set_input_delay  -clock clk_ingest -min 1.8721 [get_ports $ingest_scan_in]
 set_output_delay -clock clk_ingest -max 2.4308 [get_ports $ingest_scan_out]
 set_output_delay -clock clk_ingest -min -1.8721 [get_ports $ingest_scan_out]
-set_input_delay  -clock clk_apb    -max 5.6807 [get_ports {scan_in[16]}]
+set_input_delay  -clock clk_apb    -max 5.6808 [get_ports {scan_in[16]}]
 set_input_delay  -clock clk_apb    -min 1.0683 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_apb    -max 3.3193 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_apb    -max 3.3192 [get_ports {scan_out[16]}]
 set_output_delay -clock clk_apb    -min -1.0683 [get_ports {scan_out[16]}]
 
 # Functional mode holds scan_en at 0, so every scan flop loads its

@@ -55,7 +55,7 @@ set_propagated_clock [all_clocks]
 # Reference registers at the typ corner (arrival, ns)
 #   clk_core    u_seed_engine/u_multiplier/product[40]$_DFF_P_/CLK  early 2.3193  late 2.5635  mean of all 2.4414
 #   clk_ingest  u_raw_west/out_data[0]$_DFF_P_/CLK  early 1.8721  late 2.0692  mean of all 1.9710
-#   clk_apb     u_apb_regs/tx0[2]$_DFFE_PN0P_/CLK  early 1.0683  late 1.1807  mean of all 1.1245
+#   clk_apb     u_apb_regs/tx0[2]$_DFFE_PN0P_/CLK  early 1.0683  late 1.1808  mean of all 1.1245
 
 # Ingest stream and raw-capture bus, clk_ingest
 set ingest_inputs  [get_ports {ingest_tdata* ingest_tvalid ingest_tlast raw_in_*}]
@@ -76,9 +76,9 @@ set_output_delay -clock clk_core -min -2.3193 $core_outputs
 # APB and interrupt, clk_apb
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay  -clock clk_apb -max 11.1807 $apb_inputs
+set_input_delay  -clock clk_apb -max 11.1808 $apb_inputs
 set_input_delay  -clock clk_apb -min 1.0683 $apb_inputs
-set_output_delay -clock clk_apb -max 8.8193 $apb_outputs
+set_output_delay -clock clk_apb -max 8.8192 $apb_outputs
 set_output_delay -clock clk_apb -min -1.0683 $apb_outputs
 
 # Scan chains, one domain a chain, so each port is timed against every clock
@@ -93,9 +93,9 @@ set_input_delay  -clock clk_ingest -add_delay -min 1.8721 [get_ports scan_in*]
 set_output_delay -clock clk_ingest -add_delay -max 7.9308 [get_ports scan_out*]
 set_output_delay -clock clk_ingest -add_delay -min -1.8721 [get_ports scan_out*]
 # clk_apb
-set_input_delay  -clock clk_apb -add_delay -max 11.1807 [get_ports scan_in*]
+set_input_delay  -clock clk_apb -add_delay -max 11.1808 [get_ports scan_in*]
 set_input_delay  -clock clk_apb -add_delay -min 1.0683 [get_ports scan_in*]
-set_output_delay -clock clk_apb -add_delay -max 8.8193 [get_ports scan_out*]
+set_output_delay -clock clk_apb -add_delay -max 8.8192 [get_ports scan_out*]
 set_output_delay -clock clk_apb -add_delay -min -1.0683 [get_ports scan_out*]
 
 # ============================================================================
