@@ -252,6 +252,25 @@ antenna-strict-cases:
 	done
 	@echo "antenna-strict-cases: the gates at ratios of 770 and 210 fail and those at 190 and 70 pass"
 
+# The mend stage's ports, pin shapes, outline and clock nets against its
+# start (scripts/frozen_check.tcl), in place of sign-off's frozen check of
+# signoff/vbf_top.mend.toml, which stops on the start's empty special wires.
+# The case holds the final top against the second ECO round's database,
+# whose clock trees the clock trim changed, and must fail.
+.PHONY: mend-frozen mend-frozen-cases
+mend-frozen:
+	FROZEN_START=$(TOP_DIR)/trim2.odb FROZEN_FINAL=$(TOP_DIR)/final.odb FROZEN_OUT=$(BUILD)/frozen/mend \
+	  openroad -no_init -exit scripts/frozen_check.tcl
+
+mend-frozen-cases:
+	@mkdir -p $(BUILD)/frozen
+	@if FROZEN_START=$(TOP_DIR)/eco2.odb FROZEN_FINAL=$(TOP_DIR)/final.odb FROZEN_OUT=$(BUILD)/frozen/case \
+	    openroad -no_init -exit scripts/frozen_check.tcl > $(BUILD)/frozen/case.log 2>&1; then \
+	  echo "mend-frozen-cases: eco2 against the final top passed" >&2; exit 1; \
+	fi; \
+	grep -q "frozen: FAIL" $(BUILD)/frozen/case.log || { tail -n 5 $(BUILD)/frozen/case.log >&2; exit 1; }
+	@echo "mend-frozen-cases: eco2 against the final top fails, as it must"
+
 # As CI builds them: the partition placed, the top's floorplan and grid
 .PHONY: check-floorplan-ci
 check-floorplan-ci:

@@ -26,11 +26,14 @@ check handoff make handoff HANDOFF_DIR=build/handoff_views
 check signoff_vbf_partition signoff run signoff/vbf_partition.toml
 check signoff_vbf_top signoff run signoff/vbf_top.toml
 check signoff_vbf_sky130 signoff run signoff/vbf_sky130.toml --only lock,design,bench,gatesim
+check signoff_vbf_top_mend signoff run signoff/vbf_top.mend.toml --only frozen --out build/signoff/vbf_top.mend
 
 # Checks the command does not make
 check check_floorplan make check-floorplan
 check check_outline make check-outline
 check antenna_strict make antenna-strict
+check mend_frozen make mend-frozen
+check mend_frozen_cases make mend-frozen-cases
 check views_check make views-check
 check scan_sim make scan-sim SCAN_PARTITION_NETLIST=build/pnr/vbf_partition/final.v SCAN_TOP_NETLIST=build/pnr/vbf_top/final.v
 check reset_sim make reset-sim
