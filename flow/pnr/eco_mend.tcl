@@ -3,12 +3,12 @@
 # Pass-result change of eco/pass_result.patch on the routed top
 # ============================================================================
 #
-# The layout is built from the RTL without the patch, whose one change to
-# the netlist is that the pass-result flop (u_sequencer, pass_rejected)
-# loses its asynchronous reset. Its reset pin is tied high by a cell of its
-# own. Sign-off's equivalence check compares the result with the synthesis
-# of the patched RTL. Only the nets on the new cells and the reset net that
-# loses the pin are routed again.
+# The layout is built from the RTL without the patch, whose change to the
+# netlist is that the pass-result flop (u_sequencer, pass_rejected) loses
+# its asynchronous reset and holds while the reset is asserted. Its reset
+# pin is tied high by a cell of its own. Sign-off's equivalence check
+# compares the result with the synthesis of the patched RTL. Only the nets
+# on the new cells and those whose pins changed are routed again.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_procs.tcl
@@ -71,6 +71,61 @@ $reset_pin connect $tie_net
 global_connect
 puts "PNR: $target [$flop getName]: RESET_B moved from $reset_name to [$tie getName]"
 
+# The patched RTL holds the flop while rst_n is low, and its synthesis gates
+# the flop's enable with the reset, which sign-off's equivalence check, from
+# free register values, tells apart. The enable's inverse (a nand2) has
+# other loads, so a nand3 with the reset as its third input takes over its
+# two loads in the flop's hold mux: D = ~((A1 | A2) & B1), B1 = ~(A2 & Q).
+proc only_driver {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1} {
+        error "PNR: net [$net getName] has [llength $drivers] drivers"
+    }
+    return [lindex $drivers 0]
+}
+
+proc expect_master {inst pattern} {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+        error "PNR: [$inst getName] is [[$inst getMaster] getName], expected $pattern"
+    }
+}
+
+set mux [only_driver [[$flop findITerm D] getNet]]
+expect_master $mux sg13g2_o21ai_*
+set enable_net [[$mux findITerm A2] getNet]
+set hold [only_driver [[$mux findITerm B1] getNet]]
+expect_master $hold sg13g2_nand2_*
+if {[[$hold findITerm A] getNet] ne $enable_net || [[$hold findITerm B] getNet] ne [[$flop findITerm Q] getNet]} {
+    error "PNR: [$hold getName] is not the hold term of [$flop getName]"
+}
+foreach net [list [[$flop findITerm D] getNet] [[$hold findITerm Y] getNet]] {
+    if {[llength [$net getITerms]] != 2} {
+        error "PNR: [$net getName] has loads outside the flop's hold mux"
+    }
+}
+set enable_gate [only_driver $enable_net]
+expect_master $enable_gate sg13g2_nand2_*
+
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nand3_1] ${target}_pass_result_enable]
+$gate setLocation {*}[$enable_gate getLocation]
+$gate setPlacementStatus PLACED
+set gated_net [odb::dbNet_create $block ${target}_pass_result_enable_n]
+[$gate findITerm A] connect [[$enable_gate findITerm A] getNet]
+[$gate findITerm B] connect [[$enable_gate findITerm B] getNet]
+[$gate findITerm C] connect $reset_net
+[$gate findITerm Y] connect $gated_net
+foreach iterm [list [$mux findITerm A2] [$hold findITerm A]] {
+    $iterm disconnect
+    $iterm connect $gated_net
+}
+global_connect
+puts "PNR: $target enable of [$flop getName] gated by $reset_name ([$gate getName] beside [$enable_gate getName])"
+
 # ============================================================================
 # Buffered partition input
 # ============================================================================
@@ -109,7 +164,7 @@ puts "PNR: $target [llength $pin_buffers] partition pins buffered"
 # Route
 # ============================================================================
 
-lassign [reroute_changed $before $target [list $reset_name]] added area antenna_nets
+lassign [reroute_changed $before $target [list $reset_name [$enable_net getName]]] added area antenna_nets
 set violating [violating_nets $report_dir/$target.drc.rpt]
 foreach barrier $barriers {
     odb::dbObstruction_destroy $barrier

@@ -138,6 +138,8 @@ module vbf_sequencer
   assign pass_begin   = (state == PAIRS) && last_pair && still_wanted;
   assign drain_done   = (drain_count == 5'(RUN_TAIL));
 
+  // pass_rejected has no reset, so that a core reset cannot change it while
+  // clk_apb reads it at the end of a pass (specification, section 6.2)
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -166,8 +168,9 @@ module vbf_sequencer
             if (!still_wanted)
               state <= IDLE;
             else if (!check_ok) begin
-              state    <= ENDED;
-              pass_ack <= 1'b1;
+              state         <= ENDED;
+              pass_ack      <= 1'b1;
+              pass_rejected <= 1'b1;
             end else
               state <= PAIRS;
           end
@@ -177,8 +180,9 @@ module vbf_sequencer
           pair_count <= pair_count + 1'b1;
           if (last_pair) begin
             if (still_wanted) begin
-              state    <= RUN;
-              pass_ack <= 1'b1;
+              state         <= RUN;
+              pass_ack      <= 1'b1;
+              pass_rejected <= 1'b0;
             end else
               state <= IDLE;
           end
@@ -200,16 +204,6 @@ module vbf_sequencer
           state <= IDLE;
       endcase
     end
-  end
-
-  // Pass outcome, read by clk_apb when the acknowledge falls. It has no
-  // reset (specification, section 6.2): it changes only as the acknowledge
-  // rises, and a core reset leaves it as the last pass set it.
-  always_ff @(posedge clk_core) begin
-    if (state == CHECK && check_done && still_wanted && !check_ok)
-      pass_rejected <= 1'b1;
-    else if (state == PAIRS && last_pair && still_wanted)
-      pass_rejected <= 1'b0;
   end
 
   // A load is used once and must be seen low before the next pass
