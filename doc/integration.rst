@@ -18,14 +18,16 @@ final-21, which holds final-18 four times. Every table names the layout it
 was read on and the run that made its figures. Final-21 is no longer the
 top's layout of record: the kit's antenna deck, with its credit for
 diffusion that only a higher metal joins taken away, finds 24 gates over
-the ratio of 220 behind the partitions' inputs in it, which sign-off's
-antenna check does not see. The top's layout of record is final-23, which
-adds an antenna diode on the top's side of each partition input pin and
-mends the nets that their routing moved (Run record: views, outlines and
-clocks across levels, section 9). Its pins, outline and partitions are
-those of final-21. These notes have not yet been written again from
-final-23, whose figures the README gives. The next table lists the
-sign-off runs of final-18 and final-21.
+a ratio of 220 behind the partitions' inputs in it, which sign-off's
+antenna check does not see. The top's layout of record is
+final-24. It is final-23, which adds an antenna diode on the top's side of
+each partition input pin and mends the nets that their routing moved (Run
+record: views, outlines and clocks across levels, section 9), with the
+sequencer's pass-result flop taken off the core reset and one partition
+input buffered (Run record: pass-result mend and strict antenna limit).
+Its pins, outline and partitions are those of final-21. These notes have
+not yet been written again from final-24, whose figures the README gives.
+The next table lists the sign-off runs of final-18 and final-21.
 
 =============  ========  ====================================================  ===========================
 level          layout    run                                                   result

@@ -6,15 +6,16 @@ Ribes-VBF volume beamformer: release notes
 ========
 
 The package below is the candidate for release 1.0. It is built from the
-top's layout final-23 with four copies of the partition's layout final-18.
-Final-23 adds antenna diodes beside the partitions' inputs to final-21,
-whose gates behind those inputs broke the kit's antenna ratio once the
-credit for diffusion that only a higher metal joins was taken away. The
-partition passes ``signoff run --release`` with its hand-off views named
-under ``[[rebuilt]]``, and the top passed it at final-21. Release 1.0 is
-made once the top's release run passes on final-23 and ``make signoff``
-from a clean checkout has rebuilt both levels and ``make compare-builds``
-finds them equal to this build. Neither run has been made on final-23.
+top's layout final-24 with four copies of the partition's layout final-18.
+Final-24 is final-23 with the sequencer's pass-result flop taken off the
+core reset, made on the routed database, and one partition input buffered
+for the strict antenna check. Final-23 added antenna diodes beside the
+partitions' inputs to final-21. The partition passes ``signoff run
+--release`` with its hand-off views named under ``[[rebuilt]]``, and the
+top passed it at final-21. Release 1.0 is made once the top's release run
+passes on final-24 and ``make signoff`` from a clean checkout has rebuilt
+both levels and ``make compare-builds`` finds them equal to this build.
+Neither run has been made on final-24.
 
 2 Sign-off
 ==========
@@ -29,6 +30,7 @@ vbf_partition  final-18  ``signoff run --release``                    SIGNOFF PA
 vbf_top        final-21  ``signoff run --record``                     SIGNOFF PASS, 30 checks
 vbf_top        final-21  ``signoff run --release``                    SIGNOFF PASS, 32 checks
 vbf_top        final-23  ``signoff run --record``                     SIGNOFF PASS, 31 checks
+vbf_top        final-24  ``signoff run --record``                     not ended at this commit
 =============  ========  =========================================  ==========================
 
 The kit's density rules, which the locked configurations leave out, pass
@@ -47,14 +49,14 @@ checksums from the manifest.
 ===============================  ================================================================
 file                             SHA-256
 ===============================  ================================================================
-vbf_top/vbf_top.gds              d9ae41a8374513ad156c7989cd8965d31853823764f703860f436aed32fefcf6
-vbf_partition/vbf_partition.gds  6b3ce6a67212b561ba0dbea3fcd500bfa0f6ead43ff528ded47cfcad864d9b7b
+vbf_top/vbf_top.gds              71645153e6bb7168d4fada52ad28d23ae9a28a3bb9fd82870cf69faa36543514
+vbf_partition/vbf_partition.gds  ce10067179399652f56aaee7d22b58860e7acc1e2826bb77ae9468e2e618be9d
 ===============================  ================================================================
 
 4 Open items
 ============
 
-- The top's release run on final-23, and the rebuild from a clean
+- The top's release run on final-24, and the rebuild from a clean
   checkout and its comparison (section 1). A clean checkout of the flow
   before the diode stages rebuilt the partition and the top up to its
   trim stage equal to this build.
@@ -62,6 +64,10 @@ vbf_partition/vbf_partition.gds  6b3ce6a67212b561ba0dbea3fcd500bfa0f6ead43ff528d
   step, that the pair is then out of range, read from the RTL. Sign-off's
   bars of 85% and 70% are met on both levels.
 - The integration notes give final-21's figures and are not yet written
-  again from final-23.
+  again from final-24.
+- Sign-off's antenna check does not see a gate whose protecting diffusion
+  only a higher metal joins. ``make antenna-strict``, the kit's deck
+  without that credit at the kit's ratio of 200, stands in and passes on
+  final-24 and final-18.
 - The sky130 reference synthesizes but misses 76.8 MHz at its slow corner,
   and has no layout.

@@ -127,7 +127,10 @@ diodes-4      vbf_top        diodes   -                      -               -  
 nets-1        vbf_top        nets     +0.181 (read after)    0               +0.033    -         0           net20191, 755 s DR
 final-22      vbf_top        final    +0.391 (nominal)       0               +0.023    -         0           sign-off: 58 SRAM pins' slew
 trim2-1       vbf_top        trim2    +0.182 (read after)    0               +0.033    -         0           12 cells, 229 um2, 918 s DR
-final-23      vbf_top        final    +0.392 (nominal)       0               +0.024    -         0           layout of record
+final-23      vbf_top        final    +0.392 (nominal)       0               +0.024    -         0           sign-off passed; replaced
+mend-1        vbf_top        mend     +0.182 (read after)    0               +0.033    -         0           tie, pin buffer; equiv failed
+mend-2        vbf_top        mend     +0.182 (read after)    0               +0.033    -         0           3 cells, 25.4 um2, 250 s DR
+final-24      vbf_top        final    +0.392 (nominal)       0               +0.024    -         0           layout of record
 ============  =============  =======  =====================  ==============  ========  ========  ==========  ==============================
 
 Records: synthesis_sizing.rst (sizing), placement.rst (place-1 and
@@ -211,3 +214,14 @@ and report reading moved into reroute_procs.tcl and before its last
 check became a report line, a check that then stopped it with an error
 once it had written its database. Its stamp was written for the stage as
 it stands, and its log ends in that error.
+
+Mend-1, mend-2 and final-24 ran in the build with make, on a new machine
+whose build folder was empty, at commits `5c27edc` and `3bac3cf`
+(Run record: pass-result mend and strict antenna limit). That build ran
+every stage of both levels from synthesis. The figures of place-14,
+tree-18, eco-9, trim-7, diodes-4, nets-1 and trim2-1 came out as this
+table gives them, and the partition's views equal the committed hand-off
+views. Mend-1 tied the pass-result flop's
+reset pin high and buffered one partition input, and sign-off's
+equivalence check then failed on that flop; mend-2 adds the reset to the
+flop's enable.

@@ -18,36 +18,59 @@ band, legs in the column and the pins on the south edge.
 
 ![Routed top](runs/vbf_top_final.png)
 
-The routed top (final-23, the picture that the final stage writes, scaled
+The routed top (final-24, the picture that the final stage writes, scaled
 to 1,000 pixels): the four partitions, the spine between them with the
 top's logic, the north channel (kept free of logic) and the east bay.
 
 ## Status
 
-Release 1.0 is not made (What is open). Both levels are signed off at this
-commit's layouts, the partition at final-18 and the top at final-23
-(`signoff run --record`). The partition passes `signoff run --release`
+Release 1.0 is not made (What is open). The partition is signed off at
+final-18 (`signoff run --record`). The top's sign-off run on final-24
+(`signoff run signoff/vbf_top.toml --record -j 10`, started at commit
+`36b6e69`) had not ended when this commit landed: the 24 checks that it had
+reported passed, frozen was not applicable, and drc, lvs, ir, mutants, rtl,
+levels, goals and faults had not reported. Final-23, which final-24
+replaces, passed it with 31 checks. The partition's own run was started
+again beside it, since the top's levels and power checks read its report
+from the build, which the new machine did not have. The partition passes `signoff run --release`
 with its hand-off views named under `[[rebuilt]]`, and so did the top at
-final-21 (runs/signoff_release.rst); the top's release run on final-23
+final-21 (runs/signoff_release.rst); the top's release run on final-24
 has not been made. Flat timing across the hierarchy passes at every corner
 in both modes, the registers of every port lie within 300 ps of their
 clock's mean, and the partitions' registers lie within 150 ps of the top's
 own at the slow and the fast corner (specification, section 6.1).
 
-Final-23 replaces final-21, which sign-off had passed: the kit's antenna
-deck with its credit taken away for diffusion that only a higher metal
-joins (`make antenna-strict`) found 24 gates of the partitions' copies
-over the ratio of 220 in final-21, at up to 825, behind the partitions'
-input pins, where the partition's own diodes lie up to 110 um away and
-join through Metal4 and Metal5. Sign-off's antenna check does not see them
-(signoff/pending). Final-23 adds a diode on the top's side of each
-partition input pin (diodes-4), routes in a session of its own the one
-net that the router left in violation (nets-1), and mends by the trim
-stage again the table SRAM's inputs whose wires the diode stage sent round
-the macro (trim2-1), which final-22's sign-off had found over their slew
-limit (runs/closure.rst, section 9). On final-23 the strict deck finds
-no gate over 220; the worst, at 206.9, is u_part_sw's input delay cell of
-`seed_data[53]` (583.4 on final-21).
+Final-24 is final-23 with one more stage on its routed database, the mend
+stage (runs/mend.rst). The sequencer's pass-result flop has no reset in
+the RTL, since a core reset asserted in the last two clk_apb cycles before
+the APB side read it at the end of a rejected START cleared it, and STATUS
+then read DONE (specification, section 6.2). The top's layout is built
+from the RTL without that change (`make synth-top-base` takes
+eco/pass_result.patch out of a copy of the sequencer, and its netlist is
+that of commit `fa5e496`), so every stage up to trim2 is that of final-23.
+The mend stage ties the flop's reset pin high and gates its enable with
+the reset, as the synthesis of the mended RTL does, and sign-off's
+equivalence check compares the two. The stage also gives u_part_sw's
+`seed_data[53]` pin a buffer of its own for the strict antenna check. Every
+ECO stage of final-23 stays in the flow.
+
+Final-23 added a diode on the top's side of each partition input pin
+(diodes-4), routed in a session of its own the one net that the router
+left in violation (nets-1), and mended by the trim stage again the table
+SRAM's inputs whose wires the diode stage sent round the macro (trim2-1)
+(runs/closure.rst, section 9). The kit's antenna deck with its credit taken
+away for diffusion that only a higher metal joins (`make antenna-strict`,
+held to the kit's own values, Ant_b 200) had found 24 gates of the
+partitions' copies over a ratio of 220 in final-21, at up to 825, behind the
+partitions' input pins, where the partition's own diodes lie up to 110 um
+away and join through Metal4 and Metal5. Sign-off's antenna check does not
+see them (signoff/pending). On final-24 the strict check finds no gate
+over the kit's ratio (no marker, 1,530 s at four threads). On final-23 its
+one marker, at 206.9, lay on u_part_sw's input delay cell of
+`seed_data[53]`, whose diode on the top's side joined the pin only through
+Metal5, over 4.3 um2 of the top's Metal4 (`scripts/antenna_joins.py` on
+nets-1). The mend stage's buffer beside that pin joins it through Metal4,
+over 3.8 um2 of Metal2 and Metal3.
 
 Final-21 comes from the flow of commit `12ec4ac` (tree
 stage tree-18, grt-15, route-14, the ECO's first round eco-9) and of this
@@ -88,8 +111,17 @@ to final-23, its sign-off run (`signoff run signoff/vbf_top.toml --record
 -j 10`), `make antenna-strict`, `make flat-timing`, `make port-clocks`,
 `make clock-reference`, `make scan-sim-top`, `make check-outline` and
 `make handoff` on final-23, at commit `3003dad` and after it; the density
-configuration was not run on final-23. The RTL was frozen at commit
-`3468353`; it has changed three times since, each time for a line of a sign-off report (below).
+configuration was not run on final-23. Figures marked final-24 come from
+the build of commits `5c27edc` to `3bac3cf` on a new machine, whose build
+folder was empty (stage logs of synthesis to final-24), its sign-off run
+(`signoff run signoff/vbf_top.toml --record -j 10`), `make
+antenna-strict`, `make flat-timing`, `make port-clocks`, `make
+clock-reference`, `make scan-sim-top`, `make check-outline`, `make
+mend-frozen`, `make reset-sim`, `make mutant-proofs` and `make handoff` on
+final-24, and the sky130 reference's `signoff run --only
+lock,design,bench,gatesim`, at commit `3bac3cf` and after it. The RTL was
+frozen at commit `3468353`; it has changed four times since, three times
+for a line of a sign-off report and once for the pass-result fault (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -111,39 +143,39 @@ configuration was not run on final-23. The RTL was frozen at commit
 | top setup after placement, after the tree, at global routing | WNS >= 0 | -0.021, -0.119, -0.414 ns | place-14, tree-18, grt-15 |
 | top hold after the tree, at global routing | WNS >= 0 | +0.100 ns (333 hold cells, 5,438 um2), -0.076 ns | tree-18, grt-15 |
 | top global routing | no overflow | 5 on the first route (Metal3 3, Metal5 2), left to the detailed router | grt-15 |
-| top detailed routing | clean | 0 violations (route-14, 1,723 s, 232 antenna nets; eco-9, 1,869 s, antenna rounds 156, 11 and 0 nets; eco2-5, 2,249 s; clocks-5, 402 s, antenna rounds 0; trim-7, 764 s; diodes-4, 1,124 s, 32 shorts on one net left; nets-1, 755 s; trim2-1, 918 s) | route-14, eco-9, eco2-5, clocks-5, trim-7, diodes-4, nets-1, trim2-1 |
-| top setup and hold on routed wires, flow's extraction scaled to the corners | WNS >= 0 | eco-9 read: -2.207 ns, -0.076 ns; after its repair (before rerouting): -0.114 ns, +0.052 ns; eco2-5 read: +0.251 ns, -0.010 ns; clocks-5 read after: +0.019 ns, +0.025 ns; trim-7 read after: +0.188 ns, +0.038 ns; nets-1 read after: +0.181 ns, +0.033 ns; trim2-1 read after: +0.182 ns, +0.033 ns | stage logs of eco, eco2, clocks, trim, nets and trim2 |
-| top ECO's cells | | eco-9: 1,623 new (32,966 um2: 811 x8, 420 x4, 107 x16 and 240 port buffers (x2), 45 delay cells), 300 antenna diodes; eco2-5: 172 new (3,975 um2: 131 x8, 9 x4, 8 x16, 24 delay cells); clocks-5: 11 buf_16 new (499 um2), one tree-stage delay and five unloaded clk_ingest buffers removed, six leaves moved; trim-7: 18 new (285 um2: 2 x8 drivers' buffers, 13 x4 fanout buffers, 3 delay cells), 3 buffers resized to x8, further cells sized for setup; diodes-4: 973 antenna diodes beside the partitions' inputs (5,296 um2) and one beside net20191's driver; nets-1: one diode; trim2-1: 12 new (229 um2: 6 x8 drivers' buffers, 6 fanout buffers), 8 buffers resized to x8 | eco-9, eco2-5, clocks-5, trim-7, diodes-4, nets-1, trim2-1 |
-| top sign-off (`signoff run signoff/vbf_top.toml --record`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass (final-23); figures in runs/signoff.csv (final-22 failed 58 SRAM pins' slew; final-21 passed 30 checks) | sign-off of final-23 |
-| top release (`signoff run signoff/vbf_top.toml --release`) | SIGNOFF PASS | final-21: SIGNOFF PASS, 32 checks pass (record: 17 of 17 figures within 2%; rebuilt: 13 of 13 views equal to the build), runs/signoff_release.rst; final-23: not run | release run of final-21 |
-| top setup, functional, slow / typical / fast | WNS >= 0 | +0.144 / +2.220 / +3.341 ns (`voxel_tready` into the voxel FIFO); shift +22.155 ns at slow (final-21: +0.146 / +2.221 / +3.342 ns) | sign-off of final-23 |
-| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.251 / +0.110 / +0.033 ns in both modes (final-21: +0.260 / +0.117 / +0.038 ns) | sign-off of final-23 |
-| top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items; final-22: 58 table SRAM inputs over their slew limit, up to 1.198 ns against 0.595 ns) | sign-off of final-23 |
+| top detailed routing | clean | 0 violations (route-14, 1,723 s, 232 antenna nets; eco-9, 1,869 s, antenna rounds 156, 11 and 0 nets; eco2-5, 2,249 s; clocks-5, 402 s, antenna rounds 0; trim-7, 764 s; diodes-4, 1,124 s, 32 shorts on one net left; nets-1, 755 s; trim2-1, 918 s; mend-2, 250 s) | route-14, eco-9, eco2-5, clocks-5, trim-7, diodes-4, nets-1, trim2-1, mend-2 |
+| top setup and hold on routed wires, flow's extraction scaled to the corners | WNS >= 0 | eco-9 read: -2.207 ns, -0.076 ns; after its repair (before rerouting): -0.114 ns, +0.052 ns; eco2-5 read: +0.251 ns, -0.010 ns; clocks-5 read after: +0.019 ns, +0.025 ns; trim-7 read after: +0.188 ns, +0.038 ns; nets-1 read after: +0.181 ns, +0.033 ns; trim2-1 read after: +0.182 ns, +0.033 ns; mend-2 read after: +0.182 ns, +0.033 ns | stage logs of eco, eco2, clocks, trim, nets, trim2 and mend |
+| top ECO's cells | | eco-9: 1,623 new (32,966 um2: 811 x8, 420 x4, 107 x16 and 240 port buffers (x2), 45 delay cells), 300 antenna diodes; eco2-5: 172 new (3,975 um2: 131 x8, 9 x4, 8 x16, 24 delay cells); clocks-5: 11 buf_16 new (499 um2), one tree-stage delay and five unloaded clk_ingest buffers removed, six leaves moved; trim-7: 18 new (285 um2: 2 x8 drivers' buffers, 13 x4 fanout buffers, 3 delay cells), 3 buffers resized to x8, further cells sized for setup; diodes-4: 973 antenna diodes beside the partitions' inputs (5,296 um2) and one beside net20191's driver; nets-1: one diode; trim2-1: 12 new (229 um2: 6 x8 drivers' buffers, 6 fanout buffers), 8 buffers resized to x8; mend-2: 3 new (25.4 um2: the pass-result flop's tie, a nand3 for its enable, a buf_2 at u_part_sw's seed_data[53]) | eco-9, eco2-5, clocks-5, trim-7, diodes-4, nets-1, trim2-1, mend-2 |
+| top sign-off (`signoff run signoff/vbf_top.toml --record`) | SIGNOFF PASS | running at this commit's landing: 24 checks passed (lock, rebuilt 13 of 13, design, size, structure, antenna, equiv 6 of 6, crossings 12 of 12, placement, grid, bench 17 of 17, parasitics, electrical 19 of 19, slack 39 of 39, corners, coverage, routing, clocks 22 of 22, constrained, exceptions, sdc, power, macros, gatesim 24 of 24), frozen not applicable; drc, lvs, ir, mutants, rtl, levels, goals and faults not yet reported (final-24); figures in runs/signoff.csv (final-23 passed 31 checks; final-22 failed 58 SRAM pins' slew; final-21 passed 30 checks) | sign-off of final-24 |
+| top release (`signoff run signoff/vbf_top.toml --release`) | SIGNOFF PASS | final-21: SIGNOFF PASS, 32 checks pass (record: 17 of 17 figures within 2%; rebuilt: 13 of 13 views equal to the build), runs/signoff_release.rst; final-23 and final-24: not run | release run of final-21 |
+| top setup, functional, slow / typical / fast | WNS >= 0 | +0.144 / +2.220 / +3.341 ns, shift +22.155 ns at slow, as on final-23 (the run's timing reports) (final-23: +0.144 / +2.220 / +3.341 ns) | sign-off of final-24 |
+| top hold, slow / typical / fast, both modes | WNS >= 0 | +0.251 / +0.110 / +0.033 ns in both modes, as on final-23 (the run's timing reports) (final-23: +0.251 / +0.110 / +0.033 ns) | sign-off of final-24 |
+| top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) (final-22: 58 table SRAM inputs over their slew limit, up to 1.198 ns against 0.595 ns) | sign-off of final-24 |
 | metal density, kit's rules (not in the locked configurations) | every rule of Metal1 to TopMetal1 | partition final-18: every rule passes but TM2.c (TopMetal2, the chip's layer); global Metal1 to Metal5 36.8% to 41.5%, TopMetal1 40.1%; top final-21: every rule passes but TM2.c; global Metal1 to Metal5 37.0% to 43.0%, TopMetal1 40.6% | `signoff run signoff/LEVEL.density.toml --only drc` on final-18 (2,048 s) and final-21 (3,941 s); runs/density.rst, sections 5 and 6 |
-| top drc, lvs, antenna | clean | drc clean (no marker, 7,262 s beside other runs; density not judged), lvs 11 of 11, antenna clean | sign-off of final-23 |
-| antenna, kit's deck without credit for diffusion that only a higher metal joins (project's check) | ratio 220 (deck 200) | final-21: 24 gates over, 224 to 825, behind the partitions' inputs (3,441 s); final-23: no gate over 220, one gate at 206.9 (u_part_sw's input delay cell of seed_data[53], 583.4 on final-21), 4,118 s; partition final-18: no marker (1,245 s) | make antenna-strict on final-21, final-23 and final-18 |
-| top IR drop, power | 1.0% | 0.126% (1.51 mV, VSS), VDD 0.093% (1.12 mV); 154.61 mW at typical with the four partitions | sign-off of final-23 |
-| flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 12 of 12 lines pass on final-23 with final-18: func setup +0.170 / +2.210 / +3.326 ns, func hold +0.222 / +0.110 / +0.033 ns, shift setup +21.527 ns at slow, shift hold as func (final-21: 12 of 12, func setup +0.164 ns and hold +0.038 ns at their worst; final-16 with final-10: 10 of 12); kit Liberty 0.1.4 (information, final-21): func setup -0.109 ns at slow on one endpoint (`u_seed_engine/u_multiplier/low_q[26]`), hold +0.016 ns at fast; not run on final-23 | make flat-timing on final-23 and final-21, make flat-timing-kit-liberty on final-21, with final-18 (sign-off's netlists and parasitics) |
-| top's own registers against all registers of the clock, mean arrival (flat) | | final-23: clk_core +0.024 / -0.010 / -0.014 ns, clk_ingest +0.062 / +0.037 / +0.028 ns (final-21: +0.017 and +0.065 ns at slow; final-19: +0.137 and -0.077 ns at slow) | make flat-timing on final-23 |
-| partitions' registers against the top's own, mean arrival | within 150 ps, slow and fast | final-23: clk_core -0.061 to +0.025 ns slow, +0.004 to +0.041 ns fast; clk_ingest -0.136 to -0.041 ns slow, -0.100 to +0.021 ns fast, worst 136.3 ps (u_part_sw, clk_ingest, slow); final-21: worst 131.9 ps (clocks-5: -0.121 to +0.033 ns slow; eco2-5: -0.177 to +0.164 ns) | make clock-reference on final-23 and final-21 (its final SPEF scaled to the corners; a bar of 10 ps and a missing SPEF fail, as they must, make clock-reference-cases); clocks-5 stage report |
-| top port registers, clock arrival | within 300 ps of the mean | pass: clk_core 151.5 ps, clk_ingest 166.6 ps at slow, 106.4 ps and 74.7 ps at fast (final-21: 154.5 ps and 157.2 ps at slow; final-19: clk_ingest 385.9 ps at slow) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-23 |
+| top drc, lvs, antenna, equivalence | clean | antenna clean (1 of 1), equivalence with the synthesis of the mended RTL 6 of 6 (mend-1: 5 of 6, u_sequencer.pass_rejected); drc and lvs not yet reported at this commit's landing (final-23: drc clean, lvs 11 of 11) | sign-off of final-24 |
+| antenna, kit's deck without credit for diffusion that only a higher metal joins (project's check) | the kit's values, Ant_b 200, read from the kit | final-24: no marker (1,530 s); partition final-18: no marker (428 s); final-23: one gate at 206.9 (u_part_sw's input delay cell of seed_data[53]); final-21: 24 gates over 220, up to 825 | make antenna-strict on final-24 and final-18 at this commit, on final-23 and final-21 earlier |
+| top IR drop, power | 1.0% | not yet reported at this commit's landing (final-23: 0.126% (1.51 mV, VSS), VDD 0.093% (1.12 mV); 154.61 mW at typical with the four partitions) | sign-off of final-24 |
+| flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 12 of 12 lines pass on final-24 with final-18: func setup +0.170 / +2.210 / +3.326 ns, func hold +0.222 / +0.110 / +0.033 ns, shift setup +21.527 ns at slow, shift hold as func (final-23 the same; final-21: 12 of 12, func setup +0.164 ns and hold +0.038 ns at their worst); kit Liberty 0.1.4 (information, final-21): func setup -0.109 ns at slow on one endpoint (`u_seed_engine/u_multiplier/low_q[26]`), hold +0.016 ns at fast; not run on final-23 or final-24 | make flat-timing on final-24, make flat-timing-kit-liberty on final-21, with final-18 (sign-off's netlists and parasitics) |
+| top's own registers against all registers of the clock, mean arrival (flat) | | final-24: clk_core +0.024 / -0.010 / -0.014 ns, clk_ingest +0.062 / +0.037 / +0.028 ns, as on final-23 (final-21: +0.017 and +0.065 ns at slow) | make flat-timing on final-24 |
+| partitions' registers against the top's own, mean arrival | within 150 ps, slow and fast | final-24: clk_core -0.061 to +0.025 ns slow, +0.004 to +0.041 ns fast; clk_ingest -0.136 to -0.041 ns slow, -0.100 to +0.021 ns fast, worst 136.3 ps (u_part_sw, clk_ingest, slow), as on final-23; final-21: worst 131.9 ps | make clock-reference on final-24 (its final SPEF scaled to the corners; a bar of 10 ps and a missing SPEF fail, as they must, make clock-reference-cases) |
+| top port registers, clock arrival | within 300 ps of the mean | pass: clk_core 151.5 ps, clk_ingest 166.6 ps at slow, 106.4 ps and 74.7 ps at fast, as on final-23 (final-21: 154.5 ps and 157.2 ps at slow) | make port-clocks STAGE=final PORT_LEVELS=vbf_top on final-24 |
 | outline | 1.6:1 | 3,882.72 x 2,426.76 um (1.6000), 9,422,430 um2 | specification section 8.2 |
 | channel between partitions | <= 60 um | 60.00 um | make check-floorplan |
 | floorplan check of both levels | pass | 41 of 41 items (the table R0 with its middle 1.94 um north of the spine's) | make check-floorplan on place-12 and place-14 |
-| layouts inside their outlines | every shape | partition final-18 and top final-23: every shape inside (final-10 and final-16: 17 layers past it, up to 0.63 um on TopMetal1) | make check-outline on final-18 and final-23 |
+| layouts inside their outlines | every shape | partition final-18 and top final-24: every shape inside (final-10 and final-16: 17 layers past it, up to 0.63 um on TopMetal1) | make check-outline on final-18 and final-24 |
 | partition views against sign-off's parasitics | within 1 ps | slow, typical and fast: 806 tables each, largest difference 0.000 ns (a view from the nominal SPEF fails at +0.127 ns) | make views-check on final-18 |
 | throughput | >= 999 voxels per 1,000 cycles | 1000 | bench `workload` |
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
-| CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in 2,466 s with the machine otherwise idle, twice the aim (synthesis and the partition's placement from nothing, and the top's floorplan); 2,291 s on `925bf34` beside other runs | `.ci/run` on a clone of `8d417db`, empty HOME |
-| coverage, lines and branches | 90% | 100% and 100%, both levels (top: 909 lines, 392 branches) | sign-off of final-23; release runs of final-18 |
-| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (survivors 3, 15, 22, 29; control 93, 99), as on final-16 to final-21; survivors 3, 15, 22, 29, 93 and 99 are proved equal under legal inputs (make mutant-proofs, 33 cases) | sign-off of final-23 |
+| CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in 2,466 s with the machine otherwise idle, twice the aim (synthesis and the partition's placement from nothing, and the top's floorplan); 2,291 s on `925bf34` beside other runs; CI of the landing of `fa5e496` passed in 3,147 s | `.ci/run` on a clone of `8d417db`, empty HOME; CI record of `fa5e496` |
+| coverage, lines and branches | 90% | 100% and 100%, both levels (top: 5 of 5 items) | sign-off of final-24; release runs of final-18 |
+| mutants, all and control, top | 26 of 30, 14 of 20 | not yet reported on final-24 at this commit's landing; `signoff run --only lock,design,bench,coverage,mutants` on the mended RTL (first form, commit `8e62f1c`): 26 and 18 (survivors 3, 15, 22, 29; control 93, 99), as on final-16 to final-23; survivors 3, 15, 22, 29, 93 and 99 are proved equal under legal inputs (make mutant-proofs, 33 cases, at this commit) | sign-off of final-24; make mutant-proofs |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
-| scan shift, every chain, every flop toggled at least 32 times each way | pass | pass on final-18 (fewest edges 69, 38 s) and on the routed top final-23 (fewest 71, 796 s; final-21: 71, 403 s); a held flop and two swapped flops fail, as they must | make scan-sim-partition, make scan-sim-top |
-| no unknown control output after reset | pass | pass, 1,586 samples; a reset of 3 ns, under the 200 ns minimum, fails as it must (`apb_pready` unknown) | make reset-sim |
-| sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass | signoff --only gatesim on vbf_sky130 |
+| scan shift, every chain, every flop toggled at least 32 times each way | pass | pass on final-18 (fewest edges 69, 38 s) and on the routed top final-24 (fewest 71, 337 s; final-23: 71, 796 s); a held flop and two swapped flops fail, as they must | make scan-sim-partition, make scan-sim-top |
+| no unknown control output after reset | pass | pass, 1,586 samples, on the synthesized netlists of this commit; a reset of 3 ns, under the 200 ns minimum, fails as it must (`apb_pready` unknown) | make reset-sim |
+| sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass from three random starts and from all ones, the run `reset_core` with 25 points of the rejected-START sweep | signoff --only lock,design,bench,gatesim on vbf_sky130 at this commit |
 
-RTL changes since the freeze, each for a line of a sign-off report:
+RTL changes since the freeze:
 
 - `7e95b30`: the legs' term registers became a packed array. Sign-off's rtl
   check on final-2: "186 of 3001 registers' next states differ from the
@@ -161,6 +193,11 @@ RTL changes since the freeze, each for a line of a sign-off report:
   differ (u_seed_engine.mul_a_q and mul_b_q)", since synthesis had merged
   each pair into one flop and the check pairs registers by name. The bench
   passes on the changed RTL (`signoff run --only bench`, 17 of 17).
+- `3bac3cf` (first as `593d608`): the sequencer's `pass_rejected` left its
+  reset branch, so that a core reset cannot clear it while clk_apb reads it
+  (runs/mend.rst). The run `reset_core` of the testbench sweeps a core
+  reset over the end of a rejected START and fails on the RTL before the
+  change with 16 of 33 points in DONE.
 
 ## What is open
 
@@ -168,7 +205,7 @@ The project's own checks that still fail, and the weaknesses that are
 known:
 
 - Release 1.0 is not made. The top's `signoff run --release` has not run
-  on final-23, and `make signoff` from a clean checkout with `make
+  on final-24, and `make signoff` from a clean checkout with `make
   compare-builds` has not run on these layouts (it takes most of a day).
   A clean clone of `b87efc0`, the flow before the diode stages, rebuilt the
   synthesis netlists, the partition to its final views and GDS and the top
@@ -177,12 +214,22 @@ known:
   own patch and final stages follow the flow before the diode stages. The
   release notes (doc/release_notes.rst) describe the candidate package of
   final-23 and final-18, and the integration notes still give final-21's
-  figures.
+  figures. The build of final-24 on a new machine, from an empty build
+  folder, repeated every stage of final-23 that the run records give figures
+  for, and its partition views equal the committed ones, but
+  `make compare-builds` had no other build to compare with.
 - Sign-off's antenna check does not see a gate whose protecting diffusion
   only a higher metal joins (signoff/pending, a 'tool:' row): `make
-  antenna-strict` stands in, and passes on final-18 and on final-23 (one
-  gate at 206.9, under the limit). The partition's own input diodes lie up to 110 um from their
-  pins, so every input relies on the top's diode beside its pin.
+  antenna-strict` stands in. It passes on final-24 (no marker at the kit's
+  Ant_b of 200) and on final-18 (no marker, 428 s at four threads beside the top's sign-off). The partition's own input
+  diodes lie up to 110 um from their pins, so every input relies on the
+  top's diode beside its pin.
+- Sign-off's frozen check of the mend stage (signoff/vbf_top.mend.toml)
+  stops with a TypeError on the start database's special nets, whose DEF
+  holds empty `+ ROUTED` entries (signoff/pending, a 'tool:' row). `make
+  mend-frozen` stands in: the ports, pin shapes, outline and clock nets of
+  final-24 equal those of trim2, and the same comparison fails, as it must,
+  on eco2 against final-24 (`make mend-frozen-cases`).
 - The partitions' clock reference has 14 ps left at the slow corner
   (u_part_sw, clk_ingest, 136.3 ps, make clock-reference on final-23;
   18 ps on final-21): the pins of
@@ -225,8 +272,10 @@ known:
   why the top's spine grew from 83 to 120 rows and the outline by 13%.
 - `duplicates` lists repeats that were left: the clock trim
   (eco_clocks.tcl), the trim stage (eco_trim.tcl), the diode stage
-  (eco_diodes.tcl) and the nets stage (eco_nets.tcl) repeat the ECO
-  round's session set-up, and their shared rerouting (eco_reroute.tcl)
+  (eco_diodes.tcl), the nets stage (eco_nets.tcl) and the mend stage
+  (eco_mend.tcl) repeat the ECO round's session set-up, the mend stage
+  also the diode stage's place beside a partition pin and the nets stage's
+  ending, and their shared rerouting (eco_reroute.tcl)
   repeats the ECO round's legalization of changed cells, since a change to
   the ECO round's script would run the routed top's stages again;
   balance.tcl's sweep of unloaded buffers repeats the place stage's sweep
@@ -252,12 +301,15 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on both IHP levels and the bench on the reference, synthesis, macro check, partition placement, the top's floorplan, floorplan check of both levels, the strict antenna check's cases and `signoff run --early` on every level |
 | `make signoff` | both levels to GDS, the sign-off command on every level, and the project's own checks below; it takes hours |
 | `make synth` | ORFS synthesis of the partition, the top and the sky130 reference |
-| `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, clocks, eco_clocks.tcl, trim, eco_trim.tcl, diodes, eco_diodes.tcl, nets, eco_nets.tcl, and trim2, eco_trim.tcl again, between its ECO and patch stages), each redone only when its inputs' content changes |
+| `make synth-top-base` | the top's layout base: its synthesis on a copy of the RTL with eco/pass_result.patch taken out |
+| `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, clocks, eco_clocks.tcl, trim, eco_trim.tcl, diodes, eco_diodes.tcl, nets, eco_nets.tcl, trim2, eco_trim.tcl again, and mend, eco_mend.tcl, between its ECO and patch stages; the top starts from the layout base), each redone only when its inputs' content changes |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of both levels (routed netlists; `SCAN_NETLIST_STAGE=place` for the placed ones), four-state reset simulation in Icarus |
 | `make flat-timing`, `make port-clocks`, `make clock-reference` | flat timing of the top with its partitions at three corners, both modes, setup and hold (fails where a worst slack is negative; `make flat-timing-kit-liberty` repeats it with the kit's later cell Liberty as information), clock insertion delay and skew at port registers, each partition's registers against the top's own (fails beyond 150 ps) |
 | `make compare-builds OTHER=ROOT` | whether the build of the checkout at ROOT wrote the same synthesis netlists, stage databases, views and GDS as this one, byte for byte but for the checkout's folder (a database that differs is compared again as DEF) |
 | `make views-check`, `make check-outline` | the partition's views written again from the layout and parasitics of its last sign-off run and compared with the flow's (fails above 1 ps); every shape of each level's GDS inside its outline |
-| `make antenna-strict`, `make antenna-strict-cases` | the kit's antenna deck on each level's final GDS without credit for diffusion that only a higher metal joins (fails above a ratio of 220), which sign-off's antenna check does not see; its two one-gate cases |
+| `make antenna-strict`, `make antenna-strict-cases` | the kit's antenna deck on each level's final GDS without credit for diffusion that only a higher metal joins (fails above the kit's own values, Ant_b 200, read from the kit), which sign-off's antenna check does not see; its four one-gate cases (ratios 770 and 210 must fail, 190 and 70 pass) |
+| `openroad -python -no_init scripts/antenna_joins.py DATABASE [PIN ...]` | for each partition input pin of the top, the lowest layer through which a diode or driver on the top joins it, and the top's metal below that layer (a reading of the routed wires, not a check) |
+| `make mend-frozen`, `make mend-frozen-cases` | the top's ports, pin shapes, outline and clock nets after the mend stage against its start, in place of sign-off's frozen check; the case that must fail |
 | `make handoff`, `make mutant-proofs` | the hand-off package and its manifest from the signed-off build (handoff/README.rst); equivalence proofs of surviving mutants under legal inputs |
 | `make check-macros`, `make counts`, `make mapping` | macro check, cell counts, memory mapping table |
 
