@@ -107,9 +107,9 @@ the net was routed again.
 4 Sign-off
 ==========
 
-The top's run on final-24 (``signoff run signoff/vbf_top.toml --record
--j 10``) had reported these checks when this record was written. Its
-timing matches final-23's to the picosecond.
+The top's first run on final-24 (``signoff run signoff/vbf_top.toml
+--record -j 10``) reported the checks below. Its timing matches final-23's
+to the picosecond.
 
 =================================  ========================  ========================
 check or figure                    final-23                  final-24
@@ -121,8 +121,25 @@ electrical                         19 of 19                  19 of 19
 equivalence                        pass                      6 of 6
 gate simulation                    pass                      24 of 24
 coverage                           100% / 100%               5 of 5
-drc, lvs, ir, mutants, rtl         pass                      not yet reported
+ir                                 0.126%                    0.126% (1.508 mV)
+mutants, all and control           26 / 30, 18 / 20          26 / 30, 18 / 20
+rtl                                pass                      7 of 7
+lvs                                11 of 11                  11 of 12, see below
+drc                                clean                     not reported
 =================================  ========================  ========================
+
+The run was ended by the machine's memory limit after its gate simulation:
+the kernel killed its own process and several KLayout processes of its DRC
+while the strict antenna check, flat timing and the mutant proofs shared
+the machine. Mutants, rtl, ir and lvs were then run on their own (``--only
+mutants,rtl,ir,lvs``), and lvs asked for the partition's own sign-off,
+which the new machine's build did not yet hold::
+
+   error inside/vbf_partition: nothing shows that this macro is clean:
+   give its SPICE as netlist, or give its gds and sign that off first
+
+The partition's run then passed (31 checks, record 17 of 17), and a new
+full run of the top was started.
 
 The project's checks on final-24 give the figures of final-23: flat timing
 12 of 12 lines, port registers within 166.6 ps of their clock's mean,
