@@ -30,7 +30,7 @@ vbf_partition  final-18  ``signoff run --release``                    SIGNOFF PA
 vbf_top        final-21  ``signoff run --record``                     SIGNOFF PASS, 30 checks
 vbf_top        final-21  ``signoff run --release``                    SIGNOFF PASS, 32 checks
 vbf_top        final-23  ``signoff run --record``                     SIGNOFF PASS, 31 checks
-vbf_top        final-24  ``signoff run --record``                     not complete
+vbf_top        final-24  ``signoff run --record``                     SIGNOFF PASS, 31 checks
 =============  ========  =========================================  ==========================
 
 The kit's density rules, which the locked configurations leave out, pass

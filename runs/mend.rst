@@ -124,8 +124,8 @@ coverage                           100% / 100%               5 of 5
 ir                                 0.126%                    0.126% (1.508 mV)
 mutants, all and control           26 / 30, 18 / 20          26 / 30, 18 / 20
 rtl                                pass                      7 of 7
-lvs                                11 of 11                  11 of 12, see below
-drc                                clean                     not reported
+lvs                                11 of 11                  11 of 11 (second run)
+drc                                clean                     clean (second run)
 =================================  ========================  ========================
 
 The run was ended by the machine's memory limit after its gate simulation:
@@ -139,7 +139,9 @@ which the new machine's build did not yet hold::
    give its SPICE as netlist, or give its gds and sign that off first
 
 The partition's run then passed (31 checks, record 17 of 17), and a new
-full run of the top was started.
+full run of the top (``-j 8``, with the machine otherwise idle) gave
+SIGNOFF PASS vbf_top with 31 checks; its figures are in runs/signoff.csv
+(154.60 mW, IR drop 0.126%).
 
 The project's checks on final-24 give the figures of final-23: flat timing
 12 of 12 lines, port registers within 166.6 ps of their clock's mean,

@@ -16,7 +16,7 @@ vbf_partition,timed_endpoints,13055
 vbf_partition,wire_length_um,2.07711e+06
 vbf_top,bench_latency_cycles,17
 vbf_top,bench_voxels_per_kcycle,1000
-vbf_top,cell_area_um2,828083
+vbf_top,cell_area_um2,828108
 vbf_top,core_area_um2,9.39075e+06
 vbf_top,die_area_um2,9.42243e+06
 vbf_top,excepted_endpoints,3940
@@ -24,8 +24,8 @@ vbf_top,exceptions,31
 vbf_top,hold_slack_ns,0.03294
 vbf_top,max_delays_ns,79.7656
 vbf_top,period_ns,9.76562
-vbf_top,power_mw,154.605
+vbf_top,power_mw,154.603
 vbf_top,setup_slack_ns,0.144203
-vbf_top,synth_cells,33503
-vbf_top,timed_endpoints,26949
-vbf_top,wire_length_um,4.63179e+06
+vbf_top,synth_cells,33553
+vbf_top,timed_endpoints,26947
+vbf_top,wire_length_um,4.63173e+06

@@ -24,21 +24,16 @@ top's logic, the north channel (kept free of logic) and the east bay.
 
 ## Status
 
-Release 1.0 is not made (What is open). The partition is signed off at
-final-18: its `--record` run and, on this machine at commit `4509a7c`,
-`signoff run signoff/vbf_partition.toml` (SIGNOFF PASS, 31 checks, record
-17 of 17 figures within 2%). The top's sign-off of final-24 is not
-complete. Its run (`signoff run signoff/vbf_top.toml --record -j 10`,
-started after commit `36b6e69`) passed the 24 checks that it reported and
-was then ended by the machine's memory limit (the kernel killed its process
-and several KLayout processes while its DRC, the strict antenna check,
-flat timing and the mutant proofs shared the machine). A run of the
-remaining checks (`--only mutants,rtl,ir,lvs`) passed mutants, rtl and ir,
-and its lvs passed 11 of 12 items, the twelfth asking for the partition's
-own sign-off, which the new machine did not have until the partition's run
-above. A new full run of the top was started at 20:55 on the build of commit
-`4509a7c`; final-23,
-which final-24 replaces, passed it with 31 checks. The partition passes `signoff run --release`
+Release 1.0 is not made (What is open). Both levels are signed off at this
+commit's layouts, the partition at final-18 and the top at final-24. The
+top's run on final-24 (`signoff run signoff/vbf_top.toml --record -j 8`, on
+the build of commit `4509a7c`) gives SIGNOFF PASS, 31 checks (frozen,
+faults and record not applicable). An
+earlier run on final-24 passed 24 checks and was then ended by the
+machine's memory limit, while other jobs shared the machine (runs/mend.rst).
+The partition's run on this machine at commit `4509a7c` (`signoff run
+signoff/vbf_partition.toml`) gives SIGNOFF PASS, 31 checks, record 17 of 17
+figures within 2%; the top's levels and lvs checks read its report. The partition passes `signoff run --release`
 with its hand-off views named under `[[rebuilt]]`, and so did the top at
 final-21 (runs/signoff_release.rst); the top's release run on final-24
 has not been made. Flat timing across the hierarchy passes at every corner
@@ -120,7 +115,7 @@ to final-23, its sign-off run (`signoff run signoff/vbf_top.toml --record
 configuration was not run on final-23. Figures marked final-24 come from
 the build of commits `5c27edc` to `3bac3cf` on a new machine, whose build
 folder was empty (stage logs of synthesis to final-24), its sign-off run
-(`signoff run signoff/vbf_top.toml --record -j 10`), `make
+(`signoff run signoff/vbf_top.toml --record -j 8`), `make
 antenna-strict`, `make flat-timing`, `make port-clocks`, `make
 clock-reference`, `make scan-sim-top`, `make check-outline`, `make
 mend-frozen`, `make reset-sim`, `make mutant-proofs` and `make handoff` on
@@ -152,15 +147,15 @@ for a line of a sign-off report and once for the pass-result fault (below).
 | top detailed routing | clean | 0 violations (route-14, 1,723 s, 232 antenna nets; eco-9, 1,869 s, antenna rounds 156, 11 and 0 nets; eco2-5, 2,249 s; clocks-5, 402 s, antenna rounds 0; trim-7, 764 s; diodes-4, 1,124 s, 32 shorts on one net left; nets-1, 755 s; trim2-1, 918 s; mend-2, 250 s) | route-14, eco-9, eco2-5, clocks-5, trim-7, diodes-4, nets-1, trim2-1, mend-2 |
 | top setup and hold on routed wires, flow's extraction scaled to the corners | WNS >= 0 | eco-9 read: -2.207 ns, -0.076 ns; after its repair (before rerouting): -0.114 ns, +0.052 ns; eco2-5 read: +0.251 ns, -0.010 ns; clocks-5 read after: +0.019 ns, +0.025 ns; trim-7 read after: +0.188 ns, +0.038 ns; nets-1 read after: +0.181 ns, +0.033 ns; trim2-1 read after: +0.182 ns, +0.033 ns; mend-2 read after: +0.182 ns, +0.033 ns | stage logs of eco, eco2, clocks, trim, nets, trim2 and mend |
 | top ECO's cells | | eco-9: 1,623 new (32,966 um2: 811 x8, 420 x4, 107 x16 and 240 port buffers (x2), 45 delay cells), 300 antenna diodes; eco2-5: 172 new (3,975 um2: 131 x8, 9 x4, 8 x16, 24 delay cells); clocks-5: 11 buf_16 new (499 um2), one tree-stage delay and five unloaded clk_ingest buffers removed, six leaves moved; trim-7: 18 new (285 um2: 2 x8 drivers' buffers, 13 x4 fanout buffers, 3 delay cells), 3 buffers resized to x8, further cells sized for setup; diodes-4: 973 antenna diodes beside the partitions' inputs (5,296 um2) and one beside net20191's driver; nets-1: one diode; trim2-1: 12 new (229 um2: 6 x8 drivers' buffers, 6 fanout buffers), 8 buffers resized to x8; mend-2: 3 new (25.4 um2: the pass-result flop's tie, a nand3 for its enable, a buf_2 at u_part_sw's seed_data[53]) | eco-9, eco2-5, clocks-5, trim-7, diodes-4, nets-1, trim2-1, mend-2 |
-| top sign-off (`signoff run signoff/vbf_top.toml --record`) | SIGNOFF PASS | not complete: the first run on final-24 passed 24 checks (lock, rebuilt 13 of 13, design, size, structure, antenna, equiv 6 of 6, crossings 12 of 12, placement, grid, bench 17 of 17, parasitics, electrical 19 of 19, slack 39 of 39, corners, coverage, routing, clocks 22 of 22, constrained, exceptions, sdc, power, macros, gatesim 24 of 24), frozen not applicable, and was ended by the machine's memory limit before drc, lvs, ir, mutants, rtl and levels reported; `--only mutants,rtl,ir,lvs`: mutants, rtl 7 of 7 and ir pass, lvs 11 of 12 (the partition's sign-off then missing from the build) (final-24); figures in runs/signoff.csv (final-23 passed 31 checks; final-22 failed 58 SRAM pins' slew; final-21 passed 30 checks) | sign-off of final-24 |
+| top sign-off (`signoff run signoff/vbf_top.toml --record`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass (final-24); figures in runs/signoff.csv (final-23 passed 31 checks; final-22 failed 58 SRAM pins' slew; final-21 passed 30 checks) | sign-off of final-24 |
 | top release (`signoff run signoff/vbf_top.toml --release`) | SIGNOFF PASS | final-21: SIGNOFF PASS, 32 checks pass (record: 17 of 17 figures within 2%; rebuilt: 13 of 13 views equal to the build), runs/signoff_release.rst; final-23 and final-24: not run | release run of final-21 |
 | top setup, functional, slow / typical / fast | WNS >= 0 | +0.144 / +2.220 / +3.341 ns, shift +22.155 ns at slow, as on final-23 (the run's timing reports) (final-23: +0.144 / +2.220 / +3.341 ns) | sign-off of final-24 |
 | top hold, slow / typical / fast, both modes | WNS >= 0 | +0.251 / +0.110 / +0.033 ns in both modes, as on final-23 (the run's timing reports) (final-23: +0.251 / +0.110 / +0.033 ns) | sign-off of final-24 |
 | top slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) (final-22: 58 table SRAM inputs over their slew limit, up to 1.198 ns against 0.595 ns) | sign-off of final-24 |
 | metal density, kit's rules (not in the locked configurations) | every rule of Metal1 to TopMetal1 | partition final-18: every rule passes but TM2.c (TopMetal2, the chip's layer); global Metal1 to Metal5 36.8% to 41.5%, TopMetal1 40.1%; top final-21: every rule passes but TM2.c; global Metal1 to Metal5 37.0% to 43.0%, TopMetal1 40.6% | `signoff run signoff/LEVEL.density.toml --only drc` on final-18 (2,048 s) and final-21 (3,941 s); runs/density.rst, sections 5 and 6 |
-| top drc, lvs, antenna, equivalence | clean | antenna clean (1 of 1), equivalence with the synthesis of the mended RTL 6 of 6 (mend-1: 5 of 6, u_sequencer.pass_rejected); drc not reported (final-23: drc clean); lvs 11 of 12 before the partition's sign-off was in the build, the twelfth item asking for it (final-23: lvs 11 of 11) | sign-off of final-24 |
+| top drc, lvs, antenna, equivalence | clean | drc clean (no marker, 2,866 s; density not judged), lvs 11 of 11, antenna clean, equivalence with the synthesis of the mended RTL 6 of 6 (mend-1: 5 of 6, u_sequencer.pass_rejected) | sign-off of final-24 |
 | antenna, kit's deck without credit for diffusion that only a higher metal joins (project's check) | the kit's values, Ant_b 200, read from the kit | final-24: no marker (1,530 s); partition final-18: no marker (428 s); final-23: one gate at 206.9 (u_part_sw's input delay cell of seed_data[53]); final-21: 24 gates over 220, up to 825 | make antenna-strict on final-24 and final-18 at this commit, on final-23 and final-21 earlier |
-| top IR drop, power | 1.0% | 0.126% (1.508 mV), the larger of VDD and VSS; power not recorded on final-24, since the power check ran before the partition's report was in the build (final-23: 154.61 mW at typical with the four partitions) | `signoff run --only mutants,rtl,ir,lvs` on final-24 |
+| top IR drop, power | 1.0% | 0.126% (1.51 mV), the larger of VDD and VSS; 154.60 mW at typical with the four partitions | sign-off of final-24 |
 | flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 12 of 12 lines pass on final-24 with final-18: func setup +0.170 / +2.210 / +3.326 ns, func hold +0.222 / +0.110 / +0.033 ns, shift setup +21.527 ns at slow, shift hold as func (final-23 the same; final-21: 12 of 12, func setup +0.164 ns and hold +0.038 ns at their worst); kit Liberty 0.1.4 (information, final-21): func setup -0.109 ns at slow on one endpoint (`u_seed_engine/u_multiplier/low_q[26]`), hold +0.016 ns at fast; not run on final-23 or final-24 | make flat-timing on final-24, make flat-timing-kit-liberty on final-21, with final-18 (sign-off's netlists and parasitics) |
 | top's own registers against all registers of the clock, mean arrival (flat) | | final-24: clk_core +0.024 / -0.010 / -0.014 ns, clk_ingest +0.062 / +0.037 / +0.028 ns, as on final-23 (final-21: +0.017 and +0.065 ns at slow) | make flat-timing on final-24 |
 | partitions' registers against the top's own, mean arrival | within 150 ps, slow and fast | final-24: clk_core -0.061 to +0.025 ns slow, +0.004 to +0.041 ns fast; clk_ingest -0.136 to -0.041 ns slow, -0.100 to +0.021 ns fast, worst 136.3 ps (u_part_sw, clk_ingest, slow), as on final-23; final-21: worst 131.9 ps | make clock-reference on final-24 (its final SPEF scaled to the corners; a bar of 10 ps and a missing SPEF fail, as they must, make clock-reference-cases) |
@@ -174,7 +169,7 @@ for a line of a sign-off report and once for the pass-result fault (below).
 | partial acceptance to voxel out | <= 20 cycles | 17 | bench `latency` |
 | CI (`.ci/run` on a clean clone, empty build folder) | about 20 minutes | 12 of 12 checks pass in 2,466 s with the machine otherwise idle, twice the aim (synthesis and the partition's placement from nothing, and the top's floorplan); 2,291 s on `925bf34` beside other runs; CI of the landing of `fa5e496` passed in 3,147 s | `.ci/run` on a clone of `8d417db`, empty HOME; CI record of `fa5e496` |
 | coverage, lines and branches | 90% | 100% and 100%, both levels (top: 5 of 5 items) | sign-off of final-24; release runs of final-18 |
-| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (86.7% and 90%) on final-24's RTL (`signoff run --only mutants,rtl,ir,lvs`) and on the first form of the mend (commit `8e62f1c`) (survivors 3, 15, 22, 29; control 93, 99), as on final-16 to final-23; survivors 3, 15, 22, 29, 93 and 99 are proved equal under legal inputs (make mutant-proofs, 33 cases, at this commit) | sign-off of final-24; make mutant-proofs |
+| mutants, all and control, top | 26 of 30, 14 of 20 | 26 and 18 (86.7% and 90%) in the sign-off of final-24 and on the first form of the mend (commit `8e62f1c`) (survivors 3, 15, 22, 29; control 93, 99), as on final-16 to final-23; survivors 3, 15, 22, 29, 93 and 99 are proved equal under legal inputs (make mutant-proofs, 33 cases, at this commit) | sign-off of final-24; make mutant-proofs |
 | cells a partition (synthesis, buffers and ties aside) | 17,000 planned | 33,967 | runs/synthesis_sizing.rst |
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
 | scan shift, every chain, every flop toggled at least 32 times each way | pass | pass on final-18 (fewest edges 69, 38 s) and on the routed top final-24 (fewest 71, 337 s; final-23: 71, 796 s); a held flop and two swapped flops fail, as they must | make scan-sim-partition, make scan-sim-top |
