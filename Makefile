@@ -168,6 +168,40 @@ include flow/handoff.mk
 # Sign-off
 # ============================================================================
 
+# Every file that a sign-off configuration names under build/: the layout of
+# both levels, the partition's views and the synthesized netlists that
+# files.synth gives (the top's layout starts from its own layout base, so
+# layout alone leaves build/synth/vbf_top/netlist.v unbuilt).
+.PHONY: signoff-inputs
+signoff-inputs: layout views-partition synth
+
+# Each build file that a step of the sign-off script reads must be made by a
+# make target of an earlier step. The cases must fail: the script with its
+# first step as it was (layout and views only, without the synthesized
+# netlists) and a configuration that names a file no target makes.
+SIGNOFF_INPUT_CASES := $(BUILD)/checks/signoff_inputs
+
+.PHONY: check-signoff-inputs check-signoff-inputs-cases
+check-signoff-inputs:
+	$(PYTHON) scripts/check_signoff_inputs.py
+
+check-signoff-inputs-cases:
+	@mkdir -p $(SIGNOFF_INPUT_CASES)
+	@sed 's/make -j 2 signoff-inputs$$/make -j 2 layout views-partition/' scripts/signoff.sh \
+	  > $(SIGNOFF_INPUT_CASES)/layout_only.sh
+	@! cmp -s scripts/signoff.sh $(SIGNOFF_INPUT_CASES)/layout_only.sh || \
+	  { echo "check-signoff-inputs-cases: the layout step was not found in scripts/signoff.sh" >&2; exit 1; }
+	@printf 'check layout make -j 2 signoff-inputs\ncheck case signoff run tests/cases/signoff_inputs/unknown_file.toml\n' \
+	  > $(SIGNOFF_INPUT_CASES)/unknown_file.sh
+	@for case in layout_only:build/synth/vbf_top/netlist.v unknown_file:build/elsewhere/netlist.v; do \
+	  script=$(SIGNOFF_INPUT_CASES)/$${case%%:*}.sh; \
+	  if $(PYTHON) scripts/check_signoff_inputs.py --script $$script > $$script.log 2>&1; then \
+	    echo "check-signoff-inputs-cases: $$script passed" >&2; exit 1; fi; \
+	  grep -q "$${case#*:}" $$script.log || \
+	    { echo "check-signoff-inputs-cases: $$script failed without naming $${case#*:}" >&2; cat $$script.log >&2; exit 1; }; \
+	  echo "check-signoff-inputs-cases: $${case%%:*} fails on $${case#*:}, as it must"; \
+	done
+
 # Both levels to GDS, the sign-off command on each level and the project's
 # own checks. Every step runs, and the target fails at the end if one failed.
 .PHONY: signoff

@@ -31,6 +31,8 @@ check place make place-partition
 check floorplan_top make floorplan-top
 check floorplan make check-floorplan-ci
 check antenna_cases make antenna-strict-cases
+check signoff_inputs make check-signoff-inputs
+check signoff_inputs_cases make check-signoff-inputs-cases
 
 # Early sign-off of every level
 check early_vbf_partition signoff run signoff/vbf_partition.toml \

@@ -12,10 +12,10 @@ mkdir -p "$log"
 
 source scripts/steps.sh
 
-# Layout of both levels, and the partition's views. Two stages run side by
-# side, so that the top starts on the partition's global-route views while
-# the partition is routed in detail.
-check layout make -j 2 layout views-partition
+# Layout of both levels, the partition's views and every level's synthesized
+# netlist. Two stages run side by side, so that the top starts on the
+# partition's global-route views while the partition is routed in detail.
+check layout make -j 2 signoff-inputs
 
 # The hand-off package, whose text views each level's [[rebuilt]] entries
 # compare with the committed ones. Its copies go to the build, so that the

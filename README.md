@@ -299,8 +299,9 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 a
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on both IHP levels and the bench on the reference, synthesis, macro check, partition placement, the top's floorplan, floorplan check of both levels, the strict antenna check's cases and `signoff run --early` on every level |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on both IHP levels and the bench on the reference, synthesis, macro check, partition placement, the top's floorplan, floorplan check of both levels, the strict antenna check's cases, the sign-off inputs check and its cases, and `signoff run --early` on every level |
 | `make signoff` | both levels to GDS, the sign-off command on every level, and the project's own checks below; it takes hours |
+| `make check-signoff-inputs`, `make check-signoff-inputs-cases` | every build file that a sign-off configuration or the hand-off step names is made by a make target of an earlier step of `make signoff` (read from make's rule database, without building); the two cases that must fail (the first step without the synthesized netlists, a file no target makes) |
 | `make synth` | ORFS synthesis of the partition, the top and the sky130 reference |
 | `make synth-top-base` | the top's layout base: its synthesis on a copy of the RTL with eco/pass_result.patch taken out |
 | `make place-partition`, `make final-partition`, `make final-top` | layout stages (floorplan, grid, place, cts, grt, route, eco, patch, final; the top adds eco2, a second round of eco_round.tcl, clocks, eco_clocks.tcl, trim, eco_trim.tcl, diodes, eco_diodes.tcl, nets, eco_nets.tcl, trim2, eco_trim.tcl again, and mend, eco_mend.tcl, between its ECO and patch stages; the top starts from the layout base), each redone only when its inputs' content changes |
