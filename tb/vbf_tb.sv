@@ -744,26 +744,29 @@ module vbf_tb;
     apb_penable = 1'b0;
   endtask
 
-  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0);
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0,
+                           bit align = 1'b1);
     logic [31:0] rdata;
     bit          error;
-    apb_transfer(1'b1, address, data, rdata, error);
+    apb_transfer(1'b1, address, data, rdata, error, align);
     if (!apb_aborted && error !== expect_error)
       fail($sformatf("APB write %h to %h ended with pslverr %b", data, address, error));
   endtask
 
-  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0,
+                          input bit align = 1'b1);
     bit error;
-    apb_transfer(1'b0, address, '0, data, error);
+    apb_transfer(1'b0, address, '0, data, error, align);
     if (!apb_aborted && error !== expect_error)
       fail($sformatf("APB read of %h ended with pslverr %b", address, error));
     if (!apb_aborted && error && data !== '0)
       fail($sformatf("APB read of %h with pslverr returned %h", address, data));
   endtask
 
-  task automatic apb_check(logic [11:0] address, logic [31:0] expected, string what);
+  task automatic apb_check(logic [11:0] address, logic [31:0] expected, string what,
+                           bit align = 1'b1);
     logic [31:0] data;
-    apb_read(address, data);
+    apb_read(address, data, 1'b0, align);
     if (data !== expected)
       fail($sformatf("%s reads %h, expected %h", what, data, expected));
   endtask
@@ -798,6 +801,50 @@ module vbf_tb;
     for (int p = 0; p < PAIRS; p++) begin
       apb_write(pair_select_address(p), s.select_word(p));
       apb_write(pair_gain_address(p), s.gain_word(p));
+    end
+  endtask
+
+  // Reads follow each other with no idle cycle, to keep the checks short
+  task automatic check_settings(PassSettings s, string what);
+    apb_check(ADDR_PASS_SHAPE, s.shape_word(), {"PASS_SHAPE ", what}, 1'b0);
+    apb_check(ADDR_TANGENT_X, s.tangent_x_word(), {"TANGENT_X ", what}, 1'b0);
+    apb_check(ADDR_TANGENT_Y, s.tangent_y_word(), {"TANGENT_Y ", what}, 1'b0);
+    apb_check(ADDR_DEPTH, s.depth_word(), {"DEPTH ", what}, 1'b0);
+    for (int p = 0; p < PAIRS; p++) begin
+      apb_check(pair_select_address(p), s.select_word(p), $sformatf("PAIR_SELECT[%0d] %s", p, what), 1'b0);
+      apb_check(pair_gain_address(p), s.gain_word(p), $sformatf("PAIR_GAIN[%0d] %s", p, what), 1'b0);
+    end
+  endtask
+
+  // Every readable register at its reset value. STATUS is read last, when
+  // CORE_RESET and BUSY have settled after a core reset released with it.
+  task automatic check_reset_values(string what, logic [31:0] status_ignore = '0);
+    logic [31:0] status;
+    apb_check(ADDR_ID, ID_VALUE, {"ID after ", what});
+    apb_check(ADDR_IRQ_ENABLE, 32'h0, {"IRQ_ENABLE after ", what}, 1'b0);
+    apb_check(ADDR_PASS_SHAPE, 32'h0, {"PASS_SHAPE after ", what}, 1'b0);
+    apb_check(ADDR_TANGENT_X, 32'h0, {"TANGENT_X after ", what}, 1'b0);
+    apb_check(ADDR_TANGENT_Y, 32'h0, {"TANGENT_Y after ", what}, 1'b0);
+    apb_check(ADDR_DEPTH, 32'h0, {"DEPTH after ", what}, 1'b0);
+    for (int p = 0; p < PAIRS; p++) begin
+      apb_check(pair_select_address(p), 32'h0, $sformatf("PAIR_SELECT[%0d] after %s", p, what), 1'b0);
+      apb_check(pair_gain_address(p), 32'h0, $sformatf("PAIR_GAIN[%0d] after %s", p, what), 1'b0);
+    end
+    apb_read(ADDR_STATUS, status, 1'b0, 1'b0);
+    if ((status & ~status_ignore) !== 32'h0)
+      fail($sformatf("STATUS after %s reads %h, expected 0 outside %h", what, status, status_ignore));
+  endtask
+
+  // Every bit of every read-write register set, so that a reset shows on each
+  task automatic set_all_registers();
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0, 1'b0);
+    apb_write(ADDR_PASS_SHAPE, 32'hFFFF_FFFF, 1'b0, 1'b0);
+    apb_write(ADDR_TANGENT_X, 32'hFFFF_FFFF, 1'b0, 1'b0);
+    apb_write(ADDR_TANGENT_Y, 32'hFFFF_FFFF, 1'b0, 1'b0);
+    apb_write(ADDR_DEPTH, 32'hFFFF_FFFF, 1'b0, 1'b0);
+    for (int p = 0; p < PAIRS; p++) begin
+      apb_write(pair_select_address(p), 32'hFFFF_FFFF, 1'b0, 1'b0);
+      apb_write(pair_gain_address(p), 32'hFFFF_FFFF, 1'b0, 1'b0);
     end
   endtask
 
@@ -963,9 +1010,11 @@ module vbf_tb;
     release_resets(core, ingest, apb);
   endtask
 
-  // After an APB reset the bench sets its registers again
-  task automatic restore_apb();
+  // After an APB reset the bench checks the reset values and sets its
+  // registers again. No register is written between the reset and this.
+  task automatic restore_apb(string what, logic [31:0] status_ignore = '0);
     apb_cycles(3);
+    check_reset_values(what, status_ignore);
     apb_write(ADDR_IRQ_ENABLE, 32'h7);
   endtask
 
@@ -981,6 +1030,7 @@ module vbf_tb;
     release_resets(1'b1, 1'b1, 1'b1);
     apb_cycles(4);
     apb_check(ADDR_ID, ID_VALUE, "ID");
+    check_reset_values("the bring-up reset");
     begin
       begin
         fork_done_0 = 0;
@@ -1428,6 +1478,7 @@ module vbf_tb;
     int          count;
     logic [31:0] far_sums [$];
     int          waited;
+    int          draws;
 
     // Transmit seeds just above 1,024 units with delays inside the trace.
     // Z0 equals the radius of the far elements, which lie opposite the rays,
@@ -1500,36 +1551,50 @@ module vbf_tb;
 
     // Voxels at a d6 step, found by search among small elements and short
     // distances. Each pair takes one on its transmit leg, with an offset that
-    // turns a one-step error of d6 into a step of tau4.
-    for (int e = 10; e < ELEMENTS; e++)
-      set_element(e, $signed($urandom_range(90)) - 45, $signed($urandom_range(90)) - 45);
-    load_traces();
+    // turns a one-step error of d6 into a step of tau4. A draw of elements
+    // and tangents can hold too few such voxels, so it is drawn again, in
+    // the model alone, before the table is written.
     s = new;
     s.first  = 1'b1;
     s.cols   = 8;
     s.rows   = 4;
     s.depths = 64;
-    s.tx0    = -150 + int'($urandom_range(20));
     s.dtx    = 43;
-    s.ty0    = 120 + int'($urandom_range(20));
     s.dty    = -83;
     s.z0     = 64;
     s.dz     = 3;
-    s.random_pairs(0);
-    for (int e = 10; e < ELEMENTS; e++)
-      for (int j = 0; j < s.rows; j++)
-        for (int i = 0; i < s.cols; i++)
-          for (int k = 1; k < s.depths; k++) begin
-            d2   = model.leg_d2(s, e, i, j, k);
-            root = isqrt(d2 >>> 12);
-            if (d2 - 4096 * root * root < 512)
-              above.push_back('{e, i, j, k, 1'b0});
-            else if (4096 * (root + 1) * (root + 1) - d2 <= 512)
-              below.push_back('{e, i, j, k, 1'b1});
-          end
-    note($sformatf("d6 steps: %0d voxels just above a step, %0d just below", above.size(), below.size()));
+    draws = 0;
+    do begin
+      for (int e = 10; e < ELEMENTS; e++) begin
+        geometry.ex[e] = $signed($urandom_range(90)) - 45;
+        geometry.ey[e] = $signed($urandom_range(90)) - 45;
+        geometry.r8[e] = longint'(geometry.ex[e]) * geometry.ex[e] + longint'(geometry.ey[e]) * geometry.ey[e];
+      end
+      s.tx0 = -150 + int'($urandom_range(20));
+      s.ty0 = 120 + int'($urandom_range(20));
+      above.delete();
+      below.delete();
+      for (int e = 10; e < ELEMENTS; e++)
+        for (int j = 0; j < s.rows; j++)
+          for (int i = 0; i < s.cols; i++)
+            for (int k = 1; k < s.depths; k++) begin
+              d2   = model.leg_d2(s, e, i, j, k);
+              root = isqrt(d2 >>> 12);
+              if (d2 - 4096 * root * root < 512)
+                above.push_back('{e, i, j, k, 1'b0});
+              else if (4096 * (root + 1) * (root + 1) - d2 <= 512)
+                below.push_back('{e, i, j, k, 1'b1});
+            end
+      draws++;
+      note($sformatf("d6 steps, draw %0d: %0d voxels just above a step, %0d just below",
+                     draws, above.size(), below.size()));
+    end while ((above.size() < PAIRS / 2 || below.size() < PAIRS / 2) && draws < 8);
     if (above.size() < PAIRS / 2 || below.size() < PAIRS / 2)
       fatal("d6 steps: too few voxels near a step");
+    for (int e = 10; e < ELEMENTS; e++)
+      set_element(e, geometry.ex[e], geometry.ey[e]);
+    load_traces();
+    s.random_pairs(0);
     for (int p = 0; p < PAIRS; p++) begin
       hit = (p % 2 == 0) ? above[p / 2] : below[p / 2];
       s.tx_element[p] = hit.element;
@@ -1671,6 +1736,7 @@ module vbf_tb;
       apb_write(unlisted[n], 32'hFFFF_FFFF, 1'b1);
     end
     apb_check(ADDR_IRQ_ENABLE, 32'h5, "IRQ_ENABLE after writes to unlisted addresses");
+    check_address_decode();
 
     // A write of 0 to CONTROL requests nothing
     apb_write(ADDR_CONTROL, 32'h0);
@@ -1681,6 +1747,65 @@ module vbf_tb;
       check_table_word(e);
     apb_check(ADDR_STATUS, 32'h0, "STATUS with no pass");
     apb_write(ADDR_IRQ_ENABLE, 32'h7);
+  endtask
+
+  // Each unlisted address one bit away from a listed one. REJECTED is set
+  // first, so that a write reaching STATUS clears it, and the settings are
+  // made legal again, so that a write reaching CONTROL starts a pass whose
+  // voxel nobody expects. The caller checks the table afterwards.
+  task automatic check_address_decode();
+    PassSettings s = new;
+    logic [11:0] neighbours [$];
+    logic [31:0] data;
+    logic [31:0] status;
+    int          waited;
+
+    // One pass of one voxel, no active pair and a tangent of 600/256
+    s.first  = 1'b1;
+    s.cols   = 1;
+    s.rows   = 1;
+    s.depths = 1;
+    s.tx0    = 600;
+    s.dtx    = 0;
+    s.ty0    = 0;
+    s.dty    = 0;
+    s.z0     = 0;
+    s.dz     = 0;
+    for (int p = 0; p < PAIRS; p++) begin
+      s.active[p]     = 1'b0;
+      s.tx_element[p] = 0;
+      s.rx_element[p] = 0;
+      s.weight[p]     = 0;
+      s.offset[p]     = 0;
+    end
+    if (s.broken_rules(geometry) != 1)
+      fatal($sformatf("address decode: settings break rules %b", s.broken_rules(geometry)));
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    program_pass(s);
+    write_start();
+    waited = 0;
+    do begin
+      read_status(status);
+      waited++;
+    end while (!status[STATUS_REJECTED] && waited < 100);
+    if (status !== 32'h1 << STATUS_REJECTED)
+      fatal($sformatf("address decode: STATUS %h after the rejected START", status));
+    s.tx0 = 0;
+    require_legal(s, "address decode");
+    apb_write(ADDR_TANGENT_X, s.tangent_x_word());
+
+    unlisted_neighbours(neighbours);
+    note($sformatf("address decode: %0d unlisted neighbours of listed addresses", neighbours.size()));
+    foreach (neighbours[n]) begin
+      apb_read(neighbours[n], data, 1'b1, 1'b0);
+      apb_write(neighbours[n], 32'hFFFF_FFFF, 1'b1, 1'b0);
+    end
+
+    apb_check(ADDR_ID, ID_VALUE, "ID after writes to unlisted neighbours");
+    apb_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes to unlisted neighbours", 1'b0);
+    check_settings(s, "after writes to unlisted neighbours");
+    apb_check(ADDR_STATUS, 32'h1 << STATUS_REJECTED, "STATUS after writes to unlisted neighbours", 1'b0);
+    apb_write(ADDR_STATUS, 32'h1 << STATUS_REJECTED);
   endtask
 
   // ==========================================================================
@@ -2138,6 +2263,7 @@ module vbf_tb;
     apb_write(table_address(PASS_ELEMENTS, 1'b1), geometry.high_word(PASS_ELEMENTS));
     length = int'(apb_cycle - started);
     note($sformatf("table write takes %0d clk_apb cycles", length));
+    set_all_registers();
 
     for (int cycle = 0; cycle <= length + 6; cycle++) begin
       element   = PASS_ELEMENTS + cycle % (ELEMENTS - PASS_ELEMENTS - 1);
@@ -2175,7 +2301,7 @@ module vbf_tb;
       check_table_word(element + 1);
       check_table_word(0);
       apb_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the APB reset");
-      restore_apb();
+      restore_apb($sformatf("the APB reset at cycle %0d of a table write", cycle));
       ensure_load();
       record = new_pass($sformatf("after table write reset %0d", cycle), sweep_settings(), bank_load);
       run_pass(record);
@@ -2242,7 +2368,7 @@ module vbf_tb;
       apb_cycles(10);
       expect_sticky(3'b000, $sformatf("end of a pass after an APB reset at cycle %0d", cycle));
       expect_idle_status("after the APB reset");
-      restore_apb();
+      restore_apb($sformatf("the APB reset at cycle %0d of a START", cycle));
       ensure_load();
       record = new_pass($sformatf("after START reset %0d", cycle), sweep_settings(), bank_load);
       run_pass(record);
@@ -2407,7 +2533,7 @@ module vbf_tb;
 
       // Recovery
       if (apb)
-        restore_apb();
+        restore_apb(what, (32'h1 << STATUS_BUSY) | (core ? 32'h1 << STATUS_ABORTED : 32'h0));
       if (ingest)
         load_in_background();
       apb_cycles(10);
@@ -2458,7 +2584,7 @@ module vbf_tb;
       fail($sformatf("ID read after the resets in test mode: %h, pslverr %b", data, error));
     if (apb_cycle - started > 2)
       fail($sformatf("ID read after the resets in test mode took %0d cycles", apb_cycle - started));
-    restore_apb();
+    restore_apb("the resets in test mode");
     expect_sticky(3'b000, "resets in test mode");
     check_pass("in test mode");
 

@@ -49,6 +49,33 @@ package vbf_tb_pkg;
     return ADDR_TABLE + 12'(8 * element) + (high ? 12'd4 : 12'd0);
   endfunction
 
+  function automatic bit address_listed(int address);
+    if (address % 4 != 0)
+      return 1'b0;
+    return address <= int'(ADDR_DEPTH) ||
+           (address >= int'(ADDR_PAIR_SELECT) && address < int'(ADDR_PAIR_SELECT) + 4 * PAIRS) ||
+           (address >= int'(ADDR_PAIR_GAIN) && address < int'(ADDR_PAIR_GAIN) + 4 * PAIRS) ||
+           (address >= int'(ADDR_TABLE) && address < int'(ADDR_TABLE) + 8 * ELEMENTS);
+  endfunction
+
+  // Unlisted addresses one bit, of bits 2 to 11, away from a listed one
+  function automatic void unlisted_neighbours(ref logic [11:0] result [$]);
+    bit seen [4096];
+    int other;
+    result.delete();
+    foreach (seen[address])
+      seen[address] = 1'b0;
+    for (int address = 0; address < 4096; address += 4)
+      if (address_listed(address))
+        for (int b = 2; b < 12; b++) begin
+          other = address ^ (1 << b);
+          if (!address_listed(other) && !seen[other]) begin
+            seen[other] = 1'b1;
+            result.push_back(12'(other));
+          end
+        end
+  endfunction
+
   // ==========================================================================
   // Arithmetic helpers
   // ==========================================================================
