@@ -73,7 +73,9 @@ handoff:
 	@echo "handoff: packaging $(abspath $(HANDOFF_FROM)) into $(HANDOFF_PACKAGE)"
 
 # Layouts, the partition's timing views and each corner's parasitics
-	@for level in $(HANDOFF_LEVELS); do cp $(HANDOFF_PNR)/$$level/final.gds $(HANDOFF_PACKAGE)/$$level/$$level.gds; done
+	@for level in $(HANDOFF_LEVELS); do \
+	  $(PYTHON) scripts/handoff.py gds $(HANDOFF_PNR)/$$level/final.gds $(HANDOFF_PACKAGE)/$$level/$$level.gds; \
+	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_VIEWS)/vbf_partition_$$corner.lib $(HANDOFF_PACKAGE)/vbf_partition/; \
 	  for level in $(HANDOFF_LEVELS); do \

@@ -15,7 +15,7 @@ source scripts/steps.sh
 # Function on the sources, each level in the background. The IHP levels
 # add coverage and mutants, and the reference runs its bench alone. The
 # top's mutants take longest, so the top gets the most jobs.
-check model python3 -m pytest -q tests/test_model.py
+check model python3 -m pytest -q tests/test_model.py tests/test_handoff.py
 check function_vbf_top signoff run signoff/vbf_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function_vbf_top -j 5 &
 check function_vbf_partition signoff run signoff/vbf_partition.toml --only lock,design,bench,coverage,mutants \

@@ -16,6 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from count_cells import NetlistError, count  # noqa: E402
 from memory_mapping import MAPPING, rst_table  # noqa: E402
 import scan_shift  # noqa: E402
+from compare_builds import undated  # noqa: E402
 
 LEVELS  = ("vbf_partition", "vbf_top")
 CORNERS = ("slow", "typ", "fast")
@@ -58,6 +59,8 @@ def scale_spef(source, target, corner):
                         raise HandoffError(f"{source}: '{line.strip()}' is not the nominal '*C_UNIT 1 PF'")
                     line = unit
                     found += 1
+                elif line.startswith("*DATE "):
+                    line = '*DATE ""\n'
                 writer.write(line)
     except OSError as error:
         raise HandoffError(f"{error.filename}: {error.strerror}")
@@ -513,6 +516,16 @@ def mapping_table(netlists):
 # Manifest
 # ============================================================================
 
+# The package's GDS and SPEF files carry no time of writing, so that a
+# rebuild of the same layout gives the same bytes and the same manifest.
+def write_undated(source, target):
+    try:
+        data = Path(source).read_bytes()
+        Path(target).write_bytes(undated(str(target), data))
+    except OSError as error:
+        raise HandoffError(f"{error.filename}: {error.strerror}")
+
+
 def package_files():
     """Every file of the package, relative to its folder, and whether it is committed."""
     files = []
@@ -550,6 +563,10 @@ def manifest(package):
         size = path.stat().st_size
         if size == 0:
             raise HandoffError(f"{path}: empty")
+        if path.suffix in (".gds", ".spef"):
+            data = path.read_bytes()
+            if undated(name, data) != data:
+                raise HandoffError(f"{path}: holds its time of writing")
         lines.append("\t".join((name, str(size), sha256(path), "yes" if committed else "no")))
     return "\n".join(lines) + "\n"
 
@@ -566,6 +583,10 @@ def main():
     command.add_argument("source")
     command.add_argument("target")
     command.add_argument("corner", choices=CORNERS)
+
+    command = commands.add_parser("gds", help="copy of a GDS file with its dates blanked")
+    command.add_argument("source")
+    command.add_argument("target")
 
     command = commands.add_parser("sdc", help="constraints with the clock reference counted out")
     command.add_argument("--source", required=True)
@@ -613,6 +634,10 @@ def main():
         if arguments.command == "spef":
             scale_spef(arguments.source, arguments.target, arguments.corner)
             print(f"handoff: {arguments.target} (capacitance x {CAP_SCALE[arguments.corner]})")
+
+        elif arguments.command == "gds":
+            write_undated(arguments.source, arguments.target)
+            print(f"handoff: {arguments.target} (dates blanked)")
 
         elif arguments.command == "sdc":
             text = numeric_sdc(arguments.source, arguments.measure, arguments.level, arguments.mode,
