@@ -41,7 +41,9 @@ on both levels but for TM2.c, since TopMetal2 belongs to the chip.
 
 ``make handoff`` writes the package into ``build/handoff/package``. The
 text views are committed under handoff/, and handoff/manifest.tsv gives
-every file of the package with its size and SHA-256. The hand-off
+every file of the package with its size and SHA-256. The package's GDS
+and SPEF files carry no date of writing, so that a rebuild of the same
+layout repeats them byte for byte. The hand-off
 package's own notes list the views, and the integration notes give what
 the chip needs to place the block. The next table gives the layouts'
 checksums from the manifest.
@@ -49,8 +51,8 @@ checksums from the manifest.
 ===============================  ================================================================
 file                             SHA-256
 ===============================  ================================================================
-vbf_top/vbf_top.gds              71645153e6bb7168d4fada52ad28d23ae9a28a3bb9fd82870cf69faa36543514
-vbf_partition/vbf_partition.gds  ce10067179399652f56aaee7d22b58860e7acc1e2826bb77ae9468e2e618be9d
+vbf_top/vbf_top.gds              394967fb120db8dbab0a43c2cd6cdffdd926511c47e01e68e160e956d6153ba8
+vbf_partition/vbf_partition.gds  96d218c08c4c549ac33f89de8dfe08801daa1f39baebc503660675346d1e2d12
 ===============================  ================================================================
 
 4 Open items

@@ -25,21 +25,37 @@ top's logic, the north channel (kept free of logic) and the east bay.
 ## Status
 
 Release 1.0 is not made (What is open). Both levels are signed off at this
-commit's layouts, the partition at final-18 and the top at final-24. The
-top's run on final-24 (`signoff run signoff/vbf_top.toml --record -j 8`, on
-the build of commit `4509a7c`) gives SIGNOFF PASS, 31 checks (frozen,
-faults and record not applicable). An
-earlier run on final-24 passed 24 checks and was then ended by the
-machine's memory limit, while other jobs shared the machine (runs/mend.rst).
-The partition's run on this machine at commit `4509a7c` (`signoff run
-signoff/vbf_partition.toml`) gives SIGNOFF PASS, 31 checks, record 17 of 17
-figures within 2%; the top's levels and lvs checks read its report. The partition passes `signoff run --release`
+commit's layouts, the partition at final-18 and the top at final-24, with
+the testbench of commit `3ea38c5`. `make signoff` ran at commit `3ea38c5`
+on a machine whose build folder was empty (runs/make_signoff.rst): the
+layout of both levels came out as final-18 and final-24, and the
+partition's run gave SIGNOFF PASS, 31 checks, record 17 of 17 figures
+within 2%. The top's run in it passed 31 checks and failed the rebuilt
+check on handoff/manifest.tsv, whose GDS and SPEF sums held the previous
+build's dates of writing. The package's GDS and SPEF files are now written
+without dates (commit `1f1abc5`), and the manifest was written again from
+this build. The top's second run on the same build (`signoff run
+signoff/vbf_top.toml --record -j 8`) was under way when this text was written. A full `make signoff`
+after that change has not run, and whether another build repeats the
+manifest's sums is not shown. The partition passes `signoff run --release`
 with its hand-off views named under `[[rebuilt]]`, and so did the top at
 final-21 (runs/signoff_release.rst); the top's release run on final-24
 has not been made. Flat timing across the hierarchy passes at every corner
 in both modes, the registers of every port lie within 300 ps of their
 clock's mean, and the partitions' registers lie within 150 ps of the top's
 own at the slow and the fast corner (specification, section 6.1).
+
+The testbench reads every register at its reset value after the bring-up
+reset and after each APB reset that it applies, and accesses each unlisted
+address one address bit (2 to 11) away from a listed one, which must end
+with `apb_pslverr`, read zero and change nothing. On copies of the RTL
+with bit 11 left out of TANGENT_Y's decode and with COLS_M1 reset to all
+ones, which the earlier bench passed, the run `queue` and every run fail
+(`signoff run --only lock,design,bench`). `make check-signoff-inputs` (in
+`make ci`) reads make's rule database and fails where a step of `make
+signoff` reads a build file that no earlier step makes; it fails on the
+script before `3ea38c5`, whose first step left the top's and the
+reference's synthesized netlists unbuilt.
 
 Final-24 is final-23 with one more stage on its routed database, the mend
 stage (runs/mend.rst). The sequencer's pass-result flop has no reset in
@@ -120,7 +136,11 @@ antenna-strict`, `make flat-timing`, `make port-clocks`, `make
 clock-reference`, `make scan-sim-top`, `make check-outline`, `make
 mend-frozen`, `make reset-sim`, `make mutant-proofs` and `make handoff` on
 final-24, and the sky130 reference's `signoff run --only
-lock,design,bench,gatesim`, at commit `3bac3cf` and after it. The RTL was
+lock,design,bench,gatesim`, at commit `3bac3cf` and after it. The runs
+of `make signoff` at commit `3ea38c5`, the top's second run and the
+project's checks on that build (runs/make_signoff.rst) repeated those
+figures but for power (154.45 mW, the partitions' own run 23.91 mW), which
+follows the testbench's workload run. The RTL was
 frozen at commit `3468353`; it has changed four times since, three times
 for a line of a sign-off report and once for the pass-result fault (below).
 
@@ -155,7 +175,7 @@ for a line of a sign-off report and once for the pass-result fault (below).
 | metal density, kit's rules (not in the locked configurations) | every rule of Metal1 to TopMetal1 | partition final-18: every rule passes but TM2.c (TopMetal2, the chip's layer); global Metal1 to Metal5 36.8% to 41.5%, TopMetal1 40.1%; top final-21: every rule passes but TM2.c; global Metal1 to Metal5 37.0% to 43.0%, TopMetal1 40.6% | `signoff run signoff/LEVEL.density.toml --only drc` on final-18 (2,048 s) and final-21 (3,941 s); runs/density.rst, sections 5 and 6 |
 | top drc, lvs, antenna, equivalence | clean | drc clean (no marker, 2,866 s; density not judged), lvs 11 of 11, antenna clean, equivalence with the synthesis of the mended RTL 6 of 6 (mend-1: 5 of 6, u_sequencer.pass_rejected) | sign-off of final-24 |
 | antenna, kit's deck without credit for diffusion that only a higher metal joins (project's check) | the kit's values, Ant_b 200, read from the kit | final-24: no marker (1,530 s); partition final-18: no marker (428 s); final-23: one gate at 206.9 (u_part_sw's input delay cell of seed_data[53]); final-21: 24 gates over 220, up to 825 | make antenna-strict on final-24 and final-18 at this commit, on final-23 and final-21 earlier |
-| top IR drop, power | 1.0% | 0.126% (1.51 mV), the larger of VDD and VSS; 154.60 mW at typical with the four partitions | sign-off of final-24 |
+| top IR drop, power | 1.0% | 0.126% (1.51 mV), the larger of VDD and VSS; 154.45 mW at typical with the four partitions (154.60 mW with the testbench before `3ea38c5`) | sign-off of final-24 in `make signoff` at `3ea38c5` |
 | flat timing across the hierarchy, slow / typical / fast, setup and hold, both modes | WNS >= 0 | 12 of 12 lines pass on final-24 with final-18: func setup +0.170 / +2.210 / +3.326 ns, func hold +0.222 / +0.110 / +0.033 ns, shift setup +21.527 ns at slow, shift hold as func (final-23 the same; final-21: 12 of 12, func setup +0.164 ns and hold +0.038 ns at their worst); kit Liberty 0.1.4 (information, final-21): func setup -0.109 ns at slow on one endpoint (`u_seed_engine/u_multiplier/low_q[26]`), hold +0.016 ns at fast; not run on final-23 or final-24 | make flat-timing on final-24, make flat-timing-kit-liberty on final-21, with final-18 (sign-off's netlists and parasitics) |
 | top's own registers against all registers of the clock, mean arrival (flat) | | final-24: clk_core +0.024 / -0.010 / -0.014 ns, clk_ingest +0.062 / +0.037 / +0.028 ns, as on final-23 (final-21: +0.017 and +0.065 ns at slow) | make flat-timing on final-24 |
 | partitions' registers against the top's own, mean arrival | within 150 ps, slow and fast | final-24: clk_core -0.061 to +0.025 ns slow, +0.004 to +0.041 ns fast; clk_ingest -0.136 to -0.041 ns slow, -0.100 to +0.021 ns fast, worst 136.3 ps (u_part_sw, clk_ingest, slow), as on final-23; final-21: worst 131.9 ps | make clock-reference on final-24 (its final SPEF scaled to the corners; a bar of 10 ps and a missing SPEF fail, as they must, make clock-reference-cases) |
@@ -174,7 +194,7 @@ for a line of a sign-off report and once for the pass-result fault (below).
 | cells of the top's own logic | 13,000 planned | 30,831 | runs/synthesis_sizing.rst |
 | scan shift, every chain, every flop toggled at least 32 times each way | pass | pass on final-18 (fewest edges 69, 38 s) and on the routed top final-24 (fewest 71, 337 s; final-23: 71, 796 s); a held flop and two swapped flops fail, as they must | make scan-sim-partition, make scan-sim-top |
 | no unknown control output after reset | pass | pass, 1,586 samples, on the synthesized netlists of this commit; a reset of 3 ns, under the 200 ns minimum, fails as it must (`apb_pready` unknown) | make reset-sim |
-| sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass from three random starts and from all ones, the run `reset_core` with 25 points of the rejected-START sweep | signoff --only lock,design,bench,gatesim on vbf_sky130 at this commit |
+| sky130 reference, bench on its synthesized netlist | pass | 11 of 11 runs pass from three random starts and from all ones, the run `reset_core` with 25 points of the rejected-START sweep | signoff --only lock,design,bench,gatesim on vbf_sky130 in `make signoff` at `3ea38c5` |
 
 RTL changes since the freeze:
 
@@ -206,8 +226,12 @@ The project's own checks that still fail, and the weaknesses that are
 known:
 
 - Release 1.0 is not made. The top's `signoff run --release` has not run
-  on final-24, and `make signoff` from a clean checkout with `make
-  compare-builds` has not run on these layouts (it takes most of a day).
+  on final-24. `make signoff` from an empty build at `3ea38c5` rebuilt
+  both layouts and passed every step up to the top's sign-off, which
+  failed only its rebuilt check on the manifest's dated sums; after the
+  fix (`1f1abc5`) the top's run was repeated on that build, but a full
+  `make signoff` and `make compare-builds` against a second build have not
+  run on these layouts (each takes most of a day).
   A clean clone of `b87efc0`, the flow before the diode stages, rebuilt the
   synthesis netlists, the partition to its final views and GDS and the top
   up to the trim (trim.odb) equal to this build, byte for byte or, for a
@@ -285,7 +309,7 @@ known:
   repeats the opening text of scripts/memory_mapping.py's table; the proof
   models in tests/proofs repeat the port lists of the macros and of the
   table they stand for, and the run `distance` sets up its last pass as
-  the one before it; the proof cases of scripts/mutant_proof.py repeat
+  the one before it, as the run `queue` sets up its address-decode pass; the proof cases of scripts/mutant_proof.py repeat
   each other's entries where a control differs from its case in one line.
 - The sky130 reference synthesizes but misses 76.8 MHz at its slow corner;
   it has no layout, so gate simulation covers its synthesized netlist only.
