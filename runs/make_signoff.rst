@@ -76,5 +76,9 @@ check-signoff-inputs      pass    54 build files; both cases fail as they must
 ========================  ======  ==========================================================
 
 The top's second run on this build, after the fix (``signoff run
-signoff/vbf_top.toml --record -j 8``), passed rebuilt with 13 of 13 items;
-its other checks were still running when this record was written.
+signoff/vbf_top.toml --record -j 8``), gives SIGNOFF PASS, 31 checks (frozen, faults and record not applicable):
+rebuilt 13 of 13, drc clean (3,366 s), lvs 11 of 11, equiv 6 of 6, gatesim
+24 of 24, setup +0.144 ns, hold +0.033 ns, IR 0.126% (1.51 mV), 154.45 mW.
+Its figures are in runs/signoff.csv. Rebuilt compares the manifest with
+one written from this same build, so it shows the fix only once another
+build is compared.

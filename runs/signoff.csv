@@ -24,7 +24,7 @@ vbf_top,exceptions,31
 vbf_top,hold_slack_ns,0.03294
 vbf_top,max_delays_ns,79.7656
 vbf_top,period_ns,9.76562
-vbf_top,power_mw,154.603
+vbf_top,power_mw,154.446
 vbf_top,setup_slack_ns,0.144203
 vbf_top,synth_cells,33553
 vbf_top,timed_endpoints,26947

@@ -35,7 +35,10 @@ check on handoff/manifest.tsv, whose GDS and SPEF sums held the previous
 build's dates of writing. The package's GDS and SPEF files are now written
 without dates (commit `1f1abc5`), and the manifest was written again from
 this build. The top's second run on the same build (`signoff run
-signoff/vbf_top.toml --record -j 8`) was under way when this text was written. A full `make signoff`
+signoff/vbf_top.toml --record -j 8`, out folder build/signoff/vbf_top.handoff)
+gives SIGNOFF PASS, 31 checks (rebuilt 13 of 13; frozen, faults and record
+not applicable), with the figures of the run before it; runs/signoff.csv
+holds its figures. A full `make signoff`
 after that change has not run, and whether another build repeats the
 manifest's sums is not shown. The partition passes `signoff run --release`
 with its hand-off views named under `[[rebuilt]]`, and so did the top at
